@@ -1,0 +1,104 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by readers who
+had only the requirements and the plan and worked concrete cases through
+it. The table keeps each finding that held, the fix we made, and the test
+or run that covers it. The specification (*IM2 canceller: specification*)
+carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Streaming E from T3 of one period into T4 at a fixed cycle of the next broke when the period was 1,499 or 1,501 cycles: T4 met T1's last point, or took an empty slot and shifted every bin.
+     - serious
+     - Every slot is anchored to its own period start and every link between transforms goes through a memory, so period jitter moves no transform against another.
+     - bench run ``test=drift`` (lane clocks tens of ppm off, 1,499- and 1,501-cycle periods, suppression still 20 dB); the engine's frame tags and the input select take one source a cycle by construction
+   * - R2
+     - The accepted engine latency range did not fit the schedule: T3 read ``e`` before the subtraction wrote it, and two read bursts of ``u_rx_align`` overlapped.
+     - serious
+     - The schedule is derived from the built latency ``LAMBDA`` with each start tied to one constraint, valid for ``LAMBDA`` from 257 to 298. The cancelled bit of each ``u_rx_align`` word marks that its error was written.
+     - assertion in ``im2c_constraint`` that every T3 read of a paired block finds the cancelled bit set; engine unit test checks output ``t`` at exactly ``L_E + t``; bench ``test=workload`` compares every sample with the model
+   * - R3
+     - ``u_rx_align`` had too little port bandwidth during the subtraction, so releases fell late or samples were lost.
+     - serious
+     - Errors are written at most every other cycle (odd outputs only), releases use port 0 between them with a read lead of at most 135 cycles, and receive writes wait in a two-entry skid while their stamp is kept.
+     - wrapper assertions (one access per port per cycle); bench ``test=workload`` and ``test=lag96`` check every sample's latency
+   * - R4
+     - A false path on the DDR lanes would have removed exactly the binding checks (setup from the opposite edge, hold at the same edge).
+     - serious
+     - No false path on the lanes; input delays against the pin edge on both edges.
+     - placed-design report at ss and ff of the 8.138 ns opposite-edge setup and same-edge hold (``runs/``)
+   * - R5
+     - Through a plain buffer the forwarded clock led its data by about 0.6 ns, past the output window.
+     - serious
+     - ``out_fclk`` passes through a delay matched to the launch path, aiming at data 0.2 ns ahead of the clock.
+     - output setup and hold at ss and ff from the placed and routed design; the project's output skew script
+   * - R6
+     - The lane and output constraints applied in scan shift too, failing the port check and the output multicycle.
+     - serious
+     - Lane delays, the output window and its multicycles apply in ``func`` only; ``shift`` gives every other port -max 10 and -min 0 against the scan clock.
+     - ``signoff run --early`` in both modes in CI
+   * - R7
+     - A clock gate on the engine's input alone would freeze frames still in the pipeline.
+     - minor
+     - Each stage's gate follows valid bits that travel with its data.
+     - engine unit test with gaps of every length between frames
+   * - R8
+     - A transmit lane reset held by a register bit could never be cleared, since the clearing packet rides that lane.
+     - minor
+     - The soft reset bits clear themselves.
+     - bench ``test=reset_tx`` (packet in the first slot after the reset)
+   * - R9
+     - The throughput goal has 107 ppm of headroom, so off-nominal lane clocks fail it with a correct design.
+     - minor
+     - The workload runs the lanes at exactly 61.44 MHz; the drift run prints no throughput figure.
+     - bench ``test=workload`` and ``test=drift``
+   * - R10
+     - Write ports and most read-address pins face the outer channels, so every write routes around its macro.
+     - minor
+     - The 50 um outer channels and 60 um gaps stay; judged at the first global route.
+     - first global route with its congestion map (``runs/``)
+   * - R11
+     - A single 10 ns scan data delay for both bounds fails the port check.
+     - minor
+     - ``-max 10 -min 0``.
+     - ``signoff run --early``
+   * - R12
+     - The locked cell ceiling allows a netlist three times the planned size.
+     - minor
+     - None: synthesis settings alone move the count by up to 1.8 times. The placed count is held near the plan by the sizing parameter and our own count.
+     - cell count at each synthesis (``runs/``)
+   * - R13
+     - Insertion delay to the SRAMs' outer clock pins was estimated at 3.3 to 4.5 ns against the 4.0 ns limit.
+     - minor
+     - Measured at the first clock tree trial, with trunks into the outer channels if needed.
+     - first clock tree run (``runs/``)
+   * - R14
+     - The first outline estimate gives 45.4% rather than 45%.
+     - minor
+     - None now: the outline is fixed at RTL freeze from the measured cell area.
+     - outline derivation at RTL freeze
+   * - S1
+     - The engine emits bins bit-reversed. A reorder buffer read 128 cycles behind its writes reads bin 3 before it is written; the correct lag (226 cycles) pushed ``L`` to about 518, past the slot order and the latency limit.
+     - serious
+     - No reorder inside the engine. Spectra, weights and power are stored by output index and read by address, the time-domain halves of T2 and T4 are written by address, and only T3 to T4 goes through ``u_fft_reorder``, read in natural order in the next period. The 225-cycle lead enters the slot table explicitly.
+     - slot table derivation in the specification; engine unit test; bench ``test=workload`` against the model
+   * - S2
+     - Pairing of receive samples with transmit blocks had no reference point, so a lane reset shifted it by a sample for good, or by up to 127 samples, while traffic and latency checks still passed.
+     - serious
+     - Pairing is taken from a snapshot of the receive count at each block's first sample, at the first clean period after a lane reset, lag write or realignment marker, and then stays fixed; the one-sample uncertainty is specified.
+     - bench ``test=reset_tx``, ``test=reset_rx`` and ``test=lane_edges`` (marker)
+   * - S3
+     - At small lags the first samples of a block fell due for release before their errors could be read back, so they left uncancelled.
+     - serious
+     - ``D`` is derived from the slowest error (sample 3 of a block at offset 0) plus the release read lead of at most 135 cycles, so every release read follows its error write.
+     - bench ``test=workload`` at offset 0 compares every sample with the model

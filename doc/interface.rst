@@ -1,0 +1,372 @@
+============================
+IM2 canceller: interface
+============================
+
+The block takes the transmit samples and the receive samples of one chain
+on two input lanes and returns the cancelled receive samples on one output
+lane. It is configured by packets that ride the transmit lane and answers
+reads on the output lane. This note gives everything that can be seen at
+the ports, fully enough to verify the block from it.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - core clock, 90 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - reset, active low, asserted asynchronously
+   * - ``tx_fclk``
+     - in
+     - 1
+     - 
+     - transmit lane clock, 61.44 MHz
+   * - ``tx_data``
+     - in
+     - 12
+     - ``tx_fclk``, both edges
+     - ``I`` at the rising edge, ``Q`` at the falling edge
+   * - ``tx_valid``
+     - in
+     - 1
+     - ``tx_fclk`` rising
+     - the slot carries a transmit sample
+   * - ``tx_flag``
+     - in
+     - 1
+     - ``tx_fclk`` rising
+     - with ``tx_valid`` low, the slot carries a packet
+   * - ``rx_fclk``
+     - in
+     - 1
+     - 
+     - receive lane clock, 61.44 MHz
+   * - ``rx_data``
+     - in
+     - 12
+     - ``rx_fclk``, both edges
+     - ``I`` at the rising edge, ``Q`` at the falling edge
+   * - ``rx_valid``
+     - in
+     - 1
+     - ``rx_fclk`` rising
+     - the slot carries a receive sample
+   * - ``rx_flag``
+     - in
+     - 1
+     - ``rx_fclk`` rising
+     - with ``rx_valid`` low, a realignment marker
+   * - ``out_fclk``
+     - out
+     - 1
+     - 
+     - ``core_clk`` forwarded with the output lane
+   * - ``out_data``
+     - out
+     - 24
+     - ``out_fclk`` rising
+     - ``I`` in 23:12, ``Q`` in 11:0, or a readback word
+   * - ``out_valid``
+     - out
+     - 1
+     - ``out_fclk`` rising
+     - the slot carries a cancelled sample
+   * - ``out_flag``
+     - out
+     - 1
+     - ``out_fclk`` rising
+     - with ``out_valid`` low, the slot carries a readback word
+   * - ``scan_en``
+     - in
+     - 1
+     - ``core_clk``
+     - scan shift enable, 0 in functional operation
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 8
+     - 
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - 
+     - scan chain outputs, low while ``test_mode`` is 0
+
+Samples and words are 12-bit two's complement. A lane slot is one period
+of its forwarded clock. The slot is taken at the rising edge, where
+``valid``, ``flag`` and ``I`` are sampled, and completed at the following
+falling edge, where ``Q`` is sampled.
+
+Input lanes
+===========
+
+Each input lane is center-aligned DDR: data is valid from 1.8 ns before
+to 1.8 ns after each edge of its forwarded clock at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``valid``
+     - ``flag``
+     - Transmit lane
+     - Receive lane
+   * - 1
+     - any
+     - transmit sample
+     - receive sample
+   * - 0
+     - 1
+     - configuration packet
+     - realignment marker
+   * - 0
+     - 0
+     - idle
+     - idle
+
+In normal traffic each lane carries one sample every eight slots
+(7.68 Msps). The two front ends share one reference, so the lanes have the
+same rate and an unknown phase. Packets may fill every other transmit slot
+without limit.
+
+A realignment marker on the receive lane requests new pairing of receive
+samples with transmit blocks, as a lane reset does (see *Pairing*).
+
+Output lane
+===========
+
+The output lane is edge-aligned SDR on ``out_fclk``. Data changes within
+0.6 ns of the rising edge of ``out_fclk`` at the pins, so the receiver
+delays its own capture. Every core cycle is one slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``out_valid``
+     - ``out_flag``
+     - ``out_data``
+   * - 1
+     - 0
+     - cancelled receive sample, ``I`` in 23:12 and ``Q`` in 11:0
+   * - 0
+     - 1
+     - readback word
+   * - 0
+     - 0
+     - idle, all zeros
+
+Every receive sample leaves exactly once, in order, ``D`` core cycles after
+it enters the core clock domain. ``D`` is 2,936 (set in ``im2c_pkg``). The
+latency from the ``rx_fclk`` rising edge that samples ``rx_valid`` to the
+``core_clk`` rising edge that launches ``out_valid`` is ``D`` plus the
+crossing, which takes 4 or 5 core cycles depending on the phase of the two
+clocks. In steady traffic the latency therefore varies by at most one core
+cycle from sample to sample.
+
+A sample that belongs to a paired block leaves cancelled, ``e = d - y``
+with each component saturated to 12 bits. A sample of an unpaired block
+leaves as received. When a sample and a readback word fall due in one
+cycle, the sample goes first and the readback word takes the next idle
+slot.
+
+Configuration packets
+=====================
+
+A packet is one transmit slot with ``tx_valid`` low and ``tx_flag`` high.
+Its 24 bits are ``I`` (bits 23:12) and ``Q`` (bits 11:0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:22
+     - operation: 01 write, 10 read, 00 and 11 ignored
+   * - 21:16
+     - register address
+   * - 15:0
+     - write data, ignored for a read
+
+Packets take effect in arrival order. A read returns the register's value
+after every earlier packet. The readback word is
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:22
+     - 10
+   * - 21:16
+     - register address
+   * - 15:0
+     - register value
+
+A readback word leaves in the first idle output slot at least 4 core
+cycles after its packet enters the core domain. Readback words leave in
+the order of their reads. Up to 8 reads can wait. At the highest packet
+rate the output lane has more idle slots than the transmit lane has
+packets, so the queue never fills in legal traffic; a read that finds it
+full is dropped and sets ``STATUS.readback_lost``.
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x0C21
+     - block identifier
+   * - 0x01
+     - ``CONTROL``
+     - read, write
+     - 0x0001
+     - 0 ``adapt_enable``; 8 ``tx_lane_reset``; 9 ``rx_lane_reset``; 10 ``adapt_reset``
+   * - 0x02
+     - ``RX_LAG``
+     - read, write
+     - 0
+     - 6:0 alignment offset in samples, 0 to 96
+   * - 0x03
+     - ``MU0``
+     - read, write
+     - see *IM2 canceller: specification*
+     - step numerator
+   * - 0x04
+     - ``DELTA``
+     - read, write
+     - see *IM2 canceller: specification*
+     - regularization added to the bin power
+   * - 0x05
+     - ``SHIFTS``
+     - read, write
+     - see *IM2 canceller: specification*
+     - 2:0 ``POWER_SHIFT`` (1 to 7); 7:4 ``ENV_SHIFT`` (0 to 8)
+   * - 0x06
+     - ``STATUS``
+     - read
+     - 0
+     - 0 ``paired``; 1 ``tx_overflow``; 2 ``rx_overflow``; 3 ``period_overrun``; 4 ``readback_lost``
+   * - 0x07
+     - ``BLOCKS``
+     - read
+     - 0
+     - periods started since the transmit lane's reset, modulo 2^16
+
+Other addresses read 0 and ignore writes. Writes to read-only registers are
+ignored. Unused bits read 0.
+
+* ``RX_LAG`` values above 96 are stored as 96. A write requests new
+  pairing.
+* ``POWER_SHIFT`` values of 0 are stored as 1. ``ENV_SHIFT`` values above
+  8 are stored as 8.
+* ``MU0``, ``DELTA`` and ``POWER_SHIFT`` are copied to the data path at
+  every period start, so a write applies to every slot of the next period.
+  ``ENV_SHIFT`` is copied at the same moment, so it applies from the first
+  sample of the next block.
+* The reset bits of ``CONTROL`` clear themselves. A reset bit reads 1 from
+  its write until the reset has been applied and released (at most 16 core
+  cycles), then 0. ``adapt_enable`` stays as written.
+* ``STATUS.paired`` is 1 while the current block is paired. The sticky bits
+  are cleared by ``rst_n`` and by the lane reset of their lane
+  (``period_overrun`` and ``readback_lost`` by the transmit lane reset).
+* ``tx_overflow`` and ``rx_overflow`` are set when a lane's FIFO is full at a
+  write, which cannot happen in legal traffic.
+* ``period_overrun`` is set when a window completes before cycle 1,496 of
+  the current period. The new period then starts at once and the rest of
+  the old one is abandoned.
+
+Pairing
+=======
+
+Receive samples are counted from the receive lane's reset, transmit samples
+from the transmit lane's reset. A block is 128 consecutive transmit
+samples, and the first block after a transmit lane reset is block 0.
+
+When the first sample of a transmit block enters the core domain, the
+number of receive samples already received is noted. At the start of the
+block's period, if new pairing is pending and nothing has disturbed the
+block since that note, the block is paired with receive samples from the
+noted count plus ``RX_LAG`` onwards. Every later block is then paired with
+the next 128 receive samples. A lane reset of either lane, ``rst_n``, a
+write to ``RX_LAG`` and a realignment marker each disturb the block under
+way and make new pairing pending. Block 0 after a transmit lane reset is
+never paired, because its window holds 128 samples from before the reset.
+
+Because the lanes are asynchronous, the noted count can differ by one from
+the count that a later or earlier sampling would have given. Once taken,
+the pairing does not drift.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it resets
+     - What the other parts see
+   * - ``rst_n``
+     - everything
+     - 
+   * - transmit lane reset (``CONTROL[8]``)
+     - the transmit lane capture, its FIFO, the envelope window count and block count, the period sequencer, ``STATUS`` bits 1, 3 and 4
+     - receive samples keep flowing and leave as received until a block is paired again; the weights and bin power are kept
+   * - receive lane reset (``CONTROL[9]``)
+     - the receive lane capture, its FIFO, ``u_rx_align``'s counts, the stamp log and the release engine, ``STATUS`` bit 2
+     - samples captured before the reset that have not left are dropped; blocks under way lose their pairing; the weights are kept
+   * - adaptation reset (``CONTROL[10]``)
+     - the weights (set to 0) and the bin power (reloaded from the next block)
+     - gradients of blocks whose error was formed before the reset are discarded; the lanes keep running
+
+While a lane is in reset it accepts no slot: a sample, packet or marker
+that arrives then is ignored, and counts nothing. The first slot after the
+reset is released is taken normally. A transmit lane reset does not stop
+the sequencer's current period; the first period after it starts when 128
+new samples have arrived.
+
+After ``rst_n`` the weights are 0, the block counts are 0, pairing is
+pending, and every register holds its reset value. The first packet in the
+first transmit slot after ``rst_n`` is released is accepted. Outputs are 0
+while ``rst_n`` is asserted.
+
+Simultaneous requests
+=====================
+
+* A packet write and the data path's use of the register: the data path
+  sees the copy taken at the next period start (``MU0``, ``DELTA``,
+  ``SHIFTS``) or the next pairing (``RX_LAG``), never a value in between.
+* A read and a write to the same register in consecutive packets: the read
+  returns the written value.
+* A readback word and a sample in one output slot: the sample goes first.
+* A soft reset written while samples are in flight: as in *Resets*. A
+  second reset bit written while the first is still applied is applied
+  too, independently.
+* Memory ports: every port of every SRAM takes at most one access a cycle
+  by construction of the block schedule (*IM2 canceller: specification*,
+  *Block schedule*).

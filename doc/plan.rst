@@ -1,0 +1,507 @@
+==================================
+IM2 canceller (im2c): specification
+==================================
+
+The im2c block removes transmitter-leakage IM2 from one receive chain of an
+FDD LTE/NR transceiver. It squares the transmit envelope, adapts a 128-tap
+complex filter once per 128-sample block in the frequency domain
+(overlap-save block LMS with 256-point transforms), and subtracts the
+replica from the receive samples. It runs at 7.68 Msps on a 90 MHz core
+clock and is built flat as one level, ``im2c``, in sky130hd with seven
+SRAM macros.
+
+The ports, registers and packet formats are in *IM2 canceller: interface*.
+This document covers the algorithm, the arithmetic, the block schedule,
+the units, the memories, the clocks and the floorplan.
+
+Algorithm
+=========
+
+A block is 128 new envelope samples. Block ``n`` has a window of 256
+envelope samples, the 128 samples of block ``n-1`` followed by the 128 of
+block ``n``. Per block we run five 256-point transforms on one shared
+engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transform
+     - Direction
+     - Input, natural order
+     - Output use
+   * - T1
+     - forward
+     - window ``x_n``
+     - ``X_n`` stored, bin power ``P_n`` updated
+   * - T2
+     - inverse
+     - ``W(k) X_n(k)``
+     - replica ``y_n`` (points 128 to 255), ``e_n = d_n - y_n``
+   * - T3
+     - forward
+     - 128 zeros, then ``e_n``
+     - ``E_n`` stored
+   * - T4
+     - inverse
+     - ``mu_n(k) conj(X_n(k)) E_n(k)``
+     - ``phi_n`` (points 0 to 127) stored over ``X_n``
+   * - T5
+     - forward
+     - ``phi_n``, then 128 zeros
+     - ``G_n``, and ``W += G_n``
+
+``mu_n(k)`` is the step numerator ``MU0`` divided by the smoothed bin power
+``P_n(k)`` plus ``DELTA``. The update from block ``n`` is applied to the
+weights before T2 of block ``n+2`` reads them and after T2 of block
+``n+1`` has read them, so a block's error first shapes the block after
+next, as the requirements fix.
+
+Transform engine arithmetic
+===========================
+
+The engine is a radix-2\ :sup:`2` single-path delay feedback (SDF)
+pipeline with decimation in frequency. It takes 256 points in natural
+order and delivers them in bit-reversed order: output ``t`` (0 to 255) of
+a frame carries bin ``k = bitrev8(t)``. Nothing is reordered inside the
+engine. Spectra are stored at the address of their output index, and
+every consumer reads them by address, so the order costs nothing except
+on the T3 to T4 link (see the schedule).
+
+Samples are 16-bit two's complement, real and imaginary. Every stage
+halves, so a forward frame gives ``FFT(x)/256``.
+
+Stages 1 to 8 have spans 128, 64, 32, 16, 8, 4, 2 and 1. For a stage of
+span ``S`` the frame splits into groups of ``2S`` consecutive points, and
+within each group point ``m`` (``m < S``) pairs with point ``m + S``:
+
+* odd stages (1, 3, 5, 7): ``a' = (a + b) >>> 1`` and ``b' = (a - b) >>> 1``;
+* even stages (2, 4, 6, 8): the same, except that in the second half of
+  every group of ``4S`` points the partner is first multiplied by ``-j``:
+  ``a' = (a - j b) >>> 1`` and ``b' = (a + j b) >>> 1``, computed directly
+  on the components (``a.re + b.im``, ``a.im - b.re`` and so on), so no
+  negation can overflow.
+
+``>>>`` is an arithmetic shift, that is rounding toward minus infinity.
+The halved sum or difference of two 16-bit numbers always fits 16 bits.
+
+After stages 2, 4 and 6 the points are multiplied by twiddle factors.
+After stage ``2s`` (s = 1, 2, 3) the frame holds groups of ``M = 256/4^(s-1)``
+points (256, 64, 16). Within a group, point ``p`` lies in quarter
+``q = p div (M/4)`` at offset ``r = p mod (M/4)`` and is multiplied by
+``W_M^(r * bitrev2(q))`` with ``W_M^m = exp(-2 pi j m / M)``. The factor is
+read from one table of 256 entries, ``W_256^(m * 256/M)``, with components
+``c = round(32767 cos(2 pi m/256))`` and ``s = round(32767 sin(2 pi m/256))``
+as 16-bit numbers, so ``W = c - j s``. The product is
+
+* ``re = (z.re c + z.im s + 2^14) >>> 15``
+* ``im = (z.im c - z.re s + 2^14) >>> 15``
+
+and each is saturated to 16 bits. Rounding here is half up. Saturation
+can only occur for inputs near full scale on both components.
+
+An inverse frame is taken through the same pipeline with the imaginary
+part negated on the way in and on the way out, with ``-(-32768)``
+saturated to 32767. With the per-stage halving this gives exactly
+``IFFT(Z)`` up to rounding, with no further scaling.
+
+Block data path arithmetic
+==========================
+
+All fixed-point steps are listed here once. ``sat16`` clamps to
+[-32768, 32767], ``sat12`` to [-2048, 2047] and ``usat16`` to [0, 65535].
+The named shifts are constants of the design, set in ``im2c_pkg``; the
+values below are those chosen with the reference model (see
+*Fixed-point choices*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Definition
+   * - Envelope
+     - ``x = min((I*I + Q*Q) >> ENV_SHIFT, 32767)``, real, imaginary 0; ``ENV_SHIFT`` is a register (default 6)
+   * - T1 input
+     - window point ``i``: the ``i``-th oldest of the last 256 envelope samples
+   * - T1 output
+     - ``X_n`` at address ``t`` of the block's bank of ``u_tx_spectra``
+   * - Bin power
+     - ``pw = usat16((X.re^2 + X.im^2) >> PW_SHIFT)``; ``P_n = P_(n-1) + ((pw - P_(n-1)) >>> POWER_SHIFT)``; after a clear, ``P_n = pw``
+   * - T2 input
+     - ``Z = sat16((W X) >>> WX_SHIFT)``, a full complex product of 16-bit ``W(k)`` and ``X_n(k)``
+   * - Error
+     - output ``t`` odd carries ``y_n(j)``, ``j = bitrev8(t) - 128``; ``e = sat12(d - y)`` per component
+   * - T3 input
+     - points 0 to 127 are 0; point ``128 + j`` is ``e_n(j) << E_SHIFT``
+   * - Step
+     - ``q = P_n + DELTA`` (17 bits, 0 taken as 1); ``b = floor(log2 q)``; ``f`` the six bits below the leading one; ``r = RECIP[f]``; ``m = (MU0 r) >> 15``
+   * - T4 input
+     - ``C = conj(X_n) E_n`` (32-bit components); ``Cs = sat18(C >>> C_SHIFT)``; ``Z = sat16((Cs m) >>> (M_SHIFT + b))``
+   * - T4 output
+     - output ``t`` even carries ``phi_n(bitrev8(t))``, stored at address ``bitrev8(t)``
+   * - T5 input
+     - points 0 to 127 are ``phi_n``; points 128 to 255 are 0
+   * - Update
+     - ``W = sat16(W + G)``; after a clear, ``W = 0``
+
+``RECIP[f] = round(2^15 / (1 + (f + 0.5)/64))`` for ``f`` = 0 to 63, so
+``1/q`` is close to ``RECIP[f] 2^-(15+b)`` and ``mu = MU0/q`` close to
+``m 2^-b``. The exponent ``b`` is applied as the right shift in the T4
+input, so no divider is needed.
+
+The weights and the bin power are stored in bit-reversed order too
+(address ``t`` holds bin ``bitrev8(t)``), so every per-bin step works on one
+address at a time.
+
+Fixed-point choices
+-------------------
+
+The shifts were chosen with the reference model on the generated LTE
+uplink waveform (see *Verification*). They keep every stored quantity near
+the top of its range at the nominal transmit level: the envelope fills
+about 15 bits at its peaks, non-DC bins of ``X`` sit some 40 dB above the
+rounding noise of the eight halving stages, and ``e << E_SHIFT`` gives T3 a
+16-bit input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+   * - ``ENV_SHIFT`` (register default)
+     - 6
+   * - ``PW_SHIFT``
+     - to be set from the model
+   * - ``WX_SHIFT``
+     - to be set from the model
+   * - ``E_SHIFT``
+     - 4
+   * - ``C_SHIFT``
+     - to be set from the model
+   * - ``M_SHIFT``
+     - to be set from the model
+   * - ``MU0``, ``DELTA``, ``POWER_SHIFT`` (register defaults)
+     - to be set from the model
+
+Block schedule
+==============
+
+The block period of block ``n`` starts in the cycle after the envelope
+sample that completes its window is written. Periods last 1,499 to 1,501
+cycles in steady traffic, since the transmit samples cross from an
+asynchronous clock. Every slot is anchored to its own period start.
+
+Timing terms
+------------
+
+We count in core cycles.
+
+* A slot issues one point a cycle for 256 cycles. The sequencer's
+  registered issue of point ``i`` of a slot starting at ``s`` is in cycle
+  ``s + i`` of the period.
+* The source of the slot delivers point ``i`` to the engine input in cycle
+  ``s + i + P_IN``, exactly. ``P_IN`` = 10 covers the longest source, T4.
+* The engine delivers output ``t`` of that frame in cycle
+  ``s + P_IN + L_E + t``, exactly. ``L_E`` is the built engine's latency.
+  We write ``LAMBDA = P_IN + L_E``.
+* A write caused by an engine output is presented to its memory at most
+  ``P_W`` = 6 cycles after the output. A read presented at least one cycle
+  after a write to the same address returns the new word.
+
+Reading a bit-reversed spectrum in natural order needs the writer to lead
+by ``max(bitrev8(i) - i)`` = 225 cycles (at ``i`` = 15). The same bound,
+225, holds for ``max(2 bitrev7(j) - j)``, which governs the time-domain
+halves of T2 and T4.
+
+Slot table
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Start in the period
+     - Block
+   * - T1
+     - 0
+     - ``n``
+   * - T5
+     - 256
+     - ``n-2``
+   * - T4
+     - ``LAMBDA + 258``
+     - ``n-1``
+   * - T2
+     - ``max(LAMBDA + 514, 1068 - LAMBDA)``
+     - ``n``
+   * - T3
+     - ``T2 start + LAMBDA + 130``
+     - ``n``
+
+Each start follows from one constraint:
+
+* T4 starts after T1's power read-modify-write has finished reading
+  ``u_bin_power`` on its read port (``LAMBDA + 256``).
+* T2 starts after T4 has finished and after T5's weight read-modify-write
+  has finished reading ``u_weights``, so it reads every weight after the
+  update of block ``n-2`` (``LAMBDA + 514``). It also starts late enough
+  that at an alignment offset of 96 every receive sample of block ``n`` is
+  in ``u_rx_align`` before the subtraction reads it. The last sample to
+  arrive, relative to when it is needed, is ``j`` = 124:
+  ``(124 - 126 + 96) 11.72 - (1 + 2 bitrev7(124))`` = 1,039 cycles, plus 5
+  for the crossing and 24 (two samples) for drift after pairing, gives
+  ``T2 start + LAMBDA >= 1068``.
+* T3 reads ``e_n`` on the read port of ``u_rx_align``, which the
+  subtraction uses until ``T2 start + LAMBDA + 256``. T3's first read is
+  its point 128, so it starts ``LAMBDA + 130`` after T2. This also meets the
+  225-cycle lead that ``e_n`` needs.
+* T4 of block ``n`` reads ``E_n``, written in bit-reversed order by T3 of the
+  previous period, and T5 of block ``n`` reads ``phi_n``, written by T4 of
+  the previous period. Both leads hold with hundreds of cycles to spare.
+* T5 of block ``n-2`` writes ``W`` in cycles ``256 + LAMBDA`` to
+  ``512 + LAMBDA + P_W``, before T2 of block ``n`` reads each address, since
+  ``T2 start - 256 - LAMBDA - P_W - 1 >= 225``.
+
+The table holds for ``LAMBDA`` from 257 to 298, where T3 still ends by
+cycle 1,496. The built engine has ``L_E`` = (set from the RTL), so
+``LAMBDA`` = (set), and the starts are listed in ``im2c_pkg``.
+
+Memory ports by slot
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Port 0 (read-write)
+     - Port 1 (read)
+   * - ``u_env_window``
+     - envelope writes, one per sample
+     - T1 reads
+   * - ``u_tx_spectra``
+     - T1 writes ``X_n``, T4 writes ``phi_(n-1)``
+     - T5, T4 and T2 reads, in that order
+   * - ``u_fft_reorder``
+     - T3 writes ``E_n``
+     - T4 reads
+   * - ``u_weights``
+     - T5 writes (read-modify-write)
+     - T5 reads, then T2 reads
+   * - ``u_bin_power``
+     - T1 writes ``P_n`` into half ``n mod 2``
+     - T1 reads half ``(n-1) mod 2``, then T4 reads half ``(n-1) mod 2``
+   * - ``u_rx_align``
+     - receive writes, error writes, release reads
+     - subtraction reads of ``d``, T3 reads of ``e``
+   * - ``u_fft_delay``
+     - engine stage 1 writes
+     - engine stage 1 reads
+
+No port takes two accesses in one cycle, and every SRAM wrapper asserts it.
+
+``u_bin_power`` holds the power of two blocks, ``P`` of even blocks in bits
+15:0 and of odd blocks in bits 31:16, written with the byte mask. T1 of
+block ``n`` reads the older half and writes the other, so T4 of block ``n-1``,
+which runs after it in the same period, still reads ``P_(n-1)`` unchanged.
+The step ``mu`` is formed in the T4 input path from that power, so no step
+is stored.
+
+``u_tx_spectra`` holds ``X`` of two blocks in banks selected by ``n mod 2``.
+T4 of block ``n`` writes ``phi_n`` over the first 128 words of block
+``n``'s bank, after it has read them. T1 of block ``n+2`` overwrites the bank
+only after T5 of block ``n`` has read ``phi_n`` (``LAMBDA`` > 256).
+
+Receive path and latency
+========================
+
+Receive samples cross into the core clock through an 8-word FIFO. A
+sample is stamped with the core cycle in which it leaves the FIFO and
+written to ``u_rx_align`` at the address given by its receive count modulo
+512. The word holds the sample (bits 23:0, ``I`` in 23:12), a cancelled
+bit (24) and the low seven bits of the stamp (31:25).
+
+Pairing
+-------
+
+At the first sample of every transmit block the envelope takes a snapshot
+of the receive count. At a period start, if pairing is pending and the
+block is clean (no lane reset, lag write or receive marker since its first
+sample, and at least 256 samples since the transmit lane's reset), the
+block's base address becomes that snapshot plus ``RX_LAG``, and pairing
+stops being pending. Otherwise a paired block takes the previous base plus
+128. Block ``n`` is paired if it got a base address. Receive sample
+``base + j`` is then the one paired with envelope sample ``j`` of the block.
+The snapshot can be off by one sample, since the two lanes are
+asynchronous; once taken, the pairing stays fixed until the next lane
+reset, lag write or marker.
+
+Only paired blocks are subtracted, and only paired blocks update the
+weights. Samples outside a paired block leave as received.
+
+Constant latency
+----------------
+
+Sample ``r`` leaves on the output lane exactly ``D`` core cycles after its
+stamp. A release engine follows the stamps as follows.
+
+* At the end of every 128-cycle epoch of the core cycle counter, the
+  receive count is pushed into a 32-entry log.
+* A delayed counter runs ``D - 8`` cycles behind. When it enters a new
+  epoch, one log entry is popped, and every sample below that count may be
+  read. Reads go through port 0 of ``u_rx_align`` into a two-word queue,
+  each tagged with the parity of its epoch.
+* The head of the queue leaves when the delayed time, ``D`` behind, is in
+  the head's epoch and its low seven bits equal the stamp.
+
+A sample is therefore read at most 135 cycles, and at least 8, before it
+leaves. Error writes take at most every other cycle of port 0, so a
+release read waits at most two cycles.
+
+``D`` must cover the slowest error. Receive sample ``j`` of block ``n`` is
+stamped at least ``(127 - j) 11.72`` cycles before the period start (offset
+0), and its error is written by cycle ``T2 start + LAMBDA + 1 + 2
+bitrev7(j) + P_W``. The worst case is ``j`` = 3, with 1,647 cycles. Adding
+the 135-cycle read lead, 24 cycles of drift and a few cycles of crossing
+gives ``D >= T2 start + LAMBDA + 1822``. We set ``D`` in ``im2c_pkg`` with a
+margin of at least 16 cycles.
+
+The capture-to-output latency at the pins adds the lane capture and the
+FIFO crossing (five to six core cycles) and the output register. It must
+stay within the requirements' 3,200 cycles.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_tx_lane``, ``u_rx_lane``
+     - ``im2c_lane_in``
+     - DDR capture at the pins, assembly of ``I`` and ``Q``, 8-word Gray-pointer FIFO into ``core_clk``
+   * - ``u_align``
+     - ``im2c_rx_align``
+     - receive stamps, ``u_rx_align`` and its port arbitration, pairing, epoch log and release engine
+   * - ``u_envelope``
+     - ``im2c_envelope``
+     - ``I^2 + Q^2``, window memory ``u_env_window``, block count, period start
+   * - ``u_fft``
+     - ``im2c_fft``
+     - slot sequencer, input select, radix-2\ :sup:`2` SDF engine, ``u_fft_delay``
+   * - ``u_bin_proc``
+     - ``im2c_bin_proc``
+     - ``X``, power, weights, ``E`` and ``phi`` storage, the T2, T4 and T5 sources, weight update
+   * - ``u_constraint``
+     - ``im2c_constraint``
+     - subtraction, T3 source, output lane with readback and ``out_fclk``
+   * - ``u_config``
+     - ``im2c_config``
+     - packet decoder, registers, readback requests, soft resets
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``im2c_sram_256x32``, ``im2c_sram_512x32``, ``im2c_clock_gate`` and
+``im2c_sync``.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_env_window``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - envelope window, 256 samples in bits 15:0
+   * - ``u_fft_delay``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - engine stage 1 delay line, 128 words used
+   * - ``u_fft_reorder``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``E_n`` in bit-reversed order for T4
+   * - ``u_tx_spectra``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``X`` of two blocks, ``phi`` over the older
+   * - ``u_weights``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``W(k)``, 16-bit ``I`` and ``Q``
+   * - ``u_bin_power``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``P`` of even and odd blocks
+   * - ``u_rx_align``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - receive samples, overwritten in place by their errors
+
+Read data leaves the macro after the falling edge and is registered in the
+wrapper on the next rising edge, so every read has half a period and a
+read presented in cycle ``c`` gives its word in cycle ``c + 2``.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (ns)
+     - Setup and hold uncertainty (ns)
+   * - ``core_clk``
+     - ``core_clk``
+     - 11.111
+     - 0.33, 0.05
+   * - ``tx_fclk``
+     - ``tx_fclk``
+     - 16.276, both edges
+     - 0.5, 0.05
+   * - ``rx_fclk``
+     - ``rx_fclk``
+     - 16.276, both edges
+     - 0.5, 0.05
+   * - ``out_fclk``
+     - ``out_fclk``, generated from ``core_clk``
+     - 11.111
+     - 0.5, 0.05
+
+The modes are ``func`` and ``shift``. In ``shift`` the tester drives all
+three clock ports from one 25 MHz scan clock. ``scan_en`` is held at 0 in
+``func``, ``test_mode`` is 0 in ``func`` and 1 in ``shift``. There are eight
+scan chains, 0 to 5 in ``core_clk``, 6 in ``tx_fclk`` and 7 in ``rx_fclk``.
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer in each domain, which ``test_mode`` bypasses. The soft resets
+of the transmit and receive lanes assert the lane domain's synchronizer
+from a core register and clear themselves (see *IM2 canceller:
+interface*).
+
+Clock gates stop the envelope between samples and each engine stage while
+no valid point is in it. A stage's valid bits travel with its data, so a
+frame in flight is never frozen.
+
+Floorplan
+=========
+
+The outline is a 3:2 rectangle. The transmit lane is on the west edge,
+the receive lane on the south edge west of the keep-out, the output lane on
+the east edge above it, and ``core_clk``, ``rst_n`` and the test ports on the
+north edge. The keep-out, a fifth of the width by a quarter of the height
+at the south-east corner, holds no rows, cells, macros or signal routing.
+
+The north macro row (mirrored, read ports facing the core) holds, west to
+east, ``u_env_window``, ``u_fft_delay``, ``u_fft_reorder`` and
+``u_rx_align``. The south row holds ``u_tx_spectra``, ``u_weights`` and
+``u_bin_power``. The engine sits under its macros in the upper half of the
+band between the rows, the bin processor in the lower half, the transmit
+lane and envelope at the west edge, and the subtraction and output lane at
+the east end.
+
+Verification
+============
+
+* ``model/`` holds the fixed-point reference model, unit by unit as defined
+  here, and the generator of a 5 MHz LTE uplink waveform through a modeled
+  IM2 path. Its vectors are in ``tests/cases/``.
+* ``tb/`` holds the self-checking top-level testbench, written from this
+  specification and *IM2 canceller: interface*.

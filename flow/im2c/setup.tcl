@@ -1,0 +1,102 @@
+# DESIGN
+
+set design im2c
+set build_dir build/im2c
+set report_dir $build_dir/reports
+set view_dir $build_dir/views
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# KIT
+
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set rc_setup $platform_dir/setRC.tcl
+set track_setup $platform_dir/make_tracks.tcl
+
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+set slow_lib $cell_lib_dir/sky130_fd_sc_hd__$slow_corner.lib
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__$fast_corner.lib
+
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
+set dont_use {
+  sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
+}
+set dont_use_logic {sky130_fd_sc_hd__clk* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+set dont_use_flops {sky130_fd_sc_hd__edf*}
+
+# MACROS
+
+# Run-time copies of the SRAM views are made by flow/sram_views.tcl.
+set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set sram_kit_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_lefs {}
+set sram_libs {}
+foreach master $sram_masters {
+  lappend sram_lefs $view_dir/$master.lef
+  lappend sram_libs $view_dir/${master}_TT_1p8V_25C.lib
+}
+
+# Macro rows, west to east, by instance path
+set north_macros {u_envelope.u_env_window u_fft.u_fft_delay u_bin_proc.u_fft_reorder u_align.u_rx_align}
+set south_macros {u_bin_proc.u_tx_spectra u_bin_proc.u_weights u_bin_proc.u_bin_power}
+set macro_cell u_sram
+set macro_edge_gap 50.0
+set macro_gap 60.0
+set macro_halo 4.0
+
+# SRAM top edges are set 0.8 um above a multiple of 6.9 um, which routed where other offsets overflowed.
+set macro_grid_pitch 6.9
+set macro_grid_offset 0.8
+
+# FLOORPLAN SIZE
+
+# Set at RTL freeze from the placed cell area (standard cells and taps).
+set cell_area_estimate 480000.0
+set core_utilization 0.45
+set aspect_ratio 1.5
+set core_margin_x [expr {21 * $site_width}]
+set core_margin_y [expr {4 * $row_height}]
+
+# Keep-out, south-east corner of the die
+set keepout_width_fraction 0.20
+set keepout_height_fraction 0.25
+
+# ROUTING
+
+set signal_layer_bottom met1
+set signal_layer_top met4
+set clock_layer_bottom met3
+set supply_layer_top met5
+set pin_layer_vertical met2
+set pin_layer_horizontal met3
+
+# PLACEMENT
+
+set place_density 0.55
+set place_padding 1
+set gr_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+
+# SCAN
+
+set scan_chains {
+  0 core_clk
+  1 core_clk
+  2 core_clk
+  3 core_clk
+  4 core_clk
+  5 core_clk
+  6 tx_fclk
+  7 rx_fclk
+}
+set scan_enable_port scan_en
+set test_mode_port test_mode
+set scan_and_cell sky130_fd_sc_hd__and2_1
+set sync_pattern *u_sync*

@@ -1,0 +1,72 @@
+yosys -import
+source flow/$::env(DESIGN)/setup.tcl
+set netlist $::env(NETLIST)
+file mkdir $report_dir
+
+# READ
+
+read_liberty -lib $slow_lib
+foreach lib $sram_libs {
+  read_liberty -lib $lib
+}
+read_slang --top $design {*}$::env(DESIGN_FILES)
+hierarchy -check -top $design
+
+# COARSE
+
+synth -top $design -flatten -run :fine
+opt -purge
+
+# FINE
+
+synth -top $design -run fine:check
+chformal -remove
+
+# Flops take the name of the wire that they drive, so the netlist keeps the RTL register names for equivalence.
+splitnets
+yosys rename -wire t:*DFF*
+
+# ADDERS AND LATCHES
+
+extract_fa
+techmap -map $platform_dir/cells_adders_hd.v
+techmap
+opt -fast -purge
+techmap -map $platform_dir/cells_latch_hd.v
+
+# FLOPS
+
+# Enable flops are kept out because their scan twins are slow, so enables become muxes.
+set flop_dont_use {}
+foreach pattern [concat $dont_use $dont_use_flops] {
+  lappend flop_dont_use -dont_use $pattern
+}
+dfflibmap -liberty $slow_lib {*}$flop_dont_use
+opt
+setundef -zero
+
+# LOGIC
+
+set abc_constraints $build_dir/abc.constr
+set out [open $abc_constraints w]
+puts $out "set_driving_cell sky130_fd_sc_hd__buf_1"
+puts $out "set_load 0.005"
+close $out
+set logic_dont_use {}
+foreach pattern [concat $dont_use $dont_use_logic] {
+  lappend logic_dont_use -dont_use $pattern
+}
+abc -liberty $slow_lib -constr $abc_constraints -D 11111 {*}$logic_dont_use
+splitnets -ports
+opt_clean -purge
+
+# TIES AND PORT BUFFERS
+
+hilomap -singleton -hicell [lindex $tie_cell 0] [lindex $tie_cell 1] -locell [lindex $tie_cell 0] [lindex $tie_cell 2]
+insbuf -buf sky130_fd_sc_hd__buf_4 A X
+
+# REPORT AND WRITE
+
+tee -o $report_dir/synth_check.rpt check -assert -mapped
+tee -o $report_dir/synth_stat.rpt stat -liberty $slow_lib
+write_verilog -noexpr -nohex -nodec $netlist
