@@ -155,12 +155,29 @@ address at a time.
 Fixed-point choices
 -------------------
 
-The shifts were chosen with the reference model on the generated LTE
-uplink waveform (see *Verification*). They keep every stored quantity near
-the top of its range at the nominal transmit level: the envelope fills
-about 15 bits at its peaks, non-DC bins of ``X`` sit some 40 dB above the
-rounding noise of the eight halving stages, and ``e << E_SHIFT`` gives T3 a
-16-bit input.
+We chose the shifts and the register defaults with the reference model on
+the generated LTE uplink waveform (see *Verification*). At the nominal
+transmit level of -12 dBFS RMS and ``ENV_SHIFT`` = 6 the envelope has a
+mean near 4,100 and peaks near 22,000, so ``X(0)`` is about 4,100 and the
+other bins of ``X`` are about 170 RMS.
+
+* ``PW_SHIFT`` = 10 puts the power of the DC bin near 16,000, which leaves
+  3 dB of transmit level before ``usat16`` clips it. The other bins smooth
+  to a power of about 12.
+* ``DELTA`` = 48 is larger than the power of every bin except DC, so those
+  bins take nearly the same step and only the DC bin is normalized by its
+  own power. A step normalized bin by bin is unstable with this envelope,
+  because the gradient constraint leaks the updates of the other bins into
+  ``W(0)``, which multiplies the large ``X(0)``.
+* ``WX_SHIFT`` = 7 puts the weights of the modeled path near 900 RMS and
+  1,700 at the peak, about 25 dB below saturation. Note that ``Z(0)`` of
+  T2 limits the DC term of the replica to 128 LSB per component for any
+  shift (71 and 32 LSB in the vectors).
+* ``C_SHIFT`` = 5 keeps ``Cs`` of the DC bin within 18 bits while the DC
+  error is large (about 82,000 for an error of 80 LSB).
+* ``MU0`` = 16384 with ``M_SHIFT`` = 0 leaves a factor of four above the
+  default in the 16-bit register.
+* ``POWER_SHIFT`` = 5 smooths the bin power over about 32 blocks.
 
 .. list-table::
    :header-rows: 1
@@ -170,17 +187,31 @@ rounding noise of the eight halving stages, and ``e << E_SHIFT`` gives T3 a
    * - ``ENV_SHIFT`` (register default)
      - 6
    * - ``PW_SHIFT``
-     - to be set from the model
+     - 10
    * - ``WX_SHIFT``
-     - to be set from the model
+     - 7
    * - ``E_SHIFT``
      - 4
    * - ``C_SHIFT``
-     - to be set from the model
+     - 5
    * - ``M_SHIFT``
-     - to be set from the model
-   * - ``MU0``, ``DELTA``, ``POWER_SHIFT`` (register defaults)
-     - to be set from the model
+     - 0
+   * - ``MU0`` (register default)
+     - 16384 (0x4000)
+   * - ``DELTA`` (register default)
+     - 48 (0x0030)
+   * - ``POWER_SHIFT`` (register default)
+     - 5
+
+With these values the model reaches 30.3 dB at block 24 with ``RX_LAG`` = 0
+and 29.9 dB with ``RX_LAG`` = 96, and stays above 29 dB through block 63.
+On ten other waveform seeds the lowest figure at block 24 is 27.6 dB. These
+runs start with zeros in the older half of the first window, so the first
+bin powers are low and the early steps large. After an adaptation reset in
+mid-traffic the first window is full, and the figure at block 24 falls to
+between 11.8 and 29.7 dB over the same seeds. Past block 64 some seeds dip
+to about 11 dB for a few blocks after the modulation changes. Both come
+from the leak into ``W(0)``.
 
 Block schedule
 ==============

@@ -9,7 +9,7 @@ read_liberty -lib $slow_lib
 foreach lib $sram_libs {
   read_liberty -lib $lib
 }
-read_slang --top $design {*}$::env(DESIGN_FILES)
+read_slang --top $design --ignore-assertions {*}$::env(DESIGN_FILES)
 hierarchy -check -top $design
 
 # COARSE
@@ -21,6 +21,7 @@ opt -purge
 
 synth -top $design -run fine:check
 chformal -remove
+delete t:\$print
 
 # Flops take the name of the wire that they drive, so the netlist keeps the RTL register names for equivalence.
 splitnets
@@ -57,7 +58,7 @@ foreach pattern [concat $dont_use $dont_use_logic] {
   lappend logic_dont_use -dont_use $pattern
 }
 abc -liberty $slow_lib -constr $abc_constraints -D 11111 {*}$logic_dont_use
-splitnets -ports
+splitnets
 opt_clean -purge
 
 # TIES AND PORT BUFFERS

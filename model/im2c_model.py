@@ -148,6 +148,19 @@ class Constants:
     power_shift: int
 
 
+DEFAULTS = Constants(
+    env_shift=6,
+    pw_shift=10,
+    wx_shift=7,
+    e_shift=4,
+    c_shift=5,
+    m_shift=0,
+    mu0=16384,
+    delta=48,
+    power_shift=5,
+)
+
+
 def envelope(i, q, env_shift):
     i = np.asarray(i, dtype=np.int64)
     q = np.asarray(q, dtype=np.int64)
@@ -225,11 +238,11 @@ class BlockState:
     g_im: np.ndarray = None
 
 
-def run_blocks(tx_i, tx_q, rx_i, rx_q, rx_lag, constants, first_paired=1, stale=None):
-    """Cancel rx against tx, block by block, and return the output stream and the block states.
+def run_blocks(tx_i, tx_q, rx_i, rx_q, rx_lag, constants=DEFAULTS, stale=None):
+    """Return the output stream and the state of every block.
 
-    Receive sample 128 n + rx_lag + j pairs with envelope sample 128 n + j. The stale half of
-    the window of block 0 is taken from stale (zeros by default).
+    Receive sample 128 n + rx_lag + j pairs with envelope sample 128 n + j. Block 0 is the
+    first block after a clear, and the older half of its window is stale (zeros by default).
     """
     env = envelope(tx_i, tx_q, constants.env_shift)
     if stale is None:
@@ -252,8 +265,11 @@ def run_blocks(tx_i, tx_q, rx_i, rx_q, rx_lag, constants, first_paired=1, stale=
         window = env[HALF * n: HALF * n + POINTS]
         x_re, x_im = engine(window, zeros)
         power = smooth_power(power, bin_power(x_re, x_im, constants.pw_shift), constants.power_shift)
+        # Block 0 is never paired, since the older half of its window is stale
         base = HALF * n + rx_lag
-        paired = n >= first_paired and base + HALF <= len(rx_i)
+        paired = n >= 1
+        if paired and base + HALF > len(rx_i):
+            raise ValueError(f"block {n} needs receive samples up to {base + HALF - 1}")
         block = BlockState(n, paired, x_re, x_im, power)
         blocks.append(block)
 

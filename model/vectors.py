@@ -30,6 +30,8 @@ def read_pairs(path, bits):
             raise ValueError(f"{path}: bad line {line!r}")
         values.append([int(field, 16) for field in fields])
     values = np.array(values, dtype=np.int64)
+    if values.size == 0 or values.max() >= 1 << bits:
+        raise ValueError(f"{path}: empty or wider than {bits} bits")
     values = np.where(values >= 1 << (bits - 1), values - (1 << bits), values)
     return values[:, 0], values[:, 1]
 
@@ -50,11 +52,18 @@ def engine_frames():
     dc[1, :] = -20000
     frames.append(("dc", False, dc))
 
-    full_scale = random.randint(-32768, 32768, size=(2, im2c.POINTS)).astype(np.int64)
-    frames.append(("random_forward", False, full_scale))
+    uniform = random.randint(-32768, 32768, size=(2, im2c.POINTS)).astype(np.int64)
+    frames.append(("random_forward", False, uniform))
 
-    full_scale = random.randint(-32768, 32768, size=(2, im2c.POINTS)).astype(np.int64)
-    frames.append(("random_inverse", True, full_scale))
+    uniform = random.randint(-32768, 32768, size=(2, im2c.POINTS)).astype(np.int64)
+    frames.append(("random_inverse", True, uniform))
+
+    # Components at either extreme drive some twiddle products into saturation
+    extreme = random.choice([-32768, 32767], size=(2, im2c.POINTS)).astype(np.int64)
+    frames.append(("full_scale_forward", False, extreme))
+
+    extreme = random.choice([-32768, 32767], size=(2, im2c.POINTS)).astype(np.int64)
+    frames.append(("full_scale_inverse", True, extreme))
 
     tone = 20000 * np.exp(2j * np.pi * 5 * points / im2c.POINTS)
     tone += 8000 * np.exp(-2j * np.pi * 37 * points / im2c.POINTS)

@@ -16,7 +16,7 @@ package im2c_pkg;
 
   // PIPELINE LATENCIES
   localparam int P_IN = 10;                  // issue to engine input
-  localparam int L_E = 276;                  // engine input to first output
+  localparam int L_E = 277;                  // engine input to first output
   localparam int LAMBDA = P_IN + L_E;
   localparam int P_W = 6;                    // engine output to memory write, at most
 
@@ -32,17 +32,18 @@ package im2c_pkg;
   localparam int RELEASE_DELAY = 2936;
 
   // FIXED-POINT SHIFTS
-  localparam int PW_SHIFT = 15;
-  localparam int WX_SHIFT = 5;
+  localparam int PW_SHIFT = 10;
+  localparam int WX_SHIFT = 7;
   localparam int E_SHIFT = 4;
-  localparam int C_SHIFT = 8;
-  localparam int M_SHIFT = 8;
+  localparam int C_SHIFT = 5;
+  localparam int M_SHIFT = 0;
+  localparam int DC_SHIFT = 9;                // bin 0 update, taken around the constraint
 
   // REGISTER DEFAULTS
   localparam logic [15:0] ID_VALUE = 16'h0C21;
   localparam logic [15:0] MU0_RESET = 16'h4000;
-  localparam logic [15:0] DELTA_RESET = 16'h0010;
-  localparam logic [2:0] POWER_SHIFT_RESET = 3'd2;
+  localparam logic [15:0] DELTA_RESET = 16'h0030;
+  localparam logic [2:0] POWER_SHIFT_RESET = 3'd5;
   localparam logic [3:0] ENV_SHIFT_RESET = 4'd6;
 
   // BIT REVERSAL

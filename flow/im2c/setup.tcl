@@ -69,6 +69,12 @@ set core_margin_y [expr {4 * $row_height}]
 set keepout_width_fraction 0.20
 set keepout_height_fraction 0.25
 
+# CONSTRAINTS
+
+# The flow times the functional mode. Shift has slack to spare at 40 ns and is judged at sign-off.
+set flow_sdc constraints/im2c_func.sdc
+set output_clock_port out_fclk
+
 # ROUTING
 
 set signal_layer_bottom met1
@@ -83,6 +89,12 @@ set pin_layer_horizontal met3
 set place_density 0.55
 set place_padding 1
 set gr_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+
+# Lane flops are set this far inside the die edge, each next flop of a port a step further in.
+set lane_port_patterns {tx_* rx_* out_*}
+set lane_clock_ports {tx_fclk rx_fclk out_fclk}
+set lane_flop_inward 16.0
+set lane_flop_spacing 14.0
 
 # SCAN
 
@@ -99,4 +111,5 @@ set scan_chains {
 set scan_enable_port scan_en
 set test_mode_port test_mode
 set scan_and_cell sky130_fd_sc_hd__and2_1
-set sync_pattern *u_sync*
+set sync_patterns {*u_sync* *u_reset_*}
+set scan_column_width 40.0

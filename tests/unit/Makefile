@@ -4,7 +4,7 @@ BUILD := $(ROOT)/build/unit
 RTL := $(ROOT)/rtl
 PDK_ROOT ?= /opt/pdk
 SRAM_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
-VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
+VERILATOR_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4
 
 UNITS :=
 

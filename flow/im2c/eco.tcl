@@ -1,0 +1,1 @@
+# ECO rounds on the routed database: read the sign-off parasitics, repair, place and route the changed nets incrementally.

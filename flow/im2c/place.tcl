@@ -1,0 +1,41 @@
+source flow/im2c/setup.tcl
+source flow/lib/flow.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/place.tcl
+set_thread_count $threads
+
+open_stage 2_floorplan
+
+# ROUTING ESTIMATE
+
+# The placer reads these adjustments too, so they stay mild on the lower layers to avoid inflating cells.
+foreach {layer adjustment} $gr_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL PLACEMENT
+
+set_placement_padding -global -left $place_padding -right $place_padding
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_placement -density $place_density \
+  -pad_left $place_padding -pad_right $place_padding
+
+# LANE GROUPS
+
+# Capture flops of each input lane, and the output launch flops, are set beside their pins, so that
+# each lane's tree stays short and its port paths match.
+set lane_ports {}
+foreach pattern $lane_port_patterns {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [$bterm getName] ni $lane_clock_ports} {
+      lappend lane_ports [$bterm getName]
+    }
+  }
+}
+puts "lane groups: [place_beside_pins $lane_ports $lane_flop_inward $lane_flop_spacing] flops moved beside their pins"
+
+# REPORT AND SAVE
+
+estimate_parasitics -placement
+report_stage 3_1_place_gp
+save_stage 3_1_place_gp

@@ -1,0 +1,88 @@
+# VIEWS
+
+proc read_physical_views {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::sram_lefs {
+    read_lef $lef
+  }
+}
+
+# Slow and fast corners, each with its own cell view and the typical SRAM view.
+proc read_timing_views {} {
+  define_corners slow fast
+  read_liberty -corner slow $::slow_lib
+  read_liberty -corner fast $::fast_lib
+  foreach lib $::sram_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+  }
+}
+
+proc apply_dont_use {} {
+  foreach pattern $::dont_use {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+}
+
+# OUTPUT CLOCK
+
+# The cells between core_clk and the forwarded clock port, walked back from the port.
+proc output_clock_cells {port} {
+  set cells {}
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    lappend cells $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $cells
+}
+
+# STAGES
+
+proc open_stage {stage} {
+  read_timing_views
+  read_db $::build_dir/$stage.odb
+  apply_dont_use
+  read_sdc $::flow_sdc
+  source $::rc_setup
+  set_routing_layers -signal $::signal_layer_bottom-$::signal_layer_top \
+    -clock $::clock_layer_bottom-$::signal_layer_top
+}
+
+proc save_stage {stage} {
+  write_db $::build_dir/$stage.odb
+}
+
+# REPORTS
+
+# Worst and total slack at each corner, design area, and the worst path of each corner, into one report.
+proc report_stage {stage} {
+  file mkdir $::report_dir
+  set out [open $::report_dir/$stage.rpt w]
+  puts $out "stage $stage"
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $out [format "%-5s setup wns %8.3f tns %10.3f   hold wns %8.3f tns %10.3f" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  close $out
+  report_design_area >> $::report_dir/$stage.rpt
+  report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+    -format end >> $::report_dir/$stage.rpt
+  report_checks -scenes slow -path_delay max -fields {slew cap fanout} >> $::report_dir/$stage.rpt
+  report_checks -scenes fast -path_delay min >> $::report_dir/$stage.rpt
+  puts [exec head -3 $::report_dir/$stage.rpt]
+}

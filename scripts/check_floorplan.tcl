@@ -1,0 +1,228 @@
+source $::env(CHECK_SETUP)
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set failures 0
+
+proc result {item ok detail} {
+  if {$ok} {
+    puts "PASS $item: $detail"
+  } else {
+    puts "FAIL $item: $detail"
+    incr ::failures
+  }
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
+}
+
+set die [$block getDieArea]
+set die_width [to_um [$die xMax]]
+set die_height [to_um [$die yMax]]
+
+# ROUTING LAYERS
+
+# The settings must match the specification's layers in the locked limits.
+set limits [read [open signoff/$design.limits.toml]]
+regexp {\ntop_layer\s*=\s*"([^"]+)"} $limits -> limit_top
+regexp {\ntop_supply_layer\s*=\s*"([^"]+)"} $limits -> limit_supply
+set layer_levels {met1 1 met2 2 met3 3 met4 4 met5 5}
+set layers_ok [expr {$signal_layer_bottom eq "met1" && $signal_layer_top eq $limit_top
+  && $supply_layer_top eq $limit_supply
+  && [dict get $layer_levels $clock_layer_bottom] <= [dict get $layer_levels $limit_top]
+  && [dict get $layer_levels $pin_layer_vertical] <= [dict get $layer_levels $limit_top]
+  && [dict get $layer_levels $pin_layer_horizontal] <= [dict get $layer_levels $limit_top]}]
+result "routing layers" $layers_ok \
+  "signals $signal_layer_bottom-$signal_layer_top, clocks from $clock_layer_bottom, pins $pin_layer_vertical and $pin_layer_horizontal, supply to $supply_layer_top; limits $limit_top and $limit_supply"
+
+# UTILIZATION
+
+set keepout_x0 [um [expr {$die_width * (1.0 - $keepout_width_fraction)}]]
+set keepout_y1 [um [expr {$die_height * $keepout_height_fraction}]]
+set core [$block getCoreArea]
+set core_area [expr {[to_um [$core dx]] * [to_um [$core dy]]
+  - [to_um [expr {[$core xMax] - $keepout_x0}]] * [to_um [expr {$keepout_y1 - [$core yMin]}]]}]
+set cell_area 0.0
+set macro_area 0.0
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getName] eq $tap_master} {
+    set tap_area [expr {$tap_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
+result utilization [expr {$utilization <= $core_utilization + 0.05}] [format \
+  "%.1f%% of %.0f um2 (cells %.0f, taps %.0f, macros %.0f), target %.0f%%" [expr {100 * $utilization}] \
+  $core_area $cell_area $tap_area $macro_area [expr {100 * $core_utilization}]]
+
+# KEEP-OUT
+
+set inside {}
+foreach row [$block getRows] {
+  if {[overlaps [$row getBBox] $keepout_x0 0 [$die xMax] $keepout_y1]} {
+    lappend inside "row [$row getName]"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [overlaps [$inst getBBox] $keepout_x0 0 [$die xMax] $keepout_y1]} {
+    lappend inside "instance [$inst getName]"
+  }
+}
+set routed 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {![$box isVia] && [$layer getName] ne $supply_layer_top
+          && [overlaps $box $keepout_x0 0 [$die xMax] $keepout_y1]} {
+        lappend inside "[$layer getName] shape of [$net getName]"
+      }
+    }
+  }
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[overlaps $box $keepout_x0 0 [$die xMax] $keepout_y1]
+          && [[$box getTechLayer] getName] ne $supply_layer_top} {
+        lappend inside "pin [$bterm getName]"
+      }
+    }
+  }
+}
+result keep-out [expr {![llength $inside]}] \
+  "[llength $inside] rows, instances or met1-met4 shapes inside [lrange $inside 0 4]"
+
+# Routed signal wires are not traced here yet, so a routed database fails this item.
+result "keep-out wires" [expr {$routed == 0}] "$routed routed signal nets"
+
+# PINS
+
+proc pin_center {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc pin_side {name} {
+  lassign [pin_center $name] x y
+  set die [[ord::get_db_block] getDieArea]
+  if {$y >= [to_um [$die yMax]] - 1.0} {return north}
+  if {$y <= [to_um [$die yMin]] + 1.0} {return south}
+  if {$x <= [to_um [$die xMin]] + 1.0} {return west}
+  if {$x >= [to_um [$die xMax]] - 1.0} {return east}
+  return inside
+}
+
+set clock_gap_x0 [to_um [[[find_macro [lindex $north_macros 1]] getBBox] xMax]]
+set clock_gap_x1 [to_um [[[find_macro [lindex $north_macros 2]] getBBox] xMin]]
+set rx_x0 [to_um [[[find_macro [lindex $south_macros end]] getBBox] xMax]]
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![llength [$bterm getBPins]]} {
+    lappend misplaced "$name unplaced"
+    continue
+  }
+  lassign [pin_center $name] x y
+  set side [pin_side $name]
+  switch -glob $name {
+    tx_* {set ok [expr {$side eq "west"}]}
+    rx_* {set ok [expr {$side eq "south" && $x > $rx_x0 && $x < [to_um $keepout_x0]}]}
+    out_* {set ok [expr {$side eq "east" && $y > [to_um $keepout_y1]}]}
+    core_clk - rst_n {set ok [expr {$side eq "north" && $x > $clock_gap_x0 && $x < $clock_gap_x1}]}
+    default {set ok [expr {$side eq "north"}]}
+  }
+  if {!$ok} {
+    lappend misplaced "$name $side [format %.1f,%.1f $x $y]"
+  }
+}
+result "pin sides" [expr {![llength $misplaced]}] "[llength $misplaced] misplaced [lrange $misplaced 0 5]"
+
+# MACROS
+
+set wrong {}
+foreach {paths orient side} [list $north_macros MX north $south_macros R0 south] {
+  foreach path $paths {
+    set inst [find_macro $path]
+    set box [$inst getBBox]
+    set top [to_um [$box yMax]]
+    set offset [expr {fmod($top - $macro_grid_offset + 1e-6, $macro_grid_pitch)}]
+    set half [expr {([$box yMin] + [$box yMax]) / 2 > [$die yMax] / 2 ? "north" : "south"}]
+    if {[$inst getOrient] ne $orient || $half ne $side || $offset > 0.01
+        || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend wrong "$path [$inst getOrient] $half top $top [$inst getPlacementStatus]"
+    }
+  }
+}
+result "macro rows" [expr {![llength $wrong]}] \
+  "north row MX, south row R0, fixed, tops 0.8 um above a multiple of 6.9 um; wrong: $wrong"
+
+# SCAN CHAINS
+
+# Each chain is traced from its scan_in port through SCD and Q to the AND gate that drives scan_out.
+set chained 0
+set chain_faults {}
+foreach {chain domain} $scan_chains {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set last NULL
+  set domains {}
+  while {$net ne "NULL"} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    incr length
+    set last $next
+    lappend domains [lindex [clock_source [clock_pin $next]] 0]
+    set net [[$next findITerm Q] getNet]
+  }
+  set chained [expr {$chained + $length}]
+  set gate_ok 0
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  if {$out_net ne "NULL" && $net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set gate [$iterm getInst]
+      if {[[$gate getMaster] getName] eq $scan_and_cell && [[$gate findITerm X] getNet] eq $out_net
+          && [[$gate findITerm B] getNet] eq [[$block findBTerm $test_mode_port] getNet]} {
+        set gate_ok 1
+      }
+    }
+  }
+  set domains [lsort -unique $domains]
+  if {$length == 0 || !$gate_ok || $domains ne [list $domain]
+      || [sync_first_stage $last $sync_patterns]} {
+    lappend chain_faults "chain $chain: $length flops, domains $domains, gate $gate_ok"
+  }
+  puts [format "  chain %d %-9s %5d flops" $chain $domain $length]
+}
+set flops [llength [scan_flops]]
+result "scan chains" [expr {![llength $chain_faults] && $chained == $flops}] \
+  "[expr {[llength $scan_chains] / 2}] chains hold $chained of $flops scan flops; [join $chain_faults {; }]"
+
+# VERDICT
+
+if {$failures} {
+  puts "check_floorplan: $failures items failed"
+  exit 1
+}
+puts "check_floorplan: all items passed"
