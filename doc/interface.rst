@@ -315,8 +315,9 @@ block since that note, the block is paired with receive samples from the
 noted count plus ``RX_LAG`` onwards. Every later block is then paired with
 the next 128 receive samples. A lane reset of either lane, ``rst_n``, a
 write to ``RX_LAG`` and a realignment marker each disturb the block under
-way and make new pairing pending. Block 0 after a transmit lane reset is
-never paired, because its window holds 128 samples from before the reset.
+way and make new pairing pending. Block 0 after ``rst_n`` or a transmit
+lane reset is never paired. Its window reads zeros in place of the 128
+older samples, which come from before the reset.
 
 Because the lanes are asynchronous, the noted count can differ by one from
 the count that a later or earlier sampling would have given. Once taken,

@@ -56,6 +56,12 @@ weights before T2 of block ``n+2`` reads them and after T2 of block
 ``n+1`` has read them, so a block's error first shapes the block after
 next, as the requirements fix.
 
+Bin 0 takes its update around the constraint, straight from its own T4
+input. Through T4 and T5 the constraint adds a share of every other bin's
+update to ``W(0)``. Because ``W(0)`` multiplies ``X(0)``, the envelope
+mean, which is about 24 times the other bins, that leak disturbed the DC
+term of the replica whenever the envelope spectrum changed.
+
 Transform engine arithmetic
 ===========================
 
@@ -121,7 +127,7 @@ values below are those chosen with the reference model (see
    * - Envelope
      - ``x = min((I*I + Q*Q) >> ENV_SHIFT, 32767)``, real, imaginary 0; ``ENV_SHIFT`` is a register (default 6)
    * - T1 input
-     - window point ``i``: the ``i``-th oldest of the last 256 envelope samples
+     - window point ``i``: the ``i``-th oldest of the last 256 envelope samples; in block 0 after ``rst_n`` or a transmit lane reset, points 0 to 127 are 0
    * - T1 output
      - ``X_n`` at address ``t`` of the block's bank of ``u_tx_spectra``
    * - Bin power
@@ -141,7 +147,7 @@ values below are those chosen with the reference model (see
    * - T5 input
      - points 0 to 127 are ``phi_n``; points 128 to 255 are 0
    * - Update
-     - ``W = sat16(W + G)``; after a clear, ``W = 0``
+     - ``W(k) = sat16(W(k) + G(k))`` for ``k`` = 1 to 255; ``W(0) = sat16(W(0) + (Z4(0) >>> DC_SHIFT))``, where ``Z4(0)`` is point 0 (bin 0) of the same block's T4 input; after a clear, ``W = 0``
 
 ``RECIP[f] = round(2^15 / (1 + (f + 0.5)/64))`` for ``f`` = 0 to 63, so
 ``1/q`` is close to ``RECIP[f] 2^-(15+b)`` and ``mu = MU0/q`` close to
@@ -161,23 +167,27 @@ transmit level of -12 dBFS RMS and ``ENV_SHIFT`` = 6 the envelope has a
 mean near 4,100 and peaks near 22,000, so ``X(0)`` is about 4,100 and the
 other bins of ``X`` are about 170 RMS.
 
-* ``PW_SHIFT`` = 10 puts the power of the DC bin near 16,000, which leaves
-  3 dB of transmit level before ``usat16`` clips it. The other bins smooth
-  to a power of about 12.
-* ``DELTA`` = 48 is larger than the power of every bin except DC, so those
-  bins take nearly the same step and only the DC bin is normalized by its
-  own power. A step normalized bin by bin is unstable with this envelope,
-  because the gradient constraint leaks the updates of the other bins into
-  ``W(0)``, which multiplies the large ``X(0)``.
+* ``PW_SHIFT`` = 10 puts the power of the DC bin near 16,600 (18,800 in the
+  highest block), which leaves about 3 dB of transmit level before
+  ``usat16`` clips it. The other bins have a power of about 25.
 * ``WX_SHIFT`` = 7 puts the weights of the modeled path near 900 RMS and
-  1,700 at the peak, about 25 dB below saturation. Note that ``Z(0)`` of
-  T2 limits the DC term of the replica to 128 LSB per component for any
-  shift (71 and 32 LSB in the vectors).
+  1,730 at the peak, about 25 dB below saturation.
 * ``C_SHIFT`` = 5 keeps ``Cs`` of the DC bin within 18 bits while the DC
-  error is large (about 82,000 for an error of 80 LSB).
-* ``MU0`` = 16384 with ``M_SHIFT`` = 0 leaves a factor of four above the
-  default in the 16-bit register.
-* ``POWER_SHIFT`` = 5 smooths the bin power over about 32 blocks.
+  error is large. It reaches 89,000 at most, in the first blocks.
+* ``DC_SHIFT`` = 9 is the gain from ``Z4(0)`` to ``G(0)`` through T4 and T5
+  when every other point is zero, since T4 spreads ``Z4(0)/256`` over the
+  256 points and T5 sums 128 of them and divides by 256. Bin 0 keeps the
+  step it would have had through the constraint, without the leak.
+* ``DELTA`` = 16 is close to the power of the bins other than DC, which
+  are therefore partly normalized. The DC bin, with a power several hundred
+  times larger, is normalized by its own power.
+* ``MU0`` = 12288 sets the step of the bins other than DC, roughly
+  ``MU0/(25 + DELTA)``, to about 300. The search below did best between
+  about 250 and 450. With ``M_SHIFT`` = 0 the 16-bit register leaves a
+  factor of five above the default.
+* ``POWER_SHIFT`` = 2 smooths the bin power over about four blocks. The
+  power then settles within a few blocks after ``rst_n`` and after the
+  reload that follows an adaptation reset.
 
 .. list-table::
    :header-rows: 1
@@ -196,22 +206,57 @@ other bins of ``X`` are about 170 RMS.
      - 5
    * - ``M_SHIFT``
      - 0
+   * - ``DC_SHIFT``
+     - 9
    * - ``MU0`` (register default)
-     - 16384 (0x4000)
+     - 12288 (0x3000)
    * - ``DELTA`` (register default)
-     - 48 (0x0030)
+     - 16 (0x0010)
    * - ``POWER_SHIFT`` (register default)
-     - 5
+     - 2
 
-With these values the model reaches 30.3 dB at block 24 with ``RX_LAG`` = 0
-and 29.9 dB with ``RX_LAG`` = 96, and stays above 29 dB through block 63.
-On ten other waveform seeds the lowest figure at block 24 is 27.6 dB. These
-runs start with zeros in the older half of the first window, so the first
-bin powers are low and the early steps large. After an adaptation reset in
-mid-traffic the first window is full, and the figure at block 24 falls to
-between 11.8 and 29.7 dB over the same seeds. Past block 64 some seeds dip
-to about 11 dB for a few blocks after the modulation changes. Both come
-from the leak into ``W(0)``.
+The older half of the first window after ``rst_n`` or a transmit lane reset
+(window points 0 to 127) reads zeros, so the bin power never starts from
+unknown memory. Every run below starts from ``rst_n`` in this way.
+
+We searched ``MU0`` from 10,240 to 32,768, ``DELTA`` from 8 to 64 and
+``POWER_SHIFT`` from 1 to 5 on the waveform seed of the vectors and ten
+others, with ``RX_LAG`` = 0. Each point was judged by the lowest
+suppression over the seeds at block 24, at 24 blocks after an adaptation
+reset at block 48, 80 or 112, and by any block below 20 dB after the first
+block above it, up to block 160. The defaults sit inside a plateau. Moving
+one of them to a neighbor (``MU0`` 10,240 or 14,336, ``DELTA`` 8 or 24,
+``POWER_SHIFT`` 1 or 3) keeps every figure above 27 dB with no dip below
+20 dB. ``DELTA`` = 32 gives a dip to 19.5 dB and ``MU0`` = 20,480 one to
+19.8 dB, and ``POWER_SHIFT`` = 4 or 5 lowers the weakest block between 24
+and 160 to 26.3 and 24.9 dB.
+
+With the defaults the model reaches 31.4 dB at block 24 with ``RX_LAG`` = 0
+and 31.8 dB with ``RX_LAG`` = 96. Over the seed of the vectors and ten
+others, at both offsets, block 24 is at least 31.3 dB. Every run first
+reaches 20 dB at block 16 or 17 and stays above it through block 160, and
+the weakest block from 24 to 160 is at 28.8 dB. After an adaptation reset
+in mid-traffic, at block 48, 64, 80 or 112, the suppression 24 blocks later
+is at least 29.4 dB, and 20 dB is reached again within 15 to 17 blocks.
+
+Some limits remain.
+
+* ``Z(0)`` of T2 caps the DC term of the replica at 128 LSB per component
+  for any ``WX_SHIFT``, because the T2 input saturates at 16 bits and the
+  inverse transform divides by 256. The vectors need 72 and 31 LSB, so a
+  path with a DC term about 5 dB stronger cannot be cancelled fully.
+* The power of the DC bin clips about 3 dB of transmit level above nominal
+  (2.7 dB over the highest block). Beyond that the step of bin 0 is no
+  longer normalized.
+* Since ``W(0)`` is updated outside the constraint, the weights are no
+  longer exactly a 128-tap filter. The unconstrained part of ``W(0)`` adds
+  the same multiple of the 256-sample window mean to every replica sample
+  of a block. The figures above include this effect.
+* In the first 15 to 18 blocks after a clear the T4 input saturates on many
+  bins (about 290 of the 510 components outside bin 0 in the first paired
+  block) and on bin 0 for up to six blocks, which limits the first steps.
+  After convergence it saturates rarely.
+* Every run uses the nominal transmit level and the one modeled IM2 path.
 
 Block schedule
 ==============
@@ -293,8 +338,11 @@ Each start follows from one constraint:
   ``T2 start - 256 - LAMBDA - P_W - 1 >= 225``.
 
 The table holds for ``LAMBDA`` from 257 to 298, where T3 still ends by
-cycle 1,496. The built engine has ``L_E`` = (set from the RTL), so
-``LAMBDA`` = (set), and the starts are listed in ``im2c_pkg``.
+cycle 1,496. The built engine has ``L_E`` = 277 (one input register, eight
+stages of span plus one, three twiddle multipliers of four cycles, one
+output register), so ``LAMBDA`` = 287 and the slots start at 0, 256, 545,
+801 and 1,218. T3 ends at cycle 1,473, 23 cycles before the earliest next
+period start.
 
 Memory ports by slot
 --------------------
@@ -392,8 +440,8 @@ stamped at least ``(127 - j) 11.72`` cycles before the period start (offset
 0), and its error is written by cycle ``T2 start + LAMBDA + 1 + 2
 bitrev7(j) + P_W``. The worst case is ``j`` = 3, with 1,647 cycles. Adding
 the 135-cycle read lead, 24 cycles of drift and a few cycles of crossing
-gives ``D >= T2 start + LAMBDA + 1822``. We set ``D`` in ``im2c_pkg`` with a
-margin of at least 16 cycles.
+gives ``D >= T2 start + LAMBDA + 1822`` = 2,910. We set ``D`` = 2,936 in
+``im2c_pkg``, which leaves 26 cycles.
 
 The capture-to-output latency at the pins adds the lane capture and the
 FIFO crossing (five to six core cycles) and the output register. It must

@@ -9,14 +9,14 @@ from model import waveform
 
 SEED = 7
 BLOCKS = 40
-STREAM_BLOCKS = 64
+STREAM_BLOCKS = 192
 LAGS = (0, 96)
 CASES = pathlib.Path(__file__).resolve().parents[1] / "tests" / "cases"
 
 
 # LTE CASE
 
-def lte_case(rx_lag, blocks=BLOCKS, seed=SEED, constants=im2c.DEFAULTS):
+def lte_case(rx_lag, blocks=BLOCKS, seed=SEED, constants=im2c.DEFAULTS, adapt_reset=None):
     # Levels are set over the whole stream, so a shorter case is an exact prefix of a longer one
     tx_i, tx_q = waveform.transmit_samples(np.random.RandomState(seed), im2c.HALF * STREAM_BLOCKS)
     noise_random = np.random.RandomState(seed + 1 + rx_lag)
@@ -25,7 +25,7 @@ def lte_case(rx_lag, blocks=BLOCKS, seed=SEED, constants=im2c.DEFAULTS):
     tx_i, tx_q = tx_i[: im2c.HALF * blocks], tx_q[: im2c.HALF * blocks]
     rx_end = im2c.HALF * blocks + rx_lag
     rx_i, rx_q, clean_i, clean_q = rx_i[:rx_end], rx_q[:rx_end], clean_i[:rx_end], clean_q[:rx_end]
-    out_i, out_q, states = im2c.run_blocks(tx_i, tx_q, rx_i, rx_q, rx_lag, constants)
+    out_i, out_q, states = im2c.run_blocks(tx_i, tx_q, rx_i, rx_q, rx_lag, constants, adapt_reset)
 
     suppression = []
     for state in states:

@@ -143,6 +143,7 @@ class Constants:
     e_shift: int
     c_shift: int
     m_shift: int
+    dc_shift: int
     mu0: int
     delta: int
     power_shift: int
@@ -155,9 +156,10 @@ DEFAULTS = Constants(
     e_shift=4,
     c_shift=5,
     m_shift=0,
-    mu0=16384,
-    delta=48,
-    power_shift=5,
+    dc_shift=9,
+    mu0=12288,
+    delta=16,
+    power_shift=2,
 )
 
 
@@ -217,6 +219,15 @@ def constraint_input(phi_re, phi_im):
     return np.concatenate((phi_re, zeros)), np.concatenate((phi_im, zeros))
 
 
+def bin0_gradient(g_re, g_im, z_re, z_im, dc_shift):
+    # Bin 0 takes T4 input point 0 around the constraint, which would leak every other bin into W(0)
+    g_re = g_re.copy()
+    g_im = g_im.copy()
+    g_re[0] = z_re[0] >> dc_shift
+    g_im[0] = z_im[0] >> dc_shift
+    return g_re, g_im
+
+
 def update(w_re, w_im, g_re, g_im):
     return sat16(w_re + g_re), sat16(w_im + g_im)
 
@@ -238,16 +249,15 @@ class BlockState:
     g_im: np.ndarray = None
 
 
-def run_blocks(tx_i, tx_q, rx_i, rx_q, rx_lag, constants=DEFAULTS, stale=None):
+def run_blocks(tx_i, tx_q, rx_i, rx_q, rx_lag, constants=DEFAULTS, adapt_reset=None):
     """Return the output stream and the state of every block.
 
     Receive sample 128 n + rx_lag + j pairs with envelope sample 128 n + j. Block 0 is the
-    first block after a clear, and the older half of its window is stale (zeros by default).
+    first block after rst_n, and the older half of its window reads zeros. An adaptation
+    reset taking effect at block adapt_reset clears the weights and reloads the bin power.
     """
     env = envelope(tx_i, tx_q, constants.env_shift)
-    if stale is None:
-        stale = np.zeros(HALF, dtype=np.int64)
-    env = np.concatenate((stale, env))
+    env = np.concatenate((np.zeros(HALF, dtype=np.int64), env))
     rx_i = np.asarray(rx_i, dtype=np.int64)
     rx_q = np.asarray(rx_q, dtype=np.int64)
     out_i = rx_i.copy()
@@ -256,6 +266,7 @@ def run_blocks(tx_i, tx_q, rx_i, rx_q, rx_lag, constants=DEFAULTS, stale=None):
     weights_re = np.zeros(POINTS, dtype=np.int64)
     weights_im = np.zeros(POINTS, dtype=np.int64)
     power = None
+    first_update = 0
     blocks = []
     zeros = np.zeros(POINTS, dtype=np.int64)
 
@@ -264,8 +275,10 @@ def run_blocks(tx_i, tx_q, rx_i, rx_q, rx_lag, constants=DEFAULTS, stale=None):
         # T1 and bin power
         window = env[HALF * n: HALF * n + POINTS]
         x_re, x_im = engine(window, zeros)
+        if n == adapt_reset:
+            power = None
         power = smooth_power(power, bin_power(x_re, x_im, constants.pw_shift), constants.power_shift)
-        # Block 0 is never paired, since the older half of its window is stale
+        # Block 0 is never paired, since the older half of its window holds no transmit samples
         base = HALF * n + rx_lag
         paired = n >= 1
         if paired and base + HALF > len(rx_i):
@@ -273,8 +286,12 @@ def run_blocks(tx_i, tx_q, rx_i, rx_q, rx_lag, constants=DEFAULTS, stale=None):
         block = BlockState(n, paired, x_re, x_im, power)
         blocks.append(block)
 
-        # Update of block n-2
-        if n >= 2 and blocks[n - 2].paired:
+        # Update of block n-2, discarded if its error came before the reset
+        if n == adapt_reset:
+            weights_re = zeros.copy()
+            weights_im = zeros.copy()
+            first_update = n
+        elif n - 2 >= first_update and blocks[n - 2].paired:
             weights_re, weights_im = update(weights_re, weights_im, blocks[n - 2].g_re, blocks[n - 2].g_im)
 
         if not paired:
@@ -300,8 +317,9 @@ def run_blocks(tx_i, tx_q, rx_i, rx_q, rx_lag, constants=DEFAULTS, stale=None):
         phi_re = natural_order(phi_re)[:HALF]
         phi_im = natural_order(phi_im)[:HALF]
 
-        # T5
+        # T5 and bin 0
         phi_frame_re, phi_frame_im = constraint_input(phi_re, phi_im)
-        block.g_re, block.g_im = engine(phi_frame_re, phi_frame_im)
+        g_re, g_im = engine(phi_frame_re, phi_frame_im)
+        block.g_re, block.g_im = bin0_gradient(g_re, g_im, z_re, z_im, constants.dc_shift)
 
     return out_i, out_q, blocks

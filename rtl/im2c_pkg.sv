@@ -41,9 +41,9 @@ package im2c_pkg;
 
   // REGISTER DEFAULTS
   localparam logic [15:0] ID_VALUE = 16'h0C21;
-  localparam logic [15:0] MU0_RESET = 16'h4000;
-  localparam logic [15:0] DELTA_RESET = 16'h0030;
-  localparam logic [2:0] POWER_SHIFT_RESET = 3'd5;
+  localparam logic [15:0] MU0_RESET = 16'h3000;
+  localparam logic [15:0] DELTA_RESET = 16'h0010;
+  localparam logic [2:0] POWER_SHIFT_RESET = 3'd2;
   localparam logic [3:0] ENV_SHIFT_RESET = 4'd6;
 
   // BIT REVERSAL

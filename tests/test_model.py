@@ -130,3 +130,17 @@ def test_suppression_holds_to_block_64():
     for lag in generate.LAGS:
         suppression = np.array(generate.lte_case(lag, blocks=64)["suppression"])
         assert suppression[24:].min() >= 20.0, f"lag {lag}: {suppression[24:].min():.2f} dB"
+
+
+def test_suppression_after_adaptation_reset():
+    reset = 64
+    suppression = generate.lte_case(0, blocks=reset + 25, adapt_reset=reset)["suppression"]
+    assert suppression[reset - 1] >= 20.0 and suppression[reset] < 1.0
+    assert suppression[reset + 24] >= 20.0, f"{suppression[reset + 24]:.2f} dB"
+
+
+def test_suppression_holds_to_block_160():
+    suppression = np.array(generate.lte_case(0, blocks=161)["suppression"])
+    converged = int(np.argmax(suppression >= 20.0))
+    assert 0 < converged <= 24
+    assert suppression[converged:].min() >= 20.0, f"{suppression[converged:].min():.2f} dB"

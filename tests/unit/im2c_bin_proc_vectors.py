@@ -64,7 +64,7 @@ RECIP = [round_half_up(Fraction(2**15) / (1 + Fraction(2 * f + 1, 128))) for f i
 def read_shifts(package):
     text = package.read_text()
     shifts = {}
-    for name in ("PW_SHIFT", "WX_SHIFT", "C_SHIFT", "M_SHIFT"):
+    for name in ("PW_SHIFT", "WX_SHIFT", "C_SHIFT", "M_SHIFT", "DC_SHIFT"):
         match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", text)
         if not match:
             raise SystemExit(f"{package}: no integer value for {name}")
@@ -112,6 +112,11 @@ def gradient_input(x_word, e_word, power, delta, mu0, shifts):
     return pack(saturate((cs_re * m) >> shift, 16), saturate((cs_im * m) >> shift, 16))
 
 
+def bin0_gradient(t4_word, shifts):
+    z_re, z_im = unpack(t4_word)
+    return pack(z_re >> shifts["DC_SHIFT"], z_im >> shifts["DC_SHIFT"])
+
+
 def weight_update(w_word, g_word):
     w_re, w_im = unpack(w_word)
     g_re, g_im = unpack(g_word)
@@ -135,7 +140,14 @@ def component(generator):
     return generator.randint(-(1 << magnitude), (1 << magnitude) - 1)
 
 
-def spectrum_word(generator, t):
+def spectrum_word(generator, slot, t):
+    # A large X and a small E in bin 0 keep most T4 inputs of bin 0, which bypass T5, below saturation
+    if t == 0 and slot == 1:
+        signs = (generator.choice((-1, 1)), generator.choice((-1, 1)))
+        return pack(signs[0] * generator.randint(8192, 32767), signs[1] * generator.randint(8192, 32767))
+    if t == 0 and slot == 3:
+        return pack(generator.randint(-30, 30), generator.randint(-30, 30))
+
     # A few bins are pinned at the extremes in every frame so that the power reaches 0 and 65535.
     if t % 37 == 5:
         return pack(-32768, -32768)
@@ -167,10 +179,11 @@ def run(shifts, generator):
     source_expected = []
     memory_expected = []
     previous_error_spectrum = None
+    previous_t4 = None
 
     for n, (length, mu0, delta, power_shift, clear, block_ok) in enumerate(PERIOD_SETTINGS):
         parity = (n + 1) % 2
-        frames = {slot: [spectrum_word(generator, t) for t in range(POINTS)] for slot in (1, 2, 3, 4, 5)}
+        frames = {slot: [spectrum_word(generator, slot, t) for t in range(POINTS)] for slot in (1, 2, 3, 4, 5)}
         for slot in (1, 2, 3, 4, 5):
             engine_output.extend(frames[slot])
 
@@ -190,12 +203,15 @@ def run(shifts, generator):
             power = new_power(previous, frames[1][t], clear, power_shift, shifts)
             memory[POWER_BASE + t] = with_power_half(word, parity, power)
 
-        # T5 output and weight update
+        # T5 output and weight update, bin 0 from T4 point 0 of the previous period
+        if block_ok and not clear and previous_t4 is None:
+            raise SystemExit("the first period must clear, since no T4 has run before its weight update")
         for t in range(POINTS):
             if clear:
                 memory[WEIGHTS_BASE + t] = 0
             elif block_ok:
-                memory[WEIGHTS_BASE + t] = weight_update(memory[WEIGHTS_BASE + t], frames[5][t])
+                gradient = bin0_gradient(previous_t4[0], shifts) if t == 0 else frames[5][t]
+                memory[WEIGHTS_BASE + t] = weight_update(memory[WEIGHTS_BASE + t], gradient)
 
         # T4 source
         t4 = []
@@ -219,6 +235,7 @@ def run(shifts, generator):
         source_expected.extend(t2 + t4 + t5)
         memory_expected.extend(memory)
         previous_error_spectrum = frames[3]
+        previous_t4 = t4
 
     return initial, engine_output, source_expected, memory_expected
 
