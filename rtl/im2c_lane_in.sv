@@ -125,7 +125,7 @@ module im2c_lane_in (
   logic [ENTRY_WIDTH-1:0]   head_entry;
 
   assign fifo_empty = read_pointer_gray == write_pointer_gray_sync;
-  assign fifo_pop = ~fifo_empty & ~clear;
+  assign fifo_pop = ~fifo_empty;
   assign read_pointer_next = read_pointer + 1'b1;
   assign head_entry = fifo_memory[read_pointer[ADDRESS_WIDTH-1:0]];
 

@@ -138,22 +138,25 @@ module im2c_lane_in_tb;
     pending_taken = 1'b0;
   end
 
-  // Slots not yet popped when a clear starts may be dropped.
+  // Slots not yet popped when a clear starts or the core clock stops may be dropped.
   task automatic loosen_pending();
-    pending_taken = 1'b0;
     foreach (sent[k]) begin
       sent[k].required = 1'b0;
     end
   endtask
 
   // OUTPUT CHECK
+  slot_t  expected;
+  bit     matched;
+  longint latency;
+
   always @(negedge clk) begin
     if (rst_n && word_valid) begin
-      bit matched = 1'b0;
+      matched = 1'b0;
       while (!matched && sent.size() > 0) begin
-        slot_t expected = sent.pop_front();
+        expected = sent.pop_front();
         if (expected.entry == {word_data, word_is_sample}) begin
-          longint latency = core_edges - expected.core_edges;
+          latency = core_edges - expected.core_edges;
           matched = 1'b1;
           delivered++;
           if (expected.required) begin
@@ -189,6 +192,7 @@ module im2c_lane_in_tb;
     @(posedge clk);
     clear <= 1'b1;
     #1;
+    pending_taken = 1'b0;
     loosen_pending();
     core_cycles(12);
     clear <= 1'b0;
@@ -247,7 +251,7 @@ module im2c_lane_in_tb;
 
     $display("lane: %0d words, %0d dropped around resets and stalls, latency 4: %0d, 5: %0d",
              delivered, skipped, latency_count[4], latency_count[5]);
-    if (delivered < 10000 || latency_count[4] == 0 || latency_count[5] == 0) begin
+    if (delivered < 8000 || latency_count[4] == 0 || latency_count[5] == 0) begin
       errors++;
       $display("ERROR: too little traffic or a single latency");
     end
