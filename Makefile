@@ -22,7 +22,7 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -20 $(LOGS)/$(1).log; exit $$status; fi
 endef
 
-.PHONY: all views synth floorplan place_global scan place early images check-floorplan \
+.PHONY: all views synth floorplan place_global scan place early images power-sources check-floorplan \
 	check-floorplan-selftest ci ci-flow test-function clean-flow
 
 all: place
@@ -62,14 +62,20 @@ place_global: $(BUILD)/3_1_place_gp.odb
 scan: $(BUILD)/3_2_scan.odb
 place: $(BUILD)/3_3_place_dp.odb
 
-images: $(BUILD)/3_3_place_dp.odb
-	$(call run_stage,images,env STAGES="2_floorplan 3_3_place_dp" QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl)
+images: $(BUILD)/2_floorplan.png $(BUILD)/3_3_place_dp.png
+
+$(BUILD)/%.png: $(BUILD)/%.odb flow/image.tcl
+	$(call run_stage,image_$*,env STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl)
+
+# Supply feed points for the sign-off configuration, from the floorplan's met5 straps.
+power-sources: $(BUILD)/2_floorplan.odb
+	@env SOURCES_DB=$< $(OPENROAD) flow/power_sources.tcl | grep -E '^(sources|  \[|\])'
 
 # CHECKS
 
 # Constraints and taps of the placed design, in every mode and corner.
 early: $(BUILD)/3_3_place_dp.odb
-	signoff run signoff/$(DESIGN).toml --early $<
+	signoff run signoff/$(DESIGN).toml --early $< -D design_json=$(DESIGN_JSON)
 
 check-floorplan: $(BUILD)/3_3_place_dp.odb
 	env CHECK_DB=$< CHECK_SETUP=$(SETUP) $(OPENROAD) scripts/check_floorplan.tcl
@@ -90,7 +96,7 @@ check-floorplan-selftest: $(BUILD)/3_2_scan.odb
 # The CI flow stops once the chains are stitched on the global placement.
 ci-flow: $(BUILD)/3_2_scan.odb check-floorplan-selftest
 	env CHECK_DB=$(BUILD)/3_2_scan.odb CHECK_SETUP=$(SETUP) $(OPENROAD) scripts/check_floorplan.tcl
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_2_scan.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_2_scan.odb -D design_json=$(DESIGN_JSON)
 
 test-function:
 

@@ -1,5 +1,3 @@
-# Prints the [power] sources for the sign-off configuration: both ends of every met5 strap that
-# reaches the west and east die edges, where the chip's ring feeds the block.
 source flow/$::env(DESIGN)/setup.tcl
 read_db $::env(SOURCES_DB)
 set block [ord::get_db_block]
@@ -8,6 +6,8 @@ set units [$block getDbUnitsPerMicron]
 set west [expr {[$die xMin] / double($units) + 1.0}]
 set east [expr {[$die xMax] / double($units) - 1.0}]
 
+# Both ends of every met5 strap that reaches the west and east die edges, where the chip's ring feeds
+# the block, printed as the [power] sources of the sign-off configuration.
 foreach net_name {VDD VSS} {
   set heights {}
   foreach swire [[$block findNet $net_name] getSWires] {

@@ -14,7 +14,8 @@ hierarchy -check -top $design
 
 # COARSE
 
-synth -top $design -flatten -run :fine
+# Booth-encoded multipliers halve the partial products of every im2c_cmul stage.
+synth -top $design -flatten -booth -run :fine
 opt -purge
 
 # FINE
@@ -29,9 +30,9 @@ yosys rename -wire t:*DFF*
 
 # ADDERS AND LATCHES
 
-extract_fa
-techmap -map $platform_dir/cells_adders_hd.v
-techmap
+# Carries use a Kogge-Stone prefix tree. The stock ripple chain costs 0.85 ns a bit at the slow
+# corner, so a 33-bit sum alone took 28 ns.
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
 opt -fast -purge
 techmap -map $platform_dir/cells_latch_hd.v
 

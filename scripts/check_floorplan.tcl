@@ -1,6 +1,7 @@
 source $::env(CHECK_SETUP)
 source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
+source flow/lib/place.tcl
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set failures 0
@@ -173,6 +174,43 @@ result "macro rows" [expr {![llength $wrong]}] \
 
 # SCAN CHAINS
 
+# The scan input that a net reaches, through repair buffers.
+proc next_scan_flop {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return $inst
+      }
+      if {[is_buffer $inst] && [$iterm isInputSignal] && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+# The cell that drives a port, behind port and repair buffers.
+proc port_driver {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_buffer $driver]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
 # Each chain is traced from its scan_in port through SCD and Q to the AND gate that drives scan_out.
 set chained 0
 set chain_faults {}
@@ -182,12 +220,7 @@ foreach {chain domain} $scan_chains {
   set last NULL
   set domains {}
   while {$net ne "NULL"} {
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set next [$iterm getInst]
-      }
-    }
+    set next [next_scan_flop $net]
     if {$next eq "NULL"} {
       break
     }
@@ -197,16 +230,11 @@ foreach {chain domain} $scan_chains {
     set net [[$next findITerm Q] getNet]
   }
   set chained [expr {$chained + $length}]
+  set gate [port_driver "scan_out\[$chain\]"]
   set gate_ok 0
-  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  if {$out_net ne "NULL" && $net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      set gate [$iterm getInst]
-      if {[[$gate getMaster] getName] eq $scan_and_cell && [[$gate findITerm X] getNet] eq $out_net
-          && [[$gate findITerm B] getNet] eq [[$block findBTerm $test_mode_port] getNet]} {
-        set gate_ok 1
-      }
-    }
+  if {$gate ne "NULL" && $last ne "NULL" && [[$gate getMaster] getName] eq $scan_and_cell
+      && [[$gate findITerm B] getNet] eq [[$block findBTerm $test_mode_port] getNet]} {
+    set gate_ok 1
   }
   set domains [lsort -unique $domains]
   if {$length == 0 || !$gate_ok || $domains ne [list $domain]

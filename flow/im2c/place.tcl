@@ -8,7 +8,7 @@ open_stage 2_floorplan
 
 # ROUTING ESTIMATE
 
-# The placer reads these adjustments too, so they stay mild on the lower layers to avoid inflating cells.
+# Capacity is held back most on met1 and met2, where the channels around the SRAMs crowd first.
 foreach {layer adjustment} $gr_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -33,6 +33,9 @@ foreach pattern $lane_port_patterns {
   }
 }
 puts "lane groups: [place_beside_pins $lane_ports $lane_flop_inward $lane_flop_spacing] flops moved beside their pins"
+
+# The forwarded clock's delay and driver sit beside out_fclk, on the launch flops' side of the die.
+place_beside_pin [output_clock_cells $output_clock_port] $output_clock_port $lane_flop_inward $lane_flop_spacing
 
 # REPORT AND SAVE
 

@@ -76,6 +76,13 @@ foreach domain $domains {
 close $chain_report
 puts [exec cat $report_dir/scan_chains.rpt]
 
+# LEGALIZE
+
+# The stitched placement is legalized here, so that CI judges a legal database without repair.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+
 # REPORT AND SAVE
 
 report_stage 3_2_scan

@@ -26,6 +26,7 @@ set site_width 0.46
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
+set port_buffer sky130_fd_sc_hd__buf_4
 set dont_use {
   sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
 }

@@ -78,11 +78,20 @@ proc report_stage {stage} {
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
   }
+  set cells 0
+  set taps 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::tap_master} {
+      incr taps
+    } elseif {![[$inst getMaster] isBlock]} {
+      incr cells
+    }
+  }
+  puts $out [format "cells %d  taps %d  design area %.0f um2" $cells $taps [expr {[rsz::design_area] * 1e12}]]
   close $out
-  report_design_area >> $::report_dir/$stage.rpt
   report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} \
     -format end >> $::report_dir/$stage.rpt
   report_checks -scenes slow -path_delay max -fields {slew cap fanout} >> $::report_dir/$stage.rpt
   report_checks -scenes fast -path_delay min >> $::report_dir/$stage.rpt
-  puts [exec head -3 $::report_dir/$stage.rpt]
+  puts [exec head -4 $::report_dir/$stage.rpt]
 }

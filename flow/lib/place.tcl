@@ -40,33 +40,38 @@ proc port_flops {port} {
   return [lsort -unique $flops]
 }
 
-# Moves the flops of each port to just inside the die edge opposite its pin, a column of them a port,
-# for the detailed placer to legalize.
-proc place_beside_pins {ports inward spacing} {
+# Moves cells to just inside the die edge opposite a pin, each next one a step further in, for the
+# detailed placer to legalize.
+proc place_beside_pin {insts port inward spacing} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set edge [um 2.0]
+  set step 0
+  foreach inst $insts {
+    set depth [um [expr {$inward + $step * $spacing}]]
+    if {$x <= [$die xMin] + $edge} {
+      set location [list [expr {[$die xMin] + $depth}] $y]
+    } elseif {$x >= [$die xMax] - $edge} {
+      set location [list [expr {[$die xMax] - $depth - [[$inst getMaster] getWidth]}] $y]
+    } elseif {$y <= [$die yMin] + $edge} {
+      set location [list $x [expr {[$die yMin] + $depth}]]
+    } else {
+      set location [list $x [expr {[$die yMax] - $depth}]]
+    }
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    incr step
+  }
+  return $step
+}
+
+proc place_beside_pins {ports inward spacing} {
   set moved 0
   foreach port $ports {
-    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set step 0
-    foreach inst [port_flops $port] {
-      set depth [um [expr {$inward + $step * $spacing}]]
-      if {$x <= [$die xMin]} {
-        set location [list [expr {[$die xMin] + $depth}] $y]
-      } elseif {$x >= [$die xMax]} {
-        set location [list [expr {[$die xMax] - $depth - [[$inst getMaster] getWidth]}] $y]
-      } elseif {$y <= [$die yMin]} {
-        set location [list $x [expr {[$die yMin] + $depth}]]
-      } else {
-        set location [list $x [expr {[$die yMax] - $depth}]]
-      }
-      $inst setLocation {*}$location
-      $inst setPlacementStatus PLACED
-      incr step
-      incr moved
-    }
+    incr moved [place_beside_pin [port_flops $port] $port $inward $spacing]
   }
   return $moved
 }
