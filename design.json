@@ -63,7 +63,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=drift",
+      "+test=lag96",
+      "+test=packets",
+      "+test=reset_core",
+      "+test=reset_tx",
+      "+test=reset_rx",
+      "+test=reset_adapt",
+      "+test=lane_edges",
+      "+test=faults"
     ]
   },
   "spec": "doc/plan.rst",
