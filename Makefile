@@ -23,7 +23,7 @@ define run_stage
 endef
 
 .PHONY: all views synth floorplan place_global scan place early images power-sources check-floorplan \
-	check-floorplan-selftest ci ci-flow test-function clean-flow
+	check-floorplan-selftest ci ci-flow test-function test-model test-units clean-flow
 
 all: place
 
@@ -98,7 +98,15 @@ ci-flow: $(BUILD)/3_2_scan.odb check-floorplan-selftest
 	env CHECK_DB=$(BUILD)/3_2_scan.odb CHECK_SETUP=$(SETUP) $(OPENROAD) scripts/check_floorplan.tcl
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_2_scan.odb -D design_json=$(DESIGN_JSON)
 
-test-function:
+# Model, unit testbenches, then the sign-off's own function checks on the RTL.
+test-function: test-model test-units
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/function -D design_json=$(DESIGN_JSON)
+
+test-model:
+	python3 -m pytest -q tests/test_model.py
+
+test-units:
+	$(MAKE) -C tests/unit all
 
 ci: ci-flow test-function
 

@@ -142,9 +142,9 @@ to 1.8 ns after each edge of its forwarded clock at the pins.
      - idle
 
 In normal traffic each lane carries one sample every eight slots
-(7.68 Msps). The two front ends share one reference, so the lanes have the
-same rate and an unknown phase. Packets may fill every other transmit slot
-without limit.
+(7.68 Msps). Samples on one lane must be at least seven slots apart. The
+two front ends share one reference, so the lanes have the same rate and an
+unknown phase. Packets may fill every transmit slot between samples.
 
 A realignment marker on the receive lane requests new pairing of receive
 samples with transmit blocks, as a lane reset does (see *Pairing*).
@@ -241,7 +241,7 @@ Registers
      - ``ID``
      - read
      - 0x0C21
-     - block identifier
+     - 15:0 block identifier
    * - 0x01
      - ``CONTROL``
      - read, write
@@ -256,12 +256,12 @@ Registers
      - ``MU0``
      - read, write
      - see *IM2 canceller: specification*
-     - step numerator
+     - 15:0 step numerator
    * - 0x04
      - ``DELTA``
      - read, write
      - see *IM2 canceller: specification*
-     - regularization added to the bin power
+     - 15:0 regularization added to the bin power
    * - 0x05
      - ``SHIFTS``
      - read, write
@@ -281,8 +281,8 @@ Registers
 Other addresses read 0 and ignore writes. Writes to read-only registers are
 ignored. Unused bits read 0.
 
-* ``RX_LAG`` values above 96 are stored as 96. A write requests new
-  pairing.
+* A write to ``RX_LAG`` whose 16-bit data is above 96 stores 96. A write
+  requests new pairing.
 * ``POWER_SHIFT`` values of 0 are stored as 1. ``ENV_SHIFT`` values above
   8 are stored as 8.
 * ``MU0``, ``DELTA`` and ``POWER_SHIFT`` are copied to the data path at
@@ -315,7 +315,9 @@ block since that note, the block is paired with receive samples from the
 noted count plus ``RX_LAG`` onwards. Every later block is then paired with
 the next 128 receive samples. A lane reset of either lane, ``rst_n``, a
 write to ``RX_LAG`` and a realignment marker each disturb the block under
-way and make new pairing pending. Block 0 after ``rst_n`` or a transmit
+way and make new pairing pending. They also discard the weight updates
+of the two blocks before it, which are not yet applied, because those
+errors were formed under the old pairing. Block 0 after ``rst_n`` or a transmit
 lane reset is never paired. Its window reads zeros in place of the 128
 older samples, which come from before the reset.
 

@@ -444,8 +444,8 @@ gives ``D >= T2 start + LAMBDA + 1822`` = 2,910. We set ``D`` = 2,936 in
 ``im2c_pkg``, which leaves 26 cycles.
 
 The capture-to-output latency at the pins adds the lane capture and the
-FIFO crossing (five to six core cycles) and the output register. It must
-stay within the requirements' 3,200 cycles.
+FIFO crossing, four or five core cycles, so it is ``D + 4`` or ``D + 5`` =
+2,940 or 2,941 cycles, within the requirements' 3,200.
 
 Units
 =====

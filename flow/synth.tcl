@@ -20,7 +20,15 @@ opt -purge
 
 # FINE
 
-synth -top $design -run fine:check
+# Carries use a Kogge-Stone prefix tree. The stock ripple chain costs 0.85 ns a bit at the slow
+# corner, so a 33-bit sum alone took 28 ns.
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast
+hierarchy -check
+check
 chformal -remove
 delete t:\$print
 
@@ -28,12 +36,8 @@ delete t:\$print
 splitnets
 yosys rename -wire t:*DFF*
 
-# ADDERS AND LATCHES
+# LATCHES
 
-# Carries use a Kogge-Stone prefix tree. The stock ripple chain costs 0.85 ns a bit at the slow
-# corner, so a 33-bit sum alone took 28 ns.
-techmap -map +/techmap.v -map +/choices/kogge-stone.v
-opt -fast -purge
 techmap -map $platform_dir/cells_latch_hd.v
 
 # FLOPS

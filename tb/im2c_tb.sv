@@ -1435,13 +1435,15 @@ module im2c_tb;
     add_packet(period_cursor + 4, 2, OP_READ, ADDRESS_BLOCKS, 16'h0000);
     add_status_read(period_cursor + 4, 5, -1);
 
-    // The marker comes while the updates of blocks 8 and 9 are pending, and the
-    // specification does not say whether it drops them, so any one reading is taken.
+    // The marker comes while the updates of blocks 8 and 9 are pending. The
+    // specification discards both, so only that reading may hold; the other two
+    // are kept to show which one the output followed if it fails.
     load_other_reading(0, {BENCH_CASE_DIR, "/out_marker_drop9.hex"});
     load_other_reading(1, {BENCH_CASE_DIR, "/out_marker_drop8_9.hex"});
     reading_name[0] = "the marker keeps pending updates";
     reading_name[1] = "the marker drops the update of block 9";
     reading_name[2] = "the marker drops the updates of blocks 8 and 9";
+    readings_alive = 3'b100;
   endtask
 
   // MAIN
