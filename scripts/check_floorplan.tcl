@@ -172,6 +172,49 @@ foreach {paths orient side} [list $north_macros MX north $south_macros R0 south]
 result "macro rows" [expr {![llength $wrong]}] \
   "north row MX, south row R0, fixed, tops 0.8 um above a multiple of 6.9 um; wrong: $wrong"
 
+# MACRO LEGALITY
+
+# Every macro lies inside the core, clear of the keep-out and of every other macro.
+set illegal {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax]
+      || [$box yMax] > [$core yMax] || [overlaps $box $keepout_x0 [$die yMin] [$die xMax] $keepout_y1]} {
+    lappend illegal "[$inst getName] outside the core or in the keep-out"
+  }
+  foreach other $macros {
+    if {$other ne $inst && [$inst getName] < [$other getName]} {
+      set other_box [$other getBBox]
+      if {[overlaps $box [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]} {
+        lappend illegal "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+}
+result "macro legality" [expr {[llength $macros] == 7 && ![llength $illegal]}] \
+  "[llength $macros] macros; [join $illegal {; }]"
+
+# SUPPLIES
+
+# Every supply pin of every instance, macros and taps included, is on a supply net.
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type)} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result supplies [expr {![llength $floating]}] \
+  "[llength $floating] supply pins off their net [lrange $floating 0 40]"
+
 # SCAN CHAINS
 
 # The scan input that a net reaches, through repair buffers.

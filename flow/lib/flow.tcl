@@ -59,7 +59,20 @@ proc open_stage {stage} {
     -clock $::clock_layer_bottom-$::signal_layer_top
 }
 
+# Cells added by the stage (scan gates, buffers, tree cells) join the supply nets before the save.
+# global_connect passes over dont-touch cells, so their flag is lifted around it.
 proc save_stage {stage} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend held $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
   write_db $::build_dir/$stage.odb
 }
 
