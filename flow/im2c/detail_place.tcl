@@ -10,7 +10,7 @@ estimate_parasitics -placement
 # The output clock's own cells are left as built, so that its delay stays matched to the output data.
 set_dont_touch [get_nets $output_clock_port]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_tie_fanout -separation 5 [lindex $tie_cell 0]/[lindex $tie_cell 2]
 repair_tie_fanout -separation 5 [lindex $tie_cell 0]/[lindex $tie_cell 1]
 

@@ -1,6 +1,7 @@
 source flow/im2c/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/scan.tcl
+source flow/lib/floorplan.tcl
 set_thread_count $threads
 
 open_stage 3_1_place_gp
@@ -23,6 +24,7 @@ foreach inst [scan_flops] {
 
 # Falling-edge flops come first in a chain, so that no bit passes two flops in one shift cycle.
 set chain_report [open $report_dir/scan_chains.rpt w]
+set chain_orders {}
 set domains [lsort -unique [dict values $scan_chains]]
 foreach domain $domains {
   set chains [lsort -integer [dict keys [dict filter $scan_chains value $domain]]]
@@ -63,6 +65,7 @@ foreach domain $domains {
     }
 
     stitch_chain $chain $order $test_mode_port $scan_and_cell
+    lappend chain_orders $order
     puts $chain_report [format "chain %d %-9s %5d flops (%d falling edge)  first %s  last %s" $chain $domain \
       [llength $order] [llength $falling] [[lindex $order 0] getName] [[lindex $order end] getName]]
     set chain_file [open $build_dir/scan_chain_$chain.txt w]
@@ -75,6 +78,11 @@ foreach domain $domains {
 }
 close $chain_report
 puts [exec cat $report_dir/scan_chains.rpt]
+
+# SCAN ENABLE TREE
+
+lassign [buffer_scan_enable $scan_enable_port $chain_orders 32 16 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8] leaves trunks
+puts "scan enable: $leaves leaf and $trunks trunk buffers"
 
 # LEGALIZE
 

@@ -237,3 +237,50 @@ proc remove_dead_drivers {net} {
     set net $next
   }
 }
+
+# A buffer tree on the scan enable: one leaf buffer for each run of consecutive flops of a chain,
+# which lie together, and one trunk buffer for each group of nearby leaves. Without it the enable
+# is one net to every scan flop, and repair stalls on its Steiner tree.
+proc buffer_scan_enable {enable_port chain_orders run_length group_size leaf_cell trunk_cell} {
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $enable_port] getNet]
+  set leaves {}
+  set leaf_index 0
+  foreach order $chain_orders {
+    for {set first 0} {$first < [llength $order]} {incr first $run_length} {
+      set run [lrange $order $first [expr {$first + $run_length - 1}]]
+      set pins {}
+      set x 0
+      set y 0
+      foreach inst $run {
+        lappend pins [get_pins "[$inst getName]/SCE"]
+        incr x [inst_x $inst]
+        incr y [inst_y $inst]
+      }
+      set location [list [to_um [expr {$x / [llength $run]}]] [to_um [expr {$y / [llength $run]}]]]
+      set leaf [insert_buffer -net [get_nets [$enable_net getName]] -load_pins $pins -buffer_cell $leaf_cell \
+        -location $location -buffer_name scan_enable_leaf_$leaf_index -net_name scan_enable_leaf_net_$leaf_index]
+      lappend leaves [sta::sta_to_db_inst $leaf]
+      incr leaf_index
+    }
+  }
+
+  set ordered [serpentine $leaves [expr {8 * $::scan_column_width}]]
+  set trunk_index 0
+  for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
+    set group [lrange $ordered $first [expr {$first + $group_size - 1}]]
+    set pins {}
+    set x 0
+    set y 0
+    foreach inst $group {
+      lappend pins [get_pins "[$inst getName]/A"]
+      incr x [inst_x $inst]
+      incr y [inst_y $inst]
+    }
+    set location [list [to_um [expr {$x / [llength $group]}]] [to_um [expr {$y / [llength $group]}]]]
+    insert_buffer -net [get_nets [$enable_net getName]] -load_pins $pins -buffer_cell $trunk_cell \
+      -location $location -buffer_name scan_enable_trunk_$trunk_index -net_name scan_enable_trunk_net_$trunk_index
+    incr trunk_index
+  }
+  return [list $leaf_index $trunk_index]
+}

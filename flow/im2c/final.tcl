@@ -1,0 +1,32 @@
+source flow/im2c/setup.tcl
+source flow/lib/flow.tcl
+set_thread_count $threads
+
+set ::clock_tree_built 1
+open_stage 5_3_fill
+
+# DATABASE, DEF AND NETLIST
+
+# The database and the DEF are written before extraction, which drops the router's patches.
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} $build_dir/6_final.v
+
+# EXTRACTION
+
+# One SPEF for each corner, from the PDK's rules for its RC: max with the slow corner, min with the fast.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+define_process_corner -ext_model_index 0 X
+foreach {corner rules} {slow max fast min} {
+  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+  write_spef $build_dir/6_final_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_final_$corner.spef
+}
+
+# REPORT
+
+report_stage 6_final
+report_clock_skew -scenes slow >> $report_dir/6_final.rpt
+report_clock_skew -scenes fast >> $report_dir/6_final.rpt
