@@ -72,7 +72,8 @@
       "+test=reset_rx",
       "+test=reset_adapt",
       "+test=lane_edges",
-      "+test=faults"
+      "+test=faults",
+      "+test=full_scale"
     ]
   },
   "spec": "doc/plan.rst",

@@ -295,8 +295,10 @@ ignored. Unused bits read 0.
 * ``STATUS.paired`` is 1 while the current block is paired. The sticky bits
   are cleared by ``rst_n`` and by the lane reset of their lane
   (``period_overrun`` and ``readback_lost`` by the transmit lane reset).
-* ``tx_overflow`` and ``rx_overflow`` are set when a lane's FIFO is full at a
-  write, which cannot happen in legal traffic.
+* Each lane crosses into the core clock through an 8-word FIFO, which the
+  core side empties every cycle. ``tx_overflow`` and ``rx_overflow`` are set
+  when a slot finds its lane's FIFO full, which cannot happen in legal
+  traffic; that slot is dropped.
 * ``period_overrun`` is set when a window completes before cycle 1,496 of
   the current period. The new period then starts at once and the rest of
   the old one is abandoned.

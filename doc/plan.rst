@@ -482,6 +482,27 @@ SRAMs, clock gates and synchronizers sit behind the wrappers
 ``im2c_sram_256x32``, ``im2c_sram_512x32``, ``im2c_clock_gate`` and
 ``im2c_sync``.
 
+Sizing
+======
+
+The sizing parameter is the transform length, ``LOG2N`` in ``im2c_pkg``,
+planned 8 (256 points) and accepted 7 or 8. We count cells at the first
+synthesis and keep 8.
+
+* At ``LOG2N`` = 8 the flow's synthesis gives 51,685 cells with
+  Booth multipliers and Kogge-Stone carries (38,579 with ripple adders,
+  which miss the clock by up to 15 ns, see ``runs/``).
+* The five complex multipliers (three twiddle stages, the bin product and
+  the power square) and the step path make about half of that, and none of
+  them shrinks with the transform length. ``LOG2N`` = 7 would remove one
+  radix-2 stage and halve the engine's flop delay lines, some 2,100 flops
+  and their selects, which we estimate at 3,000 to 4,000 cells. We have not
+  built it, because the RTL and the schedule are written for 256 points.
+* Neither setting comes near the 38,000 estimate, and 7 would halve the
+  filter span and the block, so the 20 dB target would have to be met in
+  24 blocks of 64 samples. We keep 8 and record the excess as a miss of the
+  estimate, within the locked ceiling of 76,000.
+
 Memories
 ========
 

@@ -122,6 +122,12 @@ module im2c_tb;
   longint tx_rise [MAX_SLOTS + 1];
   longint rx_rise [MAX_SLOTS + 1];
 
+  // CORE CLOCK PAUSES
+
+  longint pause_after [$];                   // core edge index after which core_clk stops
+  longint pause_fs [$];                      // added to the time of every later edge
+  longint pause_total_fs = 0;
+
   // LANE CONTENTS
 
   logic [25:0] tx_word [MAX_SLOTS];          // valid, flag, I, Q
@@ -181,6 +187,8 @@ module im2c_tb;
   logic [23:0] packet_word [MAX_PACKETS];
   logic [15:0] packet_status [MAX_PACKETS];  // expected STATUS of a read
   logic [15:0] packet_status_care [MAX_PACKETS];
+  bit packet_optional [MAX_PACKETS];         // a read that may go unanswered
+  bit packet_untimed [MAX_PACKETS];          // taken while core_clk is stopped
 
   int read_count = 0;
   logic [5:0] read_address [MAX_READS];
@@ -191,6 +199,7 @@ module im2c_tb;
   bit read_ranged [MAX_READS];
   bit read_maybe [MAX_READS];
   bit read_late [MAX_READS];
+  bit read_untimed [MAX_READS];
   longint read_capture [MAX_READS];
   int read_next = 0;
 
@@ -250,15 +259,43 @@ module im2c_tb;
   // CORE CYCLE ARITHMETIC
 
   function automatic longint core_rise_ps(longint index);
-    return core_start_ps + (index * core_period_fs) / 1000;
+    longint shift_fs = 0;
+    foreach (pause_after[k]) begin
+      if (pause_after[k] < index) shift_fs += pause_fs[k];
+    end
+    return core_start_ps + (index * core_period_fs + shift_fs) / 1000;
   endfunction
 
   // Core rising edges at or before a time, so an edge at the time itself is counted.
+  // A time inside a pause counts every edge up to the stop.
   function automatic longint core_count_at(longint time_ps);
+    longint shift_fs = 0;
+    longint count;
+    longint limit = -1;
     if (time_ps < core_start_ps) begin
       return 0;
     end
-    return (((time_ps - core_start_ps + 1) * 1000 - 1) / core_period_fs) + 1;
+    foreach (pause_after[k]) begin
+      if (time_ps < core_rise_ps(pause_after[k] + 1)) begin
+        limit = pause_after[k] + 1;
+        break;
+      end
+      shift_fs += pause_fs[k];
+    end
+    count = (((time_ps - core_start_ps + 1) * 1000 - shift_fs - 1) / core_period_fs) + 1;
+    return (limit >= 0 && count > limit) ? limit : count;
+  endfunction
+
+  // core_clk stays low from its last rising edge before stop_ps until a rising edge at restart_ps.
+  // Plan pauses in time order and after every capture count that precedes them, because counts
+  // taken earlier are not revised.
+  function automatic void plan_pause(longint stop_ps, longint restart_ps);
+    longint index = core_count_at(stop_ps) - 1;
+    longint length_fs = (restart_ps - core_rise_ps(index + 1)) * 1000;
+    if (length_fs <= 0 || (pause_after.size() > 0 && index <= pause_after[$])) plan_fail("core clock pause out of order");
+    pause_after.push_back(index);
+    pause_fs.push_back(length_fs);
+    pause_total_fs += length_fs;
   endfunction
 
   function automatic longint tx_count_at_slot(int slot);
@@ -380,6 +417,8 @@ module im2c_tb;
     packet_word[packet_count] = {operation, address, data};
     packet_status[packet_count] = status;
     packet_status_care[packet_count] = status_care;
+    packet_optional[packet_count] = 1'b0;
+    packet_untimed[packet_count] = 1'b0;
     packet_count++;
   endfunction
 
@@ -539,6 +578,7 @@ module im2c_tb;
     read_high[index] = 0;
     read_maybe[index] = maybe;
     read_late[index] = 1'b0;
+    read_untimed[index] = 1'b0;
     read_capture[index] = capture;
     case (address)
       ADDRESS_ID: read_value[index] = ID_VALUE;
@@ -598,9 +638,13 @@ module im2c_tb;
       // Two transmit edges pass the lane's reset synchronizer after rst_n rises.
       maybe = (rise <= tx_rise[tx_slot_at_or_after(lane_release_ps) + 1]);
       maybe |= (capture > tx_reset_capture && capture <= tx_reset_capture + RELEASE_LIMIT);
+      maybe |= packet_optional[packet];
       if (maybe && operation == OP_WRITE) plan_fail("write packet in a reset window");
 
-      if (operation == OP_READ) model_read(capture, address, packet_status[packet], packet_status_care[packet], maybe);
+      if (operation == OP_READ) begin
+        model_read(capture, address, packet_status[packet], packet_status_care[packet], maybe);
+        read_untimed[read_count - 1] = packet_untimed[packet];
+      end
       if (operation == OP_WRITE) begin
         model_write(capture, address, data);
         if (address == ADDRESS_CONTROL && data[8]) tx_reset_capture = capture;
@@ -721,6 +765,58 @@ module im2c_tb;
     if (found != 3) plan_fail("register defaults lack MU0, DELTA or SHIFTS");
   endtask
 
+  // A case of the testbench's own, with its stimulus and the register values it assumes.
+  task automatic load_case(string name, output logic [15:0] mu0, output logic [15:0] delta);
+    int file;
+    int code;
+    string field;
+    int value;
+    int found = 0;
+    read_pairs({BENCH_CASE_DIR, "/tx_", name, ".hex"});
+    vector_tx_i = scratch_first;
+    vector_tx_q = scratch_second;
+    read_pairs({BENCH_CASE_DIR, "/rx_", name, ".hex"});
+    vector_rx_i = scratch_first;
+    vector_rx_q = scratch_second;
+    read_pairs({BENCH_CASE_DIR, "/out_", name, ".hex"});
+    vector_expect_i = scratch_first;
+    vector_expect_q = scratch_second;
+    vector_clean_i.delete();
+    vector_clean_q.delete();
+    if (vector_rx_i.size() > MAX_STREAM / 2) plan_fail("vectors too long");
+    if (vector_expect_i.size() != vector_rx_i.size()) plan_fail("receive and expected vectors differ in length");
+
+    file = $fopen({BENCH_CASE_DIR, "/registers_", name, ".txt"}, "r");
+    if (file == 0) plan_fail($sformatf("cannot open the registers of %s", name));
+    while (!$feof(file)) begin
+      code = $fscanf(file, "%s %h\n", field, value);
+      if (code != 2) break;
+      case (field)
+        "MU0": mu0 = 16'(value);
+        "DELTA": delta = 16'(value);
+        default: found--;
+      endcase
+      found++;
+    end
+    $fclose(file);
+    if (found != 2) plan_fail($sformatf("registers of %s lack MU0 or DELTA", name));
+  endtask
+
+  // Largest replica component of any block in a case's block list.
+  task automatic read_replica_peak(string name, output int peak);
+    int file;
+    int block;
+    int paired;
+    int value;
+    peak = -1;
+    file = $fopen({BENCH_CASE_DIR, "/blocks_", name, ".txt"}, "r");
+    if (file == 0) plan_fail($sformatf("cannot open the block list of %s", name));
+    while ($fscanf(file, "%d %d %d\n", block, paired, value) == 3) begin
+      if (paired != 0 && value > peak) peak = value;
+    end
+    $fclose(file);
+  endtask
+
   // LANE DRIVERS
 
   // Data changes a quarter period before each edge, so it is centered on both edges.
@@ -771,7 +867,7 @@ module im2c_tb;
   task automatic play_core();
     for (longint index = 0; ; index++) begin
       longint rise = core_rise_ps(index);
-      longint fall = rise + (core_rise_ps(index + 1) - rise) / 2;
+      longint fall = rise + ((index + 1) * core_period_fs / 1000 - index * core_period_fs / 1000) / 2;
       #(rise - $time);
       last_core_rise_ps = rise;
       core_clk = 1'b1;
@@ -819,10 +915,10 @@ module im2c_tb;
     end
     if (!read_matches(read_next, word)) begin
       fail($sformatf("readback %0d: expected %s, got %06h", read_next, read_text(read_next), word));
-    end else if (launch - read_capture[read_next] < CROSSING_MIN + READBACK_WAIT) begin
+    end else if (!read_untimed[read_next] && launch - read_capture[read_next] < CROSSING_MIN + READBACK_WAIT) begin
       fail($sformatf("readback %0d left %0d cycles after its capture", read_next, launch - read_capture[read_next]));
     end
-    if (previous_slot_sample && launch - 1 - read_capture[read_next] >= CROSSING_MAX + READBACK_WAIT) begin
+    if (!read_untimed[read_next] && previous_slot_sample && launch - 1 - read_capture[read_next] >= CROSSING_MAX + READBACK_WAIT) begin
       readback_after_sample++;
     end
     readbacks_checked++;
@@ -835,7 +931,7 @@ module im2c_tb;
       if (read_maybe[read_next]) begin
         read_next++;
       end else begin
-        if (!read_late[read_next]) begin
+        if (!read_late[read_next] && !read_untimed[read_next]) begin
           fail($sformatf("readback %0d (%s) missed the idle slot %0d cycles after its capture", read_next, read_text(read_next), launch - read_capture[read_next]));
           read_late[read_next] = 1'b1;
         end
@@ -1399,6 +1495,66 @@ module im2c_tb;
     add_packet_status(tx_slot_of(period_cursor - BLOCK) + 5, OP_READ, ADDRESS_STATUS, 16'h0, 16'h0000, 16'hfffe);
     add_packet(period_cursor - BLOCK, 6, OP_READ, ADDRESS_BLOCKS, 16'h0);
     $display("overrun from vector %0d, transmit lane reset at capture cycle %0d", fast_first, write_capture);
+    plan_fifo_overflow(tx_slot_of(period_cursor + 2));
+  endtask
+
+  // core_clk stops while packets keep arriving, so the transmit FIFO takes its 8 words with
+  // nothing read. Four bursts of 8 find every read pointer phase modulo 4 and must leave
+  // tx_overflow clear. A burst of 9 then sets it, and a transmit lane reset clears it.
+  task automatic plan_fifo_overflow(int first_slot);
+    int slot = first_slot;
+    logic [15:0] value;
+    for (int burst = 0; burst < 5; burst++) begin
+      int words = (burst < 4) ? 8 : 9;
+      plan_pause(tx_rise[slot - 1], tx_rise[slot + words + 2] + 3_000);
+      for (int w = 0; w < 8; w++) begin
+        value = 16'h1000 + 16'(16 * burst + w);
+        case (w % 4)
+          0: add_packet_slot(slot + w, OP_WRITE, ADDRESS_MU0, value, -1);
+          1: add_packet_slot(slot + w, OP_READ, ADDRESS_MU0, 16'h0, -1);
+          2: add_packet_slot(slot + w, OP_WRITE, ADDRESS_DELTA, value, -1);
+          default: add_packet_slot(slot + w, OP_READ, ADDRESS_DELTA, 16'h0, -1);
+        endcase
+        packet_untimed[packet_count - 1] = 1'b1;
+      end
+
+      // The word that finds the FIFO full may be dropped or kept.
+      if (words == 9) begin
+        add_packet_slot(slot + 8, OP_READ, ADDRESS_ID, 16'h0, -1);
+        packet_untimed[packet_count - 1] = 1'b1;
+        packet_optional[packet_count - 1] = 1'b1;
+      end
+
+      // Read STATUS once the FIFO has drained, so the read is timed normally.
+      add_packet_status(slot + words + 12, OP_READ, ADDRESS_STATUS, 16'h0, (words == 9) ? 16'h0002 : 16'h0000, 16'h001e);
+      slot += words + 20;
+    end
+
+    add_packet_slot(slot, OP_WRITE, ADDRESS_CONTROL, CONTROL_RESET | CONTROL_TX_RESET, -1);
+    add_packet_status(slot + 24, OP_READ, ADDRESS_STATUS, 16'h0, 16'h0000, 16'h001e);
+  endtask
+
+  // Weak transmit pulses through a path that puts them at full scale build large weights
+  // with the step at its largest, and the last blocks at full transmit level drive the
+  // replica past 12 bits, where sat12(d - y) saturates. The first error spectra take the
+  // T4 input to full scale, so inverse frames reach the saturated negation.
+  task automatic plan_full_scale();
+    logic [15:0] mu0;
+    logic [15:0] delta;
+    int peak;
+    load_case("full_scale", mu0, delta);
+    read_replica_peak("full_scale", peak);
+    if (peak < 4096) plan_fail($sformatf("full_scale replica peaks at %0d, inside 12 bits", peak));
+    $display("replica of the full_scale case peaks at %0d", peak);
+    add_packet(0, 2, OP_WRITE, ADDRESS_MU0, mu0);
+    add_packet(0, 3, OP_WRITE, ADDRESS_DELTA, delta);
+    add_packet(1, 2, OP_READ, ADDRESS_MU0, 16'h0);
+    add_packet(1, 3, OP_READ, ADDRESS_DELTA, 16'h0);
+    skip_periods(2);
+    send_vectors(0, vector_rx_i.size(), 1, 0, 1'b0);
+    add_status_read(vector_period[BLOCK * 10 + 64], 5, 1);
+    add_packet(period_cursor + 4, 2, OP_READ, ADDRESS_BLOCKS, 16'h0000);
+    add_status_read(period_cursor + 4, 5, -1);
   endtask
 
   task automatic plan_lag96();
@@ -1487,6 +1643,7 @@ module im2c_tb;
       "reset_adapt": plan_reset_adapt();
       "lane_edges": plan_lane_edges();
       "faults": plan_faults();
+      "full_scale": plan_full_scale();
       default: plan_fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1494,6 +1651,7 @@ module im2c_tb;
     evaluate_packets();
     mark_core_reset_drops();
     end_time_ps = (tx_rise[tx_last_slot] > rx_rise[rx_last_slot] ? tx_rise[tx_last_slot] : rx_rise[rx_last_slot])
+                + pause_total_fs / 1000
                 + (DELAY_CYCLES + 300) * core_period_fs / 1000;
     $display("%0d receive samples, %0d packets, %0d reads planned, run ends at %0t ps", stream_count, packet_count, read_count, end_time_ps);
     $fflush();
