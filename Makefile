@@ -23,7 +23,9 @@ define run_stage
 endef
 
 .PHONY: all views synth floorplan place_global scan place early images power-sources check-floorplan \
-	check-floorplan-selftest ci ci-flow test-function test-model test-units clean-flow
+	check-floorplan-selftest ci ci-flow test-function test-model test-units clean-flow \
+	cts grt drt fill final measure signoff check-utilization check-core-clock check-lane-clocks \
+	check-output-skew check-core-clock-selftest check-lane-clocks-selftest check-output-skew-selftest
 
 all: place
 
@@ -62,7 +64,41 @@ place_global: $(BUILD)/3_1_place_gp.odb
 scan: $(BUILD)/3_2_scan.odb
 place: $(BUILD)/3_3_place_dp.odb
 
-images: $(BUILD)/2_floorplan.png $(BUILD)/3_3_place_dp.png
+# CLOCK TREE, ROUTING AND GDS
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_3_place_dp.odb flow/$(DESIGN)/clock.tcl
+	$(call run_stage,4_cts,$(OPENROAD) flow/$(DESIGN)/clock.tcl)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/$(DESIGN)/global_route.tcl
+	$(call run_stage,5_1_grt,$(OPENROAD) flow/$(DESIGN)/global_route.tcl)
+
+$(BUILD)/5_2_drt.odb: $(BUILD)/5_1_grt.odb flow/$(DESIGN)/detail_route.tcl
+	$(call run_stage,5_2_drt,$(OPENROAD) flow/$(DESIGN)/detail_route.tcl)
+
+$(BUILD)/5_3_fill.odb: $(BUILD)/5_2_drt.odb flow/$(DESIGN)/fill.tcl
+	$(call run_stage,5_3_fill,$(OPENROAD) flow/$(DESIGN)/fill.tcl)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_3_fill.odb flow/$(DESIGN)/final.tcl
+	$(call run_stage,6_final,$(OPENROAD) flow/$(DESIGN)/final.tcl)
+
+# The GDS is streamed from the DEF by the flow's own KLayout script, with the cell and SRAM layouts merged in.
+GDS_FILES := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/klayout_tech.tcl
+	tclsh flow/klayout_tech.tcl
+	$(call run_stage,6_gds,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
+		-rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+drt: $(BUILD)/5_2_drt.odb
+fill: $(BUILD)/5_3_fill.odb
+final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+
+images: $(BUILD)/2_floorplan.png $(BUILD)/3_3_place_dp.png $(BUILD)/6_final.png
 
 $(BUILD)/%.png: $(BUILD)/%.odb flow/image.tcl
 	$(call run_stage,image_$*,env STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl)
@@ -91,6 +127,119 @@ check-floorplan-selftest: $(BUILD)/3_2_scan.odb
 		tail -5 $(LOGS)/check_floorplan_selftest.log; exit 1; }
 	@echo "check-floorplan-selftest: bad settings file rejected"
 
+# MEASUREMENTS
+
+# The targets that sign-off does not measure, from the routed database, one corner a session.
+CORNERS := ss_100C_1v60 ff_n40C_1v95
+MEASURE_DB ?= $(BUILD)/6_final.odb
+check-core-clock check-lane-clocks check-output-skew: check-%: $(MEASURE_DB)
+	@mkdir -p $(LOGS)
+	@status=0; for corner in $(CORNERS); do \
+		env MEASURE_DB=$(MEASURE_DB) MEASURE_CORNER=$$corner $(OPENROAD) scripts/check_$(subst -,_,$*).tcl \
+			> $(LOGS)/check_$(subst -,_,$*)_$$corner.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL|  )' $(LOGS)/check_$(subst -,_,$*)_$$corner.log; \
+		grep -q "all items passed" $(LOGS)/check_$(subst -,_,$*)_$$corner.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-$*: failed, see $(LOGS)/check_$(subst -,_,$*)_*.log"; fi; exit $$status
+
+# Utilization is the floorplan check's own figure, on the routed database. Its other items judge the placement in CI.
+check-utilization: $(MEASURE_DB)
+	@mkdir -p $(LOGS)
+	@env CHECK_DB=$< CHECK_SETUP=$(SETUP) $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_utilization.log 2>&1; \
+	grep -E '^(PASS|FAIL) utilization' $(LOGS)/check_utilization.log || \
+		{ echo "check-utilization: no utilization item"; tail -5 $(LOGS)/check_utilization.log; exit 1; }; \
+	grep -q '^PASS utilization' $(LOGS)/check_utilization.log
+
+measure:
+	@status=0; for check in check-utilization check-core-clock check-lane-clocks check-output-skew; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status
+
+# Each measurement must fail on a damaged clock tree. The damage is an annotated delay from
+# tests/cases/, applied to the tree database with placement parasitics.
+SELFTEST = env MEASURE_DB=$(BUILD)/4_cts.odb MEASURE_CORNER=ss_100C_1v60 MEASURE_PARASITICS=placement \
+	MEASURE_EDIT=tests/cases/$(2) $(OPENROAD) scripts/$(1).tcl > $(LOGS)/$(1)_selftest.log 2>&1 && \
+	{ echo "$(1): the check passed a damaged tree"; exit 1; }; \
+	grep -q "^FAIL $(3)" $(LOGS)/$(1)_selftest.log || \
+	{ echo "$(1): the check failed for another reason"; tail -5 $(LOGS)/$(1)_selftest.log; exit 1; }; \
+	echo "$(1): damaged tree rejected"; grep "^FAIL $(3)" $(LOGS)/$(1)_selftest.log
+
+check-core-clock-selftest: $(BUILD)/4_cts.odb
+	@mkdir -p $(LOGS)
+	@$(call SELFTEST,check_core_clock,core_clock_slow_leaf.tcl,core_clk skew)
+
+check-lane-clocks-selftest: $(BUILD)/4_cts.odb
+	@mkdir -p $(LOGS)
+	@$(call SELFTEST,check_lane_clocks,lane_clock_slow_buffer.tcl,tx_fclk insertion)
+
+check-output-skew-selftest: $(BUILD)/4_cts.odb
+	@mkdir -p $(LOGS)
+	@$(call SELFTEST,check_output_skew,output_clock_late.tcl,output skew)
+
+# GATE-LEVEL CHECKS
+
+DFT := build/dft
+SCAN_DB ?= $(BUILD)/3_3_place_dp.odb
+SCAN_CHAIN_DIR ?= $(BUILD)
+XRESET_NETLIST ?= $(BUILD)/6_final.v
+
+.PHONY: scan-netlist check-scan check-scan-selftest check-xreset check-xreset-selftest
+
+# The netlist is written with the chain order files of the same run beside it.
+scan-netlist: $(SCAN_DB)
+	@mkdir -p $(DFT)
+	@rm -rf $(DFT)/chains && mkdir -p $(DFT)/chains && cp $(SCAN_CHAIN_DIR)/scan_chain_*.txt $(DFT)/chains/
+	@env NETLIST_DB=$(SCAN_DB) NETLIST_OUT=$(DFT)/scan_netlist.v $(OPENROAD) tests/gate/write_netlist.tcl \
+		> $(DFT)/scan_netlist.log 2>&1 || { tail -5 $(DFT)/scan_netlist.log; exit 1; }
+
+check-scan: scan-netlist
+	python3 tests/gate/scan_shift.py --netlist $(DFT)/scan_netlist.v --chains $(DFT)/chains --work $(DFT)/scan
+
+# The check must fail on a netlist in which two adjacent flops of chain 3 trade places. The
+# chain keeps its length, so only the flops' loads show the damage.
+check-scan-selftest: scan-netlist
+	@python3 tests/gate/break_scan_chain.py --netlist $(DFT)/scan_netlist.v --chains $(DFT)/chains \
+		--case tests/cases/scan_swapped_flops.txt --out $(DFT)/scan_swapped_netlist.v
+	@if python3 tests/gate/scan_shift.py --netlist $(DFT)/scan_swapped_netlist.v --chains $(DFT)/chains \
+		--work $(DFT)/scan_selftest > $(DFT)/scan_selftest.log 2>&1; then \
+		echo "check-scan-selftest: the check passed a bad netlist"; exit 1; \
+	fi
+	@grep -q "^FAIL 1 of 8 chains" $(DFT)/scan_selftest.log && \
+		grep -q "^chain 3: .* 0 of [0-9]* bits at scan_out wrong, [1-9][0-9]* flop loads wrong" $(DFT)/scan_selftest.log || \
+		{ echo "check-scan-selftest: the check failed for another reason"; tail -5 $(DFT)/scan_selftest.log; exit 1; }
+	@grep "^chain 3: cycle" $(DFT)/scan_selftest.log | head -2
+	@grep -E "^(chain 3: [0-9]+ flops|FAIL)" $(DFT)/scan_selftest.log
+	@echo "check-scan-selftest: bad netlist rejected"
+
+# Four-state reset on the final netlist. XRESET_NETLIST can name the synthesized one.
+check-xreset: $(XRESET_NETLIST)
+	python3 tests/gate/xreset.py --netlist $(XRESET_NETLIST) --work $(DFT)/xreset
+
+# The check must fail on a netlist in which the flop behind out_valid has lost its reset.
+check-xreset-selftest: $(XRESET_NETLIST)
+	@mkdir -p $(DFT)
+	@python3 tests/gate/cut_output_reset.py --netlist $(XRESET_NETLIST) --case tests/cases/xreset_cut_reset.txt \
+		--out $(DFT)/xreset_cut_netlist.v
+	@if python3 tests/gate/xreset.py --netlist $(DFT)/xreset_cut_netlist.v --work $(DFT)/xreset_selftest \
+		> $(DFT)/xreset_selftest.log 2>&1; then \
+		echo "check-xreset-selftest: the check passed a bad netlist"; exit 1; \
+	fi
+	@grep -q "^FAIL 1 of 35 output bits unknown" $(DFT)/xreset_selftest.log && \
+		grep -q "^unknown out_valid " $(DFT)/xreset_selftest.log || \
+		{ echo "check-xreset-selftest: the check failed for another reason"; tail -5 $(DFT)/xreset_selftest.log; exit 1; }
+	@grep -E "^(unknown|FAIL)" $(DFT)/xreset_selftest.log
+	@echo "check-xreset-selftest: bad netlist rejected"
+
+# SIGN-OFF
+
+# Every stage from a clean checkout to GDS, the sign-off run, then the project's own measurements.
+# Both run whatever the other gives, and either failing fails the target.
+signoff: final
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -D design_json=$(DESIGN_JSON) || status=1; \
+	$(MAKE) --no-print-directory measure || status=1; \
+	exit $$status
+
 # CI
 
 # The CI flow stops once the chains are stitched on the global placement.
@@ -100,7 +249,7 @@ ci-flow: $(BUILD)/3_2_scan.odb check-floorplan-selftest
 
 # Model, unit testbenches, then the sign-off's own function checks on the RTL.
 test-function: test-model test-units
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/function -D design_json=$(DESIGN_JSON)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function -D design_json=$(DESIGN_JSON)
 
 test-model:
 	python3 -m pytest -q tests/test_model.py

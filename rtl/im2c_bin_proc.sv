@@ -256,7 +256,7 @@ module im2c_bin_proc
   // SOURCE TAGS
 
   // Bit k of a tag vector belongs to the point issued k cycles earlier.
-  logic [6:1] source_t2;
+  logic [7:1] source_t2;
   logic [3:1] source_t4;
   logic [3:1] source_t5_zero;
 
@@ -266,7 +266,7 @@ module im2c_bin_proc
       source_t4 <= '0;
       source_t5_zero <= '0;
     end else begin
-      source_t2 <= {source_t2[5:1], issue_t2};
+      source_t2 <= {source_t2[6:1], issue_t2};
       source_t4 <= {source_t4[2:1], issue_t4};
       source_t5_zero <= {source_t5_zero[2:1], issue_t5_zero};
     end
@@ -293,21 +293,34 @@ module im2c_bin_proc
 
   // T2 multiplies X by W. T4 multiplies X by E with its components swapped, which gives
   // Im(conj(X) E) on p_re and Re(conj(X) E) on p_im without negating X.im (no 16-bit -(-32768)).
+  // The operands are registered after the select, because E comes from the north macro row and
+  // the select with its fanout left no time for the first partial products.
+  logic [15:0]        product_a_re;
+  logic [15:0]        product_a_im;
   logic [15:0]        product_b_re;
   logic [15:0]        product_b_im;
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
 
-  assign product_b_re = source_t4[3] ? reorder_read_data[15:0] : weights_read_data[31:16];
-  assign product_b_im = source_t4[3] ? reorder_read_data[31:16] : weights_read_data[15:0];
+  always_ff @(posedge clk) begin
+    product_a_re <= spectra_read_data[31:16];
+    product_a_im <= spectra_read_data[15:0];
+    if (source_t4[3]) begin
+      product_b_re <= reorder_read_data[15:0];
+      product_b_im <= reorder_read_data[31:16];
+    end else begin
+      product_b_re <= weights_read_data[31:16];
+      product_b_im <= weights_read_data[15:0];
+    end
+  end
 
   im2c_cmul #(
     .A_WIDTH (16),
     .B_WIDTH (16)
   ) u_source_product (
     .clk  (clk),
-    .a_re (spectra_read_data[31:16]),
-    .a_im (spectra_read_data[15:0]),
+    .a_re (product_a_re),
+    .a_im (product_a_im),
     .b_re (product_b_re),
     .b_im (product_b_im),
     .p_re (product_re),
@@ -319,14 +332,23 @@ module im2c_bin_proc
   logic [15:0] step;
   logic [4:0]  step_exponent;
 
+  logic [15:0] step_early;
+  logic [4:0]  step_exponent_early;
+
   im2c_recip u_recip (
     .clk      (clk),
     .power    (previous_power),
     .delta    (delta),
     .mu0      (mu0),
-    .step     (step),
-    .exponent (step_exponent)
+    .step     (step_early),
+    .exponent (step_exponent_early)
   );
+
+  // The step waits one cycle for the registered product operands.
+  always_ff @(posedge clk) begin
+    step <= step_early;
+    step_exponent <= step_exponent_early;
+  end
 
   // T4 SOURCE
 
@@ -352,7 +374,7 @@ module im2c_bin_proc
 
   // T5 reads phi right after the issue and is padded afterwards, because T1 of the same period
   // writes X into that bank only LAMBDA - 256 cycles behind the T5 reads. T2 joins at stage 7.
-  logic [31:0] source_pipe [4:10];
+  logic [31:0] source_pipe [4:P_IN];
 
   always_ff @(posedge clk) begin
     if (source_t5_zero[3]) begin
@@ -362,20 +384,21 @@ module im2c_bin_proc
     end
     source_pipe[5] <= source_pipe[4];
     source_pipe[6] <= source_pipe[5];
-    if (source_t2[6]) begin
-      source_pipe[7] <= {saturate16(product_re >>> WX_SHIFT), saturate16(product_im >>> WX_SHIFT)};
+    source_pipe[7] <= source_pipe[6];
+    if (source_t2[7]) begin
+      source_pipe[8] <= {saturate16(product_re >>> WX_SHIFT), saturate16(product_im >>> WX_SHIFT)};
     end else begin
-      source_pipe[7] <= source_pipe[6];
+      source_pipe[8] <= source_pipe[7];
     end
-    source_pipe[8] <= source_pipe[7];
     source_pipe[9] <= source_pipe[8];
     source_pipe[10] <= source_pipe[9];
+    source_pipe[11] <= source_pipe[10];
   end
 
-  assign t2_re = source_pipe[10][31:16];
-  assign t2_im = source_pipe[10][15:0];
-  assign t5_re = source_pipe[10][31:16];
-  assign t5_im = source_pipe[10][15:0];
+  assign t2_re = source_pipe[P_IN][31:16];
+  assign t2_im = source_pipe[P_IN][15:0];
+  assign t5_re = source_pipe[P_IN][31:16];
+  assign t5_im = source_pipe[P_IN][15:0];
 
   // UPDATE TAGS
 

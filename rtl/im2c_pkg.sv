@@ -15,7 +15,7 @@ package im2c_pkg;
   localparam logic [2:0] SLOT_T5 = 3'd5;
 
   // PIPELINE LATENCIES
-  localparam int P_IN = 10;                  // issue to engine input
+  localparam int P_IN = 11;                  // issue to engine input
   localparam int L_E = 277;                  // engine input to first output
   localparam int LAMBDA = P_IN + L_E;
   localparam int P_W = 6;                    // engine output to memory write, at most

@@ -194,8 +194,8 @@ set core_root [buffer_at_pin core_clk]
 
 # TREE NETS
 
-# Nets of the ungated core_clk tree below the root, reached through buffers alone: leaves clock a
-# flop, branches only buffers. Dummy loads of the tree builder have no output net.
+# Nets of the ungated core_clk tree below the root, reached through buffers alone: leaves clock
+# flops alone, branches buffers alone. Dummy loads of the tree builder have no output net.
 proc tree_nets {root} {
   set leaves {}
   set branches {}
@@ -204,6 +204,7 @@ proc tree_nets {root} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     set flops 0
+    set buffers 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} {
@@ -212,12 +213,13 @@ proc tree_nets {root} {
       if {[is_flop $inst]} {
         incr flops
       } elseif {[is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
+        incr buffers
         lappend nets [[$inst findITerm X] getNet]
       }
     }
-    if {$flops} {
+    if {$flops && !$buffers} {
       lappend leaves $net
-    } else {
+    } elseif {!$flops} {
       lappend branches $net
     }
   }
@@ -288,9 +290,12 @@ proc nearest_leaf {leaves x y} {
 
 # SRAM CLOCK PINS
 
+# Each SRAM clock pin joins the nearest leaf that clocks flops alone. A net that also feeds leaf
+# buffers runs long already, and an SRAM pin on one saw a 0.8 ns slew at ss.
 foreach iterm $sram_clock_pins {
   set box [$iterm getBBox]
-  lassign [nearest_leaf $leaves [$box xMin] [$box yMin]] distance net
+  lassign [nearest_leaf $leaves [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] \
+    distance net
   reconnect $iterm $net
   puts [format "clock: %s/%s on %s, %.0f um from its buffer" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$net getName] [to_um $distance]]

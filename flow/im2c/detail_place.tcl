@@ -1,5 +1,8 @@
 source flow/im2c/setup.tcl
 source flow/lib/flow.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+source flow/lib/place.tcl
 set_thread_count $threads
 
 open_stage 3_2_scan
@@ -10,6 +13,18 @@ estimate_parasitics -placement
 # The output clock's own cells are left as built, so that its delay stays matched to the output data.
 set_dont_touch [get_nets $output_clock_port]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# RESET TREES
+
+# Each domain's synchronized reset gets a tree by location before repair, so recovery sees a few
+# buffer stages rather than a chain.
+foreach net_name {core_rst_n tx_rst_n rx_rst_n} {
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 64} {
+    lassign [buffer_net_by_location $net_name 24 16 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 $net_name] leaves trunks
+    puts "reset tree $net_name: $leaves leaf and $trunks trunk buffers"
+  }
+}
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_tie_fanout -separation 5 [lindex $tie_cell 0]/[lindex $tie_cell 2]
 repair_tie_fanout -separation 5 [lindex $tie_cell 0]/[lindex $tie_cell 1]

@@ -75,3 +75,56 @@ proc place_beside_pins {ports inward spacing} {
   }
   return $moved
 }
+
+# A two-level buffer tree on a high-fanout signal net, built by location: one leaf buffer for each
+# run of sinks along a serpentine over the die, and one trunk buffer for each group of nearby leaves.
+# repair_design strings a long net like a reset into a chain of slew buffers, which breaks recovery.
+proc buffer_net_by_location {net_name run_length group_size leaf_cell trunk_cell prefix} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [$iterm getInst]
+      set pin_of([$iterm getInst]) [[$iterm getMTerm] getName]
+    }
+  }
+  set ordered [serpentine $sinks $::scan_column_width]
+  set leaves {}
+  set leaf_index 0
+  for {set first 0} {$first < [llength $ordered]} {incr first $run_length} {
+    set run [lrange $ordered $first [expr {$first + $run_length - 1}]]
+    set pins {}
+    set x 0
+    set y 0
+    foreach inst $run {
+      lappend pins [get_pins "[$inst getName]/$pin_of($inst)"]
+      incr x [inst_x $inst]
+      incr y [inst_y $inst]
+    }
+    set location [list [to_um [expr {$x / [llength $run]}]] [to_um [expr {$y / [llength $run]}]]]
+    set leaf [insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell $leaf_cell \
+      -location $location -buffer_name ${prefix}_leaf_$leaf_index -net_name ${prefix}_leaf_net_$leaf_index]
+    lappend leaves [sta::sta_to_db_inst $leaf]
+    incr leaf_index
+  }
+
+  set ordered [serpentine $leaves [expr {8 * $::scan_column_width}]]
+  set trunk_index 0
+  for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
+    set group [lrange $ordered $first [expr {$first + $group_size - 1}]]
+    set pins {}
+    set x 0
+    set y 0
+    foreach inst $group {
+      lappend pins [get_pins "[$inst getName]/A"]
+      incr x [inst_x $inst]
+      incr y [inst_y $inst]
+    }
+    set location [list [to_um [expr {$x / [llength $group]}]] [to_um [expr {$y / [llength $group]}]]]
+    insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell $trunk_cell \
+      -location $location -buffer_name ${prefix}_trunk_$trunk_index -net_name ${prefix}_trunk_net_$trunk_index
+    incr trunk_index
+  }
+  return [list $leaf_index $trunk_index]
+}
