@@ -275,7 +275,7 @@ We count in core cycles.
   registered issue of point ``i`` of a slot starting at ``s`` is in cycle
   ``s + i`` of the period.
 * The source of the slot delivers point ``i`` to the engine input in cycle
-  ``s + i + P_IN``, exactly. ``P_IN`` = 10 covers the longest source, T4.
+  ``s + i + P_IN``, exactly. ``P_IN`` = 11 covers the longest source, T4, whose product operands are registered after the select between ``E`` and ``W``.
 * The engine delivers output ``t`` of that frame in cycle
   ``s + P_IN + L_E + t``, exactly. ``L_E`` is the built engine's latency.
   We write ``LAMBDA = P_IN + L_E``.
@@ -340,8 +340,8 @@ Each start follows from one constraint:
 The table holds for ``LAMBDA`` from 257 to 298, where T3 still ends by
 cycle 1,496. The built engine has ``L_E`` = 277 (one input register, eight
 stages of span plus one, three twiddle multipliers of four cycles, one
-output register), so ``LAMBDA`` = 287 and the slots start at 0, 256, 545,
-801 and 1,218. T3 ends at cycle 1,473, 23 cycles before the earliest next
+output register), so ``LAMBDA`` = 288 and the slots start at 0, 256, 546,
+802 and 1,220. T3 ends at cycle 1,476, 20 cycles before the earliest next
 period start.
 
 Memory ports by slot
@@ -440,8 +440,8 @@ stamped at least ``(127 - j) 11.72`` cycles before the period start (offset
 0), and its error is written by cycle ``T2 start + LAMBDA + 1 + 2
 bitrev7(j) + P_W``. The worst case is ``j`` = 3, with 1,647 cycles. Adding
 the 135-cycle read lead, 24 cycles of drift and a few cycles of crossing
-gives ``D >= T2 start + LAMBDA + 1822`` = 2,910. We set ``D`` = 2,936 in
-``im2c_pkg``, which leaves 26 cycles.
+gives ``D >= T2 start + LAMBDA + 1822`` = 2,912. We set ``D`` = 2,936 in
+``im2c_pkg``, which leaves 24 cycles.
 
 The capture-to-output latency at the pins adds the lane capture and the
 FIFO crossing, four or five core cycles, so it is ``D + 4`` or ``D + 5`` =
