@@ -155,9 +155,10 @@ measure:
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
-# Each measurement must fail on a damaged clock tree. The damage is an annotated delay from
-# tests/cases/, applied to the tree database with placement parasitics.
-SELFTEST = env MEASURE_DB=$(BUILD)/4_cts.odb MEASURE_CORNER=ss_100C_1v60 MEASURE_PARASITICS=placement \
+# Each measurement must fail on a damaged clock tree. The damage is an assigned delay from
+# tests/cases/, applied to the tree database with placement parasitics at the fast corner, where
+# the undamaged tree meets every target.
+SELFTEST = env MEASURE_DB=$(BUILD)/4_cts.odb MEASURE_CORNER=ff_n40C_1v95 MEASURE_PARASITICS=placement \
 	MEASURE_EDIT=tests/cases/$(2) $(OPENROAD) scripts/$(1).tcl > $(LOGS)/$(1)_selftest.log 2>&1 && \
 	{ echo "$(1): the check passed a damaged tree"; exit 1; }; \
 	grep -q "^FAIL $(3)" $(LOGS)/$(1)_selftest.log || \

@@ -84,6 +84,7 @@ module im2c_bin_proc
   logic out_t4;
   logic out_t5;
   logic power_update_read;
+  logic power_update_read_late;
   logic weight_update_read;
   logic weight_update_write;
 
@@ -92,6 +93,14 @@ module im2c_bin_proc
   assign out_t4 = out_valid & (out_slot == SLOT_T4);
   assign out_t5 = out_valid & (out_slot == SLOT_T5);
   assign power_update_read = out_t1 & ~out_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_update_read_late <= 1'b0;
+    end else begin
+      power_update_read_late <= power_update_read;
+    end
+  end
   assign weight_update_read = out_t5 & out_block_ok & ~out_clear;
   assign weight_update_write = out_t5 & (out_block_ok | out_clear);
 
@@ -102,7 +111,7 @@ module im2c_bin_proc
     if (rst_n) begin
       assert (!(weight_update_read && issue_t2))
         else $error("%m: u_weights port 1 requested by the T5 update and the T2 source in one cycle");
-      assert (!(power_update_read && issue_t4))
+      assert (!(power_update_read_late && issue_t4))
         else $error("%m: u_bin_power port 1 requested by the T1 update and the T4 source in one cycle");
     end
   end
@@ -128,7 +137,7 @@ module im2c_bin_proc
       spectra_read_enable <= issue_t2 | issue_t4 | (issue_t5 & ~issue_index[7]);
       reorder_read_enable <= issue_t4;
       weights_read_enable <= issue_t2 | weight_update_read;
-      power_read_enable <= issue_t4 | power_update_read;
+      power_read_enable <= issue_t4 | power_update_read_late;
     end
   end
 
@@ -149,8 +158,8 @@ module im2c_bin_proc
       weights_read_address <= issue_bin;
     end
 
-    if (power_update_read) begin
-      power_read_address <= out_index;
+    if (power_update_read_late) begin
+      power_read_address <= update_index[1];
     end else begin
       power_read_address <= issue_bin;
     end
@@ -279,8 +288,8 @@ module im2c_bin_proc
   logic [15:0] previous_power;
 
   always_ff @(posedge clk) begin
-    if (power_update_read) begin
-      power_read_upper[1] <= ~out_parity;
+    if (power_update_read_late) begin
+      power_read_upper[1] <= ~update_parity[1];
     end else begin
       power_read_upper[1] <= ~issue_parity;
     end
@@ -403,27 +412,27 @@ module im2c_bin_proc
   // UPDATE TAGS
 
   // Index k of an update vector belongs to the engine output of k cycles earlier.
-  logic [5:1] update_power;
+  logic [6:1] update_power;
   logic [3:1] update_weight;
-  logic [5:1] update_parity;
-  logic [3:1] update_clear;
-  logic [7:0] update_index [1:5];
+  logic [6:1] update_parity;
+  logic [4:1] update_clear;
+  logic [7:0] update_index [1:6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_power <= '0;
       update_weight <= '0;
     end else begin
-      update_power <= {update_power[4:1], out_t1};
+      update_power <= {update_power[5:1], out_t1};
       update_weight <= {update_weight[2:1], weight_update_write};
     end
   end
 
   always_ff @(posedge clk) begin
-    update_parity <= {update_parity[4:1], out_parity};
-    update_clear <= {update_clear[2:1], out_clear};
+    update_parity <= {update_parity[5:1], out_parity};
+    update_clear <= {update_clear[3:1], out_clear};
     update_index[1] <= out_index;
-    for (int k = 2; k <= 5; k++) begin
+    for (int k = 2; k <= 6; k++) begin
       update_index[k] <= update_index[k - 1];
     end
   end
@@ -431,6 +440,14 @@ module im2c_bin_proc
   // POWER UPDATE
 
   logic signed [32:0] energy;
+  logic [15:0]        power_point_re;
+  logic [15:0]        power_point_im;
+
+  // The engine output is registered here first, since its register sits across the die.
+  always_ff @(posedge clk) begin
+    power_point_re <= out_re;
+    power_point_im <= out_im;
+  end
 
   // With b = (im, re) the multiplier gives re^2 + im^2 on p_im. p_re is zero and unused.
   im2c_cmul #(
@@ -438,10 +455,10 @@ module im2c_bin_proc
     .B_WIDTH (16)
   ) u_power_square (
     .clk  (clk),
-    .a_re (out_re),
-    .a_im (out_im),
-    .b_re (out_im),
-    .b_im (out_re),
+    .a_re (power_point_re),
+    .a_im (power_point_im),
+    .b_re (power_point_im),
+    .b_im (power_point_re),
     .p_re (),
     .p_im (energy)
   );
@@ -450,7 +467,7 @@ module im2c_bin_proc
     .clk         (clk),
     .energy      (energy),
     .previous    (previous_power),
-    .clear       (update_clear[3]),
+    .clear       (update_clear[4]),
     .power_shift (power_shift),
     .power       (new_power)
   );
@@ -459,13 +476,13 @@ module im2c_bin_proc
     if (!rst_n) begin
       power_write_enable <= 1'b0;
     end else begin
-      power_write_enable <= update_power[5];
+      power_write_enable <= update_power[6];
     end
   end
 
   always_ff @(posedge clk) begin
-    power_write_address <= update_index[5];
-    power_write_mask <= update_parity[5] ? 4'b1100 : 4'b0011;
+    power_write_address <= update_index[6];
+    power_write_mask <= update_parity[6] ? 4'b1100 : 4'b0011;
   end
 
   // BIN 0 GRADIENT

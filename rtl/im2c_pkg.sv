@@ -19,6 +19,7 @@ package im2c_pkg;
   localparam int L_E = 277;                  // engine input to first output
   localparam int LAMBDA = P_IN + L_E;
   localparam int P_W = 6;                    // engine output to memory write, at most
+  localparam int P_W_POWER = 8;              // engine output to bin power write, at most
 
   // SLOT STARTS, CYCLES AFTER THE PERIOD START
   localparam int START_T1 = 0;

@@ -146,10 +146,13 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 30
 set clock_cluster_diameter 100
 
-# The gates form the tree builder's macro tree. Clusters of three within 300 um put them all about
-# 2.5 ns from the pin at ss, where the stock clusters spread them over 1.3 ns.
+# The gates form the tree builder's macro tree. Clusters of three within 300 um put them 2.2 to
+# 2.8 ns from the pin at ss, where the stock clusters spread them from 2.0 to 3.3 ns.
 set gate_cluster_size 3
 set gate_cluster_diameter 300
+
+# The tree gets no non-default rule, because repair and global route have stopped on them
+# (ODB-0445, GRT-0183).
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \

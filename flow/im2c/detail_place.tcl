@@ -32,7 +32,7 @@ repair_tie_fanout -separation 5 [lindex $tie_cell 0]/[lindex $tie_cell 1]
 # SETUP REPAIR
 
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -repair_tns 20 -max_passes 200
 
 # DETAILED PLACEMENT
 

@@ -87,9 +87,9 @@ set pin_layer_horizontal met3
 
 # PLACEMENT
 
-set place_density 0.55
+set place_density 0.40
 set place_padding 1
-set gr_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set gr_adjustments {met1 0.30 met2 0.25 met3 0.10 met4 0.10}
 
 # Lane flops are set this far inside the die edge, each next flop of a port a step further in.
 set lane_port_patterns {tx_* rx_* out_*}

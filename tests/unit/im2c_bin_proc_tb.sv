@@ -209,7 +209,8 @@ module im2c_bin_proc_tb;
     if (delay > longest_write_delay[memory]) begin
       longest_write_delay[memory] = delay;
     end
-    if (delay < 1 || delay > P_W) begin
+    // Bin power writes may trail further: only T4 of the next period reads them.
+    if (delay < 1 || delay > (memory == 3 ? P_W_POWER : P_W)) begin
       fail($sformatf("cycle %0d: write to memory %0d address %0d comes %0d cycles after its output",
                      cycle, memory, address, delay));
     end
