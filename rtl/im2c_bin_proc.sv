@@ -88,6 +88,13 @@ module im2c_bin_proc
   logic weight_update_read;
   logic weight_update_write;
 
+  // Index k of an update vector belongs to the engine output of k cycles earlier.
+  logic [6:1] update_power;
+  logic [3:1] update_weight;
+  logic [6:1] update_parity;
+  logic [4:1] update_clear;
+  logic [7:0] update_index [1:6];
+
   assign out_t1 = out_valid & (out_slot == SLOT_T1);
   assign out_t3 = out_valid & (out_slot == SLOT_T3);
   assign out_t4 = out_valid & (out_slot == SLOT_T4);
@@ -411,12 +418,6 @@ module im2c_bin_proc
 
   // UPDATE TAGS
 
-  // Index k of an update vector belongs to the engine output of k cycles earlier.
-  logic [6:1] update_power;
-  logic [3:1] update_weight;
-  logic [6:1] update_parity;
-  logic [4:1] update_clear;
-  logic [7:0] update_index [1:6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
