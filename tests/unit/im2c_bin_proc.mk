@@ -1,3 +1,4 @@
+UNITS += im2c_bin_proc
 BIN_PROC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 BIN_PROC_BUILD := $(BIN_PROC_ROOT)/build/unit/im2c_bin_proc
 BIN_PROC_CASES := $(BIN_PROC_ROOT)/tests/cases/bin_proc
