@@ -1,0 +1,66 @@
+====
+Runs
+====
+
+One row per run that decided something, newest last. Timing is at
+ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) in ``func``, from the flow's
+own reports with placement parasitics and ideal clocks unless the stage
+says otherwise. Cells are placed standard cells without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells, utilization
+   * - `01 <01_first_synthesis.rst>`_
+     - ``7a535df``
+     - synthesis
+     - -2.1 (unsized)
+     - 
+     - 
+     - 
+     - 
+     - 51,685 synthesized
+   * - `02 <02_repair_stall.rst>`_
+     - ``7a535df``
+     - repair stalled
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `03 <03_first_placement.rst>`_
+     - ``b0ee8f5``
+     - detailed placement
+     - -3.252
+     - -863.2
+     - +0.165
+     - 
+     - 
+     - 62,504
+   * - `04 <04_first_tree_and_route.rst>`_
+     - ``b0ee8f5``
+     - clock tree, global route trial
+     - -3.70 (tree)
+     - -614
+     - +0.04 (ff alone)
+     - 67,976
+     - 
+     - 
+   * - `05 <05_operand_registers.rst>`_
+     - ``5228c89``
+     - detailed placement
+     - -2.366
+     - -294.5
+     - +0.165
+     - 
+     - 
+     - 64,789, 47.7%
