@@ -24,18 +24,20 @@ module im2c_bin_scale
     return 16'(value);
   endfunction
 
-  // STAGE 1: PRODUCTS ON FOUR SLICES OF THE STEP
+  // STAGE 1: HALF PRODUCTS ON THE LOW AND HIGH BYTES OF THE STEP
 
-  logic signed [22:0] re_part [4];
-  logic signed [22:0] im_part [4];
-  logic        [4:0]  exponent_part;
+  logic signed [26:0] re_low;
+  logic signed [26:0] re_high;
+  logic signed [26:0] im_low;
+  logic signed [26:0] im_high;
+  logic        [4:0]  exponent_half;
 
   always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 4; slice++) begin
-      re_part[slice] <= value_re * $signed({1'b0, step[slice * 4 +: 4]});
-      im_part[slice] <= value_im * $signed({1'b0, step[slice * 4 +: 4]});
-    end
-    exponent_part <= exponent;
+    re_low <= value_re * $signed({1'b0, step[7:0]});
+    re_high <= value_re * $signed({1'b0, step[15:8]});
+    im_low <= value_im * $signed({1'b0, step[7:0]});
+    im_high <= value_im * $signed({1'b0, step[15:8]});
+    exponent_half <= exponent;
   end
 
   // STAGE 2: FULL PRODUCTS
@@ -45,15 +47,9 @@ module im2c_bin_scale
   logic        [4:0]               exponent_full;
 
   always_ff @(posedge clk) begin
-    product_re <= PRODUCT_WIDTH'(re_part[0])
-                + (PRODUCT_WIDTH'(re_part[1]) <<< 4)
-                + (PRODUCT_WIDTH'(re_part[2]) <<< 8)
-                + (PRODUCT_WIDTH'(re_part[3]) <<< 12);
-    product_im <= PRODUCT_WIDTH'(im_part[0])
-                + (PRODUCT_WIDTH'(im_part[1]) <<< 4)
-                + (PRODUCT_WIDTH'(im_part[2]) <<< 8)
-                + (PRODUCT_WIDTH'(im_part[3]) <<< 12);
-    exponent_full <= exponent_part;
+    product_re <= PRODUCT_WIDTH'(re_high) * 256 + PRODUCT_WIDTH'(re_low);
+    product_im <= PRODUCT_WIDTH'(im_high) * 256 + PRODUCT_WIDTH'(im_low);
+    exponent_full <= exponent_half;
   end
 
   // STAGE 3: SHIFT AND SATURATE
