@@ -63,4 +63,13 @@ says otherwise. Cells are placed standard cells without taps.
      - +0.165
      - 
      - 
-     - 64,789, 47.7%
+     - 64,789, 52.7%
+   * - `06 <06_four_slices.rst>`_
+     - ``d27dde0``
+     - detailed placement
+     - -5.466
+     - -409.7
+     - +0.165
+     - 
+     - 
+     - 77,402
