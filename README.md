@@ -46,10 +46,10 @@ typical-only Liberty with a 10% derate, so those paths are estimates.
 | `rtl/` | SystemVerilog, one module per file; `im2c_pkg.sv` holds the schedule and fixed-point constants |
 | `tb/` | self-checking top-level testbench (eleven runs) |
 | `model/` | fixed-point reference model and the LTE uplink waveform generator |
-| `tests/` | model tests, unit testbenches (`tests/unit/`), generated test inputs (`tests/cases/`) |
+| `tests/` | model tests, unit testbenches (`tests/unit/`), gate-level scan and reset simulations (`tests/gate/`), test inputs (`tests/cases/`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Tcl flow for Yosys and OpenROAD: `flow/lib/` procedures, `flow/im2c/` stage scripts |
-| `scripts/` | the project's own floorplan and scan check |
+| `scripts/` | the project's own checks: floorplan and scan settings, core clock, lane clocks, output skew |
 | `signoff/` | sign-off configuration; `im2c.limits.toml` is the specification's locked part |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and run records |
@@ -73,6 +73,9 @@ off.
 | `make synth`, `make floorplan`, `make place_global`, `make scan`, `make place` | the flow stage by stage, each stage saving its own database under `build/im2c/` |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make early` | `signoff run --early` on the placed database |
+| `make cts`, `make grt`, `make drt`, `make fill`, `make final` | clock trees, global and detailed route, fill, final database and GDS |
+| `make check-scan`, `make check-xreset` | scan shift through every chain, and the four-state reset simulation, on a netlist of the flow |
+| `make measure`, `make signoff` | the project's clock and skew measurements; the full sign-off run followed by them |
 
 `build/` is the flow's output folder. Set `THREADS` to pin the thread
 count of OpenROAD (default 4).
