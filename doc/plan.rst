@@ -600,8 +600,23 @@ the east end.
 Verification
 ============
 
-* ``model/`` holds the fixed-point reference model, unit by unit as defined
-  here, and the generator of a 5 MHz LTE uplink waveform through a modeled
-  IM2 path. Its vectors are in ``tests/cases/``.
+* ``model/`` holds the fixed-point reference model, step by step as
+  defined here, and the generator of a 5 MHz LTE uplink waveform (SC-FDMA,
+  25 resource blocks) through a modeled IM2 path. Its vectors are in
+  ``tests/cases/lte/``, and ``tests/test_model.py`` fails below 20 dB on
+  block 24, after a mid-traffic adaptation reset, or anywhere up to block
+  160.
+* ``tests/unit/`` has one testbench per unit. The engine's compares every
+  output with the model's engine at its exact cycle, with gaps of every
+  length between frames; the bin processor's runs the real slot table and
+  checks every memory word each period.
 * ``tb/`` holds the self-checking top-level testbench, written from this
-  specification and *IM2 canceller: interface*.
+  specification and *IM2 canceller: interface*. Its workload compares every
+  output sample with the model and prints the suppression on block 24, the
+  sustained cycles per sample and the largest latency; the other runs cover
+  lane clock drift, offset 96, packets and readback at the highest rate,
+  each reset alone in mid-traffic, lane edge cases, a full-scale replica
+  and a stopped core clock.
+* ``tests/gate/`` shifts a pattern through every scan chain of a flow
+  netlist and checks that no output is unknown after reset in a four-state
+  simulation.
