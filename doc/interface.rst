@@ -223,8 +223,10 @@ A readback word leaves in the first idle output slot at least 4 core
 cycles after its packet enters the core domain. Readback words leave in
 the order of their reads. Up to 8 reads can wait. At the highest packet
 rate the output lane has more idle slots than the transmit lane has
-packets, so the queue never fills in legal traffic; a read that finds it
-full is dropped and sets ``STATUS.readback_lost``.
+packets, and even with the core clock stopped the transmit FIFO holds no
+more than 8 packets, so the queue cannot fill. A read that found it full
+would be dropped and set ``STATUS.readback_lost``, which therefore stays
+0.
 
 Registers
 =========
