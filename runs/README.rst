@@ -73,3 +73,12 @@ says otherwise. Cells are placed standard cells without taps.
      - 
      - 
      - 77,402
+   * - `07 <07_density.rst>`_
+     - ``92ae23b``
+     - detailed placement
+     - -2.650
+     - -212.4
+     - +0.165
+     - 
+     - 
+     - 63,477
