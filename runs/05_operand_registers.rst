@@ -51,3 +51,19 @@ Booth rows, and sums the slices in the second stage.
 
 The output lane's -1.08 ns against ``out_fclk`` is judged after the clock
 tree only, since with ideal clocks the forwarded clock has no latency.
+
+The same database went on through the clock tree (``make grt``): after
+the tree, setup WNS at ss was -3.31 ns (TNS -225 ns), with the two-corner
+hold artefact at the output lane seen in run 04. Global route at density
+0.40 with adjustments of 0.30 and 0.25 on met1 and met2 ended after its 50
+extra iterations with overflow, ten times less than run 04's::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            598315        384316           64.23%             3 /  1 / 358
+    met2            582823        433944           74.46%             0 /  6 / 3652
+    met3            528124        292178           55.32%             3 /  1 / 768
+    met4            334464        186147           55.66%             1 /  5 / 2215
+    Total          2043726       1296585           63.44%             7 / 13 / 6993
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Detailed routing waits for a global route without overflow.

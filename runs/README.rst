@@ -57,11 +57,11 @@ says otherwise. Cells are placed standard cells without taps.
      - 
    * - `05 <05_operand_registers.rst>`_
      - ``5228c89``
-     - detailed placement
-     - -2.366
+     - detailed placement; tree and global route
+     - -2.366 (placed), -3.31 (tree)
      - -294.5
      - +0.165
-     - 
+     - 6,993 (global route)
      - 
      - 64,789, 52.7%
    * - `06 <06_four_slices.rst>`_
