@@ -103,9 +103,11 @@ images: $(BUILD)/2_floorplan.png $(BUILD)/3_3_place_dp.png $(BUILD)/6_final.png
 $(BUILD)/%.png: $(BUILD)/%.odb flow/image.tcl
 	$(call run_stage,image_$*,env STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl)
 
-# Supply feed points for the sign-off configuration, from the floorplan's met5 straps.
+# Supply feed points of the sign-off configuration, from the floorplan's met5 straps, written into
+# its [power] table.
 power-sources: $(BUILD)/2_floorplan.odb
-	@env SOURCES_DB=$< $(OPENROAD) flow/power_sources.tcl | grep -E '^(sources|  \[|\])'
+	@env SOURCES_DB=$< $(OPENROAD) flow/power_sources.tcl | grep -E '^(sources|  \[|\])' | \
+		python3 scripts/update_power_sources.py signoff/$(DESIGN).toml
 
 # CHECKS
 
@@ -248,9 +250,9 @@ ci-flow: $(BUILD)/3_2_scan.odb check-floorplan-selftest
 	env CHECK_DB=$(BUILD)/3_2_scan.odb CHECK_SETUP=$(SETUP) $(OPENROAD) scripts/check_floorplan.tcl
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_2_scan.odb -D design_json=$(DESIGN_JSON)
 
-# Model, unit testbenches, then the sign-off's own function checks on the RTL.
+# Model, unit testbenches, then the sign-off's own function checks on the RTL, coverage included.
 test-function: test-model test-units
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function -D design_json=$(DESIGN_JSON)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/function -D design_json=$(DESIGN_JSON)
 
 test-model:
 	python3 -m pytest -q tests/test_model.py

@@ -18,7 +18,9 @@ set_case_analysis 1 [get_ports test_mode]
 
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
-set_max_transition 0.5 [current_design]
+# Liberty allows 1.5 ns. At 0.5 ns, placement repair in run 08 found 15,632 slew violations
+# at ss and inserted 13,176 buffers. The SRAM inputs are held to 0.5 ns by the flow's run-time view.
+set_max_transition 1.0 [current_design]
 
 # DERATES
 

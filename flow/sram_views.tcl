@@ -21,11 +21,12 @@ proc lef_line {line} {
   return [list $line]
 }
 
-# The 0.04 ns transition limit on address and mask pins is dropped, because no cell meets it and it
-# stops repair_design at the slow corner. The constraints set the limit that is held instead.
+# The 0.04 ns transition limit on address and mask pins, which no cell meets and which stops
+# repair_design at the slow corner, becomes 0.5 ns, the edge of the view's own default limit. The
+# constraints allow 1.0 ns elsewhere.
 proc lib_line {line} {
-  if {[regexp {^\s*max_transition\s*:\s*0\.04\s*;} $line]} {
-    return {}
+  if {[regexp {^(\s*max_transition\s*:\s*)0\.04(\s*;.*)$} $line -> head tail]} {
+    return [list "${head}0.5$tail"]
   }
   return [list $line]
 }

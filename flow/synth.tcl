@@ -62,7 +62,15 @@ set logic_dont_use {}
 foreach pattern [concat $dont_use $dont_use_logic] {
   lappend logic_dont_use -dont_use $pattern
 }
-abc -liberty $slow_lib -constr $abc_constraints -D 11111 {*}$logic_dont_use
+# The script maps with ABC's delay mapper (map) rather than the default area-flow mapper (&nf), to a
+# target well inside the period: ABC sees neither wires nor the flops' clock-to-output and setup, which
+# together took 2 to 4 ns of the 11.1 ns at ss after placement. With the default script and the period
+# as target, ABC's worst path was 11.1 ns. With this script it is 7.9 ns at a 7 ns target, for the
+# same area, and 6.9 ns at 5 ns, for 7% more; at 7 ns, placed paths still had ripple carries (run 08).
+set abc_script [join [list strash {&get -n} {&fraig -x} &put scorr dc2 strash {dch -f} \
+  "map -D $abc_delay_target" topo {buffer -c} "upsize -D $abc_delay_target" "dnsize -D $abc_delay_target" \
+  {stime -p}] {;}]
+abc -script +[string map {{ } ,} $abc_script] -liberty $slow_lib -constr $abc_constraints -D $abc_delay_target {*}$logic_dont_use
 splitnets
 opt_clean -purge
 

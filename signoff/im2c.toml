@@ -32,7 +32,7 @@ lef = "build/im2c/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*.u_sram/addr0*", "*.u_sram/addr1*", "*.u_sram/wmask0*"]
-reason = "The SRAM view limits these pins to a 0.04 ns transition, which no kit cell can drive. They are held to the 0.5 ns of the constraints."
+reason = "The SRAM view limits these pins to a 0.04 ns transition, which no kit cell can drive. They are held to the 1.0 ns of the constraints; the flow's run-time view holds them to 0.5 ns."
 
 # SCAN
 
@@ -47,71 +47,77 @@ reason = "Scan flops are swapped in before placement and the eight chains are st
 # Both ends of every met5 strap, where the chip's ring feeds the block at the west and east edges.
 [power]
 sources.VDD = [
-  ["met5", 1.00, 51.68], ["met5", 2669.30, 51.68],
-  ["met5", 1.00, 106.08], ["met5", 2669.30, 106.08],
-  ["met5", 1.00, 160.48], ["met5", 2669.30, 160.48],
-  ["met5", 1.00, 214.88], ["met5", 2669.30, 214.88],
-  ["met5", 1.00, 269.28], ["met5", 2669.30, 269.28],
-  ["met5", 1.00, 323.68], ["met5", 2669.30, 323.68],
-  ["met5", 1.00, 378.08], ["met5", 2669.30, 378.08],
-  ["met5", 1.00, 432.48], ["met5", 2669.30, 432.48],
-  ["met5", 1.00, 486.88], ["met5", 2669.30, 486.88],
-  ["met5", 1.00, 541.28], ["met5", 2669.30, 541.28],
-  ["met5", 1.00, 595.68], ["met5", 2669.30, 595.68],
-  ["met5", 1.00, 650.08], ["met5", 2669.30, 650.08],
-  ["met5", 1.00, 704.48], ["met5", 2669.30, 704.48],
-  ["met5", 1.00, 758.88], ["met5", 2669.30, 758.88],
-  ["met5", 1.00, 813.28], ["met5", 2669.30, 813.28],
-  ["met5", 1.00, 867.68], ["met5", 2669.30, 867.68],
-  ["met5", 1.00, 922.08], ["met5", 2669.30, 922.08],
-  ["met5", 1.00, 976.48], ["met5", 2669.30, 976.48],
-  ["met5", 1.00, 1030.88], ["met5", 2669.30, 1030.88],
-  ["met5", 1.00, 1085.28], ["met5", 2669.30, 1085.28],
-  ["met5", 1.00, 1139.68], ["met5", 2669.30, 1139.68],
-  ["met5", 1.00, 1194.08], ["met5", 2669.30, 1194.08],
-  ["met5", 1.00, 1248.48], ["met5", 2669.30, 1248.48],
-  ["met5", 1.00, 1302.88], ["met5", 2669.30, 1302.88],
-  ["met5", 1.00, 1357.28], ["met5", 2669.30, 1357.28],
-  ["met5", 1.00, 1411.68], ["met5", 2669.30, 1411.68],
-  ["met5", 1.00, 1466.08], ["met5", 2669.30, 1466.08],
-  ["met5", 1.00, 1520.48], ["met5", 2669.30, 1520.48],
-  ["met5", 1.00, 1574.88], ["met5", 2669.30, 1574.88],
-  ["met5", 1.00, 1629.28], ["met5", 2669.30, 1629.28],
-  ["met5", 1.00, 1683.68], ["met5", 2669.30, 1683.68],
-  ["met5", 1.00, 1738.08], ["met5", 2669.30, 1738.08],
+  ["met5", 1.00, 51.68], ["met5", 2903.90, 51.68],
+  ["met5", 1.00, 106.08], ["met5", 2903.90, 106.08],
+  ["met5", 1.00, 160.48], ["met5", 2903.90, 160.48],
+  ["met5", 1.00, 214.88], ["met5", 2903.90, 214.88],
+  ["met5", 1.00, 269.28], ["met5", 2903.90, 269.28],
+  ["met5", 1.00, 323.68], ["met5", 2903.90, 323.68],
+  ["met5", 1.00, 378.08], ["met5", 2903.90, 378.08],
+  ["met5", 1.00, 432.48], ["met5", 2903.90, 432.48],
+  ["met5", 1.00, 486.88], ["met5", 2903.90, 486.88],
+  ["met5", 1.00, 541.28], ["met5", 2903.90, 541.28],
+  ["met5", 1.00, 595.68], ["met5", 2903.90, 595.68],
+  ["met5", 1.00, 650.08], ["met5", 2903.90, 650.08],
+  ["met5", 1.00, 704.48], ["met5", 2903.90, 704.48],
+  ["met5", 1.00, 758.88], ["met5", 2903.90, 758.88],
+  ["met5", 1.00, 813.28], ["met5", 2903.90, 813.28],
+  ["met5", 1.00, 867.68], ["met5", 2903.90, 867.68],
+  ["met5", 1.00, 922.08], ["met5", 2903.90, 922.08],
+  ["met5", 1.00, 976.48], ["met5", 2903.90, 976.48],
+  ["met5", 1.00, 1030.88], ["met5", 2903.90, 1030.88],
+  ["met5", 1.00, 1085.28], ["met5", 2903.90, 1085.28],
+  ["met5", 1.00, 1139.68], ["met5", 2903.90, 1139.68],
+  ["met5", 1.00, 1194.08], ["met5", 2903.90, 1194.08],
+  ["met5", 1.00, 1248.48], ["met5", 2903.90, 1248.48],
+  ["met5", 1.00, 1302.88], ["met5", 2903.90, 1302.88],
+  ["met5", 1.00, 1357.28], ["met5", 2903.90, 1357.28],
+  ["met5", 1.00, 1411.68], ["met5", 2903.90, 1411.68],
+  ["met5", 1.00, 1466.08], ["met5", 2903.90, 1466.08],
+  ["met5", 1.00, 1520.48], ["met5", 2903.90, 1520.48],
+  ["met5", 1.00, 1574.88], ["met5", 2903.90, 1574.88],
+  ["met5", 1.00, 1629.28], ["met5", 2903.90, 1629.28],
+  ["met5", 1.00, 1683.68], ["met5", 2903.90, 1683.68],
+  ["met5", 1.00, 1738.08], ["met5", 2903.90, 1738.08],
+  ["met5", 1.00, 1792.48], ["met5", 2903.90, 1792.48],
+  ["met5", 1.00, 1846.88], ["met5", 2903.90, 1846.88],
+  ["met5", 1.00, 1901.28], ["met5", 2903.90, 1901.28],
 ]
 sources.VSS = [
-  ["met5", 1.00, 24.48], ["met5", 2669.30, 24.48],
-  ["met5", 1.00, 78.88], ["met5", 2669.30, 78.88],
-  ["met5", 1.00, 133.28], ["met5", 2669.30, 133.28],
-  ["met5", 1.00, 187.68], ["met5", 2669.30, 187.68],
-  ["met5", 1.00, 242.08], ["met5", 2669.30, 242.08],
-  ["met5", 1.00, 296.48], ["met5", 2669.30, 296.48],
-  ["met5", 1.00, 350.88], ["met5", 2669.30, 350.88],
-  ["met5", 1.00, 405.28], ["met5", 2669.30, 405.28],
-  ["met5", 1.00, 459.68], ["met5", 2669.30, 459.68],
-  ["met5", 1.00, 514.08], ["met5", 2669.30, 514.08],
-  ["met5", 1.00, 568.48], ["met5", 2669.30, 568.48],
-  ["met5", 1.00, 622.88], ["met5", 2669.30, 622.88],
-  ["met5", 1.00, 677.28], ["met5", 2669.30, 677.28],
-  ["met5", 1.00, 731.68], ["met5", 2669.30, 731.68],
-  ["met5", 1.00, 786.08], ["met5", 2669.30, 786.08],
-  ["met5", 1.00, 840.48], ["met5", 2669.30, 840.48],
-  ["met5", 1.00, 894.88], ["met5", 2669.30, 894.88],
-  ["met5", 1.00, 949.28], ["met5", 2669.30, 949.28],
-  ["met5", 1.00, 1003.68], ["met5", 2669.30, 1003.68],
-  ["met5", 1.00, 1058.08], ["met5", 2669.30, 1058.08],
-  ["met5", 1.00, 1112.48], ["met5", 2669.30, 1112.48],
-  ["met5", 1.00, 1166.88], ["met5", 2669.30, 1166.88],
-  ["met5", 1.00, 1221.28], ["met5", 2669.30, 1221.28],
-  ["met5", 1.00, 1275.68], ["met5", 2669.30, 1275.68],
-  ["met5", 1.00, 1330.08], ["met5", 2669.30, 1330.08],
-  ["met5", 1.00, 1384.48], ["met5", 2669.30, 1384.48],
-  ["met5", 1.00, 1438.88], ["met5", 2669.30, 1438.88],
-  ["met5", 1.00, 1493.28], ["met5", 2669.30, 1493.28],
-  ["met5", 1.00, 1547.68], ["met5", 2669.30, 1547.68],
-  ["met5", 1.00, 1602.08], ["met5", 2669.30, 1602.08],
-  ["met5", 1.00, 1656.48], ["met5", 2669.30, 1656.48],
-  ["met5", 1.00, 1710.88], ["met5", 2669.30, 1710.88],
-  ["met5", 1.00, 1765.28], ["met5", 2669.30, 1765.28],
+  ["met5", 1.00, 24.48], ["met5", 2903.90, 24.48],
+  ["met5", 1.00, 78.88], ["met5", 2903.90, 78.88],
+  ["met5", 1.00, 133.28], ["met5", 2903.90, 133.28],
+  ["met5", 1.00, 187.68], ["met5", 2903.90, 187.68],
+  ["met5", 1.00, 242.08], ["met5", 2903.90, 242.08],
+  ["met5", 1.00, 296.48], ["met5", 2903.90, 296.48],
+  ["met5", 1.00, 350.88], ["met5", 2903.90, 350.88],
+  ["met5", 1.00, 405.28], ["met5", 2903.90, 405.28],
+  ["met5", 1.00, 459.68], ["met5", 2903.90, 459.68],
+  ["met5", 1.00, 514.08], ["met5", 2903.90, 514.08],
+  ["met5", 1.00, 568.48], ["met5", 2903.90, 568.48],
+  ["met5", 1.00, 622.88], ["met5", 2903.90, 622.88],
+  ["met5", 1.00, 677.28], ["met5", 2903.90, 677.28],
+  ["met5", 1.00, 731.68], ["met5", 2903.90, 731.68],
+  ["met5", 1.00, 786.08], ["met5", 2903.90, 786.08],
+  ["met5", 1.00, 840.48], ["met5", 2903.90, 840.48],
+  ["met5", 1.00, 894.88], ["met5", 2903.90, 894.88],
+  ["met5", 1.00, 949.28], ["met5", 2903.90, 949.28],
+  ["met5", 1.00, 1003.68], ["met5", 2903.90, 1003.68],
+  ["met5", 1.00, 1058.08], ["met5", 2903.90, 1058.08],
+  ["met5", 1.00, 1112.48], ["met5", 2903.90, 1112.48],
+  ["met5", 1.00, 1166.88], ["met5", 2903.90, 1166.88],
+  ["met5", 1.00, 1221.28], ["met5", 2903.90, 1221.28],
+  ["met5", 1.00, 1275.68], ["met5", 2903.90, 1275.68],
+  ["met5", 1.00, 1330.08], ["met5", 2903.90, 1330.08],
+  ["met5", 1.00, 1384.48], ["met5", 2903.90, 1384.48],
+  ["met5", 1.00, 1438.88], ["met5", 2903.90, 1438.88],
+  ["met5", 1.00, 1493.28], ["met5", 2903.90, 1493.28],
+  ["met5", 1.00, 1547.68], ["met5", 2903.90, 1547.68],
+  ["met5", 1.00, 1602.08], ["met5", 2903.90, 1602.08],
+  ["met5", 1.00, 1656.48], ["met5", 2903.90, 1656.48],
+  ["met5", 1.00, 1710.88], ["met5", 2903.90, 1710.88],
+  ["met5", 1.00, 1765.28], ["met5", 2903.90, 1765.28],
+  ["met5", 1.00, 1819.68], ["met5", 2903.90, 1819.68],
+  ["met5", 1.00, 1874.08], ["met5", 2903.90, 1874.08],
+  ["met5", 1.00, 1928.48], ["met5", 2903.90, 1928.48],
 ]

@@ -15,7 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # obstructions hold the met4 straps out of it, and only met5 crosses it.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+# The met4 straps stand 54.28 um apart for each net. At half that pitch they and their via stacks took
+# met4 and met2 tracks where global route overflowed most (met4 2,215, met2 3,652).
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 54.28 -offset 13.57
 add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 54.4 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}

@@ -33,6 +33,9 @@ set dont_use {
 set dont_use_logic {sky130_fd_sc_hd__clk* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set dont_use_flops {sky130_fd_sc_hd__edf*}
 
+# Delay target of technology mapping, in ps (see flow/synth.tcl).
+set abc_delay_target 5000
+
 # MACROS
 
 # Run-time copies of the SRAM views are made by flow/sram_views.tcl.
@@ -59,8 +62,9 @@ set macro_grid_offset 0.8
 
 # FLOORPLAN SIZE
 
-# Set at RTL freeze from the placed cell area (standard cells and taps).
-set cell_area_estimate 480000.0
+# Placed cells and taps of run 05 (0.83 mm2) with room for the trees and hold buffers; set again at
+# RTL freeze from the routed cell area.
+set cell_area_estimate 850000.0
 set core_utilization 0.45
 set aspect_ratio 1.5
 set core_margin_x [expr {21 * $site_width}]
