@@ -26,12 +26,27 @@ module im2c_fft_memory_stage (
   localparam logic [6:0] READ_LEAD = 7'd3;
 
   // CLOCK GATE
+  // The gate opens for a point entering now and for one cycle after any activity, as in
+  // im2c_fft_stage. In that extra cycle the line holds no valid word, so the write it makes is never
+  // read as data.
   logic            stage_clk;
   logic            enable;
+  logic            activity;
+  logic            active_last;
   logic [SPAN-1:0] line_valid;
   logic [SPAN-1:0] line_first;
 
-  assign enable = in_valid | (|line_valid) | out_valid;
+  assign activity = in_valid | (|line_valid) | out_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_last <= 1'b0;
+    end else begin
+      active_last <= activity;
+    end
+  end
+
+  assign enable = in_valid | active_last;
 
   im2c_clock_gate u_gate (
     .clk         (clk),

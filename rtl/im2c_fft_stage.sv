@@ -21,14 +21,30 @@ module im2c_fft_stage #(
   localparam int COUNT_WIDTH = SPAN_BIT + 1 + int'(ROTATE);
 
   // CLOCK GATE
+  // The gate opens for a point entering now and for one cycle after any activity. A flop of last
+  // cycle's activity stands in for the line's valid bits: their wide OR reached every gate clone late,
+  // from flops clocked after the gates. Every valid bit moves only on a gated edge, so a point that
+  // is in the stage now was entering it, or was in it, one cycle ago.
   logic             stage_clk;
   logic             enable;
+  logic             activity;
+  logic             active_last;
   logic [SPAN-1:0]  line_valid;
   logic [SPAN-1:0]  line_first;
   logic             butterfly_valid;
   logic             twiddle_busy;
 
-  assign enable = in_valid | (|line_valid) | butterfly_valid | twiddle_busy;
+  assign activity = in_valid | (|line_valid) | butterfly_valid | twiddle_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_last <= 1'b0;
+    end else begin
+      active_last <= activity;
+    end
+  end
+
+  assign enable = in_valid | active_last;
 
   im2c_clock_gate u_gate (
     .clk         (clk),
