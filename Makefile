@@ -66,7 +66,7 @@ place: $(BUILD)/3_3_place_dp.odb
 
 # CLOCK TREE, ROUTING AND GDS
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_3_place_dp.odb flow/$(DESIGN)/clock.tcl
+$(BUILD)/4_cts.odb: $(BUILD)/3_3_place_dp.odb flow/$(DESIGN)/clock.tcl $(FLOW_LIB)
 	$(call run_stage,4_cts,$(OPENROAD) flow/$(DESIGN)/clock.tcl)
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/$(DESIGN)/global_route.tcl

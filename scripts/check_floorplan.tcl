@@ -156,12 +156,13 @@ result "pin sides" [expr {![llength $misplaced]}] "[llength $misplaced] misplace
 # MACROS
 
 set wrong {}
-foreach {paths orient side} [list $north_macros MX north $south_macros R0 south] {
+foreach {paths orient side grid_offset} [list $north_macros MX north $macro_grid_offset_north \
+    $south_macros R0 south $macro_grid_offset_south] {
   foreach path $paths {
     set inst [find_macro $path]
     set box [$inst getBBox]
     set top [to_um [$box yMax]]
-    set offset [expr {fmod($top - $macro_grid_offset + 1e-6, $macro_grid_pitch)}]
+    set offset [expr {fmod($top - $grid_offset + 1e-6, $macro_grid_pitch)}]
     set half [expr {([$box yMin] + [$box yMax]) / 2 > [$die yMax] / 2 ? "north" : "south"}]
     if {[$inst getOrient] ne $orient || $half ne $side || $offset > 0.01
         || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
@@ -170,7 +171,8 @@ foreach {paths orient side} [list $north_macros MX north $south_macros R0 south]
   }
 }
 result "macro rows" [expr {![llength $wrong]}] \
-  "north row MX, south row R0, fixed, tops 0.8 um above a multiple of 6.9 um; wrong: $wrong"
+  "north row MX, south row R0, fixed, tops $macro_grid_offset_north and $macro_grid_offset_south um above\
+  a multiple of $macro_grid_pitch um; wrong: $wrong"
 
 # MACRO LEGALITY
 

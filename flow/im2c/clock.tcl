@@ -3,22 +3,11 @@ source flow/lib/flow.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/place.tcl
 source flow/lib/scan.tcl
+source flow/lib/clock_tree.tcl
 set_thread_count $threads
 
 open_stage 3_3_place_dp
 set block [ord::get_db_block]
-
-# Dont-touch cells refuse new connections, so their flag is lifted around each change.
-proc reconnect {iterm net} {
-  set inst [$iterm getInst]
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $iterm disconnect
-  if {$net ne "NULL"} {
-    $iterm connect $net
-  }
-  $inst setDoNotTouch $held
-}
 
 proc center {iterms} {
   set x 0
@@ -33,9 +22,12 @@ proc center {iterms} {
 
 # CLOCK GATE CLONES
 
-# A gate over more flops than this is split into clones, each placed among its own flops, so that no
-# gated branch is more than two buffers deep. The enable and test enable are shared.
-set gate_sink_limit 400
+# A gate over more flops than a leaf's worth is split into clones, each placed among its own flops,
+# which it clocks directly, so that a gate stands in the tree where a leaf buffer would. The enable
+# and test enable are shared.
+set leaf_size 24
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gate_sink_limit $leaf_size
 
 # Halves a set of pins along its longer side until each part is within the limit.
 proc bisect {iterms limit} {
@@ -78,10 +70,14 @@ foreach gate $gates {
     }
   }
   set groups [bisect $sinks $gate_sink_limit]
+  set held [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
+  $gate swapMaster $gate_master
+  $gate setDoNotTouch $held
   lassign [center [lindex $groups 0]] x y
   $gate setLocation $x $y
   for {set index 1} {$index < [llength $groups]} {incr index} {
-    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$index]
+    set clone [odb::dbInst_create $block $gate_master [$gate getName]_clone$index]
     foreach pin {CLK GATE SCE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
@@ -101,20 +97,28 @@ foreach gate $gates {
   }
 }
 
-# SINKS HELD OUT OF THE TREE
-
-# The tree builder gave the SRAM clock pins a macro tree of their own, up to 1.8 ns later than the
-# latest flop at ss, with long wires into the outer channels. They are taken off core_clk here and
-# hung on the nearest leaves of the register tree afterwards.
-set sram_clock_pins {}
+# A gate drives its flops through one leaf buffer beside it. Driving 20 flops itself, an sdlclkp_4
+# took 1.2 ns at ss, three times a leaf buffer (run 11).
+set gate_leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set gate_count 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach pin {clk0 clk1} {
-      lappend sram_clock_pins [$inst findITerm $pin]
-      reconnect [$inst findITerm $pin] NULL
+  if {![regexp {__s?dlclkp} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [pin_item $iterm]
     }
   }
+  set leaf_input [lindex [drive_groups [list $loads] $gate_leaf_master [$inst getName]_leaf] 0]
+  reconnect [lindex $leaf_input 0] $gated_net
+  incr gate_count
 }
+puts "clock: $gate_count gates, each on a leaf buffer"
+
+# SINKS HELD OUT OF THE TREES
 
 # Lane capture flops get a short tree of their own beside their pins.
 set lane_capture_ports {tx_fclk tx_* rx_fclk rx_*}
@@ -139,34 +143,51 @@ foreach {clock_port pattern} $lane_capture_ports {
 set forward_input [[lindex [output_clock_cells $output_clock_port] 1] findITerm A]
 reconnect $forward_input NULL
 
-# CLOCK TREE
+# LANE TREES
 
+# The tree builder gives each lane's other flops (the FIFO write side) a tree of their own.
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_cluster_size 30
-set clock_cluster_diameter 100
-
-# The gates form the tree builder's macro tree. Clusters of three within 300 um put them 2.2 to
-# 2.8 ns from the pin at ss, where the stock clusters spread them from 2.0 to 3.3 ns.
-set gate_cluster_size 3
-set gate_cluster_diameter 300
 
 # The tree gets no non-default rule, because repair and global route have stopped on them
 # (ODB-0445, GRT-0183).
-
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter \
-  -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
-  -apply_ndr none
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets {tx_fclk rx_fclk} \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 -apply_ndr none
 report_cts -out_file $report_dir/4_cts_tree.rpt
+
+# CORE CLOCK TREE
+
+# The tree builder made binary H-trees of clkbuf_16 at about 0.44 ns a level at ss, treated the
+# clock gates as macros on a tree of their own, and balanced the two with delay buffers: flops came
+# 3.2 to 5.0 ns after the pin (run 10). This tree is built by location instead: leaves of at most 24
+# sinks (flops and SRAM clock pins), each driven by a clkbuf_16 at its center, and the gates beside
+# them. Above them, each level puts at most eight inputs under one clkbuf_16, to a single buffer that
+# the root at the pin drives. The leaf balance after the tree evens out what is left: the gated
+# leaves, one cell deeper, and the leaves near the pin.
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set branch_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set branch_fanout 8
+
+set core_net [[$block findBTerm core_clk] getNet]
+set sinks {}
+set gate_inputs {}
+foreach iterm [$core_net getITerms] {
+  if {[regexp {__s?dlclkp} [[[$iterm getInst] getMaster] getName]]} {
+    lappend gate_inputs [pin_item $iterm]
+  } else {
+    lappend sinks [pin_item $iterm]
+  }
+}
+set leaf_inputs [drive_groups [split_by_location $sinks $leaf_size] $leaf_master core_clk_leaf]
+set levels [build_levels [concat $leaf_inputs $gate_inputs] $branch_fanout $branch_master core_clk_branch \
+  $core_net]
+puts "clock: [llength $sinks] sinks on [llength $leaf_inputs] leaves, [llength $gate_inputs] gates beside them,\
+  $levels levels above"
 
 # ROOT
 
-# The tree builder leaves each root buffer in the middle of its sinks, with the trunk from the pin
-# driven by the port. A strong buffer just inside the edge now drives that trunk. The builder takes
-# any net that a clock buffer already drives as done, so this comes after it.
+# A strong buffer just inside the edge drives the trunk from each clock pin.
 proc buffer_at_pin {port} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -193,116 +214,9 @@ proc buffer_at_pin {port} {
   return [[lindex $loads 0] getInst]
 }
 
-set core_root [buffer_at_pin core_clk]
-
-# TREE NETS
-
-# Nets of the ungated core_clk tree below the root, reached through buffers alone: leaves clock
-# flops alone, branches buffers alone. Dummy loads of the tree builder have no output net.
-proc tree_nets {root} {
-  set leaves {}
-  set branches {}
-  set nets [list [[$root findITerm X] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set flops 0
-    set buffers 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      if {[is_flop $inst]} {
-        incr flops
-      } elseif {[is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
-        incr buffers
-        lappend nets [[$inst findITerm X] getNet]
-      }
-    }
-    if {$flops && !$buffers} {
-      lappend leaves $net
-    } elseif {!$flops} {
-      lappend branches $net
-    }
-  }
-  return [list $leaves $branches]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "[$net getName] has no driver"
-}
-
-# HEAVY BRANCHES
-
-# The last level of the builder's H-tree drives up to 20 leaf buffers a few hundred um apart, with
-# 0.7 ns slews at ss. Each such driver is cloned, and each half of its loads gets one of the two
-# buffers at its middle.
-set branch_fanout_limit 12
-lassign [tree_nets $core_root] leaves branches
-foreach net $branches {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] <= $branch_fanout_limit} {
-    continue
-  }
-  set driver [driver_of $net]
-  lassign [bisect $loads [expr {([llength $loads] + 1) / 2}]] first second
-  set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_clone]
-  [$clone findITerm A] connect [[$driver findITerm A] getNet]
-  set clone_net [odb::dbNet_create $block [$net getName]_clone]
-  $clone_net setSigType CLOCK
-  [$clone findITerm X] connect $clone_net
-  foreach iterm $second {
-    $iterm disconnect
-    $iterm connect $clone_net
-  }
-  lassign [center $second] x y
-  $clone setLocation $x $y
-  $clone setPlacementStatus PLACED
-  lassign [center $first] x y
-  $driver setLocation $x $y
-  puts "clock: [$driver getName] split over [llength $loads] loads"
-}
-
-# LEAVES
-
-lassign [tree_nets $core_root] leaves branches
-puts "clock: [llength $leaves] ungated leaves of core_clk"
-
-proc nearest_leaf {leaves x y} {
-  set best {}
-  foreach net $leaves {
-    lassign [[driver_of $net] getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq {} || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
-    }
-  }
-  return $best
-}
-
-# SRAM CLOCK PINS
-
-# Each SRAM clock pin joins the nearest leaf that clocks flops alone. A net that also feeds leaf
-# buffers runs long already, and an SRAM pin on one saw a 0.8 ns slew at ss.
-foreach iterm $sram_clock_pins {
-  set box [$iterm getBBox]
-  lassign [nearest_leaf $leaves [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] \
-    distance net
-  reconnect $iterm $net
-  puts [format "clock: %s/%s on %s, %.0f um from its buffer" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$net getName] [to_um $distance]]
-}
+# The netlist was edited outside the timer since the last estimate.
+estimate_parasitics -placement
+buffer_at_pin core_clk
 
 # OUTPUT LANE
 
@@ -357,6 +271,68 @@ dict for {clock_port pins} $lane_capture {
 # registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $flow_sdc
+estimate_parasitics -placement
+
+# LEAF BALANCE
+
+# Leaves far from the pin come late and those near it early. Each leaf whose latest sink at ss leads
+# the latest leaf by more than the allowance gets delay buffers ahead of its buffer, about 0.25 ns
+# each, until it is within reach of the latest.
+set balance_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+set balance_allowance 0.45
+set balance_step 0.25
+
+proc sink_latency {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} {
+    error "no clock arrives at [get_full_name $pin]"
+  }
+  return $arrival
+}
+
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^core_clk_leaf_|_leaf_0$} [$inst getName]]} {
+    lappend leaf_buffers $inst
+  }
+}
+set leaf_latency {}
+foreach buffer $leaf_buffers {
+  set latest 0.0
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set latest [expr {max($latest, [sink_latency $iterm])}]
+    }
+  }
+  dict set leaf_latency $buffer $latest
+}
+set latest_leaf [tcl::mathfunc::max {*}[dict values $leaf_latency]]
+set inserted 0
+dict for {buffer latency} $leaf_latency {
+  set lead [expr {$latest_leaf - $latency}]
+  if {$lead <= $balance_allowance} {
+    continue
+  }
+  set count [expr {int(ceil(($lead - $balance_allowance) / $balance_step))}]
+  set input [$buffer findITerm A]
+  lassign [$buffer getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name [$buffer getName]_delay$index
+    set delay [odb::dbInst_create $block $balance_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect [$input getNet]
+    [$delay findITerm X] connect $net
+    reconnect $input $net
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set input [$delay findITerm A]
+    incr inserted
+  }
+}
+puts [format "clock: latest leaf %.2f ns at ss, %d delay buffers on %d leaves" $latest_leaf $inserted \
+  [llength $leaf_buffers]]
 estimate_parasitics -placement
 report_clock_latency -clocks {core_clk tx_fclk rx_fclk} -scenes slow > $report_dir/4_cts_latency.rpt
 

@@ -65,9 +65,9 @@ odb::dbBlockage_create $block [um $keepout_x0] 0 [um $die_width] [um $keepout_y1
 
 # North row mirrored and south row upright, so that both read ports face the logic between them.
 set north [place_macro_row $north_macros [expr {$core_x0 + $macro_edge_gap}] \
-  [expr {$core_y1 - $macro_edge_gap}] top MX]
+  [expr {$core_y1 - $macro_edge_gap}] top MX $macro_grid_offset_north]
 set south [place_macro_row $south_macros [expr {$core_x0 + $macro_edge_gap}] \
-  [expr {$core_y0 + $macro_edge_gap}] bottom R0]
+  [expr {$core_y0 + $macro_edge_gap}] bottom R0 $macro_grid_offset_south]
 
 # Soft blockages keep cells out of the channels around the macros, for the write ports' wiring.
 foreach row [list $north $south] {

@@ -56,9 +56,16 @@ set macro_edge_gap 50.0
 set macro_gap 60.0
 set macro_halo 4.0
 
-# SRAM top edges are set 0.8 um above a multiple of 6.9 um, which routed where other offsets overflowed.
+# SRAM top edges stand at a set offset above a multiple of the 6.9 um routing grid, so that the pins
+# along them, 1.06 um deep, reach the grid cell outside the macro. The south row (R0) has its port 1
+# pins on its top edge, which routed at 0.8 um. The north row (MX) has its port 0 pins on its top,
+# outer edge: at 0.8 um they could be reached only across a grid row boundary inside the macro,
+# which left 149 overflow in 62 grid cells along that edge in global route (run 10). At 3.5 um, the
+# offset at which every bottom edge routed, each pin lies in one grid cell whose upper boundary is
+# outside the macro.
 set macro_grid_pitch 6.9
-set macro_grid_offset 0.8
+set macro_grid_offset_north 3.5
+set macro_grid_offset_south 0.8
 
 # FLOORPLAN SIZE
 

@@ -30,8 +30,9 @@ proc find_macro {path} {
   return $inst
 }
 
-# Places a row of macros west to east from x, their bottom or top edge on y, and fixes them.
-proc place_macro_row {paths x y edge orient} {
+# Places a row of macros west to east from x, their bottom or top edge on y, and fixes them. Each top
+# edge is snapped to the given offset above a multiple of the macro grid pitch.
+proc place_macro_row {paths x y edge orient grid_offset} {
   set placed {}
   foreach path $paths {
     set inst [find_macro $path]
@@ -39,9 +40,9 @@ proc place_macro_row {paths x y edge orient} {
     set width [to_um [$master getWidth]]
     set height [to_um [$master getHeight]]
     if {$edge eq "top"} {
-      set top [snap_down $y $::macro_grid_pitch $::macro_grid_offset]
+      set top [snap_down $y $::macro_grid_pitch $grid_offset]
     } else {
-      set top [snap_up [expr {$y + $height}] $::macro_grid_pitch $::macro_grid_offset]
+      set top [snap_up [expr {$y + $height}] $::macro_grid_pitch $grid_offset]
     }
     set origin_x [snap_up $x $::site_width]
     $inst setOrient $orient
