@@ -2,7 +2,8 @@ DESIGN ?= im2c
 DESIGN_JSON ?= design.json
 THREADS ?= 4
 
-BUILD := build/$(DESIGN)
+BUILD ?= build/$(DESIGN)
+PLACE_TIMING_DRIVEN ?= 1
 LOGS := $(BUILD)/logs
 SETUP := flow/$(DESIGN)/setup.tcl
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
@@ -10,7 +11,8 @@ CONSTRAINTS := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
-export DESIGN THREADS
+export DESIGN THREADS PLACE_TIMING_DRIVEN
+export BUILD_DIR := $(BUILD)
 
 # Runs one stage with its log, and appends its wall time to the stage times.
 define run_stage
@@ -260,7 +262,10 @@ test-model:
 test-units:
 	$(MAKE) -C tests/unit all
 
-ci: ci-flow test-function
+# The short flow has its own build folder and places without timing-driven mode, so that it stays
+# within CI's time and never stands in for the flow's own databases.
+ci: test-function
+	$(MAKE) --no-print-directory ci-flow BUILD=build/ci PLACE_TIMING_DRIVEN=0
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -82,3 +82,39 @@ says otherwise. Cells are placed standard cells without taps.
      - 
      - 
      - 63,477
+   * - `08 <08_delay_mapping.rst>`_
+     - ``37afb8a`` + mapping
+     - detailed placement
+     - -1.302
+     - -132.9
+     - +0.165
+     - 
+     - 
+     - 76,052
+   * - `09 <09_timing_driven.rst>`_
+     - ``37afb8a`` + changes
+     - detailed placement
+     - -1.343 (core_clk -0.90)
+     - -64.4
+     - +0.116
+     - 
+     - 
+     - 91,120
+   * - `10 <10_first_full_outline.rst>`_
+     - ``cab691b``
+     - detailed placement; tree; global route
+     - -1.189 (core_clk -0.31) placed; core_clk -0.10 after the tree
+     - -29.1
+     - +0.166
+     - 149 (global route)
+     - 
+     - 84,395, 43.9%
+   * - `11 <11_clock_tree_by_location.rst>`_
+     - ``2a96b47`` (trials)
+     - clock tree trials
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

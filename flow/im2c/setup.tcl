@@ -1,7 +1,8 @@
 # DESIGN
 
 set design im2c
-set build_dir build/im2c
+# The build folder can be moved, as CI does for its short flow.
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/im2c"}]
 set report_dir $build_dir/reports
 set view_dir $build_dir/views
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -99,6 +100,9 @@ set pin_layer_horizontal met3
 # PLACEMENT
 
 set place_density 0.40
+# Global placement is timing-driven (about 45 minutes at 10 threads); CI's short flow, which judges
+# the floorplan and scan settings, places without it.
+set place_timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
 set place_padding 1
 set gr_adjustments {met1 0.30 met2 0.25 met3 0.10 met4 0.10}
 
