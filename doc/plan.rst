@@ -501,7 +501,15 @@ synthesis and keep 8.
 * Neither setting comes near the 38,000 estimate, and 7 would halve the
   filter span and the block, so the 20 dB target would have to be met in
   24 blocks of 64 samples. We keep 8 and record the excess as a miss of the
-  estimate, within the locked ceiling of 76,000.
+  estimate.
+* Mapping for delay then raised the count without raising the area. With
+  ABC's default script and the period as its target, the critical cones
+  were mapped for area up to the whole period and placed timing missed by
+  2.4 ns. With the delay mapper at a 5 ns target the netlist has 72,041
+  cells for 7% more cell area, and placement repair, the clock trees and
+  hold repair bring it to about 85,000 placed cells (runs 08 to 10), above
+  the 76,000 that the locked limits name as twice the plan. The sign-off
+  size check counts synthesized cells against 1.5 times that figure.
 
 Memories
 ========
@@ -578,7 +586,32 @@ interface*).
 
 Clock gates stop the envelope between samples and each engine stage while
 no valid point is in it. A stage's valid bits travel with its data, so a
-frame in flight is never frozen.
+frame in flight is never frozen. An engine stage's gate opens for a point
+entering it and for one cycle after any activity, read from a flop, so the
+gate's enable is a two-input OR whatever the stage's span.
+
+Clock trees
+-----------
+
+``core_clk`` enters on the north edge. The flow builds its tree by
+location (``flow/lib/clock_tree.tcl``): the flops and SRAM clock pins are
+cut by recursive bisection into leaves of at most 24, each driven by a
+``clkbuf_16`` at its center; each clock gate is split into clones of at
+most 24 flops, each clone driving its flops through one leaf buffer; the
+leaf buffers and the gates are grouped, eight to a ``clkbuf_16``, level by
+level up to one buffer, which a ``clkbuf_16`` at the pin drives. Leaves
+that lead the latest leaf by more than 0.45 ns at ss get delay buffers
+ahead of their leaf buffer. The SRAM clock pins are ordinary sinks.
+
+The lanes' capture flops have a buffer of their own, fed from the lane's
+clock pin; the rest of each lane domain gets the tree builder's tree. The
+output lane's launch flops and the forwarded clock's delay cell share one
+leaf.
+
+At ss the tree is about seven cells deep from the pin to the flops, and the
+farthest flops are some 3 mm from the pin by Manhattan distance. On run
+10's placement its insertion was 4.8 ns at ss, against the 4.0 ns target,
+and 2.0 ns at ff (run 11); skew was 0.51 ns and 0.24 ns.
 
 Floorplan
 =========
@@ -589,13 +622,23 @@ the east edge above it, and ``core_clk``, ``rst_n`` and the test ports on the
 north edge. The keep-out, a fifth of the width by a quarter of the height
 at the south-east corner, holds no rows, cells, macros or signal routing.
 
+The core, less the keep-out, is sized so that cells, taps and macros fill
+45% of it: ``(A_cells + A_macros) / 0.45 / (1 - 0.2 x 0.25)``, with
+``A_macros`` = 1,522,640 um² and ``A_cells`` the cells and taps. At an
+``A_cells`` of 850,000 um² (run 05's placed area with room for the trees
+and hold buffers) the core is 2,885.6 x 1,925.8 um and the die 2,904.9 x
+1,947.5 um, with a margin of 21 sites and 4 rows.
+
 The north macro row (mirrored, read ports facing the core) holds, west to
 east, ``u_env_window``, ``u_fft_delay``, ``u_fft_reorder`` and
 ``u_rx_align``. The south row holds ``u_tx_spectra``, ``u_weights`` and
-``u_bin_power``. The engine sits under its macros in the upper half of the
-band between the rows, the bin processor in the lower half, the transmit
-lane and envelope at the west edge, and the subtraction and output lane at
-the east end.
+``u_bin_power``. Both rows stand 50 um inside the core edge with 60 um
+between macros. Each macro's top edge is set above a multiple of the
+6.9 um routing grid, 0.8 um in the south row and 3.5 um in the north row,
+whose top edge carries the port 0 pins (run 10). The engine sits under
+its macros in the upper half of the band between the rows, the bin
+processor in the lower half, the transmit lane and envelope at the west
+edge, and the subtraction and output lane at the east end.
 
 Verification
 ============

@@ -42,6 +42,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in before placement and the eight chains are stitched after it."
 
+# CLOCK-DOMAIN CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_lane.overflow_sticky", "u_rx_lane.read_pointer[3]", "u_rx_lane.read_pointer_gray", "u_rx_lane.write_pointer_gray", "u_tx_lane.overflow_sticky", "u_tx_lane.read_pointer[3]", "u_tx_lane.read_pointer_gray", "u_tx_lane.write_pointer_gray"]
+reason = "Each lane FIFO's Gray-coded write and read pointers cross through two-flop synchronizers (im2c_sync); synthesis merged each read pointer's top Gray bit with its binary top bit, read_pointer[3]. The sticky overflow flag is a level held until a lane reset and crosses the same way."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_rx.first_stage", "u_reset_rx.second_stage", "u_reset_tx.first_stage", "u_reset_tx.second_stage"]
+modes = ["func"]
+reason = "rst_n asserts each lane domain's reset synchronizer asynchronously and is released through its two flops. In shift, test_mode bypasses the synchronizers and rst_n is timed as an input of the scan clock."
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_lane_reset", "tx_lane_reset"]
+modes = ["func"]
+reason = "The self-clearing lane resets of the CONTROL register assert the lane domain's reset synchronizer as rst_n does (interface, Resets)."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_lane.fifo_memory"]
+to = ["tx_word_data", "tx_word_is_sample"]
+reason = "Transmit FIFO words, written in tx_fclk and read in core_clk only from entries that the synchronized Gray write pointer shows as written."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_lane.fifo_memory"]
+to = ["rx_word_data", "rx_word_is_sample"]
+reason = "Receive FIFO words, written in rx_fclk and read in core_clk only from entries that the synchronized Gray write pointer shows as written."
+
 # POWER
 
 # Both ends of every met5 strap, where the chip's ring feeds the block at the west and east edges.
