@@ -12,6 +12,13 @@ foreach lib $sram_libs {
 read_slang --top $design --ignore-assertions {*}$::env(DESIGN_FILES)
 hierarchy -check -top $design
 
+# Arrays become flops word by word before the coarse passes, which merged the words of the engine's
+# delay lines into two wide words (line_re[1][511] for line_re[63][15]) and so lost the RTL's names.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # COARSE
 
 # Booth-encoded multipliers halve the partial products of every im2c_cmul stage.
