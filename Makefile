@@ -26,7 +26,7 @@ endef
 
 .PHONY: all views synth floorplan place_global scan place early images power-sources check-floorplan \
 	check-floorplan-selftest ci ci-flow test-function test-model test-units clean-flow \
-	cts grt drt fill final measure signoff check-utilization check-core-clock check-lane-clocks \
+	cts grt drt fill eco final measure signoff check-utilization check-core-clock check-lane-clocks \
 	check-output-skew check-core-clock-selftest check-lane-clocks-selftest check-output-skew-selftest
 
 all: place
@@ -80,7 +80,10 @@ $(BUILD)/5_2_drt.odb: $(BUILD)/5_1_grt.odb flow/$(DESIGN)/detail_route.tcl
 $(BUILD)/5_3_fill.odb: $(BUILD)/5_2_drt.odb flow/$(DESIGN)/fill.tcl
 	$(call run_stage,5_3_fill,$(OPENROAD) flow/$(DESIGN)/fill.tcl)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_3_fill.odb flow/$(DESIGN)/final.tcl
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_fill.odb flow/$(DESIGN)/eco.tcl
+	$(call run_stage,5_4_eco,$(OPENROAD) flow/$(DESIGN)/eco.tcl)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb flow/$(DESIGN)/final.tcl
 	$(call run_stage,6_final,$(OPENROAD) flow/$(DESIGN)/final.tcl)
 
 # The GDS is streamed from the DEF by the flow's own KLayout script, with the cell and SRAM layouts merged in.
@@ -98,6 +101,7 @@ cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 drt: $(BUILD)/5_2_drt.odb
 fill: $(BUILD)/5_3_fill.odb
+eco: $(BUILD)/5_4_eco.odb
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
 images: $(BUILD)/2_floorplan.png $(BUILD)/3_3_place_dp.png $(BUILD)/6_final.png

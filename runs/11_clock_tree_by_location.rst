@@ -49,3 +49,9 @@ With the gates about 1 ns ahead of their flops, the enables of the stage
 reached 64 clones from flops clocked later than the gates. Commit
 ``d99672b`` takes the enable from a flop of the previous cycle's
 activity.
+
+A further trial with fanouts of 8, 4 and then 2 from the leaves up (six
+levels instead of three) gave the same latest leaf, 4.86 ns against
+4.82 ns: each level was faster, but there were more of them. Traced at
+ss, the root at the pin takes 0.48 ns, the trunk to the die's center
+0.84 ns, five levels 2.57 ns, and a gate with its leaf buffer 0.92 ns.

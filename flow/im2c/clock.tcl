@@ -341,25 +341,7 @@ report_clock_latency -clocks {core_clk tx_fclk rx_fclk} -scenes slow > $report_d
 # The output lane is matched to out_fclk by construction, so repair leaves the nets from its launch
 # flops to the pins alone. Its cells stay free, because repair stops on a dont-touch cell whose
 # reset or clock net it buffers.
-set output_lane_nets {}
-foreach bterm [$block getBTerms] {
-  if {[string match out_* [$bterm getName]] && [$bterm getName] ne $output_clock_port} {
-    set net [$bterm getNet]
-    while {$net ne "NULL"} {
-      lappend output_lane_nets $net
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "NULL" || ![is_buffer $driver]} {
-        break
-      }
-      set net [[$driver findITerm A] getNet]
-    }
-  }
-}
+set output_lane_nets [output_lane_nets $output_clock_port]
 foreach net $output_lane_nets {
   $net setDoNotTouch 1
 }

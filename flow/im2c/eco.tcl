@@ -1,1 +1,118 @@
-# ECO rounds on the routed database: read the sign-off parasitics, repair, place and route the changed nets incrementally.
+source flow/im2c/setup.tcl
+source flow/lib/flow.tcl
+set_thread_count $threads
+
+# ECO ON THE ROUTED DATABASE
+#
+# One round: parasitics extracted from the routed wires as the final stage does, timing repair with
+# the output lane held, legalization of the new and resized cells only, and routing of the nets whose
+# pins changed. The stage runs whether or not anything fails; with nothing to repair it changes
+# nothing.
+
+set ::clock_tree_built 1
+open_stage 5_3_fill
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+proc extract_corners {prefix} {
+  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $prefix\_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $prefix\_$corner.spef
+  }
+}
+
+extract_corners $build_dir/5_4_eco_before
+report_stage 5_4_eco_before
+
+# REPAIR
+
+# Every cell as it stands, to find afterwards what repair added, resized or moved.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+set output_lane_nets [output_lane_nets $output_clock_port]
+foreach net $output_lane_nets {
+  $net setDoNotTouch 1
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.05
+foreach net $output_lane_nets {
+  $net setDoNotTouch 0
+}
+
+# LEGALIZATION
+
+# Cells that repair left alone are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+
+# The wires of every net on a new, resized or moved cell are taken up and routed again.
+set changed_nets {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells new, resized or moved; [dict size $changed_nets] nets to route again"
+global_route -end_incremental
+set drc_report $report_dir/5_4_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+if {[check_antennas]} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $drc_report -verbose 1
+}
+check_antennas -report_file $report_dir/5_4_eco_antennas.rpt
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+
+# REPORT AND SAVE
+
+# The database is saved before the second extraction, which drops the router's patches.
+save_stage 5_4_eco
+set markers [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
+extract_corners $build_dir/5_4_eco_after
+report_stage 5_4_eco
+set out [open $report_dir/5_4_eco.rpt a]
+puts $out "router violations $markers"
+close $out
+puts "router violations $markers"

@@ -3,7 +3,7 @@ source flow/lib/flow.tcl
 set_thread_count $threads
 
 set ::clock_tree_built 1
-open_stage 5_3_fill
+open_stage 5_4_eco
 
 # DATABASE, DEF AND NETLIST
 

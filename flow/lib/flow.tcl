@@ -47,6 +47,31 @@ proc output_clock_cells {port} {
   return $cells
 }
 
+# Nets from the output lane's launch flops to its pins, through buffers. They are matched to
+# out_fclk by construction, so timing repair leaves them alone.
+proc output_lane_nets {clock_port} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match out_* [$bterm getName]] && [$bterm getName] ne $clock_port} {
+      set net [$bterm getNet]
+      while {$net ne "NULL"} {
+        lappend nets $net
+        set driver NULL
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "NULL" || ![regexp {__(clk)?buf_|__clkdlybuf|__dlygate|__dlymetal} [[$driver getMaster] getName]]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
 # STAGES
 
 proc open_stage {stage} {
