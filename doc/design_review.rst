@@ -66,7 +66,7 @@ carries every fix.
      - Write ports and most read-address pins face the outer channels, so every write routes around its macro.
      - minor
      - The 50 um outer channels and 60 um gaps stay; judged at the first global route.
-     - first global route (run 04): 67,976 overflow, mostly in the logic band and at the mouths of the south macros; density and adjustments changed for run 05 onward
+     - first global route (run 04): 67,976 overflow, mostly in the logic band and at the mouths of the south macros; run 10 on the 45% outline: 149 overflow, all along the north row's outer edge, whose port 0 pins sat 0.8 um above the routing grid; run 12 with that edge at 3.5 um: no overflow (congestion map in the run records)
    * - R11
      - A single 10 ns scan data delay for both bounds fails the port check.
      - minor
@@ -81,7 +81,7 @@ carries every fix.
      - Insertion delay to the SRAMs' outer clock pins was estimated at 3.3 to 4.5 ns against the 4.0 ns limit.
      - minor
      - Measured at the first clock tree trial, with trunks into the outer channels if needed.
-     - first clock tree (run 04): 4.09 ns insertion and 0.94 ns skew at ss with placement parasitics, so the case held; still open
+     - clock tree trials with placement parasitics: 4.09 ns insertion and 0.94 ns skew at ss (run 04), 4.96 ns and 1.73 ns with the tree builder on the 45% outline (run 10), 4.68 ns and 0.51 ns with the tree built by location (run 12; 1.93 ns and 0.23 ns at ff). The case holds at ss; not yet measured on a routed database
    * - R14
      - The first outline estimate gives 45.4% rather than 45%.
      - minor

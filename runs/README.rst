@@ -118,3 +118,12 @@ says otherwise. Cells are placed standard cells without taps.
      - 
      - 
      - 
+   * - `12 <12_full_pass_antennas.rst>`_
+     - ``2a96b47``
+     - tree; global route without overflow; antenna repair failed (GRT-0232)
+     - core_clk -0.67 placed, -0.17 after the tree
+     - -31.9
+     - +0.166
+     - 0 (before antenna repair)
+     - 
+     - 84,325

@@ -20,10 +20,10 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_g
 
 # ANTENNAS
 
-# The margin covers the SRAM input pins, whose gate area is a run-time estimate.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Antennas are repaired after detailed routing only, on the real wires (flow/im2c/detail_route.tcl).
+# Repair on the global routes of run 12 found 4,659 violations, inserted 24,968 and then 14,966
+# diodes in two rounds, and ended in GRT-0232 (congestion too high) after 75 minutes.
 check_placement -verbose
-check_antennas -report_file $report_dir/5_1_grt_antennas.rpt
 
 # REPORT AND SAVE
 
