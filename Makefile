@@ -26,14 +26,54 @@ endef
 
 .PHONY: all views synth floorplan place_global scan place early images power-sources check-floorplan \
 	check-floorplan-selftest ci ci-flow test-function test-model test-units clean-flow \
-	cts grt drt fill eco final measure signoff check-utilization check-core-clock check-lane-clocks \
-	check-output-skew check-core-clock-selftest check-lane-clocks-selftest check-output-skew-selftest
+	cts grt drt fill eco final stamps measure signoff check-utilization check-core-clock check-lane-clocks \
+	check-output-skew check-core-clock-selftest check-lane-clocks-selftest check-output-skew-selftest report-lanes
 
 all: place
 
+# CONTENT STAMPS
+
+# Each stage depends on a stamp of its source inputs' content (and of the settings passed from make
+# that change its result). A stamp is rewritten only when that content changes, so a stage is redone
+# when its inputs change, not when their dates do, as on a fresh checkout over a kept build folder.
+STAMPS := $(BUILD)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+LIB = $(addprefix flow/lib/,$(addsuffix .tcl,$(1)))
+STAGE_INPUTS_views := flow/sram_views.tcl $(SETUP)
+STAGE_INPUTS_1_synth = $(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl $(SETUP)
+STAGE_INPUTS_2_floorplan := flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(SETUP) $(CONSTRAINTS) \
+	$(call LIB,flow floorplan scan)
+STAGE_INPUTS_3_1_place_gp := flow/$(DESIGN)/place.tcl $(call LIB,flow floorplan place)
+STAGE_INPUTS_3_2_scan := flow/$(DESIGN)/scan.tcl $(call LIB,flow floorplan scan)
+STAGE_INPUTS_3_3_place_dp := flow/$(DESIGN)/detail_place.tcl $(call LIB,flow floorplan scan place)
+STAGE_INPUTS_4_cts := flow/$(DESIGN)/clock.tcl $(call LIB,flow floorplan place scan clock_tree)
+STAGE_INPUTS_5_1_grt := flow/$(DESIGN)/global_route.tcl $(call LIB,flow)
+STAGE_INPUTS_5_2_drt := flow/$(DESIGN)/detail_route.tcl $(call LIB,flow)
+STAGE_INPUTS_5_3_fill := flow/$(DESIGN)/fill.tcl $(call LIB,flow)
+STAGE_INPUTS_5_4_eco := flow/$(DESIGN)/eco.tcl $(call LIB,flow)
+STAGE_INPUTS_6_final := flow/$(DESIGN)/final.tcl $(call LIB,flow)
+STAGE_INPUTS_6_gds := flow/klayout_tech.tcl
+STAGE_INPUTS_image := flow/image.tcl
+STAGE_SETTINGS_3_1_place_gp = PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
+
+# A stage's stamp: the settings from make that change its result, then its inputs' checksums.
+$(STAMPS)/%: FORCE
+	$(call stamp,$(STAGE_INPUTS_$*),$(STAGE_SETTINGS_$*))
+
+stamps: $(addprefix $(STAMPS)/,views 1_synth 2_floorplan 3_1_place_gp 3_2_scan 3_3_place_dp 4_cts \
+	5_1_grt 5_2_drt 5_3_fill 5_4_eco 6_final 6_gds)
+
 # VIEWS
 
-$(BUILD)/views/.done: flow/sram_views.tcl $(SETUP)
+$(BUILD)/views/.done: $(STAMPS)/views
 	@mkdir -p $(BUILD)/views
 	tclsh flow/sram_views.tcl
 	@touch $@
@@ -42,23 +82,23 @@ views: $(BUILD)/views/.done
 
 # SYNTHESIS
 
-$(BUILD)/1_synth.v: $(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl $(SETUP) $(BUILD)/views/.done
+$(BUILD)/1_synth.v: $(STAMPS)/1_synth $(BUILD)/views/.done
 	$(call run_stage,1_synth,env DESIGN_FILES="$(DESIGN_FILES)" NETLIST=$@ yosys -c flow/synth.tcl)
 
 synth: $(BUILD)/1_synth.v
 
 # FLOORPLAN, PLACEMENT, SCAN
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(FLOW_LIB) $(CONSTRAINTS)
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(STAMPS)/2_floorplan
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/$(DESIGN)/floorplan.tcl)
 
-$(BUILD)/3_1_place_gp.odb: $(BUILD)/2_floorplan.odb flow/$(DESIGN)/place.tcl
+$(BUILD)/3_1_place_gp.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/3_1_place_gp
 	$(call run_stage,3_1_place_gp,$(OPENROAD) flow/$(DESIGN)/place.tcl)
 
-$(BUILD)/3_2_scan.odb: $(BUILD)/3_1_place_gp.odb flow/$(DESIGN)/scan.tcl
+$(BUILD)/3_2_scan.odb: $(BUILD)/3_1_place_gp.odb $(STAMPS)/3_2_scan
 	$(call run_stage,3_2_scan,$(OPENROAD) flow/$(DESIGN)/scan.tcl)
 
-$(BUILD)/3_3_place_dp.odb: $(BUILD)/3_2_scan.odb flow/$(DESIGN)/detail_place.tcl
+$(BUILD)/3_3_place_dp.odb: $(BUILD)/3_2_scan.odb $(STAMPS)/3_3_place_dp
 	$(call run_stage,3_3_place_dp,$(OPENROAD) flow/$(DESIGN)/detail_place.tcl)
 
 floorplan: $(BUILD)/2_floorplan.odb
@@ -68,22 +108,22 @@ place: $(BUILD)/3_3_place_dp.odb
 
 # CLOCK TREE, ROUTING AND GDS
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_3_place_dp.odb flow/$(DESIGN)/clock.tcl $(FLOW_LIB)
+$(BUILD)/4_cts.odb: $(BUILD)/3_3_place_dp.odb $(STAMPS)/4_cts
 	$(call run_stage,4_cts,$(OPENROAD) flow/$(DESIGN)/clock.tcl)
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/$(DESIGN)/global_route.tcl
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(STAMPS)/5_1_grt
 	$(call run_stage,5_1_grt,$(OPENROAD) flow/$(DESIGN)/global_route.tcl)
 
-$(BUILD)/5_2_drt.odb: $(BUILD)/5_1_grt.odb flow/$(DESIGN)/detail_route.tcl
+$(BUILD)/5_2_drt.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/5_2_drt
 	$(call run_stage,5_2_drt,$(OPENROAD) flow/$(DESIGN)/detail_route.tcl)
 
-$(BUILD)/5_3_fill.odb: $(BUILD)/5_2_drt.odb flow/$(DESIGN)/fill.tcl
+$(BUILD)/5_3_fill.odb: $(BUILD)/5_2_drt.odb $(STAMPS)/5_3_fill
 	$(call run_stage,5_3_fill,$(OPENROAD) flow/$(DESIGN)/fill.tcl)
 
-$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_fill.odb flow/$(DESIGN)/eco.tcl
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_fill.odb $(STAMPS)/5_4_eco
 	$(call run_stage,5_4_eco,$(OPENROAD) flow/$(DESIGN)/eco.tcl)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb flow/$(DESIGN)/final.tcl
+$(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb $(STAMPS)/6_final
 	$(call run_stage,6_final,$(OPENROAD) flow/$(DESIGN)/final.tcl)
 
 # The GDS is streamed from the DEF by the flow's own KLayout script, with the cell and SRAM layouts merged in.
@@ -91,7 +131,7 @@ GDS_FILES := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/klayout_tech.tcl
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(STAMPS)/6_gds
 	tclsh flow/klayout_tech.tcl
 	$(call run_stage,6_gds,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
 		-rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
@@ -106,7 +146,7 @@ final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
 images: $(BUILD)/2_floorplan.png $(BUILD)/3_3_place_dp.png $(BUILD)/6_final.png
 
-$(BUILD)/%.png: $(BUILD)/%.odb flow/image.tcl
+$(BUILD)/%.png: $(BUILD)/%.odb $(STAMPS)/image
 	$(call run_stage,image_$*,env STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl)
 
 # Supply feed points of the sign-off configuration, from the floorplan's met5 straps, written into
@@ -162,6 +202,16 @@ measure:
 	@status=0; for check in check-utilization check-core-clock check-lane-clocks check-output-skew; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
+
+# Lane setup and hold paths at each corner, one corner a session, into the reports folder.
+LANES_DB ?= $(MEASURE_DB)
+report-lanes: $(LANES_DB)
+	@mkdir -p $(BUILD)/reports
+	@for corner in $(CORNERS); do \
+		env MEASURE_DB=$(LANES_DB) MEASURE_CORNER=$$corner $(OPENROAD) scripts/report_lanes.tcl \
+			> $(BUILD)/reports/lanes_$$corner.rpt 2>&1 || { tail -5 $(BUILD)/reports/lanes_$$corner.rpt; exit 1; }; \
+		echo "$(BUILD)/reports/lanes_$$corner.rpt"; \
+	done
 
 # Each measurement must fail on a damaged clock tree. The damage is an assigned delay from
 # tests/cases/, applied to the tree database with placement parasitics at the fast corner, where

@@ -162,12 +162,15 @@ report_cts -out_file $report_dir/4_cts_tree.rpt
 # clock gates as macros on a tree of their own, and balanced the two with delay buffers: flops came
 # 3.2 to 5.0 ns after the pin (run 10). This tree is built by location instead: leaves of at most 24
 # sinks (flops and SRAM clock pins), each driven by a clkbuf_16 at its center, and the gates beside
-# them. Above them, each level puts at most eight inputs under one clkbuf_16, to a single buffer that
-# the root at the pin drives. The leaf balance after the tree evens out what is left: the gated
-# leaves, one cell deeper, and the leaves near the pin.
+# them. Above them, each level puts at most eight inputs under one clkbuf_16; the top level puts at
+# most four under each of its buffers, all driven by the root at the pin. A single top buffer (run 13)
+# drove eight branch buffers across the die, 1.19 pF with a 1.46 ns slew at global route. The leaf
+# balance after the tree evens out what is left: the gated leaves, one cell deeper, and the leaves
+# near the pin.
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set branch_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set branch_fanout 8
+set top_fanout 4
 
 set core_net [[$block findBTerm core_clk] getNet]
 set sinks {}
@@ -181,7 +184,7 @@ foreach iterm [$core_net getITerms] {
 }
 set leaf_inputs [drive_groups [split_by_location $sinks $leaf_size] $leaf_master core_clk_leaf]
 set levels [build_levels [concat $leaf_inputs $gate_inputs] $branch_fanout $branch_master core_clk_branch \
-  $core_net]
+  $core_net $top_fanout]
 puts "clock: [llength $sinks] sinks on [llength $leaf_inputs] leaves, [llength $gate_inputs] gates beside them,\
   $levels levels above"
 

@@ -12,21 +12,27 @@ detailed_route -output_drc $drc_report -verbose 1
 
 # ANTENNAS
 
-# Nets rerouted by the detailed router can break the antenna rule again. Diodes are added and the
-# changed nets are routed once more.
-if {[check_antennas]} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Nets that still break the antenna rule on the real wires get diodes, one repair pass a round as
+# the repair asks for on detailed routes, and the changed nets are routed again; at most three
+# rounds. Run 13, without jumpers on the global routes, found 3,561 nets and took 25,558 diodes in
+# its first pass.
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 20
   detailed_route -output_drc $drc_report -verbose 1
+  incr round
 }
 check_antennas -report_file $report_dir/5_2_drt_antennas.rpt
 
-# REPORT AND SAVE
+# SAVE AND REPORT
 
-estimate_parasitics -global_routing
-report_stage 5_2_drt
+# The database is saved before extraction, which drops the router's patches. Timing is reported on
+# the extracted wires of both corners.
+save_stage 5_2_drt
 set markers [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
+extract_corners $build_dir/5_2_drt
+report_stage 5_2_drt
 set out [open $report_dir/5_2_drt.rpt a]
 puts $out "router violations $markers"
 close $out
 puts "router violations $markers"
-save_stage 5_2_drt

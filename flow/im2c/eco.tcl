@@ -13,18 +13,6 @@ set ::clock_tree_built 1
 open_stage 5_3_fill
 set block [ord::get_db_block]
 
-define_process_corner -ext_model_index 0 X
-proc extract_corners {prefix} {
-  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-  foreach {corner rules} {slow max fast min} {
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $prefix\_$corner.spef
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $prefix\_$corner.spef
-  }
-}
-
 extract_corners $build_dir/5_4_eco_before
 report_stage 5_4_eco_before
 

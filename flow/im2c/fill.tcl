@@ -11,8 +11,7 @@ open_stage 5_2_drt
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
 
-# REPORT AND SAVE
+# SAVE
 
-estimate_parasitics -global_routing
-report_stage 5_3_fill
+# Fill changes no net, so the stage reports no timing; the ECO stage extracts and reports it.
 save_stage 5_3_fill

@@ -15,15 +15,7 @@ write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgn
 # EXTRACTION
 
 # One SPEF for each corner, from the PDK's rules for its RC: max with the slow corner, min with the fast.
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-foreach {corner rules} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-  write_spef $build_dir/6_final_$corner.spef
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_final_$corner.spef
-}
+extract_corners $build_dir/6_final
 
 # REPORT
 

@@ -81,13 +81,21 @@ proc drive_groups {groups master prefix} {
 }
 
 # Builds the levels above the given items: each level groups at most fanout items under one buffer.
-# The last buffer's input joins the net given. Returns the number of levels built.
-proc build_levels {items fanout master prefix top_net} {
+# The last level groups at most top_fanout items a buffer, and every buffer of it joins the net given,
+# so that no single buffer drives the whole die. Returns the number of levels built.
+proc build_levels {items fanout master prefix top_net top_fanout} {
   set level 1
   while {[llength $items] > 1} {
-    set items [drive_groups [split_by_location $items $fanout] $master ${prefix}_l$level]
+    set last [expr {[llength $items] <= $fanout}]
+    set limit [expr {$last ? $top_fanout : $fanout}]
+    set items [drive_groups [split_by_location $items $limit] $master ${prefix}_l$level]
     incr level
+    if {$last} {
+      break
+    }
   }
-  reconnect [lindex [lindex $items 0] 0] $top_net
+  foreach item $items {
+    reconnect [lindex $item 0] $top_net
+  }
   return [expr {$level - 1}]
 }

@@ -101,6 +101,26 @@ proc save_stage {stage} {
   write_db $::build_dir/$stage.odb
 }
 
+# PARASITICS
+
+# One SPEF for each corner from the kit's extraction rules (max with the slow corner, min with the
+# fast), read back for the corner's timing. Extraction drops the router's patches, so a stage saves
+# its database first.
+proc extract_corners {prefix} {
+  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  if {![info exists ::process_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner_defined 1
+  }
+  foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $prefix\_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $prefix\_$corner.spef
+  }
+}
+
 # REPORTS
 
 # Worst and total slack at each corner, design area, and the worst path of each corner, into one report.
