@@ -36,7 +36,7 @@ carries every fix.
      - A false path on the DDR lanes would have removed exactly the binding checks (setup from the opposite edge, hold at the same edge).
      - serious
      - No false path on the lanes; input delays against the pin edge on both edges.
-     - placed-design report at ss and ff of the 8.138 ns opposite-edge setup and same-edge hold (``runs/``)
+     - ``make report-lanes`` on run 14's tree database (placement parasitics, one corner a session): setup from the opposite edge at 8.138 ns and hold at the same edge, slack 0.727/1.524 ns (transmit) and 0.161/2.118 ns (receive) at ss, 1.201/1.628 and 0.920/1.891 ns at ff (excerpt in the run 14 record)
    * - R5
      - Through a plain buffer the forwarded clock led its data by about 0.6 ns, past the output window.
      - serious

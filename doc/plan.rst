@@ -640,6 +640,24 @@ its macros in the upper half of the band between the rows, the bin
 processor in the lower half, the transmit lane and envelope at the west
 edge, and the subtraction and output lane at the east end.
 
+RTL freeze and outline
+======================
+
+The RTL is frozen at commit ``d99672b`` (the engine stages' clock gate
+enables from last cycle's activity, the last change that a report called
+for). A later RTL change needs a reason from a report, a review finding or
+a failing test, and is listed here with it; none has been made since.
+
+The outline is fixed with it. Its derivation is the one under
+*Floorplan*: cells and taps are taken as 850,000 um², the placed area of
+run 05 with room for the trees and hold buffers, and with the macros'
+1,522,640 um² they fill 45% of the core less the keep-out when the core is
+2,885.6 x 1,925.8 um (3:2) and the die 2,904.9 x 1,947.5 um. The frozen
+RTL placed on this outline measures 44.1% after the clock tree (run 13:
+cells 744,037 um², taps 62,078 um², over 5,284,986 um² of core less
+keep-out), within the check's tolerance of five points above the target,
+so the outline stands as estimated and needs no rebuild.
+
 Verification
 ============
 

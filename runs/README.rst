@@ -127,3 +127,12 @@ says otherwise. Cells are placed standard cells without taps.
      - 0 (before antenna repair)
      - 
      - 84,325
+   * - `13 <13_routed_clock_on_met1.rst>`_
+     - ``45b559a``
+     - detailed route (2 violations), then antenna repair (38,747 diodes); stopped in the second detailed route
+     - core_clk -0.49 placed, -0.14 after the tree, -3.05 at global route
+     - -33.7 placed
+     - +0.166 placed
+     - 0
+     - 2 before antenna repair
+     - 82,688 placed, 44.1% after the tree

@@ -1,6 +1,9 @@
 include = "signoff/im2c.limits.toml"
 design = "$design_json"
 
+# About 90,000 placed cells and a 2.9 x 1.9 mm die: every tool's time-out is taken four times.
+patience = 4
+
 [vars]
 design_json = "design.json"
 

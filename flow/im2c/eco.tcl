@@ -24,13 +24,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# With both corners loaded, the forwarded clock's latency mixes them, and the output lane reads
+# about -3.3 ns of setup and -2.8 ns of hold that the one-corner reports do not show (runs 12 to 14;
+# make report-lanes). Repair would spend its passes on those ports, so this session alone takes
+# them out of timing; the sign-off constraints keep them, and the lane's nets are held.
+set_false_path -to [get_ports {out_data[*] out_valid out_flag}]
 set output_lane_nets [output_lane_nets $output_clock_port]
 foreach net $output_lane_nets {
   $net setDoNotTouch 1
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -repair_tns 20 -max_passes 200
 repair_timing -hold -hold_margin 0.05
 foreach net $output_lane_nets {
   $net setDoNotTouch 0
@@ -86,7 +91,7 @@ global_route -end_incremental
 set drc_report $report_dir/5_4_eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 if {[check_antennas]} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 20
   detailed_route -output_drc $drc_report -verbose 1
 }
 check_antennas -report_file $report_dir/5_4_eco_antennas.rpt

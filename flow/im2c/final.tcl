@@ -5,6 +5,26 @@ set_thread_count $threads
 set ::clock_tree_built 1
 open_stage 5_4_eco
 
+# NET NAMES
+
+# The clock tree names each buffer's output net after the buffer, and a Verilog netlist cannot hold
+# a cell and a net of one name (Yosys stopped on core_clk_branch_l1_0 in the sign-off netlist of run
+# 14's global-route database). Every net that shares an instance's name takes the suffix _net.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+      append new _
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 # DATABASE, DEF AND NETLIST
 
 # The database and the DEF are written before extraction, which drops the router's patches.
