@@ -123,8 +123,13 @@ $(BUILD)/5_3_fill.odb: $(BUILD)/5_2_drt.odb $(STAMPS)/5_3_fill
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_fill.odb $(STAMPS)/5_4_eco
 	$(call run_stage,5_4_eco,$(OPENROAD) flow/$(DESIGN)/eco.tcl)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb $(STAMPS)/6_final
-	$(call run_stage,6_final,$(OPENROAD) flow/$(DESIGN)/final.tcl)
+# ECO=0 takes the final database from fill, without the ECO round.
+ECO ?= 1
+FINAL_FROM := $(if $(filter 1,$(ECO)),5_4_eco,5_3_fill)
+STAGE_SETTINGS_6_final = FINAL_FROM=$(FINAL_FROM)
+
+$(BUILD)/6_final.odb: $(BUILD)/$(FINAL_FROM).odb $(STAMPS)/6_final
+	$(call run_stage,6_final,env FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/$(DESIGN)/final.tcl)
 
 # The GDS is streamed from the DEF by the flow's own KLayout script, with the cell and SRAM layouts merged in.
 GDS_FILES := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
@@ -159,7 +164,7 @@ power-sources: $(BUILD)/2_floorplan.odb
 
 # Constraints and taps of the placed design, in every mode and corner.
 early: $(BUILD)/3_3_place_dp.odb
-	signoff run signoff/$(DESIGN).toml --early $< -D design_json=$(DESIGN_JSON)
+	signoff run signoff/$(DESIGN).toml --early $< -D design_json=$(DESIGN_JSON) -D build=$(BUILD)
 
 check-floorplan: $(BUILD)/3_3_place_dp.odb
 	env CHECK_DB=$< CHECK_SETUP=$(SETUP) $(OPENROAD) scripts/check_floorplan.tcl
@@ -295,7 +300,7 @@ check-xreset-selftest: $(XRESET_NETLIST)
 # Both run whatever the other gives, and either failing fails the target.
 signoff: final
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -D design_json=$(DESIGN_JSON) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -D design_json=$(DESIGN_JSON) -D build=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	exit $$status
 
@@ -304,11 +309,11 @@ signoff: final
 # The CI flow stops once the chains are stitched on the global placement.
 ci-flow: $(BUILD)/3_2_scan.odb check-floorplan-selftest
 	env CHECK_DB=$(BUILD)/3_2_scan.odb CHECK_SETUP=$(SETUP) $(OPENROAD) scripts/check_floorplan.tcl
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_2_scan.odb -D design_json=$(DESIGN_JSON)
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_2_scan.odb -D design_json=$(DESIGN_JSON) -D build=$(BUILD)
 
 # Model, unit testbenches, then the sign-off's own function checks on the RTL, coverage included.
 test-function: test-model test-units
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/function -D design_json=$(DESIGN_JSON)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/function -D design_json=$(DESIGN_JSON) -D build=$(BUILD)
 
 test-model:
 	python3 -m pytest -q tests/test_model.py

@@ -48,10 +48,14 @@ set core_area [expr {[to_um [$core dx]] * [to_um [$core dy]]
 set cell_area 0.0
 set macro_area 0.0
 set tap_area 0.0
+# Fill cells (class CORE SPACER) only close the rows of a routed database and are not counted.
+set fill_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[$master getType] eq "CORE_SPACER"} {
+    set fill_area [expr {$fill_area + $area}]
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getName] eq $tap_master} {
     set tap_area [expr {$tap_area + $area}]

@@ -6,11 +6,12 @@ patience = 4
 
 [vars]
 design_json = "design.json"
+build = "build/im2c"
 
 [files]
-synth = "build/im2c/1_synth.v"
-odb = "build/im2c/6_final.odb"
-gds = "build/im2c/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # MODES
 
@@ -27,11 +28,11 @@ sdc = ["constraints/im2c_shift.sdc"]
 # The LEF copies add a gate area to every input pin, so that antenna repair protects the nets into them.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/im2c/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/im2c/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*.u_sram/addr0*", "*.u_sram/addr1*", "*.u_sram/wmask0*"]

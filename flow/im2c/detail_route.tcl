@@ -7,21 +7,18 @@ open_stage 5_1_grt
 
 # DETAILED ROUTE
 
+# Runs 13 and 14 came down to 2 violations by the twelfth iteration and kept them to the 64th; the
+# route stops after 30.
 set drc_report $report_dir/5_2_drt_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 30
 
 # ANTENNAS
 
-# Nets that still break the antenna rule on the real wires get diodes, one repair pass a round as
-# the repair asks for on detailed routes, and the changed nets are routed again; at most three
-# rounds. Run 13, without jumpers on the global routes, found 3,561 nets and took 25,558 diodes in
-# its first pass.
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 20
-  detailed_route -output_drc $drc_report -verbose 1
-  incr round
-}
+# Antenna violations are reported, not repaired here. Diodes inserted into the routed design undo the
+# route: run 13 found 3,561 nets over the rule and took 25,558 diodes in one pass, and run 14, with
+# jumpers on the global routes, 2,949 nets and 20,472 diodes; the detailed route after them started
+# at 160,713 and 149,824 violations and, in run 14, still stood at 4,579 after eight iterations and
+# 45 minutes. Diodes have to go in before detailed routing; until then the misses stand in the report.
 check_antennas -report_file $report_dir/5_2_drt_antennas.rpt
 
 # SAVE AND REPORT

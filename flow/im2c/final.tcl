@@ -2,8 +2,9 @@ source flow/im2c/setup.tcl
 source flow/lib/flow.tcl
 set_thread_count $threads
 
+# The stage before is the ECO round, or fill where make is given ECO=0.
 set ::clock_tree_built 1
-open_stage 5_4_eco
+open_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_4_eco"}]
 
 # NET NAMES
 
