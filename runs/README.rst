@@ -136,3 +136,12 @@ says otherwise. Cells are placed standard cells without taps.
      - 0
      - 2 before antenna repair
      - 82,688 placed, 44.1% after the tree
+   * - `14 <14_first_gds.rst>`_
+     - ``23bc247``
+     - GDS and a full sign-off run (SIGNOFF FAIL), without ECO
+     - -1.10 routed (sign-off, ``func`` at ss); -1.27 at global route
+     - -80.6 (sign-off, 261 endpoints)
+     - -0.004 (sign-off, ``func`` at ff)
+     - 0
+     - 2 router violations; 2,949 antenna nets
+     - 85,282 routed, 44.6%

@@ -9,15 +9,21 @@ replica from every receive sample at a constant latency. It runs at
 lanes and one forwarded-clock output lane, and is built flat in sky130hd
 with seven SRAM macros, full scan and clock gating.
 
-![Placed im2c, run 05](runs/img/placed.png)
+![Routed im2c, run 14](runs/img/routed_run14.png)
 
-The design is **not signed off**. It is placed on its 45% outline at
-90 MHz with its clock trees built and global route free of overflow, but
-no detailed route, GDS or full sign-off run exists yet: in the last full
-pass (run 12) antenna repair on the global routes inserted some 40,000
-diodes and stopped the stage (see *Status*).
+The design is **not signed off**. Run 14 took the frozen RTL through
+clock trees, routing and GDS on the fixed outline and through a full
+`signoff run` in both modes at all corners: the verdict is SIGNOFF FAIL,
+and every miss stands in `signoff/pending` with its figure and cause.
+The main ones are setup at ss (-1.10 ns), an unbuffered scan enable, the
+lane clocks' port skew and 2,949 nets over the antenna rule (see
+*Status*).
 
 ## Targets and results
+
+Run 14 is the flow of commit `23bc247` (`make final ECO=0`, no ECO round)
+on run 13's placement; its sign-off figures come from
+`signoff run signoff/im2c.toml -D build=build/r14`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -25,22 +31,30 @@ diodes and stopped the stage (see *Status*).
 | IM2 suppression, block 24, model | at least 20 dB | 31.4 dB (lag 0), 31.8 dB (lag 96) | `tests/test_model.py`, commit `3cfd5e6` |
 | Core cycles per cancelled sample | at most 11.72 | 11.719 | bench `test=workload`, commit `a266421` |
 | Capture-to-output latency | at most 3,200 cycles, constant | 2,941 (`D` + 4 or `D` + 5) | bench `test=workload`, commit `a266421` |
-| Function checks (`signoff --only lock,design,bench,mutants,coverage`) | pass, coverage 90% | pass; mutants 29 of 30 and 18 of 20; coverage 99.6% lines, 99.0% branches | `make test-function`, commit `a266421`; coverage commit `37afb8a` |
-| Setup WNS at ss, placed, `func`, core_clk | within 5% of 11.111 ns (-0.55 ns) | -0.31 ns (run 10), **-0.67 ns** (run 12), ideal clocks | runs 10 and 12, commits `cab691b`, `2a96b47` |
-| Setup WNS at ss after the clock tree, core_clk | 0 | -0.17 ns, placement parasitics | run 12 |
-| Hold WNS at ff, placed | 0 | +0.166 ns, ideal clocks | run 12 |
-| Utilization, core less keep-out | 45% | 43.9% placed | run 10 (floorplan check) |
-| Placed cells | about 38,000 (estimate) | **84,325** (72,041 synthesized) | run 12; *Sizing* in the specification |
-| core_clk insertion, skew | 4.0 ns, 0.8 ns | **4.68 ns**, 0.51 ns at ss; 1.93, 0.23 ns at ff (placement parasitics) | run 12 |
-| Global route overflow | 0 | 0 before antenna repair | run 12 |
-| Lane insertion, capture skew | 2.0 ns, 0.5 ns | 0.49 ns, 0.06 ns at ss (first trial) | run 04 |
-| Output data-to-clock skew | within 0.6 ns | -0.22 to +0.17 ns at ss (first trial) | run 04 |
-| Sign-off, both modes, both corners | SIGNOFF PASS | not run | |
-| Static IR drop | 3% per rail | not run | |
+| Function checks (`signoff --only lock,design,bench,mutants,coverage`) | pass, coverage 90% | pass; mutants 29 of 30 and 18 of 20; coverage 99.6% lines, 99.0% branches | `make test-function`, commit `a266421`; all five pass again in run 14's sign-off run |
+| Setup WNS at ss, placed, `func`, core_clk | within 5% of 11.111 ns (-0.55 ns) | -0.49 ns, ideal clocks | run 13, commit `45b559a` |
+| Setup WNS at ss, routed, `func` (sign-off) | 0 | **-1.10 ns**, 261 endpoints | run 14, sign-off `slack` |
+| Output setup at ss, routed (sign-off) | 0 | **-0.22 ns**, 10 of 26 ports | run 14, sign-off `slack` |
+| Hold WNS at ff, routed, `func` (sign-off) | 0 | **-0.004 ns**, 1 endpoint | run 14, sign-off `slack` |
+| Timing in `shift` (sign-off) | 0 | **-21.6 ns** setup, **-1.42 ns** hold at ss | run 14, sign-off `slack` |
+| Utilization, core less keep-out | 45% | 44.1% after the tree (run 13), 44.6% routed (run 14) | `make check-utilization` |
+| Placed cells | about 38,000 (estimate) | **82,688** placed (run 13), 85,282 routed (run 14), 72,138 synthesized | *Sizing* in the specification |
+| core_clk insertion, skew | 4.0 ns, 0.8 ns | **4.56 ns**, 0.66 ns at ss; 1.62, 0.23 ns at ff | run 14, `make measure` on sign-off parasitics |
+| Lane insertion, capture skew | 2.0 ns, 0.5 ns | tx 0.45, 0.05 ns and rx 0.47, 0.05 ns at ss; 0.18/0.03 and 0.19/0.03 ns at ff | run 14, `make measure` |
+| Output data-to-clock skew | within 0.6 ns | -0.19 to +0.20 ns at ss, -0.14 to -0.01 ns at ff | run 14, `make measure` |
+| Lane port skew (sign-off `clocks`) | 0.5 ns | **1.65 ns** (rx_fclk), **1.20 ns** (tx_fclk) at ss | run 14 |
+| Global route overflow | 0 | 0 | runs 13 and 14 |
+| Router violations after detailed route | 0 | **2** (1 in sign-off `routing`, at the keep-out edge) | run 14 |
+| Antenna rule (sign-off `antenna`) | 0 nets | **2,949** nets | run 14 |
+| LVS, IR drop, power, gatesim, equiv, rtl, crossings | pass | pass | run 14 sign-off run |
+| Scan shift on the final netlist, four-state reset | pass | 8 chains, 10,508 flops; 35 output bits known | run 14, `make check-scan`, `make check-xreset` |
+| Sign-off, both modes, all corners | SIGNOFF PASS | **SIGNOFF FAIL**, misses in `signoff/pending` | run 14 |
 
-Figures marked as first trials use placement parasitics and have not been
-repeated on a routed database. Timing through the SRAMs rests on their
-typical-only Liberty with a 10% derate, so those paths are estimates.
+Timing through the SRAMs rests on their typical-only Liberty with a 10%
+derate, and their power on what Liberty states, so those paths, the power
+and the IR drop are estimates. Timing figures from sign-off are one corner
+a session on its own extraction; the flow's own reports, with both corners
+loaded, show the output lane about 3 ns worse than it is.
 
 ## Layout of the repository
 
@@ -77,6 +91,8 @@ off.
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make grt`, `make drt`, `make fill`, `make eco`, `make final` | clock trees, global and detailed route, fill, an ECO round on the routed database, final database and GDS |
+| `make final ECO=0` | final database and GDS from fill, without the ECO round |
+| `make report-lanes` | the lanes' setup and hold paths at each corner, one corner a session |
 | `make check-scan`, `make check-xreset` | scan shift through every chain, and the four-state reset simulation, on a netlist of the flow |
 | `make measure`, `make signoff` | the project's clock and skew measurements; the full sign-off run followed by them |
 
@@ -85,6 +101,9 @@ count of OpenROAD (default 4).
 
 ## Status
 
+The RTL is frozen at commit `d99672b`, and the outline is fixed with it
+(*RTL freeze and outline* in the specification).
+
 Closed:
 
 * specification, interface and review table (`doc/`);
@@ -92,31 +111,38 @@ Closed:
 * RTL of all six units at full size (`LOG2N` = 8), each with a unit
   testbench, and the top-level testbench passing all eleven runs;
 * flow through placement on the designed floorplan with scan inserted,
-  and CI (`make ci`, about 9 minutes on a clean checkout, coverage
-  included);
-* the sign-off logic checks size, structure, crossings, equiv and gatesim
-  pass on run 10's tree database, with the crossing schemes listed in
-  `signoff/im2c.toml`.
+  placed setup at ss within 5% of the period (run 13), and CI (`make ci`,
+  about 9 minutes on a clean checkout, coverage included);
+* a first full pass to GDS (run 14) and a full sign-off run on it. The
+  sign-off checks lock, design, bench, coverage, mutants, gatesim, size,
+  equiv, rtl, structure, crossings, placement, macros, grid, power, ir,
+  lvs, corners, parasitics, sdc, constrained and exceptions pass;
+* the project's own measurements on the routed database at both corners
+  (`make measure`), the scan shift through all eight chains and the
+  four-state reset on the final netlist.
 
-Open:
+Open (each sign-off miss has its row in `signoff/pending`):
 
-* detailed route, GDS and the full sign-off run in both modes. Run 12
-  reached global route without overflow; antenna repair on the global
-  routes then filled the design with diodes (GRT-0232). The flow now
-  repairs antennas after detailed routing only; that flow has not run yet;
-* placed setup at ss, -0.67 ns in run 12 against -0.55 ns (-0.31 ns in
-  run 10 with the same settings), the bin processor's and twiddle
-  multipliers' first stages;
-* core_clk insertion at ss, 4.68 ns against 4.0 ns; skew meets its target
-  at both corners (placement parasitics). The tree is about seven cells
-  deep and its farthest flops some 3 mm from the north pin (run 11);
-* the cell count, about 84,000 placed against the plan's 38,000 and above
-  the 76,000 that the locked limits name as twice the plan; the sign-off
-  size check (synthesized cells against 1.5 times that) passes;
-* the sign-off rtl check failed on run 12's netlist generation (delay-line
-  flops renamed by synthesis); commit `73a3b80` fixes the names and the
-  check passed on its floorplan database, but no full run has used it;
-* the ECO stage (`make eco`) is written and has not run;
-* the project's own lane, clock and skew measurements on a routed database,
-  and the scan and reset simulations on a final netlist;
-* RTL freeze and the outline fixed on the routed cell area.
+* setup at ss after routing, -1.10 ns over 261 endpoints in the
+  multipliers' cones; the ECO stage (`make eco`) has not yet run on a
+  routed database, and run 14 was made without it (`ECO=0`);
+* the output lane: setup at ss misses by 0.22 ns, since placement put a
+  repair buffer ahead of the port buffer; skew meets its target;
+* the scan enable reaches the clock gate clones, made after the tree,
+  unbuffered: 5.6 pF and a 38.9 ns slew, which fails shift setup and the
+  slew and capacitance limits; shift hold misses by 1.42 ns between the
+  lane domains and the core synchronizers;
+* the lane clocks' port skew: the capture flops' own buffer at the pin
+  clocks them 1.2 to 1.6 ns ahead of each lane domain's mean arrival;
+  clock slew at tt is 557 ps on 759 pins against 150 ps;
+* antennas: 2,949 nets over the rule. Diodes inserted after detailed
+  routing undid the route in runs 13 and 14; they have to go in before it;
+* one router violation at the keep-out edge, where the rows end at the
+  keep-out's routing blockage;
+* core_clk insertion at ss, 4.56 ns against 4.0 ns; skew meets its target
+  at both corners;
+* the cell count, 82,688 placed against the plan's 38,000 and above the
+  76,000 that the locked limits name as twice the plan; the sign-off size
+  check (synthesized cells against 1.5 times that) passes;
+* `make signoff` has not yet run in one piece from a clean checkout: run
+  14 reused run 13's placement, and its stages ran with 4 and 14 threads.
