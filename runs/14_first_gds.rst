@@ -125,9 +125,16 @@ Sign-off
 ========
 
 ``signoff run signoff/im2c.toml -D build=build/r14``, both modes, all
-corners. Passed: lock, design, bench, coverage, mutants, gatesim, size,
-equiv, rtl, structure, crossings, placement, macros, grid, power, ir,
-lvs, corners, parasitics, sdc, constrained, exceptions. The misses::
+corners, with ``--record`` (``runs/signoff.csv``). Verdict::
+
+    SIGNOFF FAIL im2c (not signed off): 24 passed; failed: routing, antenna, slack, clocks, electrical
+    PASS  drc          3 of 3 items passed, 1740 s   (SRAMs black boxes; density not checked)
+    PASS  lvs          11 of 11 items passed, 1110 s
+    power_mw=196.62 (estimate: SRAM power from Liberty only)
+
+Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv,
+rtl, structure, crossings, placement, macros, grid, power, ir, drc, lvs,
+corners, parasitics, sdc, constrained, exceptions, goals. The misses::
 
     fail setup/func/ss_100C_1v60: -1.0965 ns, u_fft.g_stage[4].u_stage.g_twiddle.u_twiddle.u_cmul.re_im[1]$_DFF_P_/Q
          to u_fft.g_stage[4].u_stage.g_twiddle.u_twiddle.product_im[28]$_DFF_P_/D; 261 of 21690 endpoints miss

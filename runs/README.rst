@@ -2,7 +2,9 @@
 Runs
 ====
 
-One row per run that decided something, newest last. Timing is at
+One row per run that decided something, newest last. ``signoff.csv``
+holds the main figures of the last full sign-off run (run 14), written by
+``signoff run signoff/im2c.toml --record``. Timing is at
 ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) in ``func``, from the flow's
 own reports with placement parasitics and ideal clocks unless the stage
 says otherwise. Cells are placed standard cells without taps.

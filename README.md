@@ -46,7 +46,8 @@ on run 13's placement; its sign-off figures come from
 | Global route overflow | 0 | 0 | runs 13 and 14 |
 | Router violations after detailed route | 0 | **2** (1 in sign-off `routing`, at the keep-out edge) | run 14 |
 | Antenna rule (sign-off `antenna`) | 0 nets | **2,949** nets | run 14 |
-| LVS, IR drop, power, gatesim, equiv, rtl, crossings | pass | pass | run 14 sign-off run |
+| DRC deck, LVS, IR drop, gatesim, equiv, rtl, crossings | pass | pass (the SRAMs are black boxes to DRC and LVS) | run 14 sign-off run |
+| Power at 90 MHz on the workload | recorded | 196.6 mW (estimate: the SRAMs' power is Liberty's only) | run 14, `runs/signoff.csv` |
 | Scan shift on the final netlist, four-state reset | pass | 8 chains, 10,508 flops; 35 output bits known | run 14, `make check-scan`, `make check-xreset` |
 | Sign-off, both modes, all corners | SIGNOFF PASS | **SIGNOFF FAIL**, misses in `signoff/pending` | run 14 |
 
@@ -116,7 +117,9 @@ Closed:
 * a first full pass to GDS (run 14) and a full sign-off run on it. The
   sign-off checks lock, design, bench, coverage, mutants, gatesim, size,
   equiv, rtl, structure, crossings, placement, macros, grid, power, ir,
-  lvs, corners, parasitics, sdc, constrained and exceptions pass;
+  drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals
+  pass; its main figures are in `runs/signoff.csv`, written by
+  `signoff run --record`;
 * the project's own measurements on the routed database at both corners
   (`make measure`), the scan shift through all eight chains and the
   four-state reset on the final netlist.
