@@ -166,3 +166,22 @@ Causes, as far as read:
   trees.
 
 Every miss has its row in ``signoff/pending``.
+
+ECO stage
+=========
+
+``make eco BUILD=build/r14`` on the routed database, three tries, all
+stopped in setup repair::
+
+    [INFO RSZ-0094] Found 230 endpoints with setup violations.
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_080849_/Y' and net '_023310_'
+        at grid (865950, 928050): found route to 1 pins, expected 2
+    (with -skip_buffering, and again after a fresh global route in the session)
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_083386_/Y' and net '_025737_'
+        at grid (2328750, 672750): found route to 1 pins, expected 2
+
+Sizing alone and a global route made again in the session did not help,
+so the cause is not only routes missing from the saved database; it is
+not yet found. The extracted timing before repair (230 violating
+endpoints with both corners loaded) agrees with the sign-off run. No ECO
+round is in run 14.

@@ -34,8 +34,16 @@ foreach net $output_lane_nets {
   $net setDoNotTouch 1
 }
 remove_fillers
+# The global routes are made again in this session: those read back from the database did not give
+# every net a tree (RSZ-0074 in run 14's ECO, on nets that the global-route stage had given antenna
+# jumpers). Detailed routing afterwards takes up only the nets whose wires are destroyed below.
+foreach {layer adjustment} $gr_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -resistance_aware
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -repair_tns 20 -max_passes 200
+# Setup repair sizes gates and removes buffers only, so that legalization and routing change little.
+repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning -repair_tns 20 -max_passes 200
 repair_timing -hold -hold_margin 0.05
 foreach net $output_lane_nets {
   $net setDoNotTouch 0

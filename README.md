@@ -127,13 +127,15 @@ Closed:
 Open (each sign-off miss has its row in `signoff/pending`):
 
 * setup at ss after routing, -1.10 ns over 261 endpoints in the
-  multipliers' cones; the ECO stage (`make eco`) has not yet run on a
-  routed database, and run 14 was made without it (`ECO=0`);
+  multipliers' cones; run 14 was made without an ECO round (`ECO=0`),
+  and the ECO stage (`make eco`) stops on RSZ-0074 in setup repair on
+  that database, cause not yet found (run 14 record);
 * the output lane: setup at ss misses by 0.22 ns, since placement put a
   repair buffer ahead of the port buffer; skew meets its target;
 * the scan enable reaches the clock gate clones, made after the tree,
   unbuffered: 5.6 pF and a 38.9 ns slew, which fails shift setup and the
-  slew and capacitance limits; shift hold misses by 1.42 ns between the
+  slew and capacitance limits; scan_en and the 16 scan data ports also
+  have no port buffer; shift hold misses by 1.42 ns between the
   lane domains and the core synchronizers;
 * the lane clocks' port skew: the capture flops' own buffer at the pin
   clocks them 1.2 to 1.6 ns ahead of each lane domain's mean arrival;
