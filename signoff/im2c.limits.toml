@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 76000                 # ceiling: twice the planned 38,000 placed cells
+cells = 76000                 # ceiling: twice the requirements' estimate of 38,000 cells
 
 [limits]
 ir_drop_pct = 3               # each rail, with 4 mW in every SRAM
@@ -99,3 +99,9 @@ max = 11.72
 [[goal]]
 figure = "bench_latency_cycles"       # FIGURE latency_cycles, largest capture-to-output latency
 max = 3200
+
+# OUTLINE, FIXED AT RTL FREEZE: 3:2, 45% of the core less the keep-out
+
+[[goal]]
+figure = "die_area_um2"               # 2,904.9 x 1,947.5 um
+max = 5657500
