@@ -58,7 +58,7 @@ STAGE_INPUTS_4_cts := flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/shift_hold.tcl $(c
 STAGE_INPUTS_5_1_grt := flow/$(DESIGN)/global_route.tcl $(call LIB,flow)
 STAGE_INPUTS_5_2_drt := flow/$(DESIGN)/detail_route.tcl $(call LIB,flow)
 STAGE_INPUTS_5_3_fill := flow/$(DESIGN)/fill.tcl $(call LIB,flow)
-STAGE_INPUTS_5_4_eco := flow/$(DESIGN)/eco.tcl $(call LIB,flow)
+STAGE_INPUTS_5_4_eco := flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_route.tcl scripts/eco_route.sh $(call LIB,flow)
 STAGE_INPUTS_6_final := flow/$(DESIGN)/final.tcl $(call LIB,flow)
 STAGE_INPUTS_6_gds := flow/klayout_tech.tcl
 STAGE_INPUTS_image := flow/image.tcl
@@ -123,6 +123,7 @@ $(BUILD)/5_3_fill.odb: $(BUILD)/5_2_drt.odb $(STAMPS)/5_3_fill
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_fill.odb $(STAMPS)/5_4_eco
 	$(call run_stage,5_4_eco,$(OPENROAD) flow/$(DESIGN)/eco.tcl)
+	$(call run_stage,5_4_eco_route,scripts/eco_route.sh $(OPENROAD))
 
 # ECO=0 takes the final database from fill, without the ECO round.
 ECO ?= 1

@@ -277,8 +277,9 @@ puts "clock: [llength $launch_pins] output launch flops and the forwarded clock 
 # LANE CAPTURE TREES
 
 # One buffer at the middle of each lane's capture flops, fed straight from the clock pin beside the
-# root buffer of the rest of the lane.
-set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+# root buffer of the rest of the lane. A clkbuf_8 over the receive lane's 26 flops gave them a clock
+# slew of 165 ps at tt against the 150 ps limit (run 15); a clkbuf_16 drives them.
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 dict for {clock_port pins} $lane_capture {
   buffer_at_pin $clock_port
   set port_net [[$block findBTerm $clock_port] getNet]

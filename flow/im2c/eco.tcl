@@ -58,37 +58,13 @@ foreach net $output_lane_nets {
 grt::have_routes
 global_route -start_incremental
 
-# Nets whose guides miss a pin, because legalization moved the cell after the global route, cannot
-# be routed again from their guides (GRT-0304), and repair that touches one of them stops in the
-# router's update with a segmentation fault (run 15). They and their cells are held: 10,045 nets and
-# 33,653 cells on run 15's database.
+# A net is held where one of its pins lies outside its guides, since it cannot be routed again from
+# them (GRT-0304) and the router's update stopped with a segmentation fault on such a net in run 15.
+# The global-route stage stops if it leaves any, so none is expected here. (A pin counts as covered
+# where its shape overlaps a guide: the test by the pin's centre, used up to run 15, counted 10,045
+# nets whose pins lie across a grid cell's edge.)
 set held_insts {}
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch]} {
-    continue
-  }
-  set boxes [lmap guide [$net getGuides] {$guide getBox}]
-  if {![llength $boxes]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set pin [$iterm getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set covered 0
-    foreach box $boxes {
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        set covered 1
-        break
-      }
-    }
-    if {!$covered} {
-      lappend held_nets $net
-      break
-    }
-  }
-}
+set held_nets [nets_outside_guides]
 foreach net $held_nets {
   $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
@@ -100,6 +76,13 @@ foreach net $held_nets {
   }
 }
 puts "eco: [llength $held_nets] nets with a pin outside their guides held, [llength $held_insts] cells"
+
+# Slew and capacitance are repaired on the detailed routes' extraction. In run 15, sign-off found
+# 2,429 pins over the 1 ns slew limit at ss and 55 over their capacitance, on nets that the global
+# router had already taken round congested grid cells (a 132 um flop-to-flop hop routed over
+# 1,850 um, 0.36 pF on a sdfxtp_1). Buffers go in where sizing is not enough; the nets they split are
+# routed again below.
+repair_design -slew_margin 10 -cap_margin 10
 
 # Setup repair sizes gates and removes buffers only, so that legalization and routing change little.
 repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning -repair_tns 100 -max_passes 200
@@ -171,23 +154,7 @@ dict for {name net} $changed_nets {
 }
 puts "eco: $changed cells new, resized or moved; [dict size $changed_nets] nets to route again"
 global_route -end_incremental
-set drc_report $report_dir/5_4_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
 
-# Antennas are reported, not repaired: the routed database carries the misses of detailed routing,
-# and diodes for all of them would undo the route (flow/im2c/detail_route.tcl).
-check_antennas -report_file $report_dir/5_4_eco_antennas.rpt
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-check_placement -verbose
-
-# REPORT AND SAVE
-
-# The database is saved before extraction, which drops the router's patches.
-save_stage 5_4_eco
-set markers [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
-extract_corners $build_dir/5_4_eco_after
-report_stage 5_4_eco
-set out [open $report_dir/5_4_eco.rpt a]
-puts $out "router violations $markers"
-close $out
-puts "router violations $markers"
+# The round's placement and global routes are saved for the detailed route, which runs in sessions of
+# its own (flow/im2c/eco_route.tcl).
+save_stage 5_4_eco_placed

@@ -120,6 +120,23 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_antennas.rpt
 check_placement -verbose
 
+# GUIDES
+
+# Every change after the first route (repair, legalization, diodes) ran between -start_incremental
+# and -end_incremental, so each net's guides should still cover its pins. A net whose guides miss a
+# pin cannot be routed again from them in the ECO round: the stage stops on any.
+set outside [nets_outside_guides]
+set out [open $report_dir/5_1_grt_guides.rpt w]
+puts $out "nets with a pin outside their guides [llength $outside]"
+foreach net $outside {
+  puts $out [$net getName]
+}
+close $out
+if {[llength $outside]} {
+  error "global route: [llength $outside] nets with a pin outside their guides\
+    ($report_dir/5_1_grt_guides.rpt)"
+}
+
 # REPORT AND SAVE
 
 estimate_parasitics -global_routing

@@ -114,6 +114,22 @@ set lane_clock_ports {tx_fclk rx_fclk out_fclk}
 set lane_flop_inward 16.0
 set lane_flop_spacing 14.0
 
+# PICTURES
+
+# Highlight group and instance name patterns of each unit in the layout picture (flow/image.tcl).
+# Synthesis keeps the hierarchical names of registers and macros only, so the colours show where each
+# unit's flops stand; its gates stay grey.
+set image_units {
+  0 {u_fft.*}
+  1 {u_bin_proc.*}
+  2 {u_envelope.*}
+  3 {u_align.*}
+  4 {u_constraint.*}
+  5 {u_config.*}
+  6 {u_tx_lane.* u_rx_lane.*}
+  7 {u_reset_* u_clock_* out_*}
+}
+
 # SCAN
 
 set scan_chains {

@@ -72,6 +72,39 @@ proc output_lane_nets {clock_port} {
   return $nets
 }
 
+# ROUTES
+
+# Signal nets with a pin whose shape overlaps none of the net's global-route guides: such a net
+# cannot be routed again from its guides (GRT-0304).
+proc nets_outside_guides {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    if {![llength $boxes]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      set covered 0
+      foreach box $boxes {
+        if {[$pin xMax] >= [$box xMin] && [$pin xMin] <= [$box xMax]
+            && [$pin yMax] >= [$box yMin] && [$pin yMin] <= [$box yMax]} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 # STAGES
 
 proc open_stage {stage} {
@@ -119,6 +152,31 @@ proc extract_corners {prefix} {
   foreach corner {slow fast} {
     read_spef -corner $corner $prefix\_$corner.spef
   }
+}
+
+# PICTURES
+
+# The global router's congestion map over the placement, supply grid hidden, from the routes in this
+# session. The viewer runs offscreen, started by gui::show; a stage run without QT_QPA_PLATFORM set
+# (as CI's short flow) says so and draws nothing.
+proc save_congestion_image {path} {
+  if {![info exists ::env(QT_QPA_PLATFORM)]} {
+    puts "picture: QT_QPA_PLATFORM is not set, $path not drawn"
+    return
+  }
+  set ::congestion_image $path
+  gui::show {
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Misc/Instances/Names" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    gui::set_heatmap Routing ShowLegend 1
+    gui::fit
+    save_image -width 1600 $::congestion_image
+  } false
 }
 
 # REPORTS
