@@ -27,7 +27,8 @@ endef
 .PHONY: all views synth floorplan place_global scan place early images power-sources check-floorplan \
 	check-floorplan-selftest ci ci-flow test-function test-model test-units clean-flow \
 	cts grt drt fill eco final stamps measure signoff check-utilization check-core-clock check-lane-clocks \
-	check-output-skew check-core-clock-selftest check-lane-clocks-selftest check-output-skew-selftest report-lanes
+	check-output-skew check-guides-selftest check-core-clock-selftest check-lane-clocks-selftest check-output-skew-selftest report-lanes \
+	lane-timing pin-table
 
 all: place
 
@@ -58,7 +59,8 @@ STAGE_INPUTS_4_cts := flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/shift_hold.tcl $(c
 STAGE_INPUTS_5_1_grt := flow/$(DESIGN)/global_route.tcl $(call LIB,flow)
 STAGE_INPUTS_5_2_drt := flow/$(DESIGN)/detail_route.tcl $(call LIB,flow)
 STAGE_INPUTS_5_3_fill := flow/$(DESIGN)/fill.tcl $(call LIB,flow)
-STAGE_INPUTS_5_4_eco := flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_route.tcl scripts/eco_route.sh $(call LIB,flow)
+STAGE_INPUTS_5_4_eco := flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_route.tcl flow/$(DESIGN)/eco_antenna.tcl \
+	scripts/eco_route.sh $(call LIB,flow)
 STAGE_INPUTS_6_final := flow/$(DESIGN)/final.tcl $(call LIB,flow)
 STAGE_INPUTS_6_gds := flow/klayout_tech.tcl
 STAGE_INPUTS_image := flow/image.tcl
@@ -123,7 +125,9 @@ $(BUILD)/5_3_fill.odb: $(BUILD)/5_2_drt.odb $(STAMPS)/5_3_fill
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_fill.odb $(STAMPS)/5_4_eco
 	$(call run_stage,5_4_eco,$(OPENROAD) flow/$(DESIGN)/eco.tcl)
-	$(call run_stage,5_4_eco_route,scripts/eco_route.sh $(OPENROAD))
+	$(call run_stage,5_4_eco_route,scripts/eco_route.sh 5_4_eco_placed 5_4_eco_routed $(OPENROAD))
+	$(call run_stage,5_4_eco_antenna,$(OPENROAD) flow/$(DESIGN)/eco_antenna.tcl)
+	$(call run_stage,5_4_eco_antenna_route,scripts/eco_route.sh 5_4_eco_antenna_placed 5_4_eco $(OPENROAD))
 
 # ECO=0 takes the final database from fill, without the ECO round.
 ECO ?= 1
@@ -149,9 +153,12 @@ grt: $(BUILD)/5_1_grt.odb
 drt: $(BUILD)/5_2_drt.odb
 fill: $(BUILD)/5_3_fill.odb
 eco: $(BUILD)/5_4_eco.odb
-final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+final: $(BUILD)/6_final.gds
 
-images: $(BUILD)/2_floorplan.png $(BUILD)/3_3_place_dp.png $(BUILD)/6_final.png
+images: $(BUILD)/2_floorplan.png $(BUILD)/3_3_place_dp.png $(BUILD)/6_final.png $(BUILD)/5_1_grt_congestion.png
+
+$(BUILD)/5_1_grt_congestion.png: $(BUILD)/5_1_grt.odb flow/congestion_image.tcl
+	$(call run_stage,image_congestion,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/congestion_image.tcl)
 
 $(BUILD)/%.png: $(BUILD)/%.odb $(STAMPS)/image
 	$(call run_stage,image_$*,env STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl)
@@ -220,6 +227,32 @@ report-lanes: $(LANES_DB)
 		echo "$(BUILD)/reports/lanes_$$corner.rpt"; \
 	done
 
+# The lane timing sheet, doc/lane_timing.rst, from the routed database at both corners on sign-off's
+# constraints and its own extraction, so sign-off must have run on that database. RUN_NAME says which
+# run and commit the figures come from. The database is not a prerequisite, so that make never
+# rebuilds it here.
+LANE_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+LANE_TIMING_DOC ?= doc/lane_timing.rst
+LANE_TIMING_FIGURES = $(foreach corner,$(CORNERS),$(BUILD)/reports/lane_timing_$(corner).tsv)
+lane-timing:
+	@test -n "$(RUN_NAME)" || { echo "lane-timing: name the run, e.g. RUN_NAME='run 16 (commit 1234abc)'"; exit 1; }
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	@rm -f $(LANE_TIMING_FIGURES)
+	@for corner in $(CORNERS); do \
+		start=$$(date +%s); \
+		env MEASURE_DB=$(MEASURE_DB) MEASURE_CORNER=$$corner LANE_PARASITICS=$(LANE_PARASITICS) \
+			LANE_TIMING_OUT=$(BUILD)/reports/lane_timing_$$corner.tsv $(OPENROAD) scripts/lane_timing.tcl \
+			> $(LOGS)/lane_timing_$$corner.log 2>&1 || { tail -5 $(LOGS)/lane_timing_$$corner.log; exit 1; }; \
+		grep "^lane timing at" $(LOGS)/lane_timing_$$corner.log; \
+		echo "lane-timing: $$corner $$(( $$(date +%s) - start )) s"; \
+	done
+	python3 scripts/lane_timing.py --run "$(RUN_NAME)" --out $(LANE_TIMING_DOC) $(LANE_TIMING_FIGURES)
+
+# Pins by edge and layer, as the table of doc/integration.rst.
+PIN_DB ?= $(MEASURE_DB)
+pin-table:
+	@env PIN_DB=$(PIN_DB) $(OPENROAD) scripts/pin_table.tcl
+
 # Each measurement must fail on a damaged clock tree. The damage is an assigned delay from
 # tests/cases/, applied to the tree database with placement parasitics at the fast corner, where
 # the undamaged tree meets every target.
@@ -229,6 +262,14 @@ SELFTEST = env MEASURE_DB=$(BUILD)/4_cts.odb MEASURE_CORNER=ff_n40C_1v95 MEASURE
 	grep -q "^FAIL $(3)" $(LOGS)/$(1)_selftest.log || \
 	{ echo "$(1): the check failed for another reason"; tail -5 $(LOGS)/$(1)_selftest.log; exit 1; }; \
 	echo "$(1): damaged tree rejected"; grep "^FAIL $(3)" $(LOGS)/$(1)_selftest.log
+
+# The global-route stage stops on nets with a pin outside their guides: that count must rise when a
+# flop is moved after the route.
+check-guides-selftest: $(BUILD)/5_1_grt.odb
+	@mkdir -p $(LOGS)
+	$(OPENROAD) tests/cases/guides_moved_flop.tcl > $(LOGS)/check_guides_selftest.log 2>&1 || \
+		{ tail -5 $(LOGS)/check_guides_selftest.log; exit 1; }
+	@tail -2 $(LOGS)/check_guides_selftest.log
 
 check-core-clock-selftest: $(BUILD)/4_cts.odb
 	@mkdir -p $(LOGS)

@@ -4,17 +4,22 @@ set_thread_count $threads
 
 # DETAILED ROUTE OF THE ECO ROUND
 
+# Two routes: the repair round's (5_4_eco_placed to 5_4_eco_routed), then the antenna round's,
+# which fills and saves the stage (5_4_eco_antenna_placed to 5_4_eco).
 set ::clock_tree_built 1
-open_stage 5_4_eco_placed
+set from $::env(ECO_ROUTE_FROM)
+set to $::env(ECO_ROUTE_TO)
+open_stage $from
 set block [ord::get_db_block]
 
-# The router can stop on a pin without an access point on a net that the round did not touch
-# (DRT-1231, twice on the trial database after run 15, each time on a flop's RESET_B pin). Run again
-# in the same session, it kept the failed attempt's violations (1,916, then 2,837, then 3,847 at the
-# same point). So each attempt is a session of its own (scripts/eco_route.sh): it takes up the wires
-# of the nets that earlier attempts stopped on, listed in 5_4_eco_reroute.txt, and routes; a stop on
-# DRT-1231 adds the pin's net to the list and ends the session with exit status 3.
-set reroute_file $build_dir/5_4_eco_reroute.txt
+# The router can stop on a pin without an access point (DRT-1231), as it did on a flop's RESET_B pin
+# on the trial database after run 15, whose reset net the round had routed again and whose
+# neighbours had not moved. Run again in the same session, it kept the failed attempt's violations
+# (1,916, then 2,837, then 3,847 at the same point). So each attempt is a session of its own
+# (scripts/eco_route.sh): it takes up the wires of the nets listed beside the database it saves and
+# routes. A stop on DRT-1231 lists the nets of the pin's cell and of the cells within 2 um of it, whose
+# wires may cover the pin's access, and ends the session with exit status 3.
+set reroute_file $build_dir/${to}_reroute.txt
 set reroute {}
 if {[file exists $reroute_file]} {
   set reroute [split [string trim [read [open $reroute_file]]] \n]
@@ -31,7 +36,7 @@ foreach name $reroute {
 }
 puts "eco route: wires of [llength $reroute] nets taken up before the route"
 
-set drc_report $report_dir/5_4_eco_drc.rpt
+set drc_report $report_dir/${to}_drc.rpt
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
 set output [utl::teeStringEnd]
@@ -44,17 +49,31 @@ if {$failed} {
   foreach {match pin} $pins {
     set index [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$index - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$index + 1}] end]] getNet]
-    puts "eco route: stopped on $pin (DRT-1231); net [$net getName] joins the nets routed again"
-    puts $out [$net getName]
+    set nets [list [[$inst findITerm [string range $pin [expr {$index + 1}] end]] getNet]]
+    foreach neighbour [cells_near $inst 2.0] {
+      foreach iterm [$neighbour getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+          lappend nets $net
+        }
+      }
+    }
+    set names [lsort -unique [lmap net $nets {$net getName}]]
+    puts "eco route: stopped on $pin (DRT-1231); [llength $names] nets on it and its neighbours join the\
+      nets routed again"
+    puts $out [join $names \n]
   }
   close $out
   exit 3
 }
 
-# Antennas are reported, not repaired: the routed database carries the misses of detailed routing,
-# and diodes for all of them would undo the route (flow/im2c/detail_route.tcl).
-check_antennas -report_file $report_dir/5_4_eco_antennas.rpt
+if {$to ne "5_4_eco"} {
+  save_stage $to
+  exit
+}
+
+# Antennas left after the antenna round are reported.
+check_antennas -report_file $report_dir/5_4_eco_antennas_final.rpt
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
 

@@ -50,72 +50,12 @@ foreach net $output_lane_nets {
 # Layer jumpers first: they change routes, not cells.
 repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only
 
-# Diodes go in on the global routes: put into the detailed route, they undid it (run 14). The
-# side-area limit on met1 to met4 follows the diffusion on the wire's piece: 400 with none, 2,609
-# from 0.0225 um2 and 400 more a square micron (ANTENNADIFFSIDEAREARATIO), so one diode_2 allows
-# 2,774 and each further one 174. Each violating pin gets the count its worst layer needs, up to
-# ten; wires past that need a buffer and stay in the report. repair_antennas gives such pins eleven
-# each to no effect, and in one round without jumpers put 14,753 diodes on 3,888 pins.
-set diode_master sky130_fd_sc_hd__diode_2
-set diode_area 0.4347
-set diode_limit 10
+# Diodes go in on the global routes: put into the detailed route, they undid it (run 14).
 file mkdir $report_dir
 set antenna_nets_before [check_antennas -report_file $report_dir/5_1_grt_antennas_jumpers.rpt]
-set diodes_needed [dict create]
-set report [open $report_dir/5_1_grt_antennas_jumpers.rpt]
-while {[gets $report line] >= 0} {
-  regexp {^\s*Pin:\s+(\S+)} $line -> pin
-  regexp {Partial area ratio:\s+(\S+)} $line -> ratio
-  if {![regexp {Required ratio:\s+(\S+).*VIOLATED} $line -> required]} {
-    continue
-  }
-  if {$required <= 400} {
-    set count [expr {int(ceil((($ratio - 2609) / 400.0 + 0.0225) / $diode_area))}]
-  } else {
-    set count [expr {int(ceil(($ratio - $required) / 400.0 / $diode_area))}]
-  }
-  if {[dict exists $diodes_needed $pin]} {
-    set count [expr {max($count, [dict get $diodes_needed $pin])}]
-  }
-  dict set diodes_needed $pin [expr {max($count, 1)}]
-}
-close $report
-
-# Diode insertion
-set block [ord::get_db_block]
-set master [[ord::get_db] findMaster $diode_master]
 global_route -start_incremental
-set diodes 0
-set pins_left 0
-# Clock nets keep their loads as the tree was balanced; their pins stay in the report.
-set clock_pins 0
-dict for {pin count} $diodes_needed {
-  if {$count > $diode_limit} {
-    incr pins_left
-    continue
-  }
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
-  if {[[$iterm getNet] getSigType] eq "CLOCK"} {
-    incr clock_pins
-    continue
-  }
-  set box [$iterm getBBox]
-  lassign [$inst getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set diode [odb::dbInst_create $block $master antenna_grt_[incr diodes]]
-    if {[[$inst getMaster] isBlock]} {
-      $diode setLocation [$box xCenter] [$box yCenter]
-    } else {
-      $diode setOrient [$inst getOrient]
-      $diode setLocation [expr {$x - [$master getWidth]}] $y
-    }
-    $diode setPlacementStatus PLACED
-    [$diode findITerm DIODE] connect [$iterm getNet]
-  }
-}
-puts "antenna diodes $diodes on [expr {[dict size $diodes_needed] - $pins_left - $clock_pins}] pins,\
-  $pins_left pins over $diode_limit, $clock_pins clock pins left"
+set repair [insert_antenna_diodes $report_dir/5_1_grt_antennas_jumpers.rpt antenna_grt_]
+set diodes [dict get $repair diodes]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_antennas.rpt
 check_placement -verbose

@@ -154,6 +154,91 @@ proc extract_corners {prefix} {
   }
 }
 
+# Cells whose outline lies within a distance (um) of a cell's outline, the cell included.
+proc cells_near {inst distance} {
+  set margin [ord::microns_to_dbu $distance]
+  set box [$inst getBBox]
+  set cells {}
+  foreach other [[ord::get_db_block] getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] >= [$box xMin] - $margin && [$other_box xMin] <= [$box xMax] + $margin
+        && [$other_box yMax] >= [$box yMin] - $margin && [$other_box yMin] <= [$box yMax] + $margin} {
+      lappend cells $other
+    }
+  }
+  return $cells
+}
+
+# ANTENNAS
+
+# Diodes beside each pin of an antenna report, as many as its worst layer needs. The side-area limit
+# on met1 to met4 follows the diffusion on the wire's piece: 400 with none, 2,609 from 0.0225 um2
+# and 400 more a square micron (ANTENNADIFFSIDEAREARATIO), so one diode_2 allows 2,774 and each
+# further one 174. Pins that need more than ten are left: their wires need a buffer. repair_antennas
+# gives such pins eleven each to no effect, and in one round without jumpers put 14,753 diodes on
+# 3,888 pins. Clock pins are left too, since the trees were balanced with their loads. The diodes
+# are placed beside their pins and want a detailed_placement.
+proc insert_antenna_diodes {report_file prefix} {
+  set diode_area 0.4347
+  set diode_limit 10
+  set needed [dict create]
+  set report [open $report_file]
+  while {[gets $report line] >= 0} {
+    regexp {^\s*Pin:\s+(\S+)} $line -> pin
+    regexp {Partial area ratio:\s+(\S+)} $line -> ratio
+    if {![regexp {Required ratio:\s+(\S+).*VIOLATED} $line -> required]} {
+      continue
+    }
+    if {$required <= 400} {
+      set count [expr {int(ceil((($ratio - 2609) / 400.0 + 0.0225) / $diode_area))}]
+    } else {
+      set count [expr {int(ceil(($ratio - $required) / 400.0 / $diode_area))}]
+    }
+    if {[dict exists $needed $pin]} {
+      set count [expr {max($count, [dict get $needed $pin])}]
+    }
+    dict set needed $pin [expr {max($count, 1)}]
+  }
+  close $report
+
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set diodes 0
+  set pins_left 0
+  set clock_pins 0
+  set nets {}
+  dict for {pin count} $needed {
+    if {$count > $diode_limit} {
+      incr pins_left
+      continue
+    }
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      incr clock_pins
+      continue
+    }
+    set box [$iterm getBBox]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set diode [odb::dbInst_create $block $master $prefix[incr diodes]]
+      if {[[$inst getMaster] isBlock]} {
+        $diode setLocation [$box xCenter] [$box yCenter]
+      } else {
+        $diode setOrient [$inst getOrient]
+        $diode setLocation [expr {$x - [$master getWidth]}] $y
+      }
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect [$iterm getNet]
+    }
+    lappend nets [$iterm getNet]
+  }
+  set pins [expr {[dict size $needed] - $pins_left - $clock_pins}]
+  puts "antenna diodes $diodes on $pins pins, $pins_left pins over $diode_limit, $clock_pins clock pins left"
+  return [dict create diodes $diodes pins $pins pins_left $pins_left clock_pins $clock_pins \
+    nets [lsort -unique $nets]]
+}
+
 # PICTURES
 
 # The global router's congestion map over the placement, supply grid hidden, from the routes in this

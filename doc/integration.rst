@@ -1,0 +1,434 @@
+==================================
+IM2 canceller: integration notes
+==================================
+
+``im2c`` is one flat sky130hd block of 2,904.9 x 1,947.5 um with seven SRAM
+macros, one supply pair (``VDD``, ``VSS``) and three clock domains. It takes
+two center-aligned DDR input lanes from the front ends and drives one
+edge-aligned SDR output lane to the baseband. These notes give what chip
+integration needs to place, feed, clock and test it. The figures are from
+run 15, the last routed database that went through sign-off (final database
+of commit ``0d85cb5``), unless a line says otherwise.
+
+The block is **not signed off**. Run 15's sign-off gave SIGNOFF FAIL, and
+every open item below has an effect at chip level.
+
+The flow's ``make final`` writes the database, GDS, DEF, netlist and one
+SPEF for each of ss and ff (``build/im2c/6_final.*``), and sign-off
+extracts its own SPEF for ss, tt and ff. The Makefile does not yet build an
+abstract LEF or a Liberty timing model of the block.
+
+Pins
+====
+
+Pins stand on the die edge. Each is a 0.3 x 1.2 um shape on met2 (north and
+south edges, 4.6 um pitch) or met3 (west and east edges, 4.08 um pitch). The
+table is the output of ``make pin-table`` (``scripts/pin_table.tcl``) on run
+15's ``6_final.odb``. Pins are listed west to east on the north and south
+edges and south to north on the west and east edges, and the span gives the
+lower-left corners of the first and last pin shapes.
+
+=====  =====  ==================  ===============================================================
+Edge   Layer  Span (um)           Pins
+=====  =====  ==================  ===============================================================
+north  met2   x 27.2 to 2877.4    scan_in[6], scan_out[6], scan_in[0], scan_out[0], scan_in[1],
+                                  scan_out[1], scan_en, rst_n, core_clk, test_mode, scan_in[2],
+                                  scan_out[2], scan_in[3], scan_out[3], scan_in[4], scan_out[4],
+                                  scan_in[5], scan_out[5], scan_in[7], scan_out[7]
+west   met3   y 944.9 to 1002.1   tx_flag, tx_valid, tx_data[11:6], tx_fclk, tx_data[5:0]
+west   met5   y 22.9 to 1926.9    VDD (35 straps), VSS (36 straps)
+south  met2   x 2041.1 to 2105.5  rx_flag, rx_valid, rx_data[11:6], rx_fclk, rx_data[5:0]
+east   met3   y 1163.9 to 1270.0  out_flag, out_valid, out_data[23:12], out_fclk, out_data[11:0]
+east   met5   y 22.9 to 1926.9    VDD (35 straps), VSS (36 straps)
+=====  =====  ==================  ===============================================================
+
+Each lane's forwarded clock pin stands in the middle of its data pins. The
+receive pins lie on the south edge west of the keep-out, and the output pins
+on the east edge above it.
+
+Supply
+======
+
+Signals route on met1 to met4 and met5 carries only the supply, in
+horizontal straps 3.2 um wide that run from the west to the east die edge,
+``VDD`` and ``VSS`` alternating every 27.2 um. Each strap has a pin at
+both ends. The chip's ring must feed every strap at both the west and the
+east edge, because the IR-drop analysis takes exactly those 142 points
+(the ``[power]`` table of ``signoff/im2c.toml``) as ideal sources. The block uses
+met1 to met4 for its own signals over its whole area outside the keep-out,
+and met5 for its supply, so the chip must route nothing over it.
+
+Run 15's sign-off (``ir``) found a worst static drop of 0.69% (12.4 mV) on
+each rail, against the specification's 3% per rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Where
+   * - ``VDD``
+     - 0.69%, 12.4 mV
+     - ``core_clk_branch_l3_1`` (1,486.7, 1,188.6 um)
+   * - ``VSS``
+     - 0.69%, 12.4 mV
+     - ``core_clk_leaf_194`` (1,564.5, 1,039.0 um)
+
+The analysis spreads 209.2 mW (tt, the bench's sustained workload) over the
+cells. Each SRAM takes its Liberty power from that activity (3.5 to 5.0 mW)
+plus the 4 mW per macro that the specification assumes, 7.5 to 9.0 mW a
+macro and 55.4 mW for the seven. The SRAM power is thus an assumption, and
+both the power and the IR figure are estimates. The drop of the chip's own
+grid up to the strap ends adds to the block's, so the chip must hold its
+drop at those points within the rest of the 3%. Scan shift was not analysed
+for power or IR drop (see *Findings on the RTL*).
+
+Keep-out
+========
+
+The south-east corner of the die, x 2,323.92 to 2,904.9 um by y 0 to
+486.88 um (a fifth of the width by a quarter of the height), is the receive
+synthesizer's guard region (*Topi-IM2C implementation requirements*,
+*Floorplan*). The block keeps it free of rows, cells and macros and holds
+routing obstructions on met1 to met4 over it. Placement also stays two
+sites clear of its west edge. Only the block's met5 straps cross it.
+
+The chip must route no signal over the keep-out on any layer and place no
+cell in it. The abstract of the block must carry the met1 to met4
+obstructions so that the chip router sees them.
+
+On run 15 the project's floorplan check (``scripts/check_floorplan.tcl``)
+finds no row, instance or met1 to met4 supply shape inside the keep-out. That
+check does not trace routed signal wires, so we counted them in
+``6_final.def``: none of the 2,409,022 route points of its 87,912 routed
+nets lies inside the keep-out.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Relation
+   * - ``core_clk``
+     - chip PLL
+     - 11.111 (90 MHz)
+     - main
+   * - ``tx_fclk``
+     - transmit front end
+     - 16.276 (61.44 MHz), both edges
+     - asynchronous
+   * - ``rx_fclk``
+     - receive front end
+     - 16.276 (61.44 MHz), both edges
+     - asynchronous to both
+   * - ``out_fclk``
+     - forwarded ``core_clk``
+     - 11.111
+     - generated at the output pin
+
+``core_clk`` enters on the north edge and reaches 10,034 flops and SRAM
+clock pins. On run 15 (``make measure`` on sign-off's extraction) its
+insertion is at most 4.54 ns at ss and 1.58 ns at ff, with 0.55 and 0.17 ns
+of skew, and the mean arrival at its registers is 4.07 ns at ss and 1.43 ns
+at ff (sign-off). The chip's tree must balance against these figures.
+
+Each input lane's capture flops hang on one buffer fed straight from the
+lane's clock pin, about 0.4 ns after it at ss. The rest of each lane domain
+sits behind delay buffers near the core's mean arrival, so that in scan shift
+every register is within 1.2 ns of the scan clock's mean.
+
+``out_fclk`` is ``core_clk`` taken from the leaf that clocks the output
+lane's launch flops, through a ``clkdlybuf4s50_1`` delay cell and a
+``clkbuf_4`` driver (``im2c_clock_forward``). The delay stands in for the
+launch flops' clock-to-output and output buffer, aiming at data 0.2 ns
+ahead of the clock at the pins. It arrives at its pin 4.89 to 5.41 ns after the ``core_clk`` edge
+at ss and 1.76 to 1.95 ns at ff. The lanes' windows, skews and insertions as
+built are in *im2c lane timing as built*, generated from the same database.
+
+In scan shift the tester drives ``core_clk``, ``tx_fclk`` and ``rx_fclk``
+with one 25 MHz scan clock, and ``out_fclk`` follows it. No tree holds a
+clock multiplexer.
+
+Reset and test
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+     - Chip must
+   * - ``rst_n``
+     - active low, asserted asynchronously, released through a two-flop
+       synchronizer in each domain (core, transmit, receive)
+     - deliver it 5.0 ns after the ``core_clk`` edge at the block's
+       registers, as the constraints time it
+   * - ``scan_en``
+     - scan shift enable, also the test enable of every clock gate
+     - hold it at 0 in functional operation, and in shift deliver it 5.0 ns
+       after the scan clock edge at the block's registers
+   * - ``test_mode``
+     - 1 in scan test: bypasses the reset synchronizers and the soft lane
+       resets, and opens the gates on ``scan_out``
+     - hold it static, 0 in functional operation
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - chain inputs and outputs, ``scan_out`` low while ``test_mode`` is 0
+     - time them against the scan clock (-max 10 and -min 0 ns)
+
+The eight chains were stitched after placement (``reports/scan_chains.rpt``
+of run 15), and ``make check-scan`` shifted a pattern through each of them
+on the final netlist. Every chain holds one clock domain. The twelve
+falling-edge capture flops of each input lane stand at the head of its
+chain, ahead of the rising-edge flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - First flop
+     - Last flop
+   * - 0
+     - ``core_clk``
+     - 1,670
+     - ``u_envelope.u_env_window.address0[3]``
+     - ``u_fft.g_stage[2].u_stage.line_im[21][3]``
+   * - 1
+     - ``core_clk``
+     - 1,670
+     - ``u_bin_proc.u_source_product.re_re_low[9]``
+     - ``u_bin_proc.product_b_re[3]``
+   * - 2
+     - ``core_clk``
+     - 1,670
+     - ``u_fft.g_stage[2].u_stage.g_twiddle.u_twiddle.u_cmul.im_re_low[2]``
+     - ``u_fft.g_stage[2].u_stage.line_re[10][12]``
+   * - 3
+     - ``core_clk``
+     - 1,670
+     - ``u_fft.g_stage[3].u_stage.line_re[15][12]``
+     - ``u_fft.g_stage[4].u_stage.line_im[6][11]``
+   * - 4
+     - ``core_clk``
+     - 1,670
+     - ``u_fft.g_stage[3].u_stage.line_im[6][10]``
+     - ``u_fft.g_stage[3].u_stage.line_re[6][3]``
+   * - 5
+     - ``core_clk``
+     - 1,670
+     - ``u_fft.g_stage[4].u_stage.line_re[2][0]``
+     - ``out_valid``
+   * - 6
+     - ``tx_fclk``
+     - 244 (12 falling edge)
+     - ``u_tx_lane.capture_q[0]``
+     - ``u_reset_tx.second_stage``
+   * - 7
+     - ``rx_fclk``
+     - 244 (12 falling edge)
+     - ``u_rx_lane.capture_q[11]``
+     - ``u_rx_lane.capture_i[0]``
+
+The 10,508 scan flops are every flop of the block. The 26 launch flops of the output lane are in chain 5,
+so while ``test_mode`` is 1 the output lane carries scan data on the scan
+clock and the baseband must ignore it. After a scan test the SRAMs hold
+random words (see *Findings on the RTL*), and ``rst_n`` must be applied
+before functional use. After ``rst_n`` the block clears its own state as
+*IM2 canceller: interface*, *Resets*, describes.
+
+Constraints
+===========
+
+The chip must time the block with the two sign-off constraint files, one
+per mode:
+
+* ``constraints/im2c_func.sdc`` for functional operation: the clocks and
+  uncertainties above, ``scan_en``, ``test_mode`` and ``scan_in`` held at 0,
+  the lane windows at the pins, the output window against ``out_fclk``, the
+  bounds on the lane crossings, and the 5% derate with 10% on the SRAMs.
+* ``constraints/im2c_shift.sdc`` for scan shift: one 40 ns scan clock on
+  the three clock ports, ``test_mode`` at 1, and -max 10 and -min 0 ns on
+  every other port.
+
+Both read the sign-off tool's ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, which places the ``rst_n`` and ``scan_en`` budgets
+against the mean clock arrival at the block's registers. A chip-level
+session needs that file or the same reference. ``constraints/im2c_flow.sdc``
+frees ``scan_en`` for the flow's repairs and is not for the chip.
+
+Every input is modelled as driven by ``sky130_fd_sc_hd__buf_4`` and every
+output as loaded with 20 fF. The lane figures hold only while the front
+ends and the baseband stay within that (*im2c lane timing as built*, *What
+the other side must hold*). The lane clocks are asynchronous to ``core_clk``
+and to each other, and their crossings are bounded to one ``core_clk``
+period with hold cut, so the chip must not add a relation between them.
+
+SRAM views
+==========
+
+The seven macros are the kit's ``sky130_sram_1kbyte_1rw1r_32x256_8`` (five)
+and ``sky130_sram_2kbyte_1rw1r_32x512_8`` (``u_tx_spectra`` and
+``u_rx_align``). The kit gives them a typical Liberty view only
+(``TT_1p8V_25C``), which sign-off uses at every corner with its delays
+derated by 10%. Every timing figure through an SRAM is therefore an
+estimate: the reads that land at the falling edge with half a period to
+their registers, the read-modify-write of the weights and the bin power,
+and the SRAM clock pins' part of the ``core_clk`` insertion. So are the
+power, which takes the SRAMs' Liberty power and the assumed 4 mW each, and
+the IR drop. The lane figures do not touch an SRAM. DRC and LVS treat the
+macros as black boxes.
+
+Open items
+==========
+
+Every miss of run 15 stands in ``signoff/pending``. Each has an effect on
+the chip until it is closed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (run 15)
+     - Effect on the chip
+   * - Setup at ss, -1.67 ns on 255 of 21,738 endpoints (the twiddle
+       multipliers of engine stage 4), -0.59 ns on 143 after a trial ECO
+       round. Among the 255 are the receive lane's falling-edge capture
+       flops at -0.31 ns.
+     - The block does not run at 90 MHz at ss: its worst core path needs
+       12.78 ns. The receive lane needs its data 2.11 ns before the falling
+       edge of ``rx_fclk``, more than the front end's 1.8 ns. At tt setup
+       passes (+0.46 ns).
+   * - Output lane setup, -1.11 ns at ss, -0.48 at tt, -0.26 at ff, on all
+       26 pins; data minus ``out_fclk`` 0.66 to 1.10 ns at ss
+       (``check-output-skew``)
+     - At ss the output data reach the pins up to 1.10 ns after
+       ``out_fclk`` against the +/-0.6 ns the baseband expects. At ff the
+       skew (0.14 to 0.31 ns) is inside the window but not with the 0.5 ns
+       of uncertainty.
+   * - Slew, 2,429 pins over 1 ns at ss (worst 5.47 ns), and capacitance,
+       55 pins over at ss (worst 368 fF against 102.5 fF)
+     - Delays on those nets are extrapolated beyond the Liberty tables,
+       so their timing is less certain, and their slow edges cost power.
+   * - Clock slew at tt, 165 ps against 150 ps on the 56 lane capture flops
+     - Small. The lane figures already include the slew. The flow now
+       drives them with a ``clkbuf_16``, not yet in a routed run.
+   * - Antennas, 1,557 nets over the rule
+     - The GDS cannot be taped out. The chip's own antenna check will flag
+       these nets inside the block.
+   * - ``core_clk`` insertion, 4.54 ns at ss against 4.0 ns
+     - The chip's tree must balance a deeper block than planned.
+
+The README and the design review name these further weaknesses:
+
+* The ECO stage is not yet reliable. It stopped on a router fault in run 15
+  and on DRT-1231 in the trial after it, so the ECO round and the lane fixes
+  (output lane setup +0.09 ns at ss on the tree) have no routed sign-off
+  run. The hand-off database is run 15 without them.
+* The block has 95,212 cells as routed (7,562 of them antenna diodes)
+  against the plan's 38,000. This changes nothing at the pins but costs
+  power and area, and the outline is already fixed.
+* In run 15's full sign-off run Magic stopped while loading the layout, so
+  LVS passed only when run alone on the same GDS.
+* The ``core_clk`` insertion to the SRAM clock pins is 4.02 to 4.32 ns at
+  ss, above 4.0 ns (design review R13), and rests partly on the SRAMs'
+  typical view.
+* The flow's own reports, with both corners in one session, show the
+  output lane about 3 ns worse than sign-off. Only sign-off's figures and
+  the lane timing sheet hold.
+
+The algorithm's own limits (the DC term of the replica and the transmit
+level at which bin 0 clips) are in *IM2 canceller (im2c): specification*,
+*Fixed-point choices*.
+
+Findings on the RTL
+===================
+
+We checked two further findings against the RTL (``rtl/``) and the routed
+netlist of run 15. Both hold. The RTL is frozen, so neither is fixed.
+
+**The SRAM chip selects are not held off during scan shift.** Every SRAM
+wrapper drives the macro's selects straight from the unit's request flops:
+``csb0`` is the inverse of ``write_enable | read0_enable``, ``web0`` the
+inverse of ``write_enable`` and ``csb1`` the inverse of ``read1_enable``,
+with no term in ``scan_en`` or ``test_mode``. The request flops are scan
+flops, and the macros' ``clk0`` and ``clk1`` come straight from
+``core_clk`` leaf buffers, with no clock gate. In shift every scan clock
+therefore clocks all seven macros while the select flops carry the scan
+data passing through them, so each macro is read and written at random
+addresses (the address and data flops are in the chains too). In run 15's
+netlist the selects come from these flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - ``csb0`` and ``web0``
+     - ``csb1``
+     - Chain
+   * - ``u_env_window``
+     - ``u_envelope.u_env_window.write_enable``
+     - ``u_envelope.read_enable``
+     - 0
+   * - ``u_fft_delay``
+     - ``u_fft.delay_read_enable`` (write and read enables merged)
+     - the same flop
+     - 0
+   * - ``u_tx_spectra``
+     - ``u_bin_proc.spectra_write_enable``
+     - ``u_bin_proc.spectra_read_enable``
+     - 1
+   * - ``u_weights``
+     - ``u_bin_proc.u_weights.write_enable``
+     - ``u_bin_proc.u_weights.read1_enable``
+     - 1 and 2
+   * - ``u_fft_reorder``
+     - ``u_bin_proc.reorder_write_enable``
+     - ``u_bin_proc.source_t4[1]`` (merged with ``reorder_read_enable``)
+     - 2
+   * - ``u_bin_power``
+     - ``u_bin_proc.power_write_enable`` (byte mask from
+       ``power_write_mask``)
+     - ``u_bin_proc.power_read_enable``
+     - 2
+   * - ``u_rx_align``
+     - ``u_align.port_write``, and ``u_align.port_read`` for the port 0
+       read
+     - ``u_align.port1_read``
+     - 4
+
+The effects on the chip are:
+
+* Every macro's contents are lost in a scan test, so the block must be reset
+  (``rst_n``) before functional use.
+* The random accesses add SRAM power to shift power at the 25 MHz scan
+  clock. Neither was analysed. Sign-off's power and IR figures are for the
+  functional workload only.
+* The read data registers capture macro outputs, which a pattern generator
+  sees as unknown (the macros are black boxes), so those registers must be
+  masked in capture.
+
+Gating each select with ``scan_en`` in the two SRAM wrappers would hold the
+macros off in shift. It would be an ECO patch on the frozen RTL.
+
+**STATUS.readback_lost can never be set.** In ``im2c_config`` the bit is set
+only by ``readback_drop = staged_valid & queue_full & ~queue_pop``, a read
+that finds all eight queue entries full in a cycle in which no word leaves.
+A word leaves in every cycle in which the queue is not empty and no
+cancelled sample takes the output slot (``readback_ready = ~release_valid``
+in ``im2c_constraint``). Beyond its first word the queue can therefore grow
+only in a cycle with a sample, and it shrinks in every other cycle without
+a new read. Samples leave about once every ten core cycles at most (seven
+lane slots of 16.276 ns), and reads arrive at most once a transmit slot (about 0.68 a core
+cycle), so the queue drains between samples and cannot reach eight words.
+*IM2 canceller: interface*, *Configuration packets*, states the same and
+says that the bit stays 0. In run 15's sign-off coverage the line
+``if (readback_drop)`` is the only uncovered line of ``im2c_config``. This
+is an argument from the rates, not a formal proof.
+
+The effect on the chip is small. The bit always reads 0, so software learns
+nothing from it, and the logic behind it (one scan flop, its set and clear
+terms and one read multiplexer input) serves no function.
