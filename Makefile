@@ -28,7 +28,7 @@ endef
 	check-floorplan-selftest ci ci-flow test-function test-model test-units clean-flow \
 	cts grt drt fill eco final stamps measure signoff check-utilization check-core-clock check-lane-clocks \
 	check-output-skew check-guides-selftest check-core-clock-selftest check-lane-clocks-selftest check-output-skew-selftest report-lanes \
-	lane-timing pin-table
+	lane-timing pin-table handoff check-handoff check-handoff-selftest
 
 all: place
 
@@ -336,6 +336,112 @@ check-xreset-selftest: $(XRESET_NETLIST)
 		{ echo "check-xreset-selftest: the check failed for another reason"; tail -5 $(DFT)/xreset_selftest.log; exit 1; }
 	@grep -E "^(unknown|FAIL)" $(DFT)/xreset_selftest.log
 	@echo "check-xreset-selftest: bad netlist rejected"
+
+# HAND-OFF
+
+# Views for chip integration, from the routed database and sign-off's extraction of it. The rules name
+# those inputs only in a stamp, never as prerequisites, so a hand-off never starts a flow stage.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_FROM ?= $(BUILD)/6_final
+HANDOFF_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_FROM),.odb .def .gds) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_DIR)/$(corner).spef)
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.odb .def .gds .lef .v .pg.v) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+HANDOFF_ENV = env HANDOFF_DB=$(HANDOFF_FROM).odb HANDOFF_SPEF_DIR=$(HANDOFF_SPEF_DIR)
+STAGE_INPUTS_handoff_abstract := flow/handoff/abstract.tcl $(SETUP)
+STAGE_INPUTS_handoff_netlist := flow/handoff/netlist.tcl $(SETUP)
+STAGE_INPUTS_handoff_sdc := flow/handoff/sdc.tcl $(SETUP) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+STAGE_INPUTS_handoff_model := flow/handoff/timing_model.tcl flow/handoff/timing_model_fix.py $(SETUP)
+
+$(STAMPS)/handoff_inputs: FORCE
+	@for file in $(HANDOFF_INPUTS); do \
+		test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
+	done
+	$(call stamp,$(HANDOFF_INPUTS),)
+
+$(HANDOFF_WORK)/copied: $(STAMPS)/handoff_inputs
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	cp $(HANDOFF_FROM).odb $(HANDOFF)/$(DESIGN).odb
+	cp $(HANDOFF_FROM).def $(HANDOFF)/$(DESIGN).def
+	cp $(HANDOFF_FROM).gds $(HANDOFF)/$(DESIGN).gds
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_SPEF_DIR)/$$corner.spef $(HANDOFF)/$(DESIGN)_$$corner.spef; done
+	@touch $@
+
+$(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).gds \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef): $(HANDOFF_WORK)/copied
+
+$(HANDOFF)/$(DESIGN).lef: $(STAMPS)/handoff_inputs $(STAMPS)/handoff_abstract
+	@mkdir -p $(HANDOFF)
+	$(call run_stage,handoff_abstract,$(HANDOFF_ENV) HANDOFF_OUT=$@ $(OPENROAD) flow/handoff/abstract.tcl)
+
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v &: $(STAMPS)/handoff_inputs $(STAMPS)/handoff_netlist
+	@mkdir -p $(HANDOFF)
+	$(call run_stage,handoff_netlist,$(HANDOFF_ENV) HANDOFF_OUT=$(HANDOFF)/$(DESIGN) $(OPENROAD) flow/handoff/netlist.tcl)
+
+# The func mode also gives the copy that the timing models are written from.
+$(HANDOFF)/$(DESIGN)_%.sdc: $(STAMPS)/handoff_inputs $(STAMPS)/handoff_sdc
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(call run_stage,handoff_sdc_$*,$(HANDOFF_ENV) HANDOFF_MODE=$* HANDOFF_SDC=constraints/$(DESIGN)_$*.sdc \
+		HANDOFF_OUT=$@ HANDOFF_TIMER_OUT=$(HANDOFF_WORK)/$(DESIGN)_$*.timer.sdc \
+		$(if $(filter func,$*),HANDOFF_MODEL_OUT=$(HANDOFF)/$(DESIGN)_func_model.sdc) $(OPENROAD) flow/handoff/sdc.tcl)
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_func.sdc $(STAMPS)/handoff_model
+	$(call run_stage,handoff_model_$*,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF)/$(DESIGN)_func_model.sdc \
+		HANDOFF_OUT=$@ $(OPENROAD) flow/handoff/timing_model.tcl)
+
+$(HANDOFF)/manifest.json: $(HANDOFF_VIEWS) flow/handoff/manifest.py flow/handoff/notes.txt
+	python3 flow/handoff/manifest.py $(HANDOFF) --database $(HANDOFF_FROM).odb --spef-dir $(HANDOFF_SPEF_DIR) \
+		--notes flow/handoff/notes.txt
+
+handoff: $(HANDOFF)/manifest.json
+
+# Every view read back, each corner's in a session of its own. HANDOFF_DIR can name another folder,
+# as the self-test does, and HANDOFF_CHECKS a part of the checks.
+HANDOFF_DIR ?= $(HANDOFF)
+PYTHON_EXE ?= python3
+HANDOFF_CHECKS ?= layout def supply_netlist model netlist gds
+check-handoff:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	run() { name=$$1; shift; "$$@" > $(LOGS)/check_handoff_$$name.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL|NOTE|PORT)' $(LOGS)/check_handoff_$$name.log; \
+		grep -q "all items passed" $(LOGS)/check_handoff_$$name.log || \
+		{ status=1; grep -q '^FAIL' $(LOGS)/check_handoff_$$name.log || tail -3 $(LOGS)/check_handoff_$$name.log; }; }; \
+	for check in $(HANDOFF_CHECKS); do \
+		case $$check in \
+		model|netlist) for corner in $(HANDOFF_CORNERS); do \
+			run $${check}_$$corner env HANDOFF_DIR=$(HANDOFF_DIR) CHECK_VIEW=$$check CHECK_CORNER=$$corner CHECK_MODE=func \
+				HANDOFF_TIMER_DIR=$(HANDOFF_WORK) $(OPENROAD) scripts/check_handoff.tcl; done; \
+			if [ $$check = netlist ]; then \
+				run netlist_shift env HANDOFF_DIR=$(HANDOFF_DIR) CHECK_VIEW=netlist CHECK_CORNER=ss_100C_1v60 CHECK_MODE=shift \
+					HANDOFF_TIMER_DIR=$(HANDOFF_WORK) $(OPENROAD) scripts/check_handoff.tcl; fi ;; \
+		gds) run gds $(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_DIR) ;; \
+		*) run $$check env HANDOFF_DIR=$(HANDOFF_DIR) CHECK_VIEW=$$check $(OPENROAD) scripts/check_handoff.tcl ;; \
+		esac; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-handoff: failed, see $(LOGS)/check_handoff_*.log"; fi; exit $$status
+
+# The check must fail on a copy of the hand-off whose LEF is cut short and whose fast model is gone.
+# The copy links the other views.
+HANDOFF_DAMAGED := $(BUILD)/handoff_selftest
+check-handoff-selftest:
+	@rm -rf $(HANDOFF_DAMAGED) && mkdir -p $(HANDOFF_DAMAGED) $(LOGS)
+	@for file in $(HANDOFF)/*; do ln -s $$(realpath $$file) $(HANDOFF_DAMAGED)/; done
+	@rm $(HANDOFF_DAMAGED)/$(DESIGN).lef $(HANDOFF_DAMAGED)/$(DESIGN)_ff_n40C_1v95.lib
+	@head -c $$(( $$(stat -c %s $(HANDOFF)/$(DESIGN).lef) / 2 )) $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_DAMAGED)/$(DESIGN).lef
+	@if $(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(HANDOFF_DAMAGED) HANDOFF_CHECKS="layout model" \
+		> $(LOGS)/check_handoff_selftest.log 2>&1; then \
+		echo "check-handoff-selftest: the check passed a damaged hand-off"; exit 1; \
+	fi
+	@grep -q "^FAIL abstract" $(LOGS)/check_handoff_selftest.log && \
+		grep -q "^FAIL model ff_n40C_1v95: .*missing" $(LOGS)/check_handoff_selftest.log || \
+		{ echo "check-handoff-selftest: the check failed for another reason"; tail -5 $(LOGS)/check_handoff_selftest.log; exit 1; }
+	@grep "^FAIL" $(LOGS)/check_handoff_selftest.log
+	@echo "check-handoff-selftest: damaged hand-off rejected"
 
 # SIGN-OFF
 
