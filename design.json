@@ -73,7 +73,8 @@
       "+test=reset_adapt",
       "+test=lane_edges",
       "+test=faults",
-      "+test=full_scale"
+      "+test=full_scale",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/plan.rst",

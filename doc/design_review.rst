@@ -56,7 +56,7 @@ carries every fix.
      - A transmit lane reset held by a register bit could never be cleared, since the clearing packet rides that lane.
      - minor
      - The soft reset bits clear themselves.
-     - bench ``test=reset_tx`` (packet in the first slot after the reset)
+     - bench ``test=reset_tx`` (packet in the first slot after the reset) and ``test=reset_edges`` (a read in every slot after the reset)
    * - R9
      - The throughput goal has 107 ppm of headroom, so off-nominal lane clocks fail it with a correct design.
      - minor

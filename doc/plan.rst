@@ -681,7 +681,10 @@ Verification
 * ``tests/unit/`` has one testbench per unit. The engine's compares every
   output with the model's engine at its exact cycle, with gaps of every
   length between frames; the bin processor's runs the real slot table and
-  checks every memory word each period.
+  checks every memory word each period and every read request of
+  ``u_weights`` and ``u_bin_power``. The first engine stage has a
+  testbench of its own that resets it in mid-frame and checks that its
+  delay line takes no access while it is in reset.
 * ``tb/`` holds the self-checking top-level testbench, written from this
   specification and *IM2 canceller: interface*. Its workload compares every
   output sample with the model and prints the suppression on block 24, the

@@ -23,6 +23,7 @@ module im2c_tb;
   localparam real REPAIRED_MIN_DB = 20.0;    // blocks paired again with the weights kept
   localparam real REBUILT_MIN_DB = 20.0;     // last block after the adaptation reset
   localparam int ADAPT_RESET_BLOCK = 17;     // as in the case generator
+  localparam int PROBE_PERIODS = 260;        // a taken probe leaves before the next lane reset
 
   localparam string CASE_DIR = "tests/cases/lte";
   localparam string BENCH_CASE_DIR = "tests/cases/bench";
@@ -189,6 +190,8 @@ module im2c_tb;
   logic [15:0] packet_status_care [MAX_PACKETS];
   bit packet_optional [MAX_PACKETS];         // a read that may go unanswered
   bit packet_untimed [MAX_PACKETS];          // taken while core_clk is stopped
+  bit packet_ignored [MAX_PACKETS];          // sent while its lane is in reset
+  int packet_read [MAX_PACKETS];             // read index of a read packet
 
   int read_count = 0;
   logic [5:0] read_address [MAX_READS];
@@ -200,6 +203,7 @@ module im2c_tb;
   bit read_maybe [MAX_READS];
   bit read_late [MAX_READS];
   bit read_untimed [MAX_READS];
+  bit read_answered [MAX_READS];
   longint read_capture [MAX_READS];
   int read_next = 0;
 
@@ -227,6 +231,13 @@ module im2c_tb;
   int steady_last = -1;
 
   int unsigned random_state = 32'h2545_F491;
+
+  // RESET EDGES
+
+  int tx_probe_packets [$];                  // reads after a transmit lane reset, in slot order
+  longint tx_probe_write_capture = 0;
+  int rx_probe_streams [$];                  // one receive lane reset each, in offset order
+  longint rx_probe_offset_ps [$];
 
   // MESSAGES
 
@@ -419,6 +430,8 @@ module im2c_tb;
     packet_status_care[packet_count] = status_care;
     packet_optional[packet_count] = 1'b0;
     packet_untimed[packet_count] = 1'b0;
+    packet_ignored[packet_count] = 1'b0;
+    packet_read[packet_count] = -1;
     packet_count++;
   endfunction
 
@@ -579,6 +592,7 @@ module im2c_tb;
     read_maybe[index] = maybe;
     read_late[index] = 1'b0;
     read_untimed[index] = 1'b0;
+    read_answered[index] = 1'b0;
     read_capture[index] = capture;
     case (address)
       ADDRESS_ID: read_value[index] = ID_VALUE;
@@ -635,6 +649,10 @@ module im2c_tb;
         plan_fail("packet too close to rst_n");
       end
 
+      // A packet sent while its lane is in reset must leave no trace, so it gets no readback
+      // word and no register changes.
+      if (packet_ignored[packet]) continue;
+
       // Two transmit edges pass the lane's reset synchronizer after rst_n rises.
       maybe = (rise <= tx_rise[tx_slot_at_or_after(lane_release_ps) + 1]);
       maybe |= (capture > tx_reset_capture && capture <= tx_reset_capture + RELEASE_LIMIT);
@@ -644,6 +662,7 @@ module im2c_tb;
       if (operation == OP_READ) begin
         model_read(capture, address, packet_status[packet], packet_status_care[packet], maybe);
         read_untimed[read_count - 1] = packet_untimed[packet];
+        packet_read[packet] = read_count - 1;
       end
       if (operation == OP_WRITE) begin
         model_write(capture, address, data);
@@ -915,8 +934,11 @@ module im2c_tb;
     end
     if (!read_matches(read_next, word)) begin
       fail($sformatf("readback %0d: expected %s, got %06h", read_next, read_text(read_next), word));
-    end else if (!read_untimed[read_next] && launch - read_capture[read_next] < CROSSING_MIN + READBACK_WAIT) begin
-      fail($sformatf("readback %0d left %0d cycles after its capture", read_next, launch - read_capture[read_next]));
+    end else begin
+      read_answered[read_next] = 1'b1;
+      if (!read_untimed[read_next] && launch - read_capture[read_next] < CROSSING_MIN + READBACK_WAIT) begin
+        fail($sformatf("readback %0d left %0d cycles after its capture", read_next, launch - read_capture[read_next]));
+      end
     end
     if (!read_untimed[read_next] && previous_slot_sample && launch - 1 - read_capture[read_next] >= CROSSING_MAX + READBACK_WAIT) begin
       readback_after_sample++;
@@ -1094,6 +1116,7 @@ module im2c_tb;
     end
     $display("%0d samples and %0d readback words checked, %0d readback words waited for a sample", samples_checked, readbacks_checked, readback_after_sample);
     if (require_readback_after_sample && readback_after_sample == 0) fail("no readback word met a sample in its slot");
+    if (test_name == "reset_edges") check_reset_edges();
     if (reading_name[0] != "") begin
       for (int r = 0; r < 3; r++) begin
         if (readings_alive[r]) $display("output consistent with the reading: %s", reading_name[r]);
@@ -1557,6 +1580,169 @@ module im2c_tb;
     add_status_read(period_cursor + 4, 5, -1);
   endtask
 
+  function automatic void add_ignored_packet(int slot, logic [1:0] operation, logic [5:0] address, logic [15:0] data);
+    add_packet_slot(slot, operation, address, data, -1);
+    packet_ignored[packet_count - 1] = 1'b1;
+  endfunction
+
+  // rst_n falls between slots while both lanes carry samples, and rises in the middle of a
+  // transmit slot, clear of the receive edges. Each lane's synchronizer releases at the second
+  // rising edge of its clock after rst_n rises, so the slots of the first two edges are still in
+  // reset and the third is the first slot taken. first_tx and first_rx are the first edges.
+  task automatic plan_edge_reset(output int first_tx, output int first_rx);
+    longint assert_ps = tx_rise[tx_slot_of(period_cursor) + 3] + 2_345;
+    int slot = tx_slot_at_or_after(assert_ps + 1_000_000);
+    longint release_ps = (tx_rise[slot] + tx_rise[slot + 1]) / 2;
+    first_tx = slot + 1;
+    first_rx = rx_slot_at_or_after(release_ps);
+    if (release_ps - rx_rise[first_rx - 1] < 2_000 || rx_rise[first_rx] - release_ps < 2_000) begin
+      plan_fail("rst_n rises too close to a receive edge");
+    end
+    plan_reset(assert_ps, release_ps);
+    while (tx_rise[tx_slot_of(period_cursor) + 3 * SLOTS_PER_SAMPLE] < release_ps) send_quiet(1);
+  endtask
+
+  // The sample grid starts again clear of the slots used at the release.
+  function automatic void restart_grid(int first_tx, int first_rx);
+    tx_origin = first_tx + SLOTS_PER_SAMPLE;
+    period_cursor = 0;
+    if (rx_slot_of(0) < first_rx + 2 + SLOTS_PER_SAMPLE) plan_fail("receive grid restarts too early");
+  endfunction
+
+  // Quiet traffic with no grid sample within seven slots of a receive probe, which is placed in
+  // its turn so that the stream stays in time order.
+  task automatic send_quiet_probe(int periods, int probe_slot, output int probe);
+    probe = -1;
+    for (int n = 0; n < periods; n++) begin
+      int period = period_cursor++;
+      int rx_slot = rx_slot_of(period);
+      put_tx_sample(tx_slot_of(period), 0, 0, 1'b0);
+      tx_sample_capture.push_back(tx_count_at_slot(tx_slot_of(period)));
+      if (probe < 0 && rx_slot >= probe_slot - (SLOTS_PER_SAMPLE - 1)) begin
+        probe = put_rx_sample(probe_slot, pattern_value(), pattern_value(), 1'b0);
+      end
+      if (rx_slot < probe_slot - (SLOTS_PER_SAMPLE - 1) || rx_slot > probe_slot + (SLOTS_PER_SAMPLE - 1)) begin
+        void'(put_rx_sample(rx_slot, pattern_value(), pattern_value(), 1'b0));
+      end
+    end
+    if (probe < 0) plan_fail("receive probe not placed");
+  endtask
+
+  // Each reset alone in quiet traffic, with an access in the last slot in reset and one in the
+  // first slot after it.
+  task automatic plan_reset_edges();
+    int first_tx;
+    int first_rx;
+    int write_slot;
+    int step;
+    skip_periods(1);
+    send_quiet(60);
+
+    // rst_n: a read and a write in the two slots in reset, a read in the first slot after, and a
+    // receive sample in the last slot in reset
+    plan_edge_reset(first_tx, first_rx);
+    add_ignored_packet(first_tx, OP_READ, 6'h11, 16'h0);
+    add_ignored_packet(first_tx + 1, OP_WRITE, ADDRESS_MU0, 16'h5a5a);
+    add_packet_slot(first_tx + 2, OP_READ, ADDRESS_MU0, 16'h0, -1);
+    add_packet_slot(first_tx + 3, OP_READ, 6'h12, 16'h0, -1);
+    void'(put_rx_sample(first_rx + 1, 1111, -1111, 1'b0));
+    restart_grid(first_tx, first_rx);
+    send_quiet(PROBE_PERIODS);
+
+    // rst_n: a write in the first slot after, read back, and a receive sample in the first slot after
+    plan_edge_reset(first_tx, first_rx);
+    add_ignored_packet(first_tx + 1, OP_READ, 6'h13, 16'h0);
+    add_packet_slot(first_tx + 2, OP_WRITE, ADDRESS_MU0, 16'h1234, -1);
+    add_packet_slot(first_tx + 3, OP_READ, ADDRESS_MU0, 16'h0, -1);
+    void'(put_rx_sample(first_rx + 2, 2222, -2222, 1'b0));
+    restart_grid(first_tx, first_rx);
+    send_quiet(40);
+
+    // Transmit lane reset: a read of its own address in every free slot after the write
+    write_slot = tx_slot_of(period_cursor) + 1;
+    tx_probe_write_capture = tx_count_at_slot(write_slot);
+    send_quiet(6);
+    add_packet_slot(write_slot, OP_WRITE, ADDRESS_CONTROL, CONTROL_RESET | CONTROL_TX_RESET, -1);
+    for (int slot = write_slot + 1; tx_count_at_slot(slot) <= tx_probe_write_capture + RELEASE_LIMIT + 12; slot++) begin
+      if (!tx_used[slot]) begin
+        add_packet_slot(slot, OP_READ, 6'h20 + 6'(tx_probe_packets.size()), 16'h0, -1);
+        tx_probe_packets.push_back(packet_count - 1);
+      end
+    end
+    if (tx_probe_packets.size() > 32) plan_fail("too many transmit probes");
+    add_status_read(period_cursor + 2, 4, -1);
+    send_quiet(PROBE_PERIODS);
+
+    // Receive lane resets, one probe sample each, from the slot before the write's to the first
+    // slot past the release bound
+    step = -1;
+    forever begin
+      int period = period_cursor + 2;
+      int probe_slot;
+      int probe;
+      longint write_capture;
+      write_slot = tx_slot_of(period) + 3;
+      write_capture = tx_count_at_slot(write_slot);
+      probe_slot = rx_slot_at_or_after(tx_rise[write_slot]) + step;
+      add_packet_slot(write_slot, OP_WRITE, ADDRESS_CONTROL, CONTROL_RESET | CONTROL_RX_RESET, -1);
+      send_quiet_probe(PROBE_PERIODS, probe_slot, probe);
+      mark_rx_reset_drops(write_capture);
+      rx_probe_streams.push_back(probe);
+      rx_probe_offset_ps.push_back(rx_rise[probe_slot] - tx_rise[write_slot]);
+      if (stream_capture[probe] > write_capture + RELEASE_LIMIT) break;
+      step = (step < 0) ? 8 : step + 1;
+    end
+    add_status_read(period_cursor + 2, 4, -1);
+  endtask
+
+  // Around a lane reset some slots may be taken, then none are, then every one is.
+  function automatic void check_reset_edges();
+    string taken = "";
+    int first_after = -1;
+    int state = 0;
+    foreach (tx_probe_packets[k]) begin
+      int read = packet_read[tx_probe_packets[k]];
+      bit answered = read >= 0 && read_answered[read];
+      taken = {taken, answered ? "1" : "0"};
+      if (!answered && state == 0) begin
+        state = 1;
+      end else if (answered && state == 1) begin
+        state = 2;
+        first_after = k;
+      end else if (!answered && state == 2) begin
+        state = 3;
+      end
+    end
+    $display("transmit lane reset: slots after the write taken %s", taken);
+    if (state != 2) begin
+      fail("transmit lane reset: slots after the write are not taken, then ignored, then taken");
+    end else begin
+      $display("transmit lane reset: last slot in reset %0d cycles, first slot taken %0d cycles after the write's capture",
+               tx_count_at_slot(packet_slot[tx_probe_packets[first_after - 1]]) - tx_probe_write_capture,
+               tx_count_at_slot(packet_slot[tx_probe_packets[first_after]]) - tx_probe_write_capture);
+    end
+
+    taken = "";
+    state = 0;
+    foreach (rx_probe_streams[k]) begin
+      bit seen = stream_seen[rx_probe_streams[k]];
+      taken = {taken, seen ? "1" : "0"};
+      if (!seen && state == 1) state = 2;
+      if (seen && state == 0) begin
+        state = 1;
+        first_after = k;
+      end
+    end
+    $display("receive lane reset: probes from %0d to %0d ps after the write's slot taken %s",
+             rx_probe_offset_ps[0], rx_probe_offset_ps[$], taken);
+    if (state != 1 || first_after == 0) begin
+      fail("receive lane reset: probes are not ignored, then taken");
+    end else begin
+      $display("receive lane reset: last probe in reset %0d ps, first probe taken %0d ps after the write's slot",
+               rx_probe_offset_ps[first_after - 1], rx_probe_offset_ps[first_after]);
+    end
+  endfunction
+
   task automatic plan_lag96();
     plan_vectors_run(96);
     check_suppression(24 * BLOCK + 96, 20.0, "block 24");
@@ -1641,6 +1827,7 @@ module im2c_tb;
       "reset_tx": plan_reset_tx();
       "reset_rx": plan_reset_rx();
       "reset_adapt": plan_reset_adapt();
+      "reset_edges": plan_reset_edges();
       "lane_edges": plan_lane_edges();
       "faults": plan_faults();
       "full_scale": plan_full_scale();

@@ -232,6 +232,43 @@ module im2c_bin_proc_tb;
     end
   endtask
 
+  // READ REQUESTS
+
+  // u_weights and u_bin_power are read only for a source point or an update. A read request is
+  // registered from the inputs of the cycle before, and the bin power update reads one cycle later.
+  bit expect_weights_read [16];
+  bit expect_power_read [16];
+  int read_checks = 0;
+
+  task automatic predict_reads(input int cycle);
+    if (issue_valid && issue_slot == SLOT_T2) begin
+      expect_weights_read[(cycle + 1) % 16] = 1'b1;
+    end
+    if (out_valid && out_slot == SLOT_T5 && out_block_ok && !out_clear) begin
+      expect_weights_read[(cycle + 1) % 16] = 1'b1;
+    end
+    if (issue_valid && issue_slot == SLOT_T4) begin
+      expect_power_read[(cycle + 1) % 16] = 1'b1;
+    end
+    if (out_valid && out_slot == SLOT_T1 && !out_clear) begin
+      expect_power_read[(cycle + 2) % 16] = 1'b1;
+    end
+  endtask
+
+  task automatic check_reads(input int cycle);
+    read_checks++;
+    if (dut.u_weights.read1_enable !== expect_weights_read[cycle % 16]) begin
+      fail($sformatf("cycle %0d: u_weights read request %b, expected %b", cycle, dut.u_weights.read1_enable,
+                     expect_weights_read[cycle % 16]));
+    end
+    if (dut.u_bin_power.read1_enable !== expect_power_read[cycle % 16]) begin
+      fail($sformatf("cycle %0d: u_bin_power read request %b, expected %b", cycle, dut.u_bin_power.read1_enable,
+                     expect_power_read[cycle % 16]));
+    end
+    expect_weights_read[cycle % 16] = 1'b0;
+    expect_power_read[cycle % 16] = 1'b0;
+  endtask
+
   // SOURCE CHECKS
 
   int issued_period [16];
@@ -359,6 +396,7 @@ module im2c_bin_proc_tb;
     if (found > 1) begin
       fail($sformatf("cycle %0d: %0d engine outputs fall in one cycle", cycle, found));
     end
+    predict_reads(cycle);
   endtask
 
   // MAIN SEQUENCE
@@ -387,6 +425,7 @@ module im2c_bin_proc_tb;
       @(posedge clk);
       #1;
       observe_writes(cycle);
+      check_reads(cycle);
       if (cycle >= P_IN) begin
         check_source(cycle);
       end
@@ -496,11 +535,11 @@ module im2c_bin_proc_tb;
     if (memory_checks != PERIODS * MEMORY_WORDS) begin
       fail($sformatf("%0d memory words checked, expected %0d", memory_checks, PERIODS * MEMORY_WORDS));
     end
-    if (recip_checks == 0 || write_checks == 0) begin
-      fail("no reciprocal or write checks ran");
+    if (recip_checks == 0 || write_checks == 0 || read_checks == 0) begin
+      fail("no reciprocal, write or read checks ran");
     end
-    $display("im2c_bin_proc_tb: %0d source points, %0d memory words, %0d writes, %0d step cases checked",
-             source_checks, memory_checks, write_checks, recip_checks);
+    $display("im2c_bin_proc_tb: %0d source points, %0d memory words, %0d writes, %0d read cycles, %0d step cases checked",
+             source_checks, memory_checks, write_checks, read_checks, recip_checks);
     $display("longest output to write delay: u_tx_spectra %0d, u_fft_reorder %0d, u_weights %0d, u_bin_power %0d",
              longest_write_delay[0], longest_write_delay[1], longest_write_delay[2], longest_write_delay[3]);
     if (errors == 0) begin

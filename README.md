@@ -70,7 +70,7 @@ loaded, show the output lane about 3 ns worse than it is.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `im2c_pkg.sv` holds the schedule and fixed-point constants |
-| `tb/` | self-checking top-level testbench (eleven runs) |
+| `tb/` | self-checking top-level testbench (twelve runs) |
 | `model/` | fixed-point reference model and the LTE uplink waveform generator |
 | `tests/` | model tests, unit testbenches (`tests/unit/`), gate-level scan and reset simulations (`tests/gate/`), test inputs (`tests/cases/`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
@@ -120,7 +120,7 @@ Closed:
 * specification, interface and review table (`doc/`);
 * reference model reaching 31.4 dB at block 24, with vectors;
 * RTL of all six units at full size (`LOG2N` = 8), each with a unit
-  testbench, and the top-level testbench passing all eleven runs;
+  testbench, and the top-level testbench passing all twelve runs;
 * flow through placement on the designed floorplan with scan inserted,
   placed setup at ss within 5% of the period (run 13), and CI (`make ci`,
   about 9 minutes on a clean checkout, coverage included);
