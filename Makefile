@@ -4,6 +4,7 @@ THREADS ?= 4
 
 BUILD ?= build/$(DESIGN)
 PLACE_TIMING_DRIVEN ?= 1
+ECO_ANTENNA ?= 0
 LOGS := $(BUILD)/logs
 SETUP := flow/$(DESIGN)/setup.tcl
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
@@ -65,6 +66,7 @@ STAGE_INPUTS_6_final := flow/$(DESIGN)/final.tcl $(call LIB,flow)
 STAGE_INPUTS_6_gds := flow/klayout_tech.tcl
 STAGE_INPUTS_image := flow/image.tcl
 STAGE_SETTINGS_3_1_place_gp = PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
+STAGE_SETTINGS_5_4_eco = ECO_ANTENNA=$(ECO_ANTENNA)
 
 # A stage's stamp: the settings from make that change its result, then its inputs' checksums.
 $(STAMPS)/%: FORCE
@@ -125,11 +127,16 @@ $(BUILD)/5_3_fill.odb: $(BUILD)/5_2_drt.odb $(STAMPS)/5_3_fill
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_fill.odb $(STAMPS)/5_4_eco
 	$(call run_stage,5_4_eco,$(OPENROAD) flow/$(DESIGN)/eco.tcl)
+ifeq ($(ECO_ANTENNA),1)
 	$(call run_stage,5_4_eco_route,scripts/eco_route.sh 5_4_eco_placed 5_4_eco_routed $(OPENROAD))
 	$(call run_stage,5_4_eco_antenna,$(OPENROAD) flow/$(DESIGN)/eco_antenna.tcl)
 	$(call run_stage,5_4_eco_antenna_route,scripts/eco_route.sh 5_4_eco_antenna_placed 5_4_eco $(OPENROAD))
+else
+	$(call run_stage,5_4_eco_route,scripts/eco_route.sh 5_4_eco_placed 5_4_eco $(OPENROAD))
+endif
 
-# ECO=0 takes the final database from fill, without the ECO round.
+# ECO=0 takes the final database from fill, without the ECO round. ECO_ANTENNA=1 adds an antenna
+# round on the ECO's routes; it is not yet part of a routed make signoff.
 ECO ?= 1
 FINAL_FROM := $(if $(filter 1,$(ECO)),5_4_eco,5_3_fill)
 STAGE_SETTINGS_6_final = FINAL_FROM=$(FINAL_FROM)

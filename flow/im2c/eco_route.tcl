@@ -4,8 +4,8 @@ set_thread_count $threads
 
 # DETAILED ROUTE OF THE ECO ROUND
 
-# Two routes: the repair round's (5_4_eco_placed to 5_4_eco_routed), then the antenna round's,
-# which fills and saves the stage (5_4_eco_antenna_placed to 5_4_eco).
+# The route that ends in 5_4_eco fills and reports the stage. With the antenna round (ECO_ANTENNA=1)
+# the repair round's route saves 5_4_eco_routed, and the antenna round's is the last.
 set ::clock_tree_built 1
 set from $::env(ECO_ROUTE_FROM)
 set to $::env(ECO_ROUTE_TO)
@@ -72,7 +72,7 @@ if {$to ne "5_4_eco"} {
   exit
 }
 
-# Antennas left after the antenna round are reported.
+# Antennas left are reported.
 check_antennas -report_file $report_dir/5_4_eco_antennas_final.rpt
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
