@@ -101,7 +101,11 @@ set pin_layer_horizontal met3
 
 # PLACEMENT
 
-set place_density 0.40
+# At 0.40 the logic filled the band between the macro rows and left the die's edges empty. The
+# global router then took 1,459 nets more than 500 um round full grid cells, and 3,094 pins broke the
+# slew limit before repair (run 15's tree database). At 0.33 the cells reach the edges: 220 such
+# nets, 853 slew misses, and placed setup at ss -0.34 ns against -0.41 (run 17).
+set place_density 0.33
 # Global placement is timing-driven (about 45 minutes at 10 threads); CI's short flow, which judges
 # the floorplan and scan settings, places without it.
 set place_timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
