@@ -15,8 +15,13 @@ every open item below has an effect at chip level.
 
 The flow's ``make final`` writes the database, GDS, DEF, netlist and one
 SPEF for each of ss and ff (``build/im2c/6_final.*``), and sign-off
-extracts its own SPEF for ss, tt and ff. The Makefile does not yet build an
-abstract LEF or a Liberty timing model of the block.
+extracts its own SPEF for ss, tt and ff. ``make handoff`` gathers the views
+for the chip into ``build/im2c/handoff/``: the database, DEF and GDS, a LEF
+abstract, a Liberty model for each of ss, tt and ff (each written with only
+its own corner loaded), the netlist with and without supply pins, sign-off's
+SPEF, the ``func`` and ``shift`` constraints expanded so that they read
+without the project's helpers, and a manifest of checksums and the commit.
+``make check-handoff`` reads every view back.
 
 Pins
 ====
