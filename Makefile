@@ -5,6 +5,8 @@ THREADS ?= 4
 BUILD ?= build/$(DESIGN)
 PLACE_TIMING_DRIVEN ?= 1
 ECO_ANTENNA ?= 0
+# Extra flags of the sign-off run in 'make signoff', such as --record.
+SIGNOFF_ARGS ?=
 LOGS := $(BUILD)/logs
 SETUP := flow/$(DESIGN)/setup.tcl
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
@@ -456,7 +458,7 @@ check-handoff-selftest:
 # Both run whatever the other gives, and either failing fails the target.
 signoff: final
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -D design_json=$(DESIGN_JSON) -D build=$(BUILD) || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) -D design_json=$(DESIGN_JSON) -D build=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	exit $$status
 
