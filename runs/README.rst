@@ -156,3 +156,21 @@ says otherwise. Cells are placed standard cells without taps.
      - 0
      - 0 router violations; 1,557 antenna nets
      - 95,212 routed (7,562 diodes), 45.7%
+   * - `16 <16_eco_sessions.rst>`_
+     - ``cd83e27`` (trial on run 15's floorplan with ``8374e3d``)
+     - ECO round in sessions of its own on a routed database; detailed route clean after a DRT-1231 retry; antenna round cut off
+     - -2.373 before the round, -0.358 after its setup repair (flow, routed extraction)
+     - 
+     - 
+     - 
+     - 0 router violations after the ECO route
+     - 1,094 cells changed
+   * - `17 <17_density_033.rst>`_
+     - ``cd83e27`` + density 0.33 (``3bbe8d1``)
+     - first global route
+     - core_clk -0.34 placed, -0.77 after the tree
+     - 
+     - 
+     - 0
+     - 
+     - detours over 500 um: 220 nets (run 15: 1,459)
