@@ -174,3 +174,12 @@ says otherwise. Cells are placed standard cells without taps.
      - 0
      - 
      - detours over 500 um: 220 nets (run 15: 1,459)
+   * - `19 <19_trunk_repeaters.rst>`_
+     - ``5581abb`` + repeaters (trial, not committed)
+     - clock tree stage alone on run 18's placement
+     - latest core_clk leaf 5.00 to 5.37 ns at ss, against 4.59 ns without repeaters
+     - 
+     - 
+     - 
+     - 
+     - 2 to 13 repeaters; 1,499 to 2,655 balance buffers (872 without)
