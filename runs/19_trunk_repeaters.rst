@@ -1,6 +1,6 @@
-==============================================
-Run 19: repeaters on the core_clk trunk (trials)
-==============================================
+===============================================================
+Run 19: repeaters and gate leaves on the core_clk tree (trials)
+===============================================================
 
 core_clk insertion at ss has missed its 4.0 ns target in every routed run
 (4.31 ns in run 14, 4.54 ns in run 15). Runs 11 and 14 changed the
@@ -76,10 +76,44 @@ The insertion at ss is set by the number of cells on the path, about
 not by the wires. Reaching 3.7 ns would take one cell less on every path
 to the latest leaves, for example clock gates that drive their flops
 without a leaf buffer (run 11 measured 1.2 ns for an ``sdlclkp_4`` over
-20 flops) or a root that drives the top level from the die's center
+20 flops), or a root that drives the top level from the die's center
 through a trunk on met4 with a non-default rule, which the router's
-ODB-0445 and GRT-0183 faults have so far barred. Neither was tried.
+ODB-0445 and GRT-0183 faults have so far barred.
 
-The trial's change was not committed. core_clk insertion stays in
+We then tried the first of these on the same database: each clock gate
+clone clocks at most 12 flops and drives them itself, without its leaf
+buffer, the balance counts the gates as leaves, and the branch fanout is
+10 so that the larger number of gates adds no level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Gates
+     - Latest leaf at ss
+     - Delay buffers of the leaf balance
+   * - run 18 (gate and leaf buffer, 24 flops a gate, fanout 8)
+     - 421
+     - 4.59 ns
+     - 872 on 698 leaves
+   * - gates drive their flops, 12 flops a gate, fanout 10
+     - 727
+     - 4.45 ns
+     - 1,198 on 1,004 leaves
+
+The gated leaves are no longer the latest (a gate over five flops took
+0.60 ns, with a 0.27 ns slew at ss), and the latest leaves are now plain
+leaves under the branch buffers that fanout 10 loaded more heavily::
+
+    4    0.388    0.589    1.286    1.852 ^ core_clk_branch_l3_0/X (sky130_fd_sc_hd__clkbuf_16)
+   10    0.611    0.908    1.126    2.977 ^ core_clk_branch_l2_0/X (sky130_fd_sc_hd__clkbuf_16)
+   10    0.346    0.527    0.948    3.925 ^ core_clk_branch_l1_0/X (sky130_fd_sc_hd__clkbuf_16)
+   24    0.088    0.162    0.529    4.454 ^ core_clk_leaf_11/X (sky130_fd_sc_hd__clkbuf_16)
+
+The gain is 0.14 ns, about a third of what the routed tree needs (run
+15 read 0.19 ns more at sign-off than the tree stage's estimate). Clock
+slew at tt on the gates' flops and hold were not checked.
+
+Neither trial's change was committed. core_clk insertion stays in
 ``signoff/pending`` with run 18's figure, after three attempts (runs 11,
 14 and this one).

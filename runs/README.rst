@@ -177,7 +177,7 @@ says otherwise. Cells are placed standard cells without taps.
    * - `19 <19_trunk_repeaters.rst>`_
      - ``5581abb`` + repeaters (trial, not committed)
      - clock tree stage alone on run 18's placement
-     - latest core_clk leaf 5.00 to 5.37 ns at ss, against 4.59 ns without repeaters
+     - latest core_clk leaf 5.00 to 5.37 ns at ss with repeaters, 4.45 ns with gates driving their flops, against 4.59 ns
      - 
      - 
      - 
