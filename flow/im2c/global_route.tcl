@@ -40,7 +40,12 @@ repair_timing -hold -hold_margin 0.05
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt
+# The incremental route of the repaired nets stopped on congestion (GRT-0116) in run 18, where the
+# first route had none, and it runs no congestion iterations of its own. Every net is routed again
+# from scratch instead, which stops the stage if overflow remains.
+global_route -end_incremental -allow_congestion
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt -verbose \
+  -resistance_aware
 foreach net $output_lane_nets {
   $net setDoNotTouch 0
 }
