@@ -7,10 +7,10 @@ macros, one supply pair (``VDD``, ``VSS``) and three clock domains. It takes
 two center-aligned DDR input lanes from the front ends and drives one
 edge-aligned SDR output lane to the baseband. These notes give what chip
 integration needs to place, feed, clock and test it. The figures are from
-run 15, the last routed database that went through sign-off (final database
-of commit ``0d85cb5``), unless a line says otherwise.
+run 18, the routed database of release 1.0 (final database of commit
+``4b58a35``), unless a line says otherwise.
 
-The block is **not signed off**. Run 15's sign-off gave SIGNOFF FAIL, and
+The block is **not signed off**. Run 18's sign-off gave SIGNOFF FAIL, and
 every open item below has an effect at chip level.
 
 The flow's ``make final`` writes the database, GDS, DEF, netlist and one
@@ -29,7 +29,7 @@ Pins
 Pins stand on the die edge. Each is a 0.3 x 1.2 um shape on met2 (north and
 south edges, 4.6 um pitch) or met3 (west and east edges, 4.08 um pitch). The
 table is the output of ``make pin-table`` (``scripts/pin_table.tcl``) on run
-15's ``6_final.odb``. Pins are listed west to east on the north and south
+18's ``6_final.odb``. Pins are listed west to east on the north and south
 edges and south to north on the west and east edges, and the span gives the
 lower-left corners of the first and last pin shapes.
 
@@ -63,8 +63,9 @@ east edge, because the IR-drop analysis takes exactly those 142 points
 met1 to met4 for its own signals over its whole area outside the keep-out,
 and met5 for its supply, so the chip must route nothing over it.
 
-Run 15's sign-off (``ir``) found a worst static drop of 0.69% (12.4 mV) on
-each rail, against the specification's 3% per rail:
+Run 18's sign-off (``ir``) found a worst static drop of 0.57% (10.3 mV) on
+``VDD`` and 0.60% (10.8 mV) on ``VSS``, against the specification's 3% per
+rail:
 
 .. list-table::
    :header-rows: 1
@@ -73,13 +74,13 @@ each rail, against the specification's 3% per rail:
      - Worst drop
      - Where
    * - ``VDD``
-     - 0.69%, 12.4 mV
-     - ``core_clk_branch_l3_1`` (1,486.7, 1,188.6 um)
+     - 0.57%, 10.3 mV
+     - a stage-2 gate clone's leaf buffer (1,698.3, 1,199.5 um)
    * - ``VSS``
-     - 0.69%, 12.4 mV
-     - ``core_clk_leaf_194`` (1,564.5, 1,039.0 um)
+     - 0.60%, 10.8 mV
+     - ``core_clk_branch_l2_5`` (1,349.2, 1,403.5 um)
 
-The analysis spreads 209.2 mW (tt, the bench's sustained workload) over the
+The analysis spreads 207.2 mW (tt, the bench's sustained workload) over the
 cells. Each SRAM takes its Liberty power from that activity (3.5 to 5.0 mW)
 plus the 4 mW per macro that the specification assumes, 7.5 to 9.0 mW a
 macro and 55.4 mW for the seven. The SRAM power is thus an assumption, and
@@ -104,9 +105,10 @@ obstructions so that the chip router sees them.
 
 On run 15 the project's floorplan check (``scripts/check_floorplan.tcl``)
 finds no row, instance or met1 to met4 supply shape inside the keep-out. That
-check does not trace routed signal wires, so we counted them in
-``6_final.def``: none of the 2,409,022 route points of its 87,912 routed
-nets lies inside the keep-out.
+check does not trace routed signal wires, so we counted them in run 18's
+``6_final.def``: none of the 2,187,744 route points of its 90,189 nets lies
+inside the keep-out. The floorplan check itself was not run on run 18's
+database.
 
 Clocks
 ======
@@ -136,10 +138,11 @@ Clocks
      - generated at the output pin
 
 ``core_clk`` enters on the north edge and reaches 10,034 flops and SRAM
-clock pins. On run 15 (``make measure`` on sign-off's extraction) its
-insertion is at most 4.54 ns at ss and 1.58 ns at ff, with 0.55 and 0.17 ns
-of skew, and the mean arrival at its registers is 4.07 ns at ss and 1.43 ns
-at ff (sign-off). The chip's tree must balance against these figures.
+clock pins. On run 18 (``make measure`` on sign-off's extraction) its
+insertion is at most 4.54 ns at ss and 1.58 ns at ff, with 0.58 and 0.17 ns
+of skew. Flops see it 3.96 to 4.54 ns after the pin at ss (1.42 to 1.58 ns
+at ff) and the SRAM clock pins 4.04 to 4.37 ns (1.43 to 1.54 ns). The
+chip's tree must balance against these figures.
 
 Each input lane's capture flops hang on one buffer fed straight from the
 lane's clock pin, about 0.4 ns after it at ss. The rest of each lane domain
@@ -150,8 +153,8 @@ every register is within 1.2 ns of the scan clock's mean.
 lane's launch flops, through a ``clkdlybuf4s50_1`` delay cell and a
 ``clkbuf_4`` driver (``im2c_clock_forward``). The delay stands in for the
 launch flops' clock-to-output and output buffer, aiming at data 0.2 ns
-ahead of the clock at the pins. It arrives at its pin 4.89 to 5.41 ns after the ``core_clk`` edge
-at ss and 1.76 to 1.95 ns at ff. The lanes' windows, skews and insertions as
+ahead of the clock at the pins. It arrives at its pin 4.94 to 5.46 ns
+after the ``core_clk`` edge at ss and 1.77 to 1.96 ns at ff. The lanes' windows, skews and insertions as
 built are in *im2c lane timing as built*, generated from the same database.
 
 In scan shift the tester drives ``core_clk``, ``tx_fclk`` and ``rx_fclk``
@@ -185,7 +188,7 @@ Reset and test
      - time them against the scan clock (-max 10 and -min 0 ns)
 
 The eight chains were stitched after placement (``reports/scan_chains.rpt``
-of run 15), and ``make check-scan`` shifted a pattern through each of them
+of run 18), and ``make check-scan`` shifted a pattern through each of them
 on the final netlist. Every chain holds one clock domain. The twelve
 falling-edge capture flops of each input lane stand at the head of its
 chain, ahead of the rising-edge flops.
@@ -201,32 +204,32 @@ chain, ahead of the rising-edge flops.
    * - 0
      - ``core_clk``
      - 1,670
-     - ``u_envelope.u_env_window.address0[3]``
-     - ``u_fft.g_stage[2].u_stage.line_im[21][3]``
+     - ``u_envelope.q_high_product[14]``
+     - ``u_fft.g_stage[2].u_stage.line_re[54][11]``
    * - 1
      - ``core_clk``
      - 1,670
-     - ``u_bin_proc.u_source_product.re_re_low[9]``
-     - ``u_bin_proc.product_b_re[3]``
+     - ``u_fft.g_stage[2].u_stage.line_im[60][4]``
+     - ``u_bin_proc.dc_gradient_im[12]``
    * - 2
      - ``core_clk``
      - 1,670
-     - ``u_fft.g_stage[2].u_stage.g_twiddle.u_twiddle.u_cmul.im_re_low[2]``
-     - ``u_fft.g_stage[2].u_stage.line_re[10][12]``
+     - ``u_bin_proc.source_t4_first[9]``
+     - ``u_constraint.subtract_address[2][7]``
    * - 3
      - ``core_clk``
      - 1,670
-     - ``u_fft.g_stage[3].u_stage.line_re[15][12]``
-     - ``u_fft.g_stage[4].u_stage.line_im[6][11]``
+     - ``u_fft.g_stage[2].u_stage.g_twiddle.u_twiddle.u_cmul.re_im_high[8]``
+     - ``u_fft.g_stage[6].u_stage.g_twiddle.u_twiddle.factor_re[8]``
    * - 4
      - ``core_clk``
      - 1,670
-     - ``u_fft.g_stage[3].u_stage.line_im[6][10]``
-     - ``u_fft.g_stage[3].u_stage.line_re[6][3]``
+     - ``u_fft.g_stage[3].u_stage.line_im[0][6]``
+     - ``u_align.log_count[8][1]``
    * - 5
      - ``core_clk``
      - 1,670
-     - ``u_fft.g_stage[4].u_stage.line_re[2][0]``
+     - ``u_config.queue_words[4][15]``
      - ``out_valid``
    * - 6
      - ``tx_fclk``
@@ -237,7 +240,7 @@ chain, ahead of the rising-edge flops.
      - ``rx_fclk``
      - 244 (12 falling edge)
      - ``u_rx_lane.capture_q[11]``
-     - ``u_rx_lane.capture_i[0]``
+     - ``u_rx_lane.fifo_memory[6][3]``
 
 The 10,508 scan flops are every flop of the block. The 26 launch flops of the output lane are in chain 5,
 so while ``test_mode`` is 1 the output lane carries scan data on the scan
@@ -291,37 +294,29 @@ macros as black boxes.
 Open items
 ==========
 
-Every miss of run 15 stands in ``signoff/pending``. Each has an effect on
+Every miss of run 18 stands in ``signoff/pending``. Each has an effect on
 the chip until it is closed:
 
 .. list-table::
    :header-rows: 1
 
-   * - Item (run 15)
+   * - Item (run 18)
      - Effect on the chip
-   * - Setup at ss, -1.67 ns on 255 of 21,738 endpoints (the twiddle
-       multipliers of engine stage 4), -0.59 ns on 143 after a trial ECO
-       round. Among the 255 are the receive lane's falling-edge capture
-       flops at -0.31 ns.
+   * - Setup at ss, -0.32 ns on 74 of 21,767 endpoints (the twiddle
+       multipliers' product adders of engine stages 2 and 4)
      - The block does not run at 90 MHz at ss: its worst core path needs
-       12.78 ns. The receive lane needs its data 2.11 ns before the falling
-       edge of ``rx_fclk``, more than the front end's 1.8 ns. At tt setup
-       passes (+0.46 ns).
-   * - Output lane setup, -1.11 ns at ss, -0.48 at tt, -0.26 at ff, on all
-       26 pins; data minus ``out_fclk`` 0.66 to 1.10 ns at ss
-       (``check-output-skew``)
-     - At ss the output data reach the pins up to 1.10 ns after
-       ``out_fclk`` against the +/-0.6 ns the baseband expects. At ff the
-       skew (0.14 to 0.31 ns) is inside the window but not with the 0.5 ns
-       of uncertainty.
-   * - Slew, 2,429 pins over 1 ns at ss (worst 5.47 ns), and capacitance,
-       55 pins over at ss (worst 368 fF against 102.5 fF)
+       11.43 ns. At tt setup passes (+2.74 ns on core_clk). Every lane
+       meets setup and hold at ss and ff.
+   * - Slew, 426 pins over 1 ns at ss (worst 4.32 ns at an SRAM address
+       pin), and capacitance, 36 pins over at ss (worst 531 fF against
+       342 fF)
      - Delays on those nets are extrapolated beyond the Liberty tables,
        so their timing is less certain, and their slow edges cost power.
-   * - Clock slew at tt, 165 ps against 150 ps on the 56 lane capture flops
-     - Small. The lane figures already include the slew. The flow now
-       drives them with a ``clkbuf_16``, not yet in a routed run.
-   * - Antennas, 1,557 nets over the rule
+   * - Clock slew at tt, 179 ps against 150 ps on 60 flops of the receive
+       lane's FIFO
+     - Small. The FIFO side is timed with that slew, and the capture flops
+       meet the limit.
+   * - Antennas, 1,569 nets over the rule
      - The GDS cannot be taped out. The chip's own antenna check will flag
        these nets inside the block.
    * - ``core_clk`` insertion, 4.54 ns at ss against 4.0 ns
@@ -329,18 +324,14 @@ the chip until it is closed:
 
 The README and the design review name these further weaknesses:
 
-* The ECO stage is not yet reliable. It stopped on a router fault in run 15
-  and on DRT-1231 in the trial after it, so the ECO round and the lane fixes
-  (output lane setup +0.09 ns at ss on the tree) have no routed sign-off
-  run. The hand-off database is run 15 without them.
-* The block has 95,212 cells as routed (7,562 of them antenna diodes)
-  against the plan's 38,000. This changes nothing at the pins but costs
-  power and area, and the outline is already fixed.
-* In run 15's full sign-off run Magic stopped while loading the layout, so
-  LVS passed only when run alone on the same GDS.
-* The ``core_clk`` insertion to the SRAM clock pins is 4.02 to 4.32 ns at
+* The block has 96,104 cells after global route (6,448 of them antenna
+  diodes) against the plan's 38,000. This changes nothing at the pins but
+  costs power and area, and the outline is already fixed.
+* The ``core_clk`` insertion to the SRAM clock pins is 4.04 to 4.37 ns at
   ss, above 4.0 ns (design review R13), and rests partly on the SRAMs'
   typical view.
+* Run 18 was stopped once in global route and taken up again on the
+  commit that fixed it, with every earlier stage's inputs unchanged.
 * The flow's own reports, with both corners in one session, show the
   output lane about 3 ns worse than sign-off. Only sign-off's figures and
   the lane timing sheet hold.
@@ -365,7 +356,8 @@ flops, and the macros' ``clk0`` and ``clk1`` come straight from
 therefore clocks all seven macros while the select flops carry the scan
 data passing through them, so each macro is read and written at random
 addresses (the address and data flops are in the chains too). In run 15's
-netlist the selects come from these flops:
+netlist the selects came from these flops (the RTL and its synthesis are
+the same in run 18, which was not read again for them):
 
 .. list-table::
    :header-rows: 1
