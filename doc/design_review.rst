@@ -41,7 +41,7 @@ carries every fix.
      - Through a plain buffer the forwarded clock led its data by about 0.6 ns, past the output window.
      - serious
      - ``out_fclk`` passes through a delay matched to the launch path, aiming at data 0.2 ns ahead of the clock.
-     - output setup and hold at ss and ff from the placed and routed design; the project's output skew script. Run 14 routed: skew -0.19 to +0.20 ns at ss and -0.14 to -0.01 ns at ff (``make measure``); sign-off output setup misses by 0.22 ns at ss (a placement repair buffer ahead of the port buffer), hold passes at both corners. Run 15 routed: output setup -1.11 ns at ss and skew 0.66 to 1.10 ns, from buffers that global placement kept on the lane's nets; with the lanes' nets held during placement (``8374e3d``) a trial to the tree gave output setup and hold of +0.094 and +0.224 ns at ss and +0.168 and +0.368 ns at ff (placement parasitics), not yet routed
+     - output setup and hold at ss and ff from the placed and routed design; the project's output skew script. Run 14 routed: skew -0.19 to +0.20 ns at ss and -0.14 to -0.01 ns at ff (``make measure``); sign-off output setup misses by 0.22 ns at ss (a placement repair buffer ahead of the port buffer), hold passes at both corners. Run 15 routed: output setup -1.11 ns at ss and skew 0.66 to 1.10 ns, from buffers that global placement kept on the lane's nets; with the lanes' nets held during placement (``8374e3d``) a trial to the tree gave output setup and hold of +0.094 and +0.224 ns at ss and +0.168 and +0.368 ns at ff (placement parasitics). Run 18 routed, sign-off: output setup +0.044 ns at ss and +0.155 ns at ff, hold +0.232 and +0.374 ns; skew -0.20 to -0.06 ns at ss and -0.13 to -0.10 ns at ff (``make measure``)
    * - R6
      - The lane and output constraints applied in scan shift too, failing the port check and the output multicycle.
      - serious
@@ -66,7 +66,7 @@ carries every fix.
      - Write ports and most read-address pins face the outer channels, so every write routes around its macro.
      - minor
      - The 50 um outer channels and 60 um gaps stay; judged at the first global route.
-     - first global route (run 04): 67,976 overflow, mostly in the logic band and at the mouths of the south macros; run 10 on the 45% outline: 149 overflow, all along the north row's outer edge, whose port 0 pins sat 0.8 um above the routing grid; run 12 with that edge at 3.5 um: no overflow (congestion map in the run records); runs 13 and 14 (routed): no overflow, 39.5% usage; run 15 (routed, 7,562 antenna diodes placed after the global route): no overflow
+     - first global route (run 04): 67,976 overflow, mostly in the logic band and at the mouths of the south macros; run 10 on the 45% outline: 149 overflow, all along the north row's outer edge, whose port 0 pins sat 0.8 um above the routing grid; run 12 with that edge at 3.5 um: no overflow (congestion map in the run records); runs 13 and 14 (routed): no overflow, 39.5% usage; run 15 (routed, 7,562 antenna diodes placed after the global route): no overflow; run 18 (density 0.33): no overflow in the first route, the incremental route after repair stopped on GRT-0116 and a full route again had none (congestion map in the run 18 record)
    * - R11
      - A single 10 ns scan data delay for both bounds fails the port check.
      - minor
@@ -81,7 +81,7 @@ carries every fix.
      - Insertion delay to the SRAMs' outer clock pins was estimated at 3.3 to 4.5 ns against the 4.0 ns limit.
      - minor
      - Measured at the first clock tree trial, with trunks into the outer channels if needed.
-     - clock tree trials with placement parasitics: 4.09 ns insertion and 0.94 ns skew at ss (run 04), 4.96 ns and 1.73 ns with the tree builder on the 45% outline (run 10), 4.68 ns and 0.51 ns with the tree built by location (run 12; 1.93 ns and 0.23 ns at ff). On run 14's routed database the SRAM clock pins are 3.91 to 4.24 ns after the pin at ss (flops up to 4.56 ns), 1.40 to 1.53 ns at ff: the SRAMs meet 4.0 ns at ss, the tree as a whole does not. Run 15 (routed, ``make measure``): SRAM clock pins 4.02 to 4.32 ns at ss, flops up to 4.54 ns; neither meets 4.0 ns at ss
+     - clock tree trials with placement parasitics: 4.09 ns insertion and 0.94 ns skew at ss (run 04), 4.96 ns and 1.73 ns with the tree builder on the 45% outline (run 10), 4.68 ns and 0.51 ns with the tree built by location (run 12; 1.93 ns and 0.23 ns at ff). On run 14's routed database the SRAM clock pins are 3.91 to 4.24 ns after the pin at ss (flops up to 4.56 ns), 1.40 to 1.53 ns at ff: the SRAMs meet 4.0 ns at ss, the tree as a whole does not. Run 15 (routed, ``make measure``): SRAM clock pins 4.02 to 4.32 ns at ss, flops up to 4.54 ns; neither meets 4.0 ns at ss. Run 18 (routed): SRAM clock pins 4.04 to 4.37 ns at ss, flops up to 4.54 ns; trunk repeaters and gates without leaf buffers tried on its tree (run 19)
    * - R14
      - The first outline estimate gives 45.4% rather than 45%.
      - minor

@@ -3,7 +3,7 @@ Runs
 ====
 
 One row per run that decided something, newest last. ``signoff.csv``
-holds the main figures of the last full sign-off run (run 15), written by
+holds the main figures of the last full sign-off run (run 18), written by
 ``signoff run signoff/im2c.toml --record``. Timing is at
 ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) in ``func``, from the flow's
 own reports with placement parasitics and ideal clocks unless the stage
@@ -174,6 +174,15 @@ says otherwise. Cells are placed standard cells without taps.
      - 0
      - 
      - detours over 500 um: 220 nets (run 15: 1,459)
+   * - `18 <18_clean_run_eco.rst>`_
+     - ``5581abb``, from global route ``4b58a35``
+     - ``make signoff`` from a clean checkout with the ECO round, to GDS and a full sign-off run (SIGNOFF FAIL); stopped once in global route (GRT-0116)
+     - -0.32 routed (sign-off, ``func`` at ss, 74 endpoints); output lane met
+     - -8.3 (sign-off)
+     - +0.061 (sign-off, ``func`` and ``shift`` at ff)
+     - 0
+     - 0 router violations; 1,569 antenna nets; DRC and LVS pass
+     - 96,104 after global route (6,448 diodes), 46.0%
    * - `19 <19_trunk_repeaters.rst>`_
      - ``5581abb`` + repeaters (trial, not committed)
      - clock tree stage alone on run 18's placement
