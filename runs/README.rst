@@ -192,3 +192,12 @@ says otherwise. Cells are placed standard cells without taps.
      - 
      - 
      - 2 to 13 repeaters; 1,499 to 2,655 balance buffers (872 without)
+   * - `20 <20_eco_antenna_round.rst>`_
+     - ``4b58a35`` with ``ECO_ANTENNA=1`` (trial)
+     - ECO antenna round on run 18's fill database, to the final database; sign-off's antenna, slack, electrical and clocks checks
+     - -0.42 routed (sign-off, ``func`` at ss, 86 endpoints)
+     - -8.9 (sign-off)
+     - +0.058 (sign-off)
+     - 
+     - 0 router violations after one DRT-1231 retry; 953 antenna nets
+     - 1,903 more diodes
