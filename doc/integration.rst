@@ -324,7 +324,7 @@ the chip until it is closed:
 
 The README and the design review name these further weaknesses:
 
-* The block has 96,104 cells after global route (6,448 of them antenna
+* The block has 96,168 instances in the final netlist (6,448 of them antenna
   diodes) against the plan's 38,000. This changes nothing at the pins but
   costs power and area, and the outline is already fixed.
 * The ``core_clk`` insertion to the SRAM clock pins is 4.04 to 4.37 ns at

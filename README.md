@@ -9,61 +9,88 @@ replica from every receive sample at a constant latency. It runs at
 lanes and one forwarded-clock output lane, and is built flat in sky130hd
 with seven SRAM macros, full scan and clock gating.
 
-![Routed im2c, run 15](runs/img/routed_run15.png)
+![im2c as routed in run 18, cells coloured by unit](runs/img/routed_by_unit_run18.png)
 
-The design is **not signed off**. Run 15 rebuilt every stage from a
-clean checkout to GDS with `make signoff` and ran the full sign-off in
-both modes at all corners: the verdict is SIGNOFF FAIL. Shift timing,
-hold, the lanes' port skew, port buffers and routing now pass; the main
-misses are setup at ss (-1.67 ns, -0.59 ns after an ECO round tried on
-the same database), the output lane (-1.11 ns), slew and capacitance on
-long flop-to-flop nets, 1,557 nets over the antenna rule and core_clk
-insertion. Every miss stands in `signoff/pending` with its figure and
-cause (see *Status*).
+The design is **not signed off**. Run 18 built every stage from a clean
+checkout to GDS with `make signoff`, ECO round included, and ran the full
+sign-off in both modes at all corners. Setup at ss misses by 0.32 ns on
+74 of 21,767 endpoints, and slew, capacitance, clock slew at tt, antennas
+and core_clk insertion miss as well. Every miss stands in
+`signoff/pending` with its figure and cause. The output lane, hold, shift
+timing, LVS, DRC, IR drop and the lane clocks meet their targets.
+Release 1.0 is built from run 18 (see *Release 1.0*).
 
 ## Targets and results
 
-Run 15 is `make signoff ECO=0 THREADS=8` in a fresh clone, finished at
-commit `0d85cb5` (its record lists the commit of each stage); its
-sign-off figures come from that `signoff run`, and `runs/signoff.csv`
-from `signoff run --record` on the same database. Figures marked
-*trial* come from later flow commits run on run 15's databases, not from
-a routed `make signoff`.
+All figures come from run 18 (`runs/18_clean_run_eco.rst`): `make
+signoff THREADS=10` in a fresh clone, whose stages from global route on
+ran at commit `4b58a35` and whose earlier stages have the same inputs at
+both commits. Sign-off figures are from its `signoff run`, and
+`runs/signoff.csv` from the same run's `--record`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| IM2 suppression, block 24, RTL | at least 20 dB | 31.4 dB | bench `test=workload`, commit `a266421`; again in run 15's sign-off |
-| IM2 suppression, block 24, model | at least 20 dB | 31.4 dB (lag 0), 31.8 dB (lag 96) | `tests/test_model.py`, commit `3cfd5e6` |
-| Core cycles per cancelled sample | at most 11.72 | 11.719 | bench `test=workload`; run 15's sign-off |
-| Capture-to-output latency | at most 3,200 cycles, constant | 2,941 (`D` + 4 or `D` + 5) | bench `test=workload`; run 15's sign-off |
-| Function checks (`signoff --only lock,design,bench,mutants,coverage`) | pass, coverage 90% | pass; mutants 29 of 30 and 18 of 20; coverage 99.6% lines, 99.0% branches | run 15's sign-off |
-| Setup WNS at ss, placed, `func`, core_clk | within 5% of 11.111 ns (-0.55 ns) | -0.41 ns, ideal clocks | run 15, `reports/3_3_place_dp.rpt` |
-| Setup WNS at ss, routed, `func` (sign-off) | 0 | **-1.67 ns**, 255 endpoints; **-0.59 ns**, 143 endpoints after the ECO round (trial) | run 15; trial of `e79a46c` on run 15's fill database |
-| Output setup, routed (sign-off) | 0 | **-1.11 ns** at ss, -0.48 at tt, -0.26 at ff | run 15; +0.09 ns at ss on the tree database with `8374e3d` (trial, placement parasitics) |
-| Hold WNS at ff, routed, `func` (sign-off) | 0 | met | run 15 |
-| Timing in `shift` (sign-off) | 0 | met, setup and hold at all corners | run 15 |
-| Utilization, core less keep-out | 45% | 45.7% routed | run 15, `make measure` |
-| Placed cells | about 38,000 (estimate) | **95,212** routed, 7,562 of them antenna diodes; 72,138 synthesized | run 15, sign-off figures |
-| core_clk insertion, skew | 4.0 ns, 0.8 ns | **4.54 ns**, 0.55 ns at ss; 1.58, 0.17 ns at ff | run 15, `make measure` on sign-off parasitics |
-| Lane insertion, capture skew | 2.0 ns, 0.5 ns | tx 0.42, 0.04 ns and rx 0.46, 0.05 ns at ss; 0.17/0.02 and 0.18/0.03 ns at ff | run 15, `make measure` |
-| Output data-to-clock skew | within 0.6 ns | **0.66 to 1.10 ns** at ss, 0.14 to 0.31 ns at ff | run 15, `make measure` |
-| Lane port skew (sign-off `clocks`) | 0.5 ns (func), 1.2 ns (shift) | met; capture flops listed under `[[timing.offset]]` | run 15 |
-| Clock slew at tt (sign-off `clocks`) | 150 ps | **165 ps** on 56 pins (lane capture flops) | run 15 |
-| Slew and capacitance (sign-off `electrical`) | Liberty and SDC limits | **2,429 pins** over 1 ns at ss, 55 over capacitance | run 15 |
-| Global route overflow | 0 | 0 | run 15 |
-| Router violations after detailed route | 0 | 0 | run 15 |
-| Antenna rule (sign-off `antenna`) | 0 nets | **1,557** nets | run 15 |
-| DRC deck, IR drop, gatesim, equiv, rtl, crossings | pass | pass (the SRAMs are black boxes to DRC) | run 15's sign-off |
-| LVS | pass | pass, 11 of 11 (the SRAMs are black boxes); Magic crashed in the full run, passed alone | run 15, `signoff run --only lvs` on the same GDS |
-| Power at 90 MHz on the workload | recorded | 209.2 mW (estimate: the SRAMs' power is Liberty's only) | run 15, `runs/signoff.csv` |
-| Scan shift on the final netlist, four-state reset | pass | 8 chains, 10,508 flops; 35 output bits known | run 15, `make check-scan`, `make check-xreset` |
-| Sign-off, both modes, all corners | SIGNOFF PASS | **SIGNOFF FAIL**, misses in `signoff/pending` | run 15 |
+| IM2 suppression, block 24, RTL | at least 20 dB | 31.4 dB | run 18's sign-off (`bench`, workload run) |
+| IM2 suppression, block 24, model | at least 20 dB | 31.4 dB (lag 0), 31.8 dB (lag 96) | `tests/test_model.py` |
+| Core cycles per cancelled sample | at most 11.72 | 11.719 | run 18's sign-off (`bench`) |
+| Capture-to-output latency | at most 3,200 cycles, constant | 2,941 (`D` + 4 or `D` + 5) | run 18's sign-off (`bench`) |
+| Function checks (`signoff --only lock,design,bench,mutants,coverage`) | pass, coverage 90% | pass; mutants 29 of 30 and 18 of 20 at the pins, the three survivors caught by unit tests | run 18's sign-off; `make test-units` |
+| Setup WNS at ss, placed, `func`, core_clk | within 5% of 11.111 ns (-0.55 ns) | -0.34 ns, ideal clocks | run 18, `reports/3_3_place_dp.rpt` |
+| Setup WNS at ss, routed, `func` (sign-off) | 0 | **-0.32 ns**, 74 endpoints, -8.3 ns in all | run 18 |
+| Output setup and hold, routed (sign-off) | 0 | met: setup +0.044 ns at ss, +0.155 ns at ff; hold +0.232 and +0.374 ns | run 18 |
+| Hold WNS at ff, routed, `func` and `shift` (sign-off) | 0 | met, +0.061 ns | run 18 |
+| Timing in `shift` (sign-off) | 0 | met, setup and hold at all corners | run 18 |
+| Utilization, core less keep-out | 45% | 46.0% routed | run 18, `make measure` |
+| Placed cells | about 38,000 (estimate) | **96,168** instances in the final netlist (7 SRAMs, 6,448 antenna diodes); 72,138 synthesized | run 18, `make check-handoff`, sign-off figures |
+| core_clk insertion, skew | 4.0 ns, 0.8 ns | **4.54 ns**, 0.58 ns at ss; 1.58, 0.17 ns at ff | run 18, `make measure` on sign-off parasitics |
+| Lane insertion, capture skew | 2.0 ns, 0.5 ns | tx 0.40, 0.02 ns and rx 0.40, 0.02 ns at ss; 0.16, 0.01 ns both at ff | run 18, `make measure` |
+| Output data-to-clock skew | within 0.6 ns | -0.20 to -0.06 ns at ss, -0.13 to -0.10 ns at ff | run 18, `make measure` |
+| Lane port skew (sign-off `clocks`) | 0.5 ns (func), 1.2 ns (shift) | met; capture flops listed under `[[timing.offset]]` | run 18 |
+| Clock slew at tt (sign-off `clocks`) | 150 ps | **179 ps** on 60 pins (receive lane FIFO flops) | run 18 |
+| Slew and capacitance (sign-off `electrical`) | Liberty and SDC limits | **426 pins** over 1 ns at ss, 36 over capacitance | run 18 |
+| Global route overflow | 0 | 0 | run 18 |
+| Router violations after detailed route and ECO route | 0 | 0 | run 18 |
+| Antenna rule (sign-off `antenna`) | 0 nets | **1,569** nets | run 18 |
+| DRC deck, LVS, IR drop, gatesim, equiv, rtl, crossings | pass | pass (the SRAMs are black boxes to DRC and LVS) | run 18's sign-off |
+| Power at 90 MHz on the workload | recorded | 207.2 mW (estimate, see below) | run 18, `runs/signoff.csv` |
+| Scan shift on the final netlist, four-state reset | pass | 8 chains, 10,508 flops, no bit wrong; 35 output bits known | run 18, `make check-scan`, `make check-xreset` |
+| Sign-off, both modes, all corners | SIGNOFF PASS | **SIGNOFF FAIL**, misses in `signoff/pending` | run 18 |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
-derate, and their power on what Liberty states, so those paths, the power
-and the IR drop are estimates. Timing figures from sign-off are one corner
-a session on its own extraction; the flow's own reports, with both corners
-loaded, show the output lane about 3 ns worse than it is.
+derate, so those paths are estimates. The power and the IR drop are
+estimates too: sign-off takes for each SRAM its Liberty power and the 4 mW
+of `macro_mw` in the specification's limits (`signoff/im2c.limits.toml`).
+Timing figures from sign-off are one corner a session on its own
+extraction. The flow's own reports, with both corners loaded, show the
+output lane about 3 ns worse than it is.
+
+## Exit criteria
+
+| Criterion | State | Shown by |
+|---|---|---|
+| 1. Sign-off passes in both modes at both corners | not met: setup at ss, slew, capacitance, clock slew at tt, antennas | run 18's sign-off, `signoff/pending` |
+| 2. Model and RTL reach 20 dB of IM2 suppression within 24 blocks | met, 31.4 dB at block 24 | `tests/test_model.py`; run 18's sign-off (`bench`) |
+| 3. Lane capture skew, forwarded-clock insertion and output data-to-clock skew meet their targets at both corners on the routed database | met | run 18, `make measure` |
+| 4. Routed database, GDS, constraints and lane timing sheet handed over, with 1 to 3 holding on one clean build | views built and read back from run 18 (`make handoff`, `make check-handoff`), `doc/lane_timing.rst` from run 18; criterion 1 does not hold | run 18 |
+
+## Release 1.0
+
+Release 1.0 is the commit that first carries this section. Its RTL,
+constraints, flow scripts and settings are those of commit `4b58a35`
+(later commits change only documents, run records and `signoff/pending`),
+and run 18 built it. From run 18's build, `make handoff` wrote every view
+and `make check-handoff` read each back without a failure: the database
+and DEF, the LEF abstract with its pins, supplies and obstructions, a
+Liberty model for each corner, the netlists, sign-off's SPEF for each
+corner, the `func` and `shift` SDC, and the GDS with its top cell and the
+seven SRAMs. The hand-off manifest names commit `82dbf85`, the checkout
+it was built in, whose flow is the same.
+
+`signoff run signoff/im2c.toml --release` on run 18's build gave
+**SIGNOFF FAIL**: 25 checks passed, and `antenna`, `slack`, `clocks` and
+`electrical` failed, since under the release bars an open item fails.
+Release 1.0 is therefore not signed off. Its misses are the open items
+under *Status*, each with its best figure in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -106,6 +133,9 @@ off.
 | `make pin-table` | the pins by edge and layer, as in `doc/integration.rst` |
 | `make check-scan`, `make check-xreset` | scan shift through every chain, and the four-state reset simulation, on a netlist of the flow |
 | `make measure`, `make signoff` | the project's clock and skew measurements; the full sign-off run followed by them |
+| `make images` | layout pictures of the floorplan, the placement and the final database (cells coloured by unit), and the congestion map of a rerun of the first global route |
+| `make handoff`, `make check-handoff` | the hand-off views for chip integration from the final database and sign-off's extraction, and their read-back |
+| `make eco ECO_ANTENNA=1` | the ECO round with an antenna round on its own routes (run 20); off in `make signoff` |
 
 `build/` is the flow's output folder. Set `THREADS` to pin the thread
 count of OpenROAD (default 4).
@@ -121,52 +151,36 @@ Closed:
 * reference model reaching 31.4 dB at block 24, with vectors;
 * RTL of all six units at full size (`LOG2N` = 8), each with a unit
   testbench, and the top-level testbench passing all twelve runs;
-* flow through placement on the designed floorplan with scan inserted,
-  placed setup at ss within 5% of the period (run 13), and CI (`make ci`,
-  about 9 minutes on a clean checkout, coverage included);
-* a full rebuild from a clean checkout to GDS with `make signoff` (run
-  15, 8 threads; its record lists the stage boundaries at which the run
-  was taken up again on a later commit) and a full sign-off run on it.
-  The checks lock, design, bench, coverage, mutants, gatesim, size,
-  equiv, rtl, structure, crossings, placement, macros, grid, power, ir,
-  drc, corners, parasitics, sdc, constrained, exceptions, goals and
-  routing pass, lvs passes when run alone on the same GDS, as do shift timing, hold, the lanes' port skew and the
-  port buffers; the main figures are in `runs/signoff.csv`, written by
-  `signoff run --record`;
+* CI (`make ci`, about 9 minutes on a clean checkout, coverage included);
+* `make signoff` from a clean checkout to GDS with the ECO round (run 18),
+  and the full sign-off run on it: 24 checks pass, LVS and DRC in the
+  full run among them, as do setup and hold of the output lane, hold at
+  every corner, shift timing and the lanes' port skew;
 * the project's own measurements on the routed database at both corners
-  (`make measure`), the scan shift through all eight chains and the
-  four-state reset on the final netlist.
+  (`make measure`) except core_clk insertion, the scan shift through all
+  eight chains and the four-state reset on the final netlist;
+* the hand-off views (`make handoff`), read back by `make
+  check-handoff`, the lane timing sheet (`doc/lane_timing.rst`) and the
+  integration notes (`doc/integration.rst`), all from run 18.
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
-* setup at ss after routing, -1.67 ns over 255 endpoints in the twiddle
-  multipliers' cones. The ECO stage stopped on a router segmentation
-  fault in run 15, which was finished from fill (`ECO=0`). With the fix
-  of `e79a46c` the round ran on run 15's database as a trial and
-  sign-off read -0.59 ns on 143 endpoints. On a second trial database
-  (the lane fixes below, routed) the round stopped in its detailed route
-  on DRT-1231, a pin without access point on a net it had not touched,
-  so the stage is not yet reliable and no `make signoff` has run with it;
-* the output lane: setup misses by 1.11 ns at ss and the data lead
-  out_fclk by up to 1.10 ns, because global placement kept repair
-  buffers on the lane's nets and out_valid's flop also drives the scan
-  output gate across the die. The flow now holds the lanes' nets during
-  placement and buffers the launch flops' other loads; a trial to the
-  tree met setup and hold on every lane at both corners, and the same
-  trial routed with 0 violations, but it has no sign-off run;
-* slew and capacitance: 2,429 pins over 1 ns at ss, on long flop-to-flop
-  and scan hops that also carry antenna diodes; the cause is not traced;
-* clock slew at tt: 165 ps on 56 pins, the lane capture flops on their
-  single `clkbuf_8` (run 14: 557 ps on 759 pins);
-* antennas: 1,557 nets over the rule, long met3 and met4 wires that need
-  more than ten diodes (2,949 in run 14);
-* core_clk insertion at ss, 4.54 ns against 4.0 ns; skew meets its target
-  at both corners;
-* the cell count, 95,212 routed (7,562 of them antenna diodes) against
-  the plan's 38,000 and above the 76,000 that the locked limits name as
-  twice the plan; the sign-off size check (synthesized cells against 1.5
-  times that) passes;
-* in run 15's full sign-off run Magic stopped with signal 11 while
-  loading the layout, so `lvs` gave an error; run alone on the same GDS
-  (`signoff run --only lvs`) it passed. The crash was not reproduced or
-  traced.
+* setup at ss, -0.32 ns on 74 endpoints in the twiddle multipliers'
+  product adders. Launch and capture hang under different top branches
+  of the core_clk tree, so the 5% derate acts on about 3.5 ns of clock
+  path that they do not share;
+* slew and capacitance, 426 and 36 pins at ss, mostly on `clkbuf_1`
+  buffers that the ECO round put on long nets whose parasitics it did
+  not have;
+* clock slew at tt, 179 ps on 60 pins of a receive lane FIFO leaf;
+* antennas, 1,569 nets over the rule. An antenna round on the ECO's
+  routes (`ECO_ANTENNA=1`) was tried on run 18's database (run 20) and is
+  not part of `make signoff`;
+* core_clk insertion at ss, 4.54 ns against 4.0 ns after three attempts
+  (runs 11, 14 and 19); skew meets its target at both corners;
+* the cell count, 96,168 instances in the final netlist (6,448 of them
+  antenna diodes) against the plan's 38,000; the sign-off size check
+  (synthesized cells against 1.5 times the limit) passes;
+* run 18 was stopped once, in global route, and taken up again on the
+  commit that fixed it (`4b58a35`); no `make signoff` has yet run from
+  start to end on one commit without a stop.
