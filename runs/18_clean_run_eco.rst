@@ -196,6 +196,29 @@ Diagnosis
   builder made for the FIFO side. The capture flops meet the limit on
   their ``clkbuf_16``.
 
+Release run and hand-off
+========================
+
+With the stale pending row removed (``82dbf85``), ``signoff run
+signoff/im2c.toml --release`` on the same build, with an output folder of
+its own::
+
+    FAIL  slack        47 of 48 items passed, 566 s
+            fail setup/func/ss_100C_1v60: -0.32333 ns (at least 0), ...
+    PASS  lvs          11 of 11 items passed, 1366 s
+    PASS  drc          3 of 3 items passed, 2109 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL im2c (not signed off): 25 passed; failed: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Under the release bars each open item fails, so ``antenna``, ``clocks``
+and ``electrical`` fail beside ``slack``. ``make handoff`` built the views
+from this build and ``make check-handoff`` read every one back with no
+failure. The port timing that it reads from the netlist and sign-off's
+SPEF matches sign-off (output setup +0.044 ns and hold +0.232 ns at ss),
+and the Liberty models give core_clk insertion of 4.25, 2.31 and 1.48 ns
+at ss, tt and ff. ``make lane-timing`` wrote ``doc/lane_timing.rst``
+from this build with every lane met at both corners.
+
 Pictures: ``img/routed_by_unit_run18.png`` (final database, cells
 coloured by unit) and ``img/congestion_run18.png`` (the first global
 route, rerun by ``make images``).
