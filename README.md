@@ -132,7 +132,7 @@ off.
 | `make lane-timing RUN_NAME=...` | `doc/lane_timing.rst` from the routed database at ss and ff, on sign-off's constraints and extraction; `RUN_NAME` names the run and commit |
 | `make pin-table` | the pins by edge and layer, as in `doc/integration.rst` |
 | `make check-scan`, `make check-xreset` | scan shift through every chain, and the four-state reset simulation, on a netlist of the flow |
-| `make measure`, `make signoff` | the project's clock and skew measurements; the full sign-off run followed by them |
+| `make measure`, `make signoff` | the project's clock and skew measurements; every stage to GDS, the full sign-off run and then the measurements (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make images` | layout pictures of the floorplan, the placement and the final database (cells coloured by unit), and the congestion map of a rerun of the first global route |
 | `make handoff`, `make check-handoff` | the hand-off views for chip integration from the final database and sign-off's extraction, and their read-back |
 | `make eco ECO_ANTENNA=1` | the ECO round with an antenna round on its own routes (run 20); off in `make signoff` |
