@@ -201,3 +201,12 @@ says otherwise. Cells are placed standard cells without taps.
      - 
      - 0 router violations after one DRT-1231 retry; 953 antenna nets
      - 1,903 more diodes
+   * - `21 <21_eco_second_repair.rst>`_
+     - ``db2520c`` + second ``repair_design`` in the ECO round (trial, then committed)
+     - ECO round on run 18's fill database, to the final database; sign-off's timing, electrical and antenna checks
+     - -0.33 routed (sign-off, ``func`` at ss, 81 endpoints)
+     - -8.9 (sign-off)
+     - +0.056 (sign-off)
+     - 
+     - 0 router violations; 1,592 antenna nets; slew 233 and capacitance 4 pins at ss
+     - 166 more buffers

@@ -93,6 +93,12 @@ repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning -repair_t
 unset_case_analysis [get_ports $scan_enable_port]
 # Hold repair keeps a small margin: at 0.05 ns it tried to buffer a held net (RSZ-3009).
 repair_timing -hold -hold_margin 0.01
+
+# The nets that repair made have no extracted parasitics, so it sized their buffers on wire load
+# models (EST-0027): in run 18 it left clkbuf_1 cells on 700 to 900 um nets, 4.3 ns of slew at ss.
+# A second pass estimates every net from the global routes, which now include the new nets.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
 foreach net $output_lane_nets {
   $net setDoNotTouch 0
 }
