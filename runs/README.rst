@@ -202,7 +202,7 @@ says otherwise. Cells are placed standard cells without taps.
      - 0 router violations after one DRT-1231 retry; 953 antenna nets
      - 1,903 more diodes
    * - `21 <21_eco_second_repair.rst>`_
-     - ``db2520c`` + second ``repair_design`` in the ECO round (trial, then committed)
+     - ``8bcc0d0`` + second ``repair_design`` in the ECO round (trial, committed in ``0d93a13``)
      - ECO round on run 18's fill database, to the final database; sign-off's timing, electrical and antenna checks
      - -0.33 routed (sign-off, ``func`` at ss, 81 endpoints)
      - -8.9 (sign-off)

@@ -75,10 +75,12 @@ output lane about 3 ns worse than it is.
 
 ## Release 1.0
 
-Release 1.0 is the commit that first carries this section. Its RTL,
-constraints, flow scripts and settings are those of commit `4b58a35`
-(later commits change only documents, run records and `signoff/pending`),
-and run 18 built it. From run 18's build, `make handoff` wrote every view
+Release 1.0 is commit `db2520c`, the first to carry this section. Its
+RTL, constraints, flow scripts and settings are those of commit `4b58a35`
+(the commits between change only documents, run records and
+`signoff/pending`), and run 18 built it. Commit `0d93a13`, after the
+release, adds a second slew and capacitance pass to the ECO round (run
+21), which no `make signoff` has yet run. From run 18's build, `make handoff` wrote every view
 and `make check-handoff` read each back without a failure: the database
 and DEF, the LEF abstract with its pins, supplies and obstructions, a
 Liberty model for each corner, the netlists, sign-off's SPEF for each
@@ -171,7 +173,8 @@ Open (each sign-off miss has its row in `signoff/pending`):
   path that they do not share;
 * slew and capacitance, 426 and 36 pins at ss, mostly on `clkbuf_1`
   buffers that the ECO round put on long nets whose parasitics it did
-  not have;
+  not have. A second pass on global-route estimates (`0d93a13`) left 233
+  and 4 pins on run 18's database (run 21), with setup 0.01 ns worse;
 * clock slew at tt, 179 ps on 60 pins of a receive lane FIFO leaf;
 * antennas, 1,569 nets over the rule. An antenna round on the ECO's
   routes (`ECO_ANTENNA=1`) was tried on run 18's database (run 20) and is
