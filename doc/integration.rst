@@ -20,7 +20,7 @@ for the chip into ``build/im2c/handoff/``: the database, DEF and GDS, a LEF
 abstract, a Liberty model for each of ss, tt and ff (each written with only
 its own corner loaded), the netlist with and without supply pins, sign-off's
 SPEF, the ``func`` and ``shift`` constraints expanded so that they read
-without the project's helpers, and a manifest of checksums and the commit.
+without the project's own Tcl procedures, and a manifest of checksums and the commit.
 ``make check-handoff`` reads every view back.
 
 Pins

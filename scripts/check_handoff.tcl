@@ -300,7 +300,7 @@ switch $view {
 
     readable "sdc $mode" { read_sdc $folder/${design}_$mode.sdc }
     result "sdc $mode" [expr {[info commands at_mean_arrival] eq ""}] \
-      "read without the sign-off helper, [llength [all_clocks]] clocks"
+      "read without the sign-off SDC procedures, [llength [all_clocks]] clocks"
     set reference $::env(HANDOFF_TIMER_DIR)/${design}_$mode.timer.sdc
     if {[file exists $reference]} {
       set written $build_dir/logs/check_handoff_${mode}_$corner.sdc

@@ -19,8 +19,8 @@ set ::clock_tree_built 1
 
 # EXPANSION
 
-# Each command of the mode's SDC is run here as sign-off runs it, and written out with the helper's
-# results in place of its calls. The helper propagates every clock when it measures one, so the
+# Each command of the mode's SDC is run here as sign-off runs it, and written out with the sign-off
+# procedures' results in place of its calls. The procedures propagate every clock when it measures one, so the
 # written file propagates them at the first call.
 set source_file $::env(HANDOFF_SDC)
 set in [open $source_file]
@@ -30,7 +30,7 @@ if {[lindex $lines end] eq ""} {
   set lines [lrange $lines 0 end-1]
 }
 
-# The helper's figures behind one call, as comment lines: the mean latency of the clock's registers
+# The procedures' figures behind one call, as comment lines: the mean latency of the clock's registers
 # and the latency at the chosen register, at each corner.
 proc arrival_note {name call clock} {
   lassign [::clock_arrival::measure $clock] clock_name pins means
@@ -50,7 +50,7 @@ proc arrival_note {name call clock} {
   return $note
 }
 
-set helper_pattern {\[\s*(at_mean_arrival|mean_clock_arrival)\s+([^\]]*)\]}
+set procedure_pattern {\[\s*(at_mean_arrival|mean_clock_arrival)\s+([^\]]*)\]}
 set expanded {}
 set results {}
 set propagated 0
@@ -70,18 +70,18 @@ foreach line $lines {
   }
   if {[regexp {^source\s+(\S+)$} $trimmed -> sourced]} {
     if {$sourced ne "/opt/signoff/sdc.tcl"} {
-      error "$source_file: only the sign-off helper can be sourced, not $sourced"
+      error "$source_file: only the sign-off SDC procedures can be sourced, not $sourced"
     }
     uplevel #0 $text
     continue
   }
-  if {[regexp $helper_pattern $text -> helper clock]} {
-    if {![regexp "^set\\s+(\\w+)\\s+$helper_pattern\$" $trimmed -> name]} {
-      error "$source_file: a helper call must stand alone in a set command: $trimmed"
+  if {[regexp $procedure_pattern $text -> procedure clock]} {
+    if {![regexp "^set\\s+(\\w+)\\s+$procedure_pattern\$" $trimmed -> name]} {
+      error "$source_file: a sign-off procedure call must stand alone in a set command: $trimmed"
     }
     uplevel #0 $text
     set value [set ::$name]
-    if {$helper eq "at_mean_arrival"} {
+    if {$procedure eq "at_mean_arrival"} {
       set words {}
       foreach {option argument} $value {
         if {$option eq "-reference_pin"} {
@@ -117,9 +117,9 @@ if {[exec git status --porcelain --untracked-files=no] ne ""} {
   append commit " with local changes"
 }
 set header [list \
-  "# Mode $::env(HANDOFF_MODE), expanded from $source_file at commit $commit. The sign-off helper" \
-  "# (/opt/signoff/sdc.tcl) was run on [file tail $::env(HANDOFF_DB)] with sign-off's parasitics at" \
-  "# [join $corners {, }] loaded together, and each of its calls stands here as its result." \
+  "# Mode $::env(HANDOFF_MODE), expanded from $source_file at commit $commit. The sign-off procedures" \
+  "# (/opt/signoff/sdc.tcl) were run on [file tail $::env(HANDOFF_DB)] with sign-off's parasitics at" \
+  "# [join $corners {, }] loaded together, and each of their calls stands here as its result." \
   ""]
 set out [open $::env(HANDOFF_OUT) w]
 puts $out [join [concat $header $expanded] \n]
