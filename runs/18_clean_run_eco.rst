@@ -217,7 +217,9 @@ failure. The port timing that it reads from the netlist and sign-off's
 SPEF matches sign-off (output setup +0.044 ns and hold +0.232 ns at ss),
 and the Liberty models give core_clk insertion of 4.25, 2.31 and 1.48 ns
 at ss, tt and ff. ``make lane-timing`` wrote ``doc/lane_timing.rst``
-from this build with every lane met at both corners.
+from this build with every lane met at both corners. The views were built again at ``c7e00e2``, whose hand-off scripts
+differ from ``82dbf85`` only in wording, and ``make check-handoff``
+passed on them again.
 
 Pictures: ``img/routed_by_unit_run18.png`` (final database, cells
 coloured by unit) and ``img/congestion_run18.png`` (the first global

@@ -30,31 +30,31 @@ both commits. Sign-off figures are from its `signoff run`, and
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| IM2 suppression, block 24, RTL | at least 20 dB | 31.4 dB | run 18's sign-off (`bench`, workload run) |
-| IM2 suppression, block 24, model | at least 20 dB | 31.4 dB (lag 0), 31.8 dB (lag 96) | `tests/test_model.py` |
-| Core cycles per cancelled sample | at most 11.72 | 11.719 | run 18's sign-off (`bench`) |
-| Capture-to-output latency | at most 3,200 cycles, constant | 2,941 (`D` + 4 or `D` + 5) | run 18's sign-off (`bench`) |
-| Function checks (`signoff --only lock,design,bench,mutants,coverage`) | pass, coverage 90% | pass; mutants 29 of 30 and 18 of 20 at the pins, the three survivors caught by unit tests | run 18's sign-off; `make test-units` |
-| Setup WNS at ss, placed, `func`, core_clk | within 5% of 11.111 ns (-0.55 ns) | -0.34 ns, ideal clocks | run 18, `reports/3_3_place_dp.rpt` |
-| Setup WNS at ss, routed, `func` (sign-off) | 0 | **-0.32 ns**, 74 endpoints, -8.3 ns in all | run 18 |
-| Output setup and hold, routed (sign-off) | 0 | met: setup +0.044 ns at ss, +0.155 ns at ff; hold +0.232 and +0.374 ns | run 18 |
-| Hold WNS at ff, routed, `func` and `shift` (sign-off) | 0 | met, +0.061 ns | run 18 |
-| Timing in `shift` (sign-off) | 0 | met, setup and hold at all corners | run 18 |
-| Utilization, core less keep-out | 45% | 46.0% routed | run 18, `make measure` |
-| Placed cells | about 38,000 (estimate) | **96,168** instances in the final netlist (7 SRAMs, 6,448 antenna diodes); 72,138 synthesized | run 18, `make check-handoff`, sign-off figures |
-| core_clk insertion, skew | 4.0 ns, 0.8 ns | **4.54 ns**, 0.58 ns at ss; 1.58, 0.17 ns at ff | run 18, `make measure` on sign-off parasitics |
-| Lane insertion, capture skew | 2.0 ns, 0.5 ns | tx 0.40, 0.02 ns and rx 0.40, 0.02 ns at ss; 0.16, 0.01 ns both at ff | run 18, `make measure` |
-| Output data-to-clock skew | within 0.6 ns | -0.20 to -0.06 ns at ss, -0.13 to -0.10 ns at ff | run 18, `make measure` |
-| Lane port skew (sign-off `clocks`) | 0.5 ns (func), 1.2 ns (shift) | met; capture flops listed under `[[timing.offset]]` | run 18 |
-| Clock slew at tt (sign-off `clocks`) | 150 ps | **179 ps** on 60 pins (receive lane FIFO flops) | run 18 |
-| Slew and capacitance (sign-off `electrical`) | Liberty and SDC limits | **426 pins** over 1 ns at ss, 36 over capacitance | run 18 |
-| Global route overflow | 0 | 0 | run 18 |
-| Router violations after detailed route and ECO route | 0 | 0 | run 18 |
-| Antenna rule (sign-off `antenna`) | 0 nets | **1,569** nets | run 18 |
-| DRC deck, LVS, IR drop, gatesim, equiv, rtl, crossings | pass | pass (the SRAMs are black boxes to DRC and LVS) | run 18's sign-off |
-| Power at 90 MHz on the workload | recorded | 207.2 mW (estimate, see below) | run 18, `runs/signoff.csv` |
-| Scan shift on the final netlist, four-state reset | pass | 8 chains, 10,508 flops, no bit wrong; 35 output bits known | run 18, `make check-scan`, `make check-xreset` |
-| Sign-off, both modes, all corners | SIGNOFF PASS | **SIGNOFF FAIL**, misses in `signoff/pending` | run 18 |
+| IM2 suppression, block 24, RTL | at least 20 dB | 31.4 dB | sign-off of run 18 (`4b58a35`) (`bench`, workload run) |
+| IM2 suppression, block 24, model | at least 20 dB | 31.4 dB (lag 0), 31.8 dB (lag 96) | `tests/test_model.py`, commit `3cfd5e6`; the test runs in CI |
+| Core cycles per cancelled sample | at most 11.72 | 11.719 | sign-off of run 18 (`4b58a35`) (`bench`) |
+| Capture-to-output latency | at most 3,200 cycles, constant | 2,941 (`D` + 4 or `D` + 5) | sign-off of run 18 (`4b58a35`) (`bench`) |
+| Function checks (`signoff --only lock,design,bench,mutants,coverage`) | pass, coverage 90% | pass; mutants 29 of 30 and 18 of 20 at the pins, the three survivors caught by unit tests | sign-off of run 18 (`4b58a35`); `make test-units` |
+| Setup WNS at ss, placed, `func`, core_clk | within 5% of 11.111 ns (-0.55 ns) | -0.34 ns, ideal clocks | run 18 (`4b58a35`), `reports/3_3_place_dp.rpt` |
+| Setup WNS at ss, routed, `func` (sign-off) | 0 | **-0.32 ns**, 74 endpoints, -8.3 ns in all | run 18 (`4b58a35`) |
+| Output setup and hold, routed (sign-off) | 0 | met: setup +0.044 ns at ss, +0.155 ns at ff; hold +0.232 and +0.374 ns | run 18 (`4b58a35`) |
+| Hold WNS at ff, routed, `func` and `shift` (sign-off) | 0 | met, +0.061 ns | run 18 (`4b58a35`) |
+| Timing in `shift` (sign-off) | 0 | met, setup and hold at all corners | run 18 (`4b58a35`) |
+| Utilization, core less keep-out | 45% | 46.0% routed | run 18 (`4b58a35`), `make measure` |
+| Placed cells | about 38,000 (estimate) | **96,168** instances in the final netlist (7 SRAMs, 6,448 antenna diodes); 72,138 synthesized | run 18 (`4b58a35`), `make check-handoff`, sign-off figures |
+| core_clk insertion, skew | 4.0 ns, 0.8 ns | **4.54 ns**, 0.58 ns at ss; 1.58, 0.17 ns at ff | run 18 (`4b58a35`), `make measure` on sign-off parasitics |
+| Lane insertion, capture skew | 2.0 ns, 0.5 ns | tx 0.40, 0.02 ns and rx 0.40, 0.02 ns at ss; 0.16, 0.01 ns both at ff | run 18 (`4b58a35`), `make measure` |
+| Output data-to-clock skew | within 0.6 ns | -0.20 to -0.06 ns at ss, -0.13 to -0.10 ns at ff | run 18 (`4b58a35`), `make measure` |
+| Lane port skew (sign-off `clocks`) | 0.5 ns (func), 1.2 ns (shift) | met; capture flops listed under `[[timing.offset]]` | run 18 (`4b58a35`) |
+| Clock slew at tt (sign-off `clocks`) | 150 ps | **179 ps** on 60 pins (receive lane FIFO flops) | run 18 (`4b58a35`) |
+| Slew and capacitance (sign-off `electrical`) | Liberty and SDC limits | **426 pins** over 1 ns at ss, 36 over capacitance | run 18 (`4b58a35`) |
+| Global route overflow | 0 | 0 | run 18 (`4b58a35`) |
+| Router violations after detailed route and ECO route | 0 | 0 | run 18 (`4b58a35`) |
+| Antenna rule (sign-off `antenna`) | 0 nets | **1,569** nets | run 18 (`4b58a35`) |
+| DRC deck, LVS, IR drop, gatesim, equiv, rtl, crossings | pass | pass (the SRAMs are black boxes to DRC and LVS) | sign-off of run 18 (`4b58a35`) |
+| Power at 90 MHz on the workload | recorded | 207.2 mW (estimate, see below) | run 18 (`4b58a35`), `runs/signoff.csv` |
+| Scan shift on the final netlist, four-state reset | pass | 8 chains, 10,508 flops, no bit wrong; 35 output bits known | run 18 (`4b58a35`), `make check-scan`, `make check-xreset` |
+| Sign-off, both modes, all corners | SIGNOFF PASS | **SIGNOFF FAIL**, misses in `signoff/pending` | run 18 (`4b58a35`) |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so those paths are estimates. The power and the IR drop are
@@ -68,10 +68,10 @@ output lane about 3 ns worse than it is.
 
 | Criterion | State | Shown by |
 |---|---|---|
-| 1. Sign-off passes in both modes at both corners | not met: setup at ss, slew, capacitance, clock slew at tt, antennas | run 18's sign-off, `signoff/pending` |
-| 2. Model and RTL reach 20 dB of IM2 suppression within 24 blocks | met, 31.4 dB at block 24 | `tests/test_model.py`; run 18's sign-off (`bench`) |
-| 3. Lane capture skew, forwarded-clock insertion and output data-to-clock skew meet their targets at both corners on the routed database | met | run 18, `make measure` |
-| 4. Routed database, GDS, constraints and lane timing sheet handed over, with 1 to 3 holding on one clean build | views built and read back from run 18 (`make handoff`, `make check-handoff`), `doc/lane_timing.rst` from run 18; criterion 1 does not hold | run 18 |
+| 1. Sign-off passes in both modes at both corners | not met: setup at ss, slew, capacitance, clock slew at tt, antennas | sign-off of run 18 (`4b58a35`), `signoff/pending` |
+| 2. Model and RTL reach 20 dB of IM2 suppression within 24 blocks | met, 31.4 dB at block 24 | `tests/test_model.py` (commit `3cfd5e6`); sign-off of run 18 (`4b58a35`, `bench`) |
+| 3. Lane capture skew, forwarded-clock insertion and output data-to-clock skew meet their targets at both corners on the routed database | met | run 18 (`4b58a35`), `make measure` |
+| 4. Routed database, GDS, constraints and lane timing sheet handed over, with 1 to 3 holding on one clean build | views built and read back from run 18 (`make handoff`, `make check-handoff`), `doc/lane_timing.rst` from run 18; criterion 1 does not hold | run 18 (`4b58a35`) |
 
 ## Release 1.0
 
@@ -80,13 +80,16 @@ RTL, constraints, flow scripts and settings are those of commit `4b58a35`
 (the commits between change only documents, run records and
 `signoff/pending`), and run 18 built it. Commit `0d93a13`, after the
 release, adds a second slew and capacitance pass to the ECO round (run
-21), which no `make signoff` has yet run. From run 18's build, `make handoff` wrote every view
+21), which no `make signoff` has yet run.
+
+From run 18's build, `make handoff` wrote every view
 and `make check-handoff` read each back without a failure: the database
 and DEF, the LEF abstract with its pins, supplies and obstructions, a
 Liberty model for each corner, the netlists, sign-off's SPEF for each
 corner, the `func` and `shift` SDC, and the GDS with its top cell and the
-seven SRAMs. The hand-off manifest names commit `82dbf85`, the checkout
-it was built in, whose flow is the same.
+seven SRAMs. The views were built again at commit `c7e00e2`, whose
+hand-off scripts differ only in wording, and read back again without a
+failure; the manifest names that commit.
 
 `signoff run signoff/im2c.toml --release` on run 18's build gave
 **SIGNOFF FAIL**: 25 checks passed, and `antenna`, `slack`, `clocks` and
@@ -177,7 +180,8 @@ Open (each sign-off miss has its row in `signoff/pending`):
   and 4 pins on run 18's database (run 21), with setup 0.01 ns worse;
 * clock slew at tt, 179 ps on 60 pins of a receive lane FIFO leaf;
 * antennas, 1,569 nets over the rule. An antenna round on the ECO's
-  routes (`ECO_ANTENNA=1`) was tried on run 18's database (run 20) and is
+  routes (`ECO_ANTENNA=1`) was tried on run 18's database (run 20, flow of
+  `4b58a35`: 953 nets, setup -0.42 ns, 527 slew pins) and is
   not part of `make signoff`;
 * core_clk insertion at ss, 4.54 ns against 4.0 ns after three attempts
   (runs 11, 14 and 19); skew meets its target at both corners;
