@@ -109,8 +109,10 @@ proc inst_y {inst} {
   return [lindex [$inst getLocation] 1]
 }
 
-# Serpentine order: columns of about the given width, down the first, up the next, an even number of
-# them so that the chain starts and ends at the north edge.
+# Serpentine order: columns of about the given width in um, down the first, up the next, an even
+# number of them so that the chain starts and ends at the north edge. Locations are in database units:
+# compared with the width in um, every column held one flop, so the order went by x
+# alone: in run 18, 3,520 chain hops were longer than 400 um.
 proc serpentine {flops column_width} {
   if {![llength $flops]} {
     return {}
@@ -118,7 +120,8 @@ proc serpentine {flops column_width} {
   set by_x [lsort -integer -command {apply {{a b} {expr {[inst_x $a] - [inst_x $b]}}}} $flops]
   set x0 [inst_x [lindex $by_x 0]]
   set x1 [inst_x [lindex $by_x end]]
-  set columns [expr {max(2, 2 * round(($x1 - $x0) / double($column_width) / 2.0))}]
+  set width [expr {$column_width * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set columns [expr {max(2, 2 * round(($x1 - $x0) / double($width) / 2.0))}]
   set per_column [expr {int(ceil([llength $by_x] / double($columns)))}]
   set ordered {}
   for {set column 0} {$column < $columns} {incr column} {
