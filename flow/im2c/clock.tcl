@@ -184,6 +184,50 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 -apply_ndr none
 report_cts -out_file $report_dir/4_cts_tree.rpt
 
+# The tree builder does not hold its clusters to the diameter given: the receive FIFO's leaf
+# clknet_leaf_5_rx_fclk drove 30 flops over 418 um and gave 179 ps of clock slew at tt (run 18),
+# against 150 ps. A lane leaf whose flops span more than a core leaf may is split by location, and
+# each part gets a copy of the leaf buffer at its center, on the same input net, so that the number
+# of buffers on every path stays the same.
+proc split_wide_leaves {clock_port span} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_*_$clock_port [$net getName]]} {
+      continue
+    }
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend sinks [pin_item $iterm]
+      }
+    }
+    set xs [lmap item $sinks {lindex $item 1}]
+    set ys [lmap item $sinks {lindex $item 2}]
+    if {$driver eq "NULL" || [llength $sinks] < 2 || [spread_of $xs] + [spread_of $ys] <= $span} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    set master [$driver getMaster]
+    set groups [split_by_location $sinks [llength $sinks] $span]
+    set inputs [drive_groups $groups $master [$net getName]_part]
+    foreach input $inputs {
+      reconnect [lindex $input 0] $parent
+    }
+    puts [format "clock: %s split into %d leaves" [$net getName] [llength $groups]]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr split
+  }
+  return $split
+}
+foreach clock_port {tx_fclk rx_fclk} {
+  split_wide_leaves $clock_port $leaf_span
+}
+
 # CORE CLOCK TREE
 
 # The tree builder made binary H-trees of clkbuf_16 at about 0.44 ns a level at ss, treated the
