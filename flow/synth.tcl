@@ -74,10 +74,36 @@ foreach pattern [concat $dont_use $dont_use_logic] {
 # together took 2 to 4 ns of the 11.1 ns at ss after placement. With the default script and the period
 # as target, ABC's worst path was 11.1 ns. With this script it is 7.9 ns at a 7 ns target, for the
 # same area, and 6.9 ns at 5 ns, for 7% more; at 7 ns, placed paths still had ripple carries (run 08).
-set abc_script [join [list strash {&get -n} {&fraig -x} &put scorr dc2 strash {dch -f} \
-  "map -D $abc_delay_target" topo {buffer -c} "upsize -D $abc_delay_target" "dnsize -D $abc_delay_target" \
-  {stime -p}] {;}]
-abc -script +[string map {{ } ,} $abc_script] -liberty $slow_lib -constr $abc_constraints -D $abc_delay_target {*}$logic_dont_use
+proc map_logic {target selection} {
+  set script [join [list strash {&get -n} {&fraig -x} &put scorr dc2 strash {dch -f} \
+    "map -D $target" topo {buffer -c} "upsize -D $target" "dnsize -D $target" {stime -p}] {;}]
+  abc -script +[string map {{ } ,} $script] -liberty $::slow_lib -constr $::abc_constraints -D $target \
+    {*}$::logic_dont_use {*}$selection
+}
+
+# ABC holds every output of one run to one required time: the target, or its worst path where the
+# target cannot be met. Mapped in one run, every cone was relaxed to the multipliers' 6.9 ns, and the
+# product sums of the complex multipliers came out as 21 to 25 cells in series (6.3 and 6.7 ns without
+# wires); after routing, these sums were the last setup misses of run 18. The logic is therefore mapped
+# in three runs: the sums behind the multipliers' first register stage (the partial products of each
+# im2c_cmul, im2c_bin_scale and the envelope's squares, and each im2c_cmul's full products), then the
+# multipliers in front of that stage, then the rest. Without wires at ss, the sums fell to 5.1 ns and
+# the rest to 5.5 ns, for 0.9% more cell area (run 24).
+select -set partial_flops t:sky130_fd_sc_hd__dfxtp_* c:*_low?* c:*_high?* %u %i
+select -set cmul_flops t:sky130_fd_sc_hd__dfxtp_* c:*.u_cmul.* c:*.u_source_product.* c:*.u_power_square.* %u %u %i
+select -set full_flops @cmul_flops c:*.re_re?* c:*.im_im?* c:*.re_im?* c:*.im_re?* %u %u %u %i @partial_flops %d
+select -set sums @partial_flops @full_flops %u %x:+\[Q\] %coe* t:\$_*_ %i
+select -set multipliers @partial_flops %x:+\[D\] %cie* t:\$_*_ %i @sums %d
+tee -o $report_dir/synth_groups.rpt select -count @partial_flops
+tee -a $report_dir/synth_groups.rpt select -count @full_flops
+tee -a $report_dir/synth_groups.rpt select -count @sums
+tee -a $report_dir/synth_groups.rpt select -count @multipliers
+# A pattern that matches nothing after a change of the RTL's names stops synthesis here.
+select -assert-min 1000 @sums
+select -assert-min 1000 @multipliers
+map_logic $abc_sum_target @sums
+map_logic $abc_delay_target @multipliers
+map_logic $abc_delay_target {}
 splitnets
 opt_clean -purge
 

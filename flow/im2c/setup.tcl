@@ -34,7 +34,8 @@ set dont_use {
 set dont_use_logic {sky130_fd_sc_hd__clk* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set dont_use_flops {sky130_fd_sc_hd__edf*}
 
-# Delay target of technology mapping, in ps (see flow/synth.tcl).
+# Delay targets of technology mapping, in ps (see flow/synth.tcl): the multipliers' sums, and the rest.
+set abc_sum_target 3000
 set abc_delay_target 5000
 
 # MACROS
