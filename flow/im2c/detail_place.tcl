@@ -91,7 +91,13 @@ set output_lane_nets [output_lane_nets $output_clock_port]
 foreach net $output_lane_nets {
   $net setDoNotTouch 1
 }
+# The flow constraints hold test_mode at 0, and repair passes over a constant net: its port buffer
+# drove the eight scan output gates along the north edge and the reset bypasses, 2.57 ns of slew at
+# ss in sign-off, which holds the port constant too but still checks the slew (run 21). The net is
+# repaired as a signal, and held constant again for timing repair.
+unset_case_analysis [get_ports $test_mode_port]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports $test_mode_port]
 repair_tie_fanout -separation 5 [lindex $tie_cell 0]/[lindex $tie_cell 2]
 repair_tie_fanout -separation 5 [lindex $tie_cell 0]/[lindex $tie_cell 1]
 
