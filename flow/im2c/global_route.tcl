@@ -27,23 +27,25 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_g
 
 # The routes' parasitics are heavier than placement's: in run 14 the engine's carry chains of
 # o21ai_0 cells missed by 1.64 ns at global route against 0.09 ns after the tree. Repair runs on
-# them, with the output lane held as in the tree stage, and the changed nets are routed again.
+# them, with the output lane held as in the tree stage, and every net is routed again afterwards.
+# Repair keeps the routes of the nets that it changes up to date by an incremental route of its own.
+# Inside a second one, which this stage opened with global_route -start_incremental up to run 22, the
+# router stopped during setup repair on an edge usage of 65535 (GRT-0228), a count run below zero.
 estimate_parasitics -global_routing
 set output_lane_nets [output_lane_nets $output_clock_port]
 foreach net $output_lane_nets {
   $net setDoNotTouch 1
 }
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -repair_tns 20 -max_passes 200
 repair_timing -hold -hold_margin 0.05
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-# The incremental route of the repaired nets stopped on congestion (GRT-0116) in run 18, where the
-# first route had none, and it runs no congestion iterations of its own. Every net is routed again
-# from scratch instead, which stops the stage if overflow remains.
-global_route -end_incremental -allow_congestion
+# Legalization moved cells without their routes. An incremental route of the changed nets stopped on
+# congestion (GRT-0116) in run 18, where the first route had none, and it runs no congestion
+# iterations of its own. Every net is routed again from scratch instead, which stops the stage if
+# overflow remains.
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt -verbose \
   -resistance_aware
 foreach net $output_lane_nets {
