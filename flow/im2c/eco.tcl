@@ -96,14 +96,9 @@ repair_timing -hold -hold_margin 0.01
 
 # The nets that repair made have no extracted parasitics, so it sized their buffers on wire load
 # models (EST-0027): in run 18 it left clkbuf_1 cells on 700 to 900 um nets, 4.3 ns of slew at ss.
-# A second pass estimates every net from the global routes, once the incremental route has routed
-# the new nets. It runs outside that incremental route, since repair on global-route parasitics keeps
-# one of its own, and inside both the router stopped in the global-route stage (GRT-0228, run 22).
-# Congestion is judged by the incremental route after legalization.
-global_route -end_incremental -allow_congestion
+# A second pass estimates every net from the global routes, which now include the new nets.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
 foreach net $output_lane_nets {
   $net setDoNotTouch 0
 }
