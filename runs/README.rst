@@ -210,3 +210,39 @@ says otherwise. Cells are placed standard cells without taps.
      - 
      - 0 router violations; 1,592 antenna nets; slew 233 and capacitance 4 pins at ss
      - 166 more buffers
+   * - `22 <22_scan_order.rst>`_
+     - ``4d4bbd1``, ``6d01081``, ``258b807`` (trial on run 18's global placement)
+     - global route
+     - -0.96 at global route, both corners loaded
+     - 
+     - 
+     - 0
+     - 136 antenna nets after 694 diodes
+     - 82,573 after detailed placement; 3,520 chain hops over 400 um fell to 41
+   * - `23 <23_scan_order_full.rst>`_
+     - ``848ea8a``, taken up again at ``5b3343c`` from the ECO round
+     - GDS and full sign-off (stopped once in the ECO round on GRT-0232)
+     - -0.195 routed (sign-off, 12 endpoints)
+     - -0.81 (sign-off)
+     - +0.028 (sign-off)
+     - 0
+     - 0 router violations; 308 antenna nets; DRC and LVS pass
+     - 44.4%; core_clk insertion 3.994 ns at ss
+   * - `24 <24_mapping_groups.rst>`_
+     - ``fce02a5``
+     - synthesis alone (OpenSTA without wires)
+     - product sums 5.0 ns, against 6.3 to 6.7 ns
+     - 
+     - 
+     - 
+     - 
+     - 72,695 synthesized, 0.9% more cell area
+   * - `26 <26_eco_antenna_after_scan_order.rst>`_
+     - ``5b3343c`` with ``ECO_ANTENNA=1`` (trial on run 23's fill database)
+     - final database; sign-off's antenna, slack, electrical and clocks checks
+     - -0.191 routed (sign-off, 12 endpoints)
+     - -0.83 (sign-off)
+     - +0.026 (sign-off)
+     - 
+     - 0 router violations; 145 antenna nets
+     - 254 more diodes
