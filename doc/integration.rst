@@ -7,10 +7,12 @@ macros, one supply pair (``VDD``, ``VSS``) and three clock domains. It takes
 two center-aligned DDR input lanes from the front ends and drives one
 edge-aligned SDR output lane to the baseband. These notes give what chip
 integration needs to place, feed, clock and test it. The figures are from
-run 18, the routed database of release 1.0 (final database of commit
-``4b58a35``), unless a line says otherwise.
+run 25, the routed database of release 1.1 (final database of commit
+``5b3343c``), where a line names that run, and from run 18 (release 1.0,
+commit ``4b58a35``) where a line names run 18 or run 15; those were not
+measured again.
 
-The block is **not signed off**. Run 18's sign-off gave SIGNOFF FAIL, and
+The block is **not signed off**. Run 25's sign-off gave SIGNOFF FAIL, and
 every open item below has an effect at chip level.
 
 The flow's ``make final`` writes the database, GDS, DEF, netlist and one
@@ -138,11 +140,12 @@ Clocks
      - generated at the output pin
 
 ``core_clk`` enters on the north edge and reaches 10,034 flops and SRAM
-clock pins. On run 18 (``make measure`` on sign-off's extraction) its
-insertion is at most 4.54 ns at ss and 1.58 ns at ff, with 0.58 and 0.17 ns
-of skew. Flops see it 3.96 to 4.54 ns after the pin at ss (1.42 to 1.58 ns
-at ff) and the SRAM clock pins 4.04 to 4.37 ns (1.43 to 1.54 ns). The
-chip's tree must balance against these figures.
+clock pins. On run 25 (``make measure`` on sign-off's extraction) its
+insertion is at most 3.994 ns at ss and 1.478 ns at ff, with 0.568 and
+0.194 ns of skew. Flops see it 3.43 to 3.99 ns after the pin at ss (1.28 to
+1.48 ns at ff), the clock gates 2.70 to 3.22 ns and the SRAM clock pins 3.59
+to 3.83 ns (1.35 to 1.43 ns at ff). The chip's tree must balance against
+these figures.
 
 Each input lane's capture flops hang on one buffer fed straight from the
 lane's clock pin, about 0.4 ns after it at ss. The rest of each lane domain
@@ -153,8 +156,8 @@ every register is within 1.2 ns of the scan clock's mean.
 lane's launch flops, through a ``clkdlybuf4s50_1`` delay cell and a
 ``clkbuf_4`` driver (``im2c_clock_forward``). The delay stands in for the
 launch flops' clock-to-output and output buffer, aiming at data 0.2 ns
-ahead of the clock at the pins. It arrives at its pin 4.94 to 5.46 ns
-after the ``core_clk`` edge at ss and 1.77 to 1.96 ns at ff. The lanes' windows, skews and insertions as
+ahead of the clock at the pins. On run 25 it arrives at its pin 4.38 to
+4.84 ns after the ``core_clk`` edge at ss and 1.66 to 1.84 ns at ff. The lanes' windows, skews and insertions as
 built are in *im2c lane timing as built*, generated from the same database.
 
 In scan shift the tester drives ``core_clk``, ``tx_fclk`` and ``rx_fclk``
@@ -188,7 +191,7 @@ Reset and test
      - time them against the scan clock (-max 10 and -min 0 ns)
 
 The eight chains were stitched after placement (``reports/scan_chains.rpt``
-of run 18), and ``make check-scan`` shifted a pattern through each of them
+of run 25), and ``make check-scan`` shifted a pattern through each of them
 on the final netlist. Every chain holds one clock domain. The twelve
 falling-edge capture flops of each input lane stand at the head of its
 chain, ahead of the rising-edge flops.
@@ -294,44 +297,37 @@ macros as black boxes.
 Open items
 ==========
 
-Every miss of run 18 stands in ``signoff/pending``. Each has an effect on
+Every miss of run 25 stands in ``signoff/pending``. Each has an effect on
 the chip until it is closed:
 
 .. list-table::
    :header-rows: 1
 
-   * - Item (run 18)
+   * - Item (run 25)
      - Effect on the chip
-   * - Setup at ss, -0.32 ns on 74 of 21,767 endpoints (the twiddle
-       multipliers' product adders of engine stages 2 and 4)
+   * - Setup at ss, -0.195 ns on 12 of 21,755 endpoints (the first stage
+       of the engine's stage 6 twiddle multiplier and of the bin
+       processor's source product)
      - The block does not run at 90 MHz at ss: its worst core path needs
-       11.43 ns. At tt setup passes (+2.74 ns on core_clk). Every lane
-       meets setup and hold at ss and ff.
-   * - Slew, 426 pins over 1 ns at ss (worst 4.32 ns at an SRAM address
-       pin), and capacitance, 36 pins over at ss (worst 531 fF against
-       342 fF)
-     - Delays on those nets are extrapolated beyond the Liberty tables,
-       so their timing is less certain, and their slow edges cost power.
-   * - Clock slew at tt, 179 ps against 150 ps on 60 flops of the receive
-       lane's FIFO
-     - Small. The FIFO side is timed with that slew, and the capture flops
-       meet the limit.
-   * - Antennas, 1,569 nets over the rule
+       11.31 ns. Every lane meets setup and hold at ss and ff.
+   * - Slew, 19 pins over 1 ns at ss (worst 2.24 ns at the receive lane's
+       first scan flop, behind the ``scan_in[7]`` port buffer), and
+       capacitance, 2 pins over at ss (an SRAM's read data pins, 32 fF
+       against 28 fF)
+     - Delays on those nets are extrapolated beyond the Liberty tables, so
+       their timing is less certain. The scan input net is timed only in
+       shift.
+   * - Antennas, 308 nets over the rule
      - The GDS cannot be taped out. The chip's own antenna check will flag
        these nets inside the block.
-   * - ``core_clk`` insertion, 4.54 ns at ss against 4.0 ns
-     - The chip's tree must balance a deeper block than planned.
 
 The README and the design review name these further weaknesses:
 
-* The block has 96,168 instances in the final netlist (6,448 of them antenna
-  diodes) against the plan's 38,000. This changes nothing at the pins but
-  costs power and area, and the outline is already fixed.
-* The ``core_clk`` insertion to the SRAM clock pins is 4.04 to 4.37 ns at
-  ss, above 4.0 ns (design review R13), and rests partly on the SRAMs'
-  typical view.
-* Run 18 was stopped once in global route and taken up again on the
-  commit that fixed it, with every earlier stage's inputs unchanged.
+* The block has 72,695 synthesized cells against the plan's 38,000. This
+  changes nothing at the pins but costs power and area, and the outline is
+  already fixed.
+* The ``core_clk`` insertion meets 4.0 ns at ss with 6 ps to spare, and the
+  SRAM clock pins' share of it rests on the SRAMs' typical view.
 * The flow's own reports, with both corners in one session, show the
   output lane about 3 ns worse than sign-off. Only sign-off's figures and
   the lane timing sheet hold.

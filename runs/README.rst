@@ -3,7 +3,7 @@ Runs
 ====
 
 One row per run that decided something, newest last. ``signoff.csv``
-holds the main figures of the last full sign-off run (run 18), written by
+holds the main figures of the last full sign-off run (run 25), written by
 ``signoff run signoff/im2c.toml --record``. Timing is at
 ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) in ``func``, from the flow's
 own reports with placement parasitics and ideal clocks unless the stage
@@ -246,3 +246,12 @@ says otherwise. Cells are placed standard cells without taps.
      - 
      - 0 router violations; 145 antenna nets
      - 254 more diodes
+   * - `25 <25_clean_run.rst>`_
+     - ``5b3343c``
+     - GDS and full sign-off, one commit, no stop
+     - -0.195 routed (sign-off, 12 endpoints)
+     - -0.81 (sign-off)
+     - +0.028 (sign-off)
+     - 0
+     - 0 router violations; 308 antenna nets; DRC and LVS pass
+     - 83,284 after detailed placement; 44.4%; core_clk insertion 3.994 ns at ss
