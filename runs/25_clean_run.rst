@@ -93,7 +93,8 @@ chains, 10,508 flops, no bit wrong; ``make check-xreset``: 35 output bits
 known in 413 samples. ``make lane-timing`` wrote ``doc/lane_timing.rst``
 from this build with every lane met at both corners (157 paths a corner).
 ``make handoff`` and ``make check-handoff`` passed on this build (34
-checks).
+checks); the manifest names commit ``82bffc0``, written from a clean
+checkout of it.
 
 What is left
 ------------

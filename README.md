@@ -79,7 +79,7 @@ output lane about 3 ns worse than it is.
 
 ## Release 1.1
 
-Release 1.1 is the first commit to carry this section. Its
+Release 1.1 is commit `82bffc0`, the first to carry this section. Its
 RTL, constraints, flow scripts and settings are those of commit `5b3343c`
 (the commits between change only `signoff/pending`, documents and run
 records), and run 25 built it from a clean checkout without a stop.
