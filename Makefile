@@ -4,7 +4,7 @@ THREADS ?= 4
 
 BUILD ?= build/$(DESIGN)
 PLACE_TIMING_DRIVEN ?= 1
-ECO_ANTENNA ?= 0
+ECO_ANTENNA ?= 1
 # Extra flags of the sign-off run in 'make signoff', such as --record.
 SIGNOFF_ARGS ?=
 LOGS := $(BUILD)/logs
@@ -137,8 +137,9 @@ else
 	$(call run_stage,5_4_eco_route,scripts/eco_route.sh 5_4_eco_placed 5_4_eco $(OPENROAD))
 endif
 
-# ECO=0 takes the final database from fill, without the ECO round. ECO_ANTENNA=1 adds an antenna
-# round on the ECO's routes; it is not yet part of a routed make signoff.
+# ECO=0 takes the final database from fill, without the ECO round. The antenna round on the ECO's
+# routes is on by default: on run 23's database it took the antenna nets from 308 to 145 at no cost
+# in setup, slew or capacitance (run 26). ECO_ANTENNA=0 leaves it out.
 ECO ?= 1
 FINAL_FROM := $(if $(filter 1,$(ECO)),5_4_eco,5_3_fill)
 STAGE_SETTINGS_6_final = FINAL_FROM=$(FINAL_FROM)

@@ -8,23 +8,9 @@ open_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_4_ec
 
 # NET NAMES
 
-# The clock tree names each buffer's output net after the buffer, and a Verilog netlist cannot hold
-# a cell and a net of one name (Yosys stopped on core_clk_branch_l1_0 in the sign-off netlist of run
-# 14's global-route database). Every net that shares an instance's name takes the suffix _net.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new ${name}_net
-    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
-      append new _
-    }
-    $net rename $new
-    incr renamed
-  }
-}
-puts "final: $renamed nets renamed apart from instances"
+# The global-route stage renames nets apart from instances (flow/lib/flow.tcl); cells added since then
+# are checked again here, for the netlist.
+puts "final: [rename_nets_apart_from_instances] nets renamed apart from instances"
 
 # DATABASE, DEF AND NETLIST
 

@@ -5,6 +5,11 @@ set_thread_count $threads
 set ::clock_tree_built 1
 open_stage 4_cts
 
+# NET NAMES
+
+# Before the first extraction, which is the detailed-route stage's (flow/lib/flow.tcl).
+puts "global route: [rename_nets_apart_from_instances] nets renamed apart from instances"
+
 # ROUTING RESOURCES
 
 foreach {layer adjustment} $gr_adjustments {

@@ -134,6 +134,32 @@ proc save_stage {stage} {
   write_db $::build_dir/$stage.odb
 }
 
+# NET NAMES
+
+# The clock and reset trees name each buffer's output net after the buffer. A SPEF then maps one name
+# to both, and OpenSTA reads a node "name:n" of such a net as a pin of the cell: in run 25 the
+# detailed-route extraction, which the ECO round times on, left 770 drivers partly unannotated, the
+# clock trees among them (core_clk reached the flops at 2.8 ns in the ECO's view and at 4.0 ns in
+# sign-off's), and the round met setup in its own view where sign-off found -0.195 ns. A Verilog
+# netlist cannot hold a cell and a net of one name either. Every net that shares an instance's name
+# takes the suffix _net.
+proc rename_nets_apart_from_instances {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      set new ${name}_net
+      while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+        append new _
+      }
+      $net rename $new
+      incr renamed
+    }
+  }
+  return $renamed
+}
+
 # PARASITICS
 
 # One SPEF for each corner from the kit's extraction rules (max with the slow corner, min with the
