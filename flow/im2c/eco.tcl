@@ -89,9 +89,10 @@ repair_design -slew_margin 10 -cap_margin 10
 # enable free, the worst endpoints were scan-enable pins (-0.36 ns on u_reset_rx's synchronizer in
 # the trial after run 15) that sign-off does not time in either mode.
 # The round's view holds the detailed routes as they stand; the nets of the cells it resizes are
-# routed again after it, so it repairs to a small margin.
+# routed again after it, and the antenna round adds diodes, so it repairs to a margin: at 0.05 ns
+# it ended at +0.050 ns in its own view and sign-off read +0.008 ns on the result (trial 12).
 set_case_analysis 0 [get_ports $scan_enable_port]
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffering -skip_gate_cloning -repair_tns 100 \
+repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_buffering -skip_gate_cloning -repair_tns 100 \
   -max_passes 200
 unset_case_analysis [get_ports $scan_enable_port]
 # Hold repair keeps a small margin: at 0.05 ns it tried to buffer a held net (RSZ-3009).

@@ -9,7 +9,10 @@ open_stage 5_4_eco_routed
 set block [ord::get_db_block]
 
 # Diodes go beside the pins of the detailed routes' antenna report, only the new cells move, and
-# the nets that got diodes are routed again from new global routes.
+# the nets that got diodes are routed again from new global routes. On the finished tree, clock pins
+# get diodes too, and a pin takes up to twenty: of the 348 pins over the rule on run 23's ECO routes,
+# 73 were clock pins and 49 needed eleven to twenty diodes (run 26); twenty diodes add about 20 fF,
+# against 60 to 400 fF on a leaf net of the trees.
 set antenna_nets_before [check_antennas -report_file $report_dir/5_4_eco_antennas_routed.rpt]
 set locked {}
 foreach inst [$block getInsts] {
@@ -20,7 +23,7 @@ foreach inst [$block getInsts] {
 }
 grt::have_routes
 global_route -start_incremental
-set repair [insert_antenna_diodes $report_dir/5_4_eco_antennas_routed.rpt antenna_eco_]
+set repair [insert_antenna_diodes $report_dir/5_4_eco_antennas_routed.rpt antenna_eco_ 20 1]
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -200,13 +200,13 @@ proc cells_near {inst distance} {
 # Diodes beside each pin of an antenna report, as many as its worst layer needs. The side-area limit
 # on met1 to met4 follows the diffusion on the wire's piece: 400 with none, 2,609 from 0.0225 um2
 # and 400 more a square micron (ANTENNADIFFSIDEAREARATIO), so one diode_2 allows 2,774 and each
-# further one 174. Pins that need more than ten are left: their wires need a buffer. repair_antennas
-# gives such pins eleven each to no effect, and in one round without jumpers put 14,753 diodes on
-# 3,888 pins. Clock pins are left too, since the trees were balanced with their loads. The diodes
-# are placed beside their pins and want a detailed_placement.
-proc insert_antenna_diodes {report_file prefix} {
+# further one 174. Pins that need more than the limit (ten by default) are left: their wires need a
+# buffer. repair_antennas gives such pins eleven each to no effect, and in one round without jumpers
+# put 14,753 diodes on 3,888 pins. Clock pins are left unless asked for, since the trees are balanced
+# with their loads; a diode_2 adds about 1 fF at ss. The diodes are placed beside their pins and want
+# a detailed_placement.
+proc insert_antenna_diodes {report_file prefix {diode_limit 10} {clock_diodes 0}} {
   set diode_area 0.4347
-  set diode_limit 10
   set needed [dict create]
   set report [open $report_file]
   while {[gets $report line] >= 0} {
@@ -240,7 +240,7 @@ proc insert_antenna_diodes {report_file prefix} {
     }
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
-    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+    if {!$clock_diodes && [[$iterm getNet] getSigType] eq "CLOCK"} {
       incr clock_pins
       continue
     }
