@@ -153,7 +153,7 @@ off.
 | `make measure`, `make signoff` | the project's clock and skew measurements; every stage to GDS, the full sign-off run and then the measurements (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make images` | layout pictures of the floorplan, the placement and the final database (cells coloured by unit), and the congestion map of a rerun of the first global route |
 | `make handoff`, `make check-handoff` | the hand-off views for chip integration from the final database and sign-off's extraction, and their read-back |
-| `make eco ECO_ANTENNA=1` | the ECO round with an antenna round on its own routes (runs 20 and 26); off in `make signoff` |
+| `make eco ECO_ANTENNA=0` | the ECO round without the antenna round on its own routes, which is on by default since run 27 |
 
 `build/` is the flow's output folder. Set `THREADS` to pin the thread
 count of OpenROAD (default 4).
