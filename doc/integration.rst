@@ -7,12 +7,12 @@ macros, one supply pair (``VDD``, ``VSS``) and three clock domains. It takes
 two center-aligned DDR input lanes from the front ends and drives one
 edge-aligned SDR output lane to the baseband. These notes give what chip
 integration needs to place, feed, clock and test it. The figures are from
-run 25, the routed database of release 1.1 (final database of commit
-``5b3343c``), where a line names that run, and from run 18 (release 1.0,
+run 30, the routed database of release 1.2 (final database of commit
+``7690b12``), where a line names that run, and from run 18 (release 1.0,
 commit ``4b58a35``) where a line names run 18 or run 15; those were not
 measured again.
 
-The block is **not signed off**. Run 25's sign-off gave SIGNOFF FAIL, and
+The block is **not signed off**. Run 30's sign-off did not pass, and
 every open item below has an effect at chip level.
 
 The flow's ``make final`` writes the database, GDS, DEF, netlist and one
@@ -65,9 +65,9 @@ east edge, because the IR-drop analysis takes exactly those 142 points
 met1 to met4 for its own signals over its whole area outside the keep-out,
 and met5 for its supply, so the chip must route nothing over it.
 
-Run 18's sign-off (``ir``) found a worst static drop of 0.57% (10.3 mV) on
-``VDD`` and 0.60% (10.8 mV) on ``VSS``, against the specification's 3% per
-rail:
+Run 30's sign-off (``ir``) found a worst static drop of 0.46% (8.3 mV) on
+``VDD`` and 0.47% (8.5 mV) on ``VSS``, against the specification's 3% per
+rail (run 18: 0.57% and 0.60%):
 
 .. list-table::
    :header-rows: 1
@@ -76,15 +76,16 @@ rail:
      - Worst drop
      - Where
    * - ``VDD``
-     - 0.57%, 10.3 mV
-     - a stage-2 gate clone's leaf buffer (1,698.3, 1,199.5 um)
+     - 0.46%, 8.3 mV
+     - a fill cell's supply pin (1,377.9, 1,368.2 um)
    * - ``VSS``
-     - 0.60%, 10.8 mV
-     - ``core_clk_branch_l2_5`` (1,349.2, 1,403.5 um)
+     - 0.47%, 8.5 mV
+     - a stage-2 gate clone's leaf buffer (1,400.7, 1,441.6 um)
 
-The analysis spreads 207.2 mW (tt, the bench's sustained workload) over the
-cells. Each SRAM takes its Liberty power from that activity (3.5 to 5.0 mW)
-plus the 4 mW per macro that the specification assumes, 7.5 to 9.0 mW a
+In run 18 the analysis spread 207.2 mW (tt, the bench's sustained
+workload) over the cells; run 30's power check gives 171.0 mW on the same
+workload. Each SRAM takes its Liberty power from that activity (3.5 to
+5.0 mW in run 18) plus the 4 mW per macro that the specification assumes, 7.5 to 9.0 mW a
 macro and 55.4 mW for the seven. The SRAM power is thus an assumption, and
 both the power and the IR figure are estimates. The drop of the chip's own
 grid up to the strap ends adds to the block's, so the chip must hold its
@@ -140,11 +141,11 @@ Clocks
      - generated at the output pin
 
 ``core_clk`` enters on the north edge and reaches 10,034 flops and SRAM
-clock pins. On run 25 (``make measure`` on sign-off's extraction) its
-insertion is at most 3.994 ns at ss and 1.478 ns at ff, with 0.568 and
-0.194 ns of skew. Flops see it 3.43 to 3.99 ns after the pin at ss (1.28 to
-1.48 ns at ff), the clock gates 2.70 to 3.22 ns and the SRAM clock pins 3.59
-to 3.83 ns (1.35 to 1.43 ns at ff). The chip's tree must balance against
+clock pins. On run 30 (``make measure`` on sign-off's extraction) its
+insertion is at most 3.943 ns at ss and 1.450 ns at ff, with 0.684 and
+0.212 ns of skew. Flops see it 3.26 to 3.94 ns after the pin at ss (1.24 to
+1.45 ns at ff), the clock gates 2.76 to 3.25 ns and the SRAM clock pins 3.46
+to 3.72 ns (1.31 to 1.39 ns at ff). The chip's tree must balance against
 these figures.
 
 Each input lane's capture flops hang on one buffer fed straight from the
@@ -156,8 +157,8 @@ every register is within 1.2 ns of the scan clock's mean.
 lane's launch flops, through a ``clkdlybuf4s50_1`` delay cell and a
 ``clkbuf_4`` driver (``im2c_clock_forward``). The delay stands in for the
 launch flops' clock-to-output and output buffer, aiming at data 0.2 ns
-ahead of the clock at the pins. On run 25 it arrives at its pin 4.38 to
-4.84 ns after the ``core_clk`` edge at ss and 1.66 to 1.84 ns at ff. The lanes' windows, skews and insertions as
+ahead of the clock at the pins. On run 30 it arrives at its pin 4.06 to
+4.48 ns after the ``core_clk`` edge at ss and 1.55 to 1.71 ns at ff. The lanes' windows, skews and insertions as
 built are in *im2c lane timing as built*, generated from the same database.
 
 In scan shift the tester drives ``core_clk``, ``tx_fclk`` and ``rx_fclk``
@@ -191,7 +192,7 @@ Reset and test
      - time them against the scan clock (-max 10 and -min 0 ns)
 
 The eight chains were stitched after placement (``reports/scan_chains.rpt``
-of run 25), and ``make check-scan`` shifted a pattern through each of them
+of run 30), and ``make check-scan`` shifted a pattern through each of them
 on the final netlist. Every chain holds one clock domain. The twelve
 falling-edge capture flops of each input lane stand at the head of its
 chain, ahead of the rising-edge flops.
@@ -297,27 +298,27 @@ macros as black boxes.
 Open items
 ==========
 
-Every miss of run 25 stands in ``signoff/pending``. Each has an effect on
+Every miss of run 30 stands in ``signoff/pending``. Each has an effect on
 the chip until it is closed:
 
 .. list-table::
    :header-rows: 1
 
-   * - Item (run 25)
+   * - Item (run 30)
      - Effect on the chip
-   * - Setup at ss, -0.195 ns on 12 of 21,755 endpoints (the first stage
-       of the engine's stage 6 twiddle multiplier and of the bin
-       processor's source product)
-     - The block does not run at 90 MHz at ss: its worst core path needs
-       11.31 ns. Every lane meets setup and hold at ss and ff.
-   * - Slew, 19 pins over 1 ns at ss (worst 2.24 ns at the receive lane's
-       first scan flop, behind the ``scan_in[7]`` port buffer), and
-       capacitance, 2 pins over at ss (an SRAM's read data pins, 32 fF
-       against 28 fF)
+   * - Setup at ss, -0.128 ns on 2 of 21,761 endpoints (the half-cycle
+       read of ``u_tx_spectra`` into ``spectra_read_data``; an SRAM path,
+       so an estimate)
+     - The block does not run at 90 MHz at ss on that path: it needs
+       0.128 ns more than the half cycle gives. Every lane meets setup
+       and hold at ss and ff.
+   * - Slew, 38 pins over 1 ns at ss (worst 1.092 ns), on nets that
+       carry antenna diodes; clock slew at tt on one receive-domain flop
+       (304 ps against 150 ps)
      - Delays on those nets are extrapolated beyond the Liberty tables, so
-       their timing is less certain. The scan input net is timed only in
-       shift.
-   * - Antennas, 308 nets over the rule
+       their timing is less certain. The flop is a status bit of the
+       receive lane.
+   * - Antennas, 51 nets over the rule
      - The GDS cannot be taped out. The chip's own antenna check will flag
        these nets inside the block.
 
@@ -326,8 +327,8 @@ The README and the design review name these further weaknesses:
 * The block has 72,695 synthesized cells against the plan's 38,000. This
   changes nothing at the pins but costs power and area, and the outline is
   already fixed.
-* The ``core_clk`` insertion meets 4.0 ns at ss with 6 ps to spare, and the
-  SRAM clock pins' share of it rests on the SRAMs' typical view.
+* The ``core_clk`` insertion meets 4.0 ns at ss with 57 ps to spare, and
+  the SRAM clock pins' share of it rests on the SRAMs' typical view.
 * The flow's own reports, with both corners in one session, show the
   output lane about 3 ns worse than sign-off. Only sign-off's figures and
   the lane timing sheet hold.

@@ -50,11 +50,12 @@ Sign-off::
 DRC (1,672 s), LVS, IR drop, gatesim, equiv, rtl, crossings, mutants,
 clocks, power (171.8 mW, an estimate) and the rest pass. Open:
 
-* setup at ss **-0.070 ns on 2 of 21,761 endpoints** (0.082 ns in all),
-  hold met. No multiplier path is among the misses any more (run 25:
-  -0.195 ns on 12). Both misses are the half-cycle read of
-  ``u_tx_spectra`` (the SRAM is clocked on the falling edge) into
-  ``spectra_read_data[17]``: the flop sits 140 um above the read pin, but
+* setup at ss **-0.070 ns on 2 of 21,761 endpoints** (0.082 ns in all).
+  No multiplier path is among the misses any more (run 25:
+  -0.195 ns on 12), hold +0.050 ns. Both misses are the half-cycle read of
+  ``u_tx_spectra`` (the SRAM is clocked on the falling edge), into
+  ``spectra_read_data[17]`` (-0.070 ns) and ``[19]`` (-0.013 ns). For
+  ``[17]`` the flop sits 140 um above the read pin, but
   the net runs through twelve ``wire`` buffers that go from x = 415 um west
   to 45 um and back along the macro's top edge, six from the global-route
   stage's repair and six from the ECO round's second repair. That is about
@@ -76,3 +77,7 @@ clone and is not the one committed (see run 30).
 0.604 ns at ss (flops 3.204 to 3.808 ns, clock gates 2.650 to 2.996 ns,
 SRAM clock pins 3.359 to 3.670 ns), 1.409 ns and 0.199 ns at ff;
 utilization 44.4%.
+
+No pictures were drawn for this run; run 30's stand for the flow since.
+``make check-scan``, ``make check-xreset``, ``make lane-timing`` and
+``make handoff`` were not run on this build.

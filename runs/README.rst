@@ -3,7 +3,7 @@ Runs
 ====
 
 One row per run that decided something, newest last. ``signoff.csv``
-holds the main figures of the last full sign-off run (run 25), written by
+holds the main figures of the last full sign-off run (run 30), written by
 ``signoff run signoff/im2c.toml --record``. Timing is at
 ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) in ``func``, from the flow's
 own reports with placement parasitics and ideal clocks unless the stage
@@ -255,3 +255,39 @@ says otherwise. Cells are placed standard cells without taps.
      - 0
      - 0 router violations; 308 antenna nets; DRC and LVS pass
      - 83,284 after detailed placement; 44.4%; core_clk insertion 3.994 ns at ss
+   * - `27 <27_clean_run_eco_view.rst>`_
+     - ``e2ae52c``
+     - GDS and full sign-off, one commit, no stop
+     - -0.070 routed (sign-off, 2 endpoints, SRAM read)
+     - -0.08 (sign-off)
+     - +0.050 (sign-off)
+     - 0
+     - 0 router violations; 131 antenna nets; DRC and LVS pass
+     - 83,269 after detailed placement; 44.4%; core_clk insertion 3.808 ns at ss
+   * - `28 <28_eco_view.rst>`_
+     - ``e2ae52c`` (trial from run 25's tree database)
+     - final database; sign-off's antenna, parasitics, slack, electrical and clocks checks
+     - +0.008 routed (sign-off)
+     - 0
+     - +0.039 (sign-off)
+     - 0
+     - 0 router violations; 142 antenna nets
+     - 
+   * - `29 <29_eco_antenna_diodes.rst>`_
+     - ``7690b12``'s antenna round (trial on run 28's ECO routes)
+     - final database; own OpenSTA, one corner a session
+     - -0.01 routed (own STA)
+     - 
+     - +0.06 (own STA)
+     - 
+     - 0 router violations; 64 antenna nets (router's check)
+     - 976 diodes
+   * - `30 <30_clean_run_sram_views.rst>`_
+     - ``7690b12``
+     - GDS and full sign-off, one commit, no stop
+     - -0.128 routed (sign-off, 2 endpoints, SRAM read)
+     - -0.14 (sign-off)
+     - +0.058 (sign-off)
+     - 0
+     - 0 router violations; 51 antenna nets; DRC and LVS pass
+     - 83,595 after detailed placement; 44.4%; core_clk insertion 3.943 ns at ss
