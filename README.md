@@ -172,7 +172,7 @@ Closed:
 * reference model reaching 31.4 dB at block 24, with vectors;
 * RTL of all six units at full size (`LOG2N` = 8), each with a unit
   testbench, and the top-level testbench passing all twelve runs;
-* CI (`make ci`) on a clean checkout with an empty `HOME`: passed on a clean clone of `f43128d` (the flow of `7690b12`) in about 9 minutes;
+* CI (`make ci`) on a clean checkout with an empty `HOME`: passed on a clean clone of `2d403e6` in 8.8 minutes;
 * `make signoff` from a clean checkout to GDS on one commit without a stop,
   ECO and antenna rounds included (run 30, `7690b12`), and the full
   sign-off in it: 25 checks pass, LVS and DRC among them, as do
