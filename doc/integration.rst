@@ -312,8 +312,8 @@ the chip until it is closed:
      - The block does not run at 90 MHz at ss on that path: it needs
        0.128 ns more than the half cycle gives. Every lane meets setup
        and hold at ss and ff.
-   * - Slew, 38 pins over 1 ns at ss (worst 1.092 ns), on nets that
-       carry antenna diodes; clock slew at tt on one receive-domain flop
+   * - Slew, 38 pins over 1 ns at ss (worst 1.092 ns), 31 of them
+       antenna-diode pins; clock slew at tt on one receive-domain flop
        (304 ps against 150 ps)
      - Delays on those nets are extrapolated beyond the Liberty tables, so
        their timing is less certain. The flop is a status bit of the

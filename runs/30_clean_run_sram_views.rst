@@ -78,8 +78,8 @@ misses:
   against 150 ps. The receive tree left this flop on its level-1 branch
   net, which runs 800 um to six leaf buffers; runs 25 and 27 met clock
   slew;
-* antennas, **51 nets** (run 27: 131, run 25: 308), mostly long met4 wires
-  into SRAM address pins that need more than twenty diodes.
+* antennas, **51 nets** (run 27: 131, run 25: 308): 29 into SRAM pins
+  (27 on met4), 21 on met3 and met4 into flop and buffer inputs, 1 on met1.
 
 DRC (1,665 s), LVS, IR drop (0.46% on ``VDD``, 0.47% on ``VSS``, an
 estimate), gatesim, equiv, rtl, crossings, mutants, power (171.0 mW, an

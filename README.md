@@ -41,7 +41,7 @@ comparison.
 | Capture-to-output latency | at most 3,200 cycles, constant | 2,941 (`D` + 4 or `D` + 5) | sign-off of run 30 (`7690b12`); `bench` |
 | Function checks (`signoff --only lock,design,bench,mutants,coverage`) | pass, coverage 90% | pass; sign-off lists three surviving mutants (an inverted clock-gate clock, a write enable never reset, a stuck issue term), not examined again for this run | sign-off of run 30 (`7690b12`) |
 | Setup WNS at ss, placed, `func`, core_clk | within 5% of 11.111 ns (-0.55 ns) | -0.90 ns with both corners loaded (the flow's report), ideal clocks | run 30 (`7690b12`), `reports/3_3_place_dp.rpt` |
-| Setup WNS at ss, routed, `func` (sign-off) | 0 | **-0.128 ns**, 2 endpoints (the `u_tx_spectra` half-cycle read), -0.14 ns in all; no multiplier path misses (run 27: -0.070 ns on the same 2; run 25: -0.195 ns on 12) | sign-off of run 30 (`7690b12`) |
+| Setup WNS at ss, routed, `func` (sign-off) | 0 | **-0.128 ns**, 2 endpoints (the `u_tx_spectra` half-cycle read), -0.14 ns in all; no multiplier path misses (run 27, `e2ae52c`: -0.070 ns on 2 endpoints of the same read; run 25, `5b3343c`: -0.195 ns on 12) | sign-off of run 30 (`7690b12`) |
 | Output setup and hold, routed (sign-off) | 0 | met | sign-off of run 30 (`7690b12`) |
 | Hold WNS, routed, `func` and `shift` (sign-off) | 0 | met, +0.058 ns | sign-off of run 30 (`7690b12`) |
 | Timing in `shift` (sign-off) | 0 | met, setup and hold at all corners | sign-off of run 30 (`7690b12`) |
@@ -51,11 +51,11 @@ comparison.
 | Lane insertion, capture skew | 2.0 ns, 0.5 ns | tx 0.385, 0.014 ns and rx 0.403, 0.021 ns at ss; tx 0.157, 0.010 ns and rx 0.163, 0.013 ns at ff | run 30 (`7690b12`), `make measure` |
 | Output data-to-clock skew | within 0.6 ns | -0.197 to -0.104 ns at ss, -0.130 to -0.112 ns at ff | run 30 (`7690b12`), `make measure` |
 | Lane port skew (sign-off `clocks`) | 0.5 ns (func), 1.2 ns (shift) | met; capture flops listed under `[[timing.offset]]` | sign-off of run 30 (`7690b12`) |
-| Clock slew at tt (sign-off `clocks`) | 150 ps | **1 pin**, 304 ps (`u_rx_lane.overflow_sticky`, left on a branch net of the receive tree); run 27: met | sign-off of run 30 (`7690b12`) |
-| Slew and capacitance (sign-off `electrical`) | Liberty and SDC limits | **38 pins** over 1 ns at ss, on nets with antenna diodes (31 are diode pins); capacitance met at every corner (run 27: 18 slew pins on SRAM data inputs, 1 capacitance pin) | sign-off of run 30 (`7690b12`) |
+| Clock slew at tt (sign-off `clocks`) | 150 ps | **1 pin**, 304 ps (`u_rx_lane.overflow_sticky`, left on a branch net of the receive tree); run 27 (`e2ae52c`): met | sign-off of run 30 (`7690b12`) |
+| Slew and capacitance (sign-off `electrical`) | Liberty and SDC limits | **38 pins** over 1 ns at ss: 31 diode pins of the antenna round, 5 buffer pins on nets with diodes, 2 flop inputs whose nets were not read; capacitance met at every corner (run 27, `e2ae52c`: 18 slew pins on SRAM data inputs, 1 capacitance pin) | sign-off of run 30 (`7690b12`) |
 | Global route overflow | 0 | 0 | run 30 (`7690b12`) |
 | Router violations after detailed route and ECO route | 0 | 0 | run 30 (`7690b12`) |
-| Antenna rule (sign-off `antenna`) | 0 nets | **51** nets (run 27: 131; run 25: 308) | sign-off of run 30 (`7690b12`) |
+| Antenna rule (sign-off `antenna`) | 0 nets | **51** nets: 29 into SRAM pins (27 on met4), 21 on met3 and met4 into flop and buffer inputs, 1 on met1 (run 27, `e2ae52c`: 131; run 25, `5b3343c`: 308) | sign-off of run 30 (`7690b12`) |
 | DRC deck, LVS, IR drop, gatesim, equiv, rtl, crossings | pass | pass (the SRAMs are black boxes to DRC and LVS); IR drop 0.46% on VDD and 0.47% on VSS (estimate) | sign-off of run 30 (`7690b12`) |
 | Power at 90 MHz on the workload | recorded | 171.0 mW (estimate, see below) | run 30 (`7690b12`), `runs/signoff.csv` |
 | Scan shift on the final netlist, four-state reset | pass | 8 chains, 10,508 flops, no bit wrong; 35 output bits known in 413 samples | run 30 (`7690b12`), `make check-scan`, `make check-xreset` |
@@ -192,15 +192,19 @@ the sign-off of run 30, `7690b12`):
 * setup at ss, -0.128 ns on 2 endpoints: the half-cycle read of
   `u_tx_spectra` (the SRAM is clocked on the falling edge) into
   `spectra_read_data`, whose net runs through 14 wire buffers along the
-  macro's top edge and back although the flop stands 140 um from the pin.
+  macro's top edge and back (in run 27, `e2ae52c`, the flop of the worst path
+  stood 140 um from the pin).
   Why the global router takes these nets along the edge is not yet
   traced;
-* slew, 38 pins at ss, on the nets that took up to twenty diodes in the
-  ECO antenna round after the last repair;
+* slew, 38 pins at ss: 31 are diode pins of the ECO antenna round, which
+  adds up to twenty diodes to a net after the last repair, and 5 of the
+  other 7 are buffer pins on nets with diodes (the 2 flop inputs' nets were
+  not read);
 * clock slew at tt on one receive-domain flop left on a branch net of its
   tree (304 ps against 150 ps);
-* antennas, 51 nets, mostly long met4 wires into SRAM address pins that
-  need more than twenty diodes;
+* antennas, 51 nets: 29 into SRAM pins (27 on met4), the rest on met3 and
+  met4 into flop and buffer inputs and one on met1. Pins that need more
+  than twenty diodes want a buffer on the wire;
 * the cell count, 72,695 synthesized (run 30, `7690b12`) against the
   plan's 38,000; the sign-off size check (synthesized cells against 1.5
   times the limit) passes;
