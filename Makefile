@@ -63,7 +63,7 @@ STAGE_INPUTS_5_1_grt := flow/$(DESIGN)/global_route.tcl $(call LIB,flow)
 STAGE_INPUTS_5_2_drt := flow/$(DESIGN)/detail_route.tcl $(call LIB,flow)
 STAGE_INPUTS_5_3_fill := flow/$(DESIGN)/fill.tcl $(call LIB,flow)
 STAGE_INPUTS_5_4_eco := flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_route.tcl flow/$(DESIGN)/eco_antenna.tcl \
-	scripts/eco_route.sh $(call LIB,flow)
+	scripts/eco_route.sh $(call LIB,flow eco)
 STAGE_INPUTS_6_final := flow/$(DESIGN)/final.tcl $(call LIB,flow)
 STAGE_INPUTS_6_gds := flow/klayout_tech.tcl
 STAGE_INPUTS_image := flow/image.tcl

@@ -228,6 +228,48 @@ foreach clock_port {tx_fclk rx_fclk} {
   split_wide_leaves $clock_port $leaf_span
 }
 
+# The tree builder can also leave a flop on a branch net beside the leaf buffers that the net drives:
+# u_rx_lane.overflow_sticky sat on clknet_1_1__leaf_rx_fclk, which runs about 800 um to six leaf
+# buffers, and its clock pin read 304 ps of slew at tt against 150 ps (run 30). Such sinks get a leaf
+# buffer of their own, of the master of the net's other buffers, at their center on the same net, so
+# that they stand on the same level as their neighbours.
+proc leaves_for_branch_sinks {clock_port} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match *$clock_port* [$net getName]]} {
+      continue
+    }
+    set buffer_master NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match sky130_fd_sc_hd__clkbuf_* [$master getName]]} {
+        set buffer_master $master
+      } else {
+        lappend sinks [pin_item $iterm]
+      }
+    }
+    if {$buffer_master eq "NULL" || ![llength $sinks]} {
+      continue
+    }
+    set groups [split_by_location $sinks [llength $sinks] $::leaf_span]
+    foreach input [drive_groups $groups $buffer_master [$net getName]_sinks] {
+      reconnect [lindex $input 0] $net
+    }
+    puts [format "clock: %d sinks on branch net %s moved to %d leaves of their own" [llength $sinks] \
+      [$net getName] [llength $groups]]
+    incr moved [llength $sinks]
+  }
+  return $moved
+}
+foreach clock_port {tx_fclk rx_fclk} {
+  leaves_for_branch_sinks $clock_port
+}
+
 # CORE CLOCK TREE
 
 # The tree builder made binary H-trees of clkbuf_16 at about 0.44 ns a level at ss, treated the

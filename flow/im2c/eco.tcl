@@ -1,5 +1,6 @@
 source flow/im2c/setup.tcl
 source flow/lib/flow.tcl
+source flow/lib/eco.tcl
 set_thread_count $threads
 
 # ECO ON THE ROUTED DATABASE
@@ -23,24 +24,8 @@ report_stage 5_4_eco_before
 remove_fillers
 
 # Every cell and every net's pins as they stand, to find afterwards what repair added, resized,
-# removed or moved.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
+# removed or moved (flow/lib/eco.tcl).
+set snapshot [eco_snapshot]
 
 # With both corners loaded, the forwarded clock's latency mixes them, and the output lane reads
 # about -3.3 ns of setup and -2.8 ns of hold that the one-corner reports do not show (runs 12 to 14;
@@ -116,21 +101,11 @@ foreach inst $held_insts {
 # LEGALIZATION
 
 # Cells that repair left alone are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set locked [eco_lock_unchanged $snapshot]
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_unlock $locked
 check_placement -verbose
 
 # ROUTING
@@ -138,35 +113,8 @@ check_placement -verbose
 # The wires of every net on a new, resized or moved cell, and of every net whose pins changed, are
 # taken up and routed again. A removed buffer joins two nets whose wires each reached only the
 # buffer.
-set changed_nets {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq
-      [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && ![dict exists $changed_nets $name]
-      && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
-    dict set changed_nets $name $net
-  }
-}
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+lassign [eco_changed_nets $snapshot] changed_nets changed
+eco_destroy_wires $changed_nets
 puts "eco: $changed cells new, resized or moved; [dict size $changed_nets] nets to route again"
 global_route -end_incremental
 

@@ -65,9 +65,20 @@ set macro_halo 4.0
 # which left 149 overflow in 62 grid cells along that edge in global route (run 10). At 3.5 um, the
 # offset at which every bottom edge routed, each pin lies in one grid cell whose upper boundary is
 # outside the macro.
+#
+# At 0.8 um the south row routed without overflow but not straight. The global router takes every
+# vertical edge out of the grid cells that a macro touches, also the upward edges of the row that
+# holds the macro's top 0.8 um, and gives a top-edge pin one track back only on the edge out of the
+# cell where it places the pin, which lies inside the macro. The nets of u_tx_spectra's read port ran
+# along that row to the macro's end and back: 32 of its 41 port 1 nets more than 100 um longer than
+# their half perimeter in the first global route on run 31's tree database, 15,646 um in all, and
+# repair then buffered the detour (12 to 14 buffers on the half-cycle read that missed setup in runs
+# 25 to 30). With the top edge 0.3 um below a grid line (6.6 um), the pins and the macro's top row of
+# grid cells coincide, and the same route on the same database left none of the 41 over 100 um
+# (118 um in all); the port 0 pins on the outer edges were unchanged.
 set macro_grid_pitch 6.9
 set macro_grid_offset_north 3.5
-set macro_grid_offset_south 0.8
+set macro_grid_offset_south 6.6
 
 # FLOORPLAN SIZE
 
