@@ -31,7 +31,7 @@ endef
 	check-floorplan-selftest ci ci-flow test-function test-model test-units clean-flow \
 	cts grt drt fill eco final stamps measure signoff check-utilization check-core-clock check-lane-clocks \
 	check-output-skew check-guides-selftest check-core-clock-selftest check-lane-clocks-selftest check-output-skew-selftest report-lanes \
-	lane-timing pin-table handoff check-handoff check-handoff-selftest
+	lane-timing pin-table macro-detours handoff check-handoff check-handoff-selftest
 
 all: place
 
@@ -257,6 +257,14 @@ lane-timing:
 		echo "lane-timing: $$corner $$(( $$(date +%s) - start )) s"; \
 	done
 	python3 scripts/lane_timing.py --run "$(RUN_NAME)" --out $(LANE_TIMING_DOC) $(LANE_TIMING_FIGURES)
+
+# Global-route detours at the SRAM pins, by macro and port (a report; scripts/macro_detours.tcl).
+DETOUR_DB ?= $(BUILD)/5_1_grt.odb
+macro-detours:
+	@mkdir -p $(LOGS)
+	@env DETOUR_DB=$(DETOUR_DB) $(OPENROAD) scripts/macro_detours.tcl > $(LOGS)/macro_detours.log 2>&1 || \
+		{ tail -3 $(LOGS)/macro_detours.log; exit 1; }
+	@grep -v '^\[' $(LOGS)/macro_detours.log
 
 # Pins by edge and layer, as the table of doc/integration.rst.
 PIN_DB ?= $(MEASURE_DB)
