@@ -5,6 +5,7 @@ THREADS ?= 4
 BUILD ?= build/$(DESIGN)
 PLACE_TIMING_DRIVEN ?= 1
 ECO_ANTENNA ?= 1
+ECO_ANTENNA_BUFFERS ?= 0
 # Extra flags of the sign-off run in 'make signoff', such as --record.
 SIGNOFF_ARGS ?=
 LOGS := $(BUILD)/logs
@@ -14,7 +15,7 @@ CONSTRAINTS := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc co
 DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
-export DESIGN THREADS PLACE_TIMING_DRIVEN
+export DESIGN THREADS PLACE_TIMING_DRIVEN ECO_ANTENNA_BUFFERS
 export BUILD_DIR := $(BUILD)
 
 # Runs one stage with its log, and appends its wall time to the stage times.
@@ -68,7 +69,7 @@ STAGE_INPUTS_6_final := flow/$(DESIGN)/final.tcl $(call LIB,flow)
 STAGE_INPUTS_6_gds := flow/klayout_tech.tcl
 STAGE_INPUTS_image := flow/image.tcl
 STAGE_SETTINGS_3_1_place_gp = PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
-STAGE_SETTINGS_5_4_eco = ECO_ANTENNA=$(ECO_ANTENNA)
+STAGE_SETTINGS_5_4_eco = ECO_ANTENNA=$(ECO_ANTENNA) ECO_ANTENNA_BUFFERS=$(ECO_ANTENNA_BUFFERS)
 
 # A stage's stamp: the settings from make that change its result, then its inputs' checksums.
 $(STAMPS)/%: FORCE

@@ -19,6 +19,14 @@ set snapshot [eco_snapshot]
 grt::have_routes
 global_route -start_incremental
 set repair [insert_antenna_diodes $report_dir/5_4_eco_antennas_routed.rpt antenna_eco_ 20 1]
+# With ECO_ANTENNA_BUFFERS=1, pins that need more than twenty diodes get a buffer beside them
+# (flow/lib/eco.tcl). Off by default: run 33, the clean run, was made without it.
+set antenna_buffers [dict create buffers 0 diodes 0 nets {}]
+if {[info exists ::env(ECO_ANTENNA_BUFFERS)] && $::env(ECO_ANTENNA_BUFFERS) eq "1"} {
+  set antenna_buffers [insert_antenna_buffers $report_dir/5_4_eco_antennas_routed.rpt antenna_buffer_ 20 \
+    [lef_gate_areas [concat [list $cell_lef] $sram_lefs]]]
+  dict set repair nets [concat [dict get $repair nets] [dict get $antenna_buffers nets]]
+}
 set locked [eco_lock_unchanged $snapshot]
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -65,6 +73,7 @@ global_route -end_incremental
 set out [open $report_dir/5_4_eco_antennas.rpt w]
 puts $out "antenna nets $antenna_nets_before on the ECO routes, [dict get $repair diodes] diodes on\
   [dict get $repair pins] pins, [dict get $repair pins_left] pins over the diode limit,\
-  [dict get $repair clock_pins] clock pins left"
+  [dict get $repair clock_pins] clock pins left; [dict get $antenna_buffers buffers] buffers with\
+  [dict get $antenna_buffers diodes] diodes on pins over the limit"
 close $out
 save_stage 5_4_eco_antenna_placed
