@@ -4,6 +4,41 @@ set_thread_count $threads
 
 set ::clock_tree_built 1
 open_stage 4_cts
+set block [ord::get_db_block]
+
+# SOUTH MACRO ROW
+
+# The south row moves down to its routing offset (flow/im2c/setup.tcl), 1.1 um, so that the global
+# router lets its top-edge pins out upward. The cells and the tree stay where they are: the row's top
+# edges move away from the cells above them, and the rows below end 4 um short of the macros (the
+# tap halo). The supply grid is built again, since its macro vias stand on the macros' met4 rings.
+set moved_macros 0
+foreach path $south_macros {
+  set inst [$block findInst $path.$macro_cell]
+  if {$inst eq "NULL"} {
+    error "global route: no macro at $path.$macro_cell"
+  }
+  set top [expr {double([[$inst getBBox] yMax]) / [$block getDbUnitsPerMicron]}]
+  set new_top [expr {floor(($top - $macro_route_offset_south) / $macro_grid_pitch + 1e-6) * $macro_grid_pitch \
+    + $macro_route_offset_south}]
+  set shift [expr {round(($new_top - $top) * [$block getDbUnitsPerMicron])}]
+  if {$shift != 0} {
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $shift}]
+    $inst setPlacementStatus $status
+    incr moved_macros
+  }
+  puts [format "global route: %s top edge %.2f um, now %.2f um" $path $top \
+    [expr {double([[$inst getBBox] yMax]) / [$block getDbUnitsPerMicron]}]]
+}
+if {$moved_macros} {
+  pdngen -ripup
+  pdngen -reset
+  source flow/im2c/pdn.tcl
+}
+check_placement -verbose
 
 # NET NAMES
 

@@ -66,7 +66,7 @@ set macro_halo 4.0
 # offset at which every bottom edge routed, each pin lies in one grid cell whose upper boundary is
 # outside the macro.
 #
-# At 0.8 um the south row routed without overflow but not straight. The global router takes every
+# At 0.8 um the south row routes without overflow but not straight. The global router takes every
 # vertical edge out of the grid cells that a macro touches, also the upward edges of the row that
 # holds the macro's top 0.8 um, and gives a top-edge pin one track back only on the edge out of the
 # cell where it places the pin, which lies inside the macro. The nets of u_tx_spectra's read port ran
@@ -75,10 +75,15 @@ set macro_halo 4.0
 # repair then buffered the detour (12 to 14 buffers on the half-cycle read that missed setup in runs
 # 25 to 30). With the top edge 0.3 um below a grid line (6.6 um), the pins and the macro's top row of
 # grid cells coincide, and the same route on the same database left none of the 41 over 100 um
-# (118 um in all); the port 0 pins on the outer edges were unchanged.
+# (118 um in all); the port 0 pins on the outer edges were unchanged. Placed at 6.6 um from the
+# floorplan on (run 33), the row gave another placement, whose core_clk tree came 0.36 ns later at
+# its latest leaf. The floorplan keeps 0.8 um, and the global-route stage moves the south row to
+# 6.6 um (1.1 um down, away from the cells above it) and builds the supply grid again before the
+# first route (flow/im2c/global_route.tcl).
 set macro_grid_pitch 6.9
 set macro_grid_offset_north 3.5
-set macro_grid_offset_south 6.6
+set macro_grid_offset_south 0.8
+set macro_route_offset_south 6.6
 
 # FLOORPLAN SIZE
 
