@@ -5,7 +5,7 @@ THREADS ?= 4
 BUILD ?= build/$(DESIGN)
 PLACE_TIMING_DRIVEN ?= 1
 ECO_ANTENNA ?= 1
-ECO_ANTENNA_BUFFERS ?= 0
+ECO_ANTENNA_BUFFERS ?= 1
 # Extra flags of the sign-off run in 'make signoff', such as --record.
 SIGNOFF_ARGS ?=
 LOGS := $(BUILD)/logs

@@ -19,8 +19,10 @@ set snapshot [eco_snapshot]
 grt::have_routes
 global_route -start_incremental
 set repair [insert_antenna_diodes $report_dir/5_4_eco_antennas_routed.rpt antenna_eco_ 20 1]
-# With ECO_ANTENNA_BUFFERS=1, pins that need more than twenty diodes get a buffer beside them
-# (flow/lib/eco.tcl). Off by default: run 33, the clean run, was made without it.
+# Pins that need more than twenty diodes get a buffer beside them (flow/lib/eco.tcl), unless make is
+# given ECO_ANTENNA_BUFFERS=0. On run 32's ECO routes (run 34), 30 buffers with 30 diodes took the
+# antenna nets of the final database from 48 to 19 (none into an SRAM pin, against 29 SRAM pins),
+# with setup, hold and slew as before.
 set antenna_buffers [dict create buffers 0 diodes 0 nets {}]
 if {[info exists ::env(ECO_ANTENNA_BUFFERS)] && $::env(ECO_ANTENNA_BUFFERS) eq "1"} {
   set antenna_buffers [insert_antenna_buffers $report_dir/5_4_eco_antennas_routed.rpt antenna_buffer_ 20 \
