@@ -291,3 +291,39 @@ says otherwise. Cells are placed standard cells without taps.
      - 0
      - 0 router violations; 51 antenna nets; DRC and LVS pass
      - 83,595 after detailed placement; 44.4%; core_clk insertion 3.943 ns at ss
+   * - `31 <31_sram_edge_detour.rst>`_
+     - ``c4c0dab`` (stopped after global route)
+     - global route; detour analysis and a first-route experiment
+     - -0.96 (global route, flow report)
+     - 
+     - 
+     - 0
+     - u_tx_spectra port 1: 32 nets over 100 um of detour (14,254 um); 0 with the row 1.1 um lower
+     - 
+   * - `32 <32_tree_leaves_diode_slew.rst>`_
+     - ``c38b601``'s tree and ECO scripts on run 31's placement (trial)
+     - final database; own OpenSTA, one corner a session
+     - -0.18 routed (own STA, SRAM read)
+     - -0.29 (own STA)
+     - +0.06 (own STA)
+     - 0
+     - 0 router violations; 48 antenna nets (router's check); 0 slew pins
+     - 3 branch-net sinks on leaves of their own
+   * - `33 <33_south_row_offset.rst>`_
+     - ``2f28d24`` (stopped in detailed route)
+     - global route
+     - -1.34 (global route, flow report)
+     - 
+     - 
+     - 0
+     - u_tx_spectra port 1: 0 nets over 100 um
+     - core_clk latest leaf 4.68 ns at ss (run 31: 4.32), 1,229 delay buffers
+   * - `34 <34_eco_antenna_buffers.rst>`_
+     - ``e53f438``'s antenna round on run 32's ECO routes (trial)
+     - final database; own OpenSTA, one corner a session
+     - -0.19 routed (own STA, SRAM read)
+     - -0.29 (own STA)
+     - +0.07 (own STA)
+     - 
+     - 0 router violations; 19 antenna nets (router's check)
+     - 30 antenna buffers
