@@ -77,13 +77,15 @@ set macro_halo 4.0
 # grid cells coincide, and the same route on the same database left none of the 41 over 100 um
 # (118 um in all); the port 0 pins on the outer edges were unchanged. Placed at 6.6 um from the
 # floorplan on (run 33), the row gave another placement, whose core_clk tree came 0.36 ns later at
-# its latest leaf. The floorplan keeps 0.8 um, and the global-route stage moves the south row to
-# 6.6 um (1.1 um down, away from the cells above it) and builds the supply grid again before the
-# first route (flow/im2c/global_route.tcl).
+# its latest leaf. The floorplan keeps 0.8 um, and the global-route stage can move the south row to
+# its routing offset (1.1 um down, away from the cells above it) and build the supply grid again
+# before the first route (flow/im2c/global_route.tcl). At 6.6 um there (run 35) the router stopped in
+# the stage's repair_design with a heap underflow in its maze route (GRT-0183) on a net that repair
+# had made, not yet traced; the routing offset is left at 0.8 um, which moves nothing.
 set macro_grid_pitch 6.9
 set macro_grid_offset_north 3.5
 set macro_grid_offset_south 0.8
-set macro_route_offset_south 6.6
+set macro_route_offset_south 0.8
 
 # FLOORPLAN SIZE
 
