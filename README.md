@@ -157,6 +157,8 @@ off.
 | `make images` | layout pictures of the floorplan, the placement and the final database (cells coloured by unit), and the congestion map of a rerun of the first global route |
 | `make handoff`, `make check-handoff` | the hand-off views for chip integration from the final database and sign-off's extraction, and their read-back |
 | `make eco ECO_ANTENNA=0` | the ECO round without the antenna round on its own routes, which is on by default since run 27 |
+| `make eco ECO_ANTENNA_BUFFERS=0` | the antenna round without buffers at pins that need more than twenty diodes (on by default since run 36) |
+| `make macro-detours` | global-route detours at the SRAM pins by macro and port, from the global-route database (a report) |
 
 `build/` is the flow's output folder. Set `THREADS` to pin the thread
 count of OpenROAD (default 4).
