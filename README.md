@@ -189,24 +189,29 @@ Closed:
   run 30 (`7690b12`; hand-off manifest at `879a04c`).
 
 Open (each sign-off miss has its row in `signoff/pending`; figures from
-the sign-off of run 30, `7690b12`):
+the sign-off of run 30, `7690b12`, unless a later run is named):
 
 * setup at ss, -0.128 ns on 2 endpoints: the half-cycle read of
   `u_tx_spectra` (the SRAM is clocked on the falling edge) into
-  `spectra_read_data`, whose net runs through 14 wire buffers along the
-  macro's top edge and back (in run 27, `e2ae52c`, the flop of the worst path
-  stood 140 um from the pin).
-  Why the global router takes these nets along the edge is not yet
-  traced;
-* slew, 38 pins at ss: 31 are diode pins of the ECO antenna round, which
-  adds up to twenty diodes to a net after the last repair, and 5 of the
-  other 7 are buffer pins on nets with diodes (the 2 flop inputs' nets were
-  not read);
-* clock slew at tt on one receive-domain flop left on a branch net of its
-  tree (304 ps against 150 ps);
-* antennas, 51 nets: 29 into SRAM pins (27 on met4), the rest on met3 and
-  met4 into flop and buffer inputs and one on met1. Pins that need more
-  than twenty diodes want a buffer on the wire;
+  `spectra_read_data`. Traced in run 31: the global router takes every
+  vertical edge out of the grid cells that a macro touches, the upward
+  edges of the row that holds the south macros' top 0.8 um among them, so
+  the read nets leave the top-edge pins only past the macro's ends, and
+  repair buffers the detour (32 of 43 port 1 nets over 100 um, `make
+  macro-detours`). With the row 1.1 um lower the first global route was
+  straight, but moved from the floorplan on it gave a placement whose
+  core_clk tree came 0.36 ns later (run 33), and moved at global route the
+  router stopped on GRT-0183 in repair (run 35); neither is in the flow;
+* slew, 38 pins at ss in run 30, on nets with antenna diodes: the ECO
+  antenna round now repairs the diode nets' drivers after the diodes (run
+  32, a trial: no pin over 1 ns at ss in our own timing session, not
+  sign-off);
+* clock slew at tt on one receive-domain flop left on a branch net (304
+  ps in run 30): the tree stage now gives such flops a leaf of their own
+  (runs 32 and 36);
+* antennas, 51 nets in run 30, 29 of them into SRAM pins: the antenna
+  round now puts a buffer at pins that need more than twenty diodes (run
+  34, a trial: 48 to 19 nets by the router's check, none into an SRAM);
 * the cell count, 72,695 synthesized (run 30, `7690b12`) against the
   plan's 38,000; the sign-off size check (synthesized cells against 1.5
   times the limit) passes;
