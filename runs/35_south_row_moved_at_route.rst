@@ -53,4 +53,8 @@ net should never show, in the channel between ``u_weights`` and
 ``u_bin_power`` and beside ``u_bin_power``'s east edge. Whether the move
 or repair's own buffering of this net is the cause was not traced in this
 session. The routing offset went back to 0.8 um (``ea80ca6``), which
-moves nothing, and run 36 is the clean run without the move.
+moves nothing, and run 36 is the clean run without the move. Its
+placement and tree were the same as run 35's (the same tree-stage lines,
+``latest leaf 4.32 ns``, the same four branch-net moves), and its
+global-route stage, without the move, ran through repair and ended with
+no overflow: the move is what set off GRT-0183 here.
