@@ -48,3 +48,53 @@ typical SRAM Liberty with a 10% derate; ``check_antennas``)::
     slew at ss    1 pin over 1 ns besides the listed SRAM pins: u_bin_proc.update_index[5][4]/D,
                   1.05 ns
     antennas      20 nets (22 pins)
+
+Sign-off (the run in ``make signoff``; DRC 1,740 s)::
+
+    OPEN  antenna      0 of 1 items passed
+          fail nets: 20 nets break an antenna rule: net30745 on met1 at _089109_/A2 (ratio 488.16,
+          at most 400.00), _041635_ on met1 at place30126/A (ratio 568.58, at most 400.00), net19351
+          on met3 at u_fft.g_stage[6].u_stage.butterfly_re[10]$_DFF_P_/D (ratio 5123.02, at most
+          5042.96) and 17 more
+    FAIL  electrical   15 of 19 items passed
+          fail slew/func/ss_100C_1v60: 1 pins over; worst u_bin_proc.update_index[5][4]$_DFF_P_/D
+          1.046 ns (at most 1)
+          fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_bin_proc.u_tx_spectra.u_sram/dout1[1]
+          28.25 fF (at most 27.56)
+          (and the same two in shift)
+    OPEN  slack        47 of 48 items passed
+          fail setup/func/ss_100C_1v60: -0.019194 ns (at least 0), u_bin_proc.u_tx_spectra.u_sram/dout1[13]
+          to u_bin_proc.spectra_read_data[13]$_DFFE_PP_/D; 1 of 21761 endpoints miss
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    SIGNOFF FAIL im2c (not signed off): 26 passed; failed: electrical; open: antenna, slack;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+Hold +0.053 ns, power 171.17 mW and IR drop 0.47% (8.5 mV), all
+estimates where they rest on the SRAMs' typical views
+(``runs/signoff.csv``). It failed rather than stood open because
+``signoff/pending`` at ``ea80ca6`` had no row for the two electrical pins
+(the diode-net slew repair was expected to clear ``electrical``); the rows
+are in the next commit.
+
+``make measure`` (in the ``make signoff`` target), every item passes::
+
+    PASS utilization: 44.4% of 5284986 um2 (cells 761971, taps 62078, macros 1522640), target 45%
+    PASS core_clk insertion: 3.936 ns at ss_100C_1v60, limit 4.0 ns
+    PASS core_clk skew: 0.681 ns over 10034 flops and SRAM clock pins at ss_100C_1v60, limit 0.8 ns
+    PASS core_clk insertion: 1.452 ns at ff_n40C_1v95, limit 4.0 ns
+    PASS core_clk skew: 0.212 ns over 10034 flops and SRAM clock pins at ff_n40C_1v95, limit 0.8 ns
+    PASS tx_fclk insertion: 0.382 ns at ss, capture skew 0.014 ns; 0.155 ns at ff, 0.010 ns
+    PASS rx_fclk insertion: 0.394 ns at ss, capture skew 0.017 ns; 0.160 ns at ff, 0.011 ns
+    PASS output skew: data minus out_fclk -0.201 to -0.111 ns at ss, -0.131 to -0.114 ns at ff
+
+(the lane lines are shortened here). On the same build: ``make
+check-scan``, 8 chains, 10,508 flops, no bit wrong; ``make check-xreset``,
+35 output bits known in 413 samples. Pictures:
+``img/routed_by_unit_run36.png`` and ``img/congestion_run36.png`` (``make
+images``). Not run on this build: ``make lane-timing``, ``make handoff``.
+
+Against run 30: setup -0.128 to -0.019 ns, slew pins 38 to 1, clock slew
+met, antenna nets 51 to 20 (none into an SRAM pin); capacitance went from
+met to one pin on a detoured SRAM read net.

@@ -3,7 +3,7 @@ Runs
 ====
 
 One row per run that decided something, newest last. ``signoff.csv``
-holds the main figures of the last full sign-off run (run 30), written by
+holds the main figures of the last full sign-off run (run 36), written by
 ``signoff run signoff/im2c.toml --record``. Timing is at
 ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) in ``func``, from the flow's
 own reports with placement parasitics and ideal clocks unless the stage
@@ -327,3 +327,21 @@ says otherwise. Cells are placed standard cells without taps.
      - 
      - 0 router violations; 19 antenna nets (router's check)
      - 30 antenna buffers
+   * - `35 <35_south_row_moved_at_route.rst>`_
+     - ``e53f438`` (stopped in global route)
+     - global route, GRT-0183 in repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - run 31's placement and tree
+   * - `36 <36_clean_run.rst>`_
+     - ``ea80ca6``
+     - GDS and full sign-off, one commit, no stop
+     - -0.019 routed (sign-off, 1 endpoint, SRAM read)
+     - -0.02 (sign-off)
+     - +0.05 (own STA)
+     - 0
+     - 0 router violations; 20 antenna nets; LVS pass
+     - latest leaf 4.32 ns at ss (tree stage)

@@ -9,60 +9,58 @@ replica from every receive sample at a constant latency. It runs at
 lanes and one forwarded-clock output lane, and is built flat in sky130hd
 with seven SRAM macros, full scan and clock gating.
 
-![im2c as routed in run 30, cells coloured by unit](runs/img/routed_by_unit_run30.png)
+![im2c as routed in run 36, cells coloured by unit](runs/img/routed_by_unit_run36.png)
 
-The design is **not signed off**. Run 30 built every stage from a clean
-checkout of commit `7690b12` to GDS with `make signoff`, on one commit and
+The design is **not signed off**. Run 36 built every stage from a clean
+checkout of commit `ea80ca6` to GDS with `make signoff`, on one commit and
 without a stop, ECO round and its antenna round included, and the full
-sign-off ran on its build in both modes at all corners. Setup at ss misses
-by 0.128 ns on 2 of 21,761 endpoints (a half-cycle SRAM read), 38 pins, mostly
-on nets with antenna diodes, miss the slew limit at ss, one receive-domain
-clock pin misses the clock slew limit at tt, and 51 nets break the antenna
-rule. Every miss stands in `signoff/pending` with its figure and cause.
-Capacitance, core_clk insertion and skew, the lanes, the output lane, hold,
-shift timing, LVS, DRC and IR drop meet their targets. Release 1.2 is built
-from run 30 (see *Release 1.2*).
+sign-off ran on its build in both modes at all corners: SIGNOFF FAIL, 26
+checks passed. Setup at ss misses by 0.019 ns on 1 of 21,761 endpoints (the
+half-cycle SRAM read, -0.128 ns in run 30), one flop input misses the slew
+limit (1.046 ns) and one SRAM read pin its capacitance limit (28.25 fF
+against 27.56 fF) at ss, and 20 nets break the antenna rule (51 in run 30).
+Clock slew now passes. The verdict is FAIL, not OPEN, because
+`signoff/pending` at `ea80ca6` had no row for the two electrical pins; the
+rows are in since. DRC, LVS, IR drop, hold, shift timing, the lanes and
+every project measurement meet their targets. Release 1.2 (run 30) is the
+last release.
 
 ## Targets and results
 
-All figures come from run 30 (`runs/30_clean_run_sram_views.rst`): `make
-signoff THREADS=8` in a fresh clone of commit `7690b12`, and the sign-off
-run inside it, which wrote `runs/signoff.csv`; the verdict is a second
-sign-off run on the same build at `879a04c`, whose `signoff/pending` holds
-rows for run 30's misses (same figures). Where a row names run 27
-(`e2ae52c`) or run 25 (`5b3343c`), the figure is the older one, kept for
-comparison.
+All figures come from run 36 (`runs/36_clean_run.rst`): `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone of commit `ea80ca6`, the
+sign-off run inside it, which wrote `runs/signoff.csv`, and the project's
+measurements after it. Where a row names run 30 (`7690b12`), the figure is
+the older one, kept for comparison.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| IM2 suppression, block 24, RTL | at least 20 dB | 31.4 dB | sign-off of run 30 (`7690b12`); `bench`, workload run |
+| IM2 suppression, block 24, RTL | at least 20 dB | 31.4 dB | sign-off of run 36 (`ea80ca6`); `bench`, workload run |
 | IM2 suppression, block 24, model | at least 20 dB | 31.4 dB (lag 0), 31.8 dB (lag 96) | `tests/test_model.py`, commit `3cfd5e6`; the test runs in CI |
-| Core cycles per cancelled sample | at most 11.72 | 11.719 | sign-off of run 30 (`7690b12`); `bench` |
-| Capture-to-output latency | at most 3,200 cycles, constant | 2,941 (`D` + 4 or `D` + 5) | sign-off of run 30 (`7690b12`); `bench` |
-| Function checks (`signoff --only lock,design,bench,mutants,coverage`) | pass, coverage 90% | pass; sign-off lists three surviving mutants (an inverted clock-gate clock, a write enable never reset, a stuck issue term), not examined again for this run | sign-off of run 30 (`7690b12`) |
-| Setup WNS at ss, placed, `func`, core_clk | within 5% of 11.111 ns (-0.55 ns) | -0.90 ns with both corners loaded (the flow's report), ideal clocks | run 30 (`7690b12`), `reports/3_3_place_dp.rpt` |
-| Setup WNS at ss, routed, `func` (sign-off) | 0 | **-0.128 ns**, 2 endpoints (the `u_tx_spectra` half-cycle read), -0.14 ns in all; no multiplier path misses (run 27, `e2ae52c`: -0.070 ns on 2 endpoints of the same read; run 25, `5b3343c`: -0.195 ns on 12) | sign-off of run 30 (`7690b12`) |
-| Output setup and hold, routed (sign-off) | 0 | met | sign-off of run 30 (`7690b12`) |
-| Hold WNS, routed, `func` and `shift` (sign-off) | 0 | met, +0.058 ns | sign-off of run 30 (`7690b12`) |
-| Timing in `shift` (sign-off) | 0 | met, setup and hold at all corners | sign-off of run 30 (`7690b12`) |
-| Utilization, core less keep-out | 45% | 44.4% routed | run 30 (`7690b12`), `make measure` |
-| Placed cells | about 38,000 (estimate) | **72,695** synthesized, 83,595 after detailed placement | run 30 (`7690b12`), flow reports |
-| core_clk insertion, skew | 4.0 ns, 0.8 ns | 3.943 ns, 0.684 ns at ss; 1.450, 0.212 ns at ff | run 30 (`7690b12`), `make measure` on sign-off parasitics |
-| Lane insertion, capture skew | 2.0 ns, 0.5 ns | tx 0.385, 0.014 ns and rx 0.403, 0.021 ns at ss; tx 0.157, 0.010 ns and rx 0.163, 0.013 ns at ff | run 30 (`7690b12`), `make measure` |
-| Output data-to-clock skew | within 0.6 ns | -0.197 to -0.104 ns at ss, -0.130 to -0.112 ns at ff | run 30 (`7690b12`), `make measure` |
-| Lane port skew (sign-off `clocks`) | 0.5 ns (func), 1.2 ns (shift) | met; capture flops listed under `[[timing.offset]]` | sign-off of run 30 (`7690b12`) |
-| Clock slew at tt (sign-off `clocks`) | 150 ps | **1 pin**, 304 ps (`u_rx_lane.overflow_sticky`, left on a branch net of the receive tree); run 27 (`e2ae52c`): met | sign-off of run 30 (`7690b12`) |
-| Slew and capacitance (sign-off `electrical`) | Liberty and SDC limits | **38 pins** over 1 ns at ss: 31 diode pins of the antenna round, 5 buffer pins on nets with diodes, 2 flop inputs whose nets were not read; capacitance met at every corner (run 27, `e2ae52c`: 18 slew pins on SRAM data inputs, 1 capacitance pin) | sign-off of run 30 (`7690b12`) |
-| Global route overflow | 0 | 0 | run 30 (`7690b12`) |
-| Router violations after detailed route and ECO route | 0 | 0 | run 30 (`7690b12`) |
-| Antenna rule (sign-off `antenna`) | 0 nets | **51** nets: 29 into SRAM pins (27 on met4), 21 on met3 and met4 into flop and buffer inputs, 1 on met1 (run 27, `e2ae52c`: 131; run 25, `5b3343c`: 308) | sign-off of run 30 (`7690b12`) |
-| DRC deck, LVS, IR drop, gatesim, equiv, rtl, crossings | pass | pass (the SRAMs are black boxes to DRC and LVS); IR drop 0.46% on VDD and 0.47% on VSS (estimate) | sign-off of run 30 (`7690b12`) |
-| Power at 90 MHz on the workload | recorded | 171.0 mW (estimate, see below) | run 30 (`7690b12`), `runs/signoff.csv` |
-| Scan shift on the final netlist, four-state reset | pass | 8 chains, 10,508 flops, no bit wrong; 35 output bits known in 413 samples | run 30 (`7690b12`), `make check-scan`, `make check-xreset` |
-| Sign-off, both modes, all corners | SIGNOFF PASS | **SIGNOFF OPEN** (not signed off): 25 checks pass; `slack`, `electrical`, `clocks` and `antenna` open, misses in `signoff/pending`. The run's own sign-off at `7690b12` gave SIGNOFF FAIL on the same figures, since its `signoff/pending` had no row for three of the misses | second `signoff run --record` on run 30's build at `879a04c` |
+| Core cycles per cancelled sample | at most 11.72 | 11.719 | sign-off of run 36 (`ea80ca6`); `bench` |
+| Capture-to-output latency | at most 3,200 cycles, constant | 2,941 (`D` + 4 or `D` + 5) | sign-off of run 36 (`ea80ca6`); `bench` |
+| Function checks (`signoff --only lock,design,bench,mutants,coverage`) | pass, coverage 90% | pass; sign-off lists surviving mutants (an inverted clock-gate clock, a write enable never reset, among others), not examined again for this run | sign-off of run 36 (`ea80ca6`) |
+| Setup WNS at ss, routed, `func` (sign-off) | 0 | **-0.019 ns**, 1 endpoint (`u_tx_spectra` `dout1[13]` into `spectra_read_data[13]`); run 30 (`7690b12`): -0.128 ns on 2 | sign-off of run 36 (`ea80ca6`) |
+| Output setup and hold, routed (sign-off) | 0 | met | sign-off of run 36 (`ea80ca6`) |
+| Hold WNS, routed, `func` and `shift` (sign-off) | 0 | met, +0.053 ns | sign-off of run 36 (`ea80ca6`) |
+| Timing in `shift` (sign-off) | 0 | met, setup and hold at all corners | sign-off of run 36 (`ea80ca6`) |
+| Utilization, core less keep-out | 45% | 44.4% routed | run 36 (`ea80ca6`), `make measure` |
+| Placed cells | about 38,000 (estimate) | **72,688** synthesized | sign-off of run 36 (`ea80ca6`) |
+| core_clk insertion, skew | 4.0 ns, 0.8 ns | 3.936 ns, 0.681 ns at ss; 1.452, 0.212 ns at ff | run 36 (`ea80ca6`), `make measure` on sign-off parasitics |
+| Lane insertion, capture skew | 2.0 ns, 0.5 ns | tx 0.382, 0.014 ns and rx 0.394, 0.017 ns at ss; tx 0.155, 0.010 ns and rx 0.160, 0.011 ns at ff | run 36 (`ea80ca6`), `make measure` |
+| Output data-to-clock skew | within 0.6 ns | -0.201 to -0.111 ns at ss, -0.131 to -0.114 ns at ff | run 36 (`ea80ca6`), `make measure` |
+| Lane port skew and clock slew at tt (sign-off `clocks`) | 0.5 ns (func), 1.2 ns (shift); 150 ps | met (run 30, `7690b12`: one receive-domain flop at 304 ps) | sign-off of run 36 (`ea80ca6`) |
+| Slew and capacitance (sign-off `electrical`) | Liberty and SDC limits | **1 slew pin** (`u_bin_proc.update_index[5][4]/D`, 1.046 ns at ss) and **1 capacitance pin** (`u_tx_spectra` `dout1[1]`, 28.25 fF against 27.56 fF at ss), in both modes; run 30 (`7690b12`): 38 slew pins, capacitance met | sign-off of run 36 (`ea80ca6`) |
+| Global route overflow | 0 | 0 | run 36 (`ea80ca6`) |
+| Router violations after detailed route and ECO route | 0 | 0 | run 36 (`ea80ca6`) |
+| Antenna rule (sign-off `antenna`) | 0 nets | **20** nets, none into an SRAM pin (run 30, `7690b12`: 51) | sign-off of run 36 (`ea80ca6`) |
+| DRC deck, LVS, IR drop, gatesim, equiv, rtl, crossings | pass | pass (the SRAMs are black boxes to DRC and LVS); IR drop 0.47% (8.5 mV, estimate) | sign-off of run 36 (`ea80ca6`) |
+| Power at 90 MHz on the workload | recorded | 171.2 mW (estimate, see below) | run 36 (`ea80ca6`), `runs/signoff.csv` |
+| Scan shift on the final netlist, four-state reset | pass | 8 chains, 10,508 flops, no bit wrong; 35 output bits known in 413 samples | run 36 (`ea80ca6`), `make check-scan`, `make check-xreset` |
+| Sign-off, both modes, all corners | SIGNOFF PASS | **SIGNOFF FAIL** (not signed off): 26 checks pass; `electrical` failed, `slack` and `antenna` open | sign-off of run 36 (`ea80ca6`) |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
-derate, so those paths are estimates; the setup miss of run 30 is one of
+derate, so those paths are estimates; the setup miss of run 36 is one of
 them. The power and the IR drop are estimates too: sign-off takes for each
 SRAM its Liberty power and the 4 mW of `macro_mw` in the specification's
 limits (`signoff/im2c.limits.toml`). Timing figures from sign-off are one
@@ -73,9 +71,9 @@ corners loaded, show the output lane about 3 ns worse than it is.
 
 | Criterion | State | Shown by |
 |---|---|---|
-| 1. Sign-off passes in both modes at both corners | not met: setup at ss, slew, one clock pin's slew, antennas | sign-off of run 30 (`7690b12`), `signoff/pending` |
+| 1. Sign-off passes in both modes at both corners | not met: setup at ss (1 endpoint), one slew and one capacitance pin, antennas | sign-off of run 36 (`ea80ca6`), `signoff/pending` |
 | 2. Model and RTL reach 20 dB of IM2 suppression within 24 blocks | met, 31.4 dB at block 24 | `tests/test_model.py` (commit `3cfd5e6`); sign-off of run 30 (`7690b12`) (`bench`) |
-| 3. Lane capture skew, forwarded-clock insertion and output data-to-clock skew meet their targets at both corners on the routed database | met | run 30 (`7690b12`), `make measure` |
+| 3. Lane capture skew, forwarded-clock insertion and output data-to-clock skew meet their targets at both corners on the routed database | met | run 36 (`ea80ca6`), `make measure` |
 | 4. Routed database, GDS, constraints and lane timing sheet handed over, with 1 to 3 holding on one clean build | views built and read back from run 30 (`7690b12`) (`make handoff`, `make check-handoff`, manifest at `879a04c`), `doc/lane_timing.rst` from run 30 (`7690b12`); 1 does not hold | run 30 (`7690b12`) |
 
 ## Release 1.2
@@ -176,43 +174,42 @@ Closed:
   testbench, and the top-level testbench passing all twelve runs;
 * CI (`make ci`) on a clean checkout with an empty `HOME`: passed on a clean clone of `2d403e6` in 8.8 minutes;
 * `make signoff` from a clean checkout to GDS on one commit without a stop,
-  ECO and antenna rounds included (run 30, `7690b12`), and the full
-  sign-off in it: 25 checks pass, LVS and DRC among them, as do
-  capacitance, the output lane, hold at every corner, shift timing and the
-  lanes' port skew;
+  ECO and antenna rounds included (run 36, `ea80ca6`), and the full
+  sign-off in it: 26 checks pass, LVS, DRC, clocks, hold at every corner,
+  shift timing and the lanes' port skew among them;
 * the project's own measurements on the routed database at both corners
-  (`make measure`), core_clk insertion included (3.943 ns at ss), the scan
+  (`make measure`), core_clk insertion included (3.936 ns at ss), the scan
   shift through all eight chains and the four-state reset on the final
-  netlist, all on run 30 (`7690b12`);
+  netlist, all on run 36 (`ea80ca6`);
 * the hand-off views (`make handoff`), read back by `make
   check-handoff`, and the lane timing sheet (`doc/lane_timing.rst`), from
-  run 30 (`7690b12`; hand-off manifest at `879a04c`).
+  run 30 (`7690b12`; hand-off manifest at `879a04c`); not built again from
+  run 36.
 
 Open (each sign-off miss has its row in `signoff/pending`; figures from
-the sign-off of run 30, `7690b12`, unless a later run is named):
+the sign-off of run 36, `ea80ca6`):
 
-* setup at ss, -0.128 ns on 2 endpoints: the half-cycle read of
+* setup at ss, -0.019 ns on 1 endpoint: the half-cycle read of
   `u_tx_spectra` (the SRAM is clocked on the falling edge) into
-  `spectra_read_data`. Traced in run 31: the global router takes every
+  `spectra_read_data[13]`. Traced in run 31: the global router takes every
   vertical edge out of the grid cells that a macro touches, the upward
   edges of the row that holds the south macros' top 0.8 um among them, so
   the read nets leave the top-edge pins only past the macro's ends, and
   repair buffers the detour (32 of 43 port 1 nets over 100 um, `make
-  macro-detours`). With the row 1.1 um lower the first global route was
-  straight, but moved from the floorplan on it gave a placement whose
-  core_clk tree came 0.36 ns later (run 33), and moved at global route the
-  router stopped on GRT-0183 in repair (run 35); neither is in the flow;
-* slew, 38 pins at ss in run 30, on nets with antenna diodes: the ECO
-  antenna round now repairs the diode nets' drivers after the diodes (run
-  32, a trial: no pin over 1 ns at ss in our own timing session, not
-  sign-off);
-* clock slew at tt on one receive-domain flop left on a branch net (304
-  ps in run 30): the tree stage now gives such flops a leaf of their own
-  (runs 32 and 36);
-* antennas, 51 nets in run 30, 29 of them into SRAM pins: the antenna
-  round now puts a buffer at pins that need more than twenty diodes (run
-  34, a trial: 48 to 19 nets by the router's check, none into an SRAM);
-* the cell count, 72,695 synthesized (run 30, `7690b12`) against the
+  macro-detours`, runs 31 and 36). With the row 1.1 um lower the first
+  global route was straight, but moved from the floorplan on it gave a
+  placement whose core_clk tree came 0.36 ns later (run 33), and moved at
+  global route the router stopped on GRT-0183 in repair (run 35); neither
+  is in the flow;
+* one slew pin (a flop input, 1.046 ns) and one capacitance pin (an SRAM
+  read pin on a detoured net, 28.25 fF against 27.56 fF) at ss; the 38
+  slew pins of run 30 on diode nets are gone, since the ECO antenna round
+  now repairs the diode nets' drivers;
+* antennas, 20 nets (51 in run 30), none into an SRAM pin since the
+  antenna round puts a buffer at pins that need more than twenty diodes;
+  met1 pieces into logic inputs and met3 and met4 wires a little over
+  their diode-raised limits remain;
+* the cell count, 72,688 synthesized (run 36, `ea80ca6`) against the
   plan's 38,000; the sign-off size check (synthesized cells against 1.5
   times the limit) passes;
 * the integration notes (`doc/integration.rst`) give run 30's clock, IR
