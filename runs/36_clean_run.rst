@@ -98,3 +98,13 @@ images``). Not run on this build: ``make lane-timing``, ``make handoff``.
 Against run 30: setup -0.128 to -0.019 ns, slew pins 38 to 1, clock slew
 met, antenna nets 51 to 20 (none into an SRAM pin); capacitance went from
 met to one pin on a detoured SRAM read net.
+
+Second sign-off, at ``8004e64`` (a clean clone on the same build folder;
+it differs from ``ea80ca6`` in ``signoff/pending``, run records, pictures,
+the README and ``runs/signoff.csv``; DRC 1,853 s)::
+
+    SIGNOFF OPEN im2c (not signed off): 26 passed; open: antenna, slack, electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+with the same figures; the ``runs/signoff.csv`` it wrote is the same file.
+CI passed on ``8004e64`` with an empty ``HOME`` in 696 s.

@@ -15,13 +15,14 @@ The design is **not signed off**. Run 36 built every stage from a clean
 checkout of commit `ea80ca6` to GDS with `make signoff`, on one commit and
 without a stop, ECO round and its antenna round included, and the full
 sign-off ran on its build in both modes at all corners: SIGNOFF FAIL, 26
-checks passed. Setup at ss misses by 0.019 ns on 1 of 21,761 endpoints (the
+checks passed; a second sign-off run on the same build at `8004e64`,
+whose `signoff/pending` has rows for every miss, gave SIGNOFF OPEN with the
+same figures. Setup at ss misses by 0.019 ns on 1 of 21,761 endpoints (the
 half-cycle SRAM read, -0.128 ns in run 30), one flop input misses the slew
 limit (1.046 ns) and one SRAM read pin its capacitance limit (28.25 fF
 against 27.56 fF) at ss, and 20 nets break the antenna rule (51 in run 30).
-Clock slew now passes. The verdict is FAIL, not OPEN, because
-`signoff/pending` at `ea80ca6` had no row for the two electrical pins; the
-rows are in since. DRC, LVS, IR drop, hold, shift timing, the lanes and
+Clock slew now passes. The run's own verdict was FAIL, not OPEN, because
+`signoff/pending` at `ea80ca6` had no row for the two electrical pins. DRC, LVS, IR drop, hold, shift timing, the lanes and
 every project measurement meet their targets. Release 1.2 (run 30) is the
 last release.
 
@@ -57,7 +58,7 @@ the older one, kept for comparison.
 | DRC deck, LVS, IR drop, gatesim, equiv, rtl, crossings | pass | pass (the SRAMs are black boxes to DRC and LVS); IR drop 0.47% (8.5 mV, estimate) | sign-off of run 36 (`ea80ca6`) |
 | Power at 90 MHz on the workload | recorded | 171.2 mW (estimate, see below) | run 36 (`ea80ca6`), `runs/signoff.csv` |
 | Scan shift on the final netlist, four-state reset | pass | 8 chains, 10,508 flops, no bit wrong; 35 output bits known in 413 samples | run 36 (`ea80ca6`), `make check-scan`, `make check-xreset` |
-| Sign-off, both modes, all corners | SIGNOFF PASS | **SIGNOFF FAIL** (not signed off): 26 checks pass; `electrical` failed, `slack` and `antenna` open | sign-off of run 36 (`ea80ca6`) |
+| Sign-off, both modes, all corners | SIGNOFF PASS | **SIGNOFF OPEN** (not signed off): 26 checks pass; `slack`, `electrical` and `antenna` open, misses in `signoff/pending`. The run's own sign-off at `ea80ca6` gave SIGNOFF FAIL on the same figures, since its `signoff/pending` had no row for the electrical pins | second `signoff run --record` on run 36's build at `8004e64` |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so those paths are estimates; the setup miss of run 36 is one of
