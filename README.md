@@ -18,13 +18,14 @@ sign-off ran on its build in both modes at all corners: SIGNOFF FAIL, 26
 checks passed; a second sign-off run on the same build at `8004e64`,
 whose `signoff/pending` has rows for every miss, gave SIGNOFF OPEN with the
 same figures. Setup at ss misses by 0.019 ns on 1 of 21,761 endpoints (the
-half-cycle SRAM read, -0.128 ns in run 30), one flop input misses the slew
+half-cycle SRAM read; -0.128 ns in run 30, `7690b12`), one flop input misses the slew
 limit (1.046 ns) and one SRAM read pin its capacitance limit (28.25 fF
-against 27.56 fF) at ss, and 20 nets break the antenna rule (51 in run 30).
+against 27.56 fF) at ss, and 20 nets break the antenna rule (51 in run 30, `7690b12`).
 Clock slew now passes. The run's own verdict was FAIL, not OPEN, because
-`signoff/pending` at `ea80ca6` had no row for the two electrical pins. DRC, LVS, IR drop, hold, shift timing, the lanes and
-every project measurement meet their targets. Release 1.2 (run 30) is the
-last release.
+`signoff/pending` at `ea80ca6` had no row for the two electrical pins.
+DRC, LVS, IR drop, hold, shift timing, the lanes and every project
+measurement meet their targets (run 36, `ea80ca6`). Release 1.2 (commit `879a04c`, built
+by run 30) is the last release.
 
 ## Targets and results
 
@@ -40,7 +41,7 @@ the older one, kept for comparison.
 | IM2 suppression, block 24, model | at least 20 dB | 31.4 dB (lag 0), 31.8 dB (lag 96) | `tests/test_model.py`, commit `3cfd5e6`; the test runs in CI |
 | Core cycles per cancelled sample | at most 11.72 | 11.719 | sign-off of run 36 (`ea80ca6`); `bench` |
 | Capture-to-output latency | at most 3,200 cycles, constant | 2,941 (`D` + 4 or `D` + 5) | sign-off of run 36 (`ea80ca6`); `bench` |
-| Function checks (`signoff --only lock,design,bench,mutants,coverage`) | pass, coverage 90% | pass; sign-off lists surviving mutants (an inverted clock-gate clock, a write enable never reset, among others), not examined again for this run | sign-off of run 36 (`ea80ca6`) |
+| Function checks (`signoff --only lock,design,bench,mutants,coverage`) | pass, coverage 90% | pass; sign-off lists three surviving mutants (an inverted clock-gate clock, a write enable never reset, a stuck issue term), not examined again for this run | sign-off of run 36 (`ea80ca6`) |
 | Setup WNS at ss, routed, `func` (sign-off) | 0 | **-0.019 ns**, 1 endpoint (`u_tx_spectra` `dout1[13]` into `spectra_read_data[13]`); run 30 (`7690b12`): -0.128 ns on 2 | sign-off of run 36 (`ea80ca6`) |
 | Output setup and hold, routed (sign-off) | 0 | met | sign-off of run 36 (`ea80ca6`) |
 | Hold WNS, routed, `func` and `shift` (sign-off) | 0 | met, +0.053 ns | sign-off of run 36 (`ea80ca6`) |
@@ -73,7 +74,7 @@ corners loaded, show the output lane about 3 ns worse than it is.
 | Criterion | State | Shown by |
 |---|---|---|
 | 1. Sign-off passes in both modes at both corners | not met: setup at ss (1 endpoint), one slew and one capacitance pin, antennas | sign-off of run 36 (`ea80ca6`), `signoff/pending` |
-| 2. Model and RTL reach 20 dB of IM2 suppression within 24 blocks | met, 31.4 dB at block 24 | `tests/test_model.py` (commit `3cfd5e6`); sign-off of run 30 (`7690b12`) (`bench`) |
+| 2. Model and RTL reach 20 dB of IM2 suppression within 24 blocks | met, 31.4 dB at block 24 | `tests/test_model.py` (commit `3cfd5e6`); sign-off of run 36 (`ea80ca6`) (`bench`) |
 | 3. Lane capture skew, forwarded-clock insertion and output data-to-clock skew meet their targets at both corners on the routed database | met | run 36 (`ea80ca6`), `make measure` |
 | 4. Routed database, GDS, constraints and lane timing sheet handed over, with 1 to 3 holding on one clean build | views built and read back from run 30 (`7690b12`) (`make handoff`, `make check-handoff`, manifest at `879a04c`), `doc/lane_timing.rst` from run 30 (`7690b12`); 1 does not hold | run 30 (`7690b12`) |
 
@@ -104,9 +105,11 @@ check-handoff` read each back with 34 checks and no failure: the database
 and DEF, the LEF abstract with its pins, supplies and obstructions, a
 Liberty model for each corner, the netlists, sign-off's SPEF for each
 corner, the `func` and `shift` SDC, and the GDS with its top cell and the
-seven SRAMs. Release 1.2 is not signed off; its misses are the open items
-under *Status*, each with its row in `signoff/pending`. No `signoff run
---release` was run on it.
+seven SRAMs. Release 1.2 is not signed off; its misses (run 30, `7690b12`)
+were setup -0.128 ns on 2 endpoints, 38 slew pins, one clock pin's slew
+and 51 antenna nets, each with its row in `signoff/pending` at `879a04c`.
+The open items under *Status* are run 36's. No `signoff run --release`
+was run on it.
 
 Release 1.1 (commit `82bffc0`, run 25) had setup -0.195 ns on 12
 endpoints, 19 slew and 2 capacitance pins and 308 antenna nets
@@ -156,7 +159,7 @@ off.
 | `make images` | layout pictures of the floorplan, the placement and the final database (cells coloured by unit), and the congestion map of a rerun of the first global route |
 | `make handoff`, `make check-handoff` | the hand-off views for chip integration from the final database and sign-off's extraction, and their read-back |
 | `make eco ECO_ANTENNA=0` | the ECO round without the antenna round on its own routes, which is on by default since run 27 |
-| `make eco ECO_ANTENNA_BUFFERS=0` | the antenna round without buffers at pins that need more than twenty diodes (on by default since run 36) |
+| `make eco ECO_ANTENNA_BUFFERS=0` | the antenna round without buffers at pins that need more than twenty diodes (on by default since `e53f438`; run 36 is the first clean run with it) |
 | `make macro-detours` | global-route detours at the SRAM pins by macro and port, from the global-route database (a report) |
 
 `build/` is the flow's output folder. Set `THREADS` to pin the thread
@@ -173,7 +176,7 @@ Closed:
 * reference model reaching 31.4 dB at block 24, with vectors;
 * RTL of all six units at full size (`LOG2N` = 8), each with a unit
   testbench, and the top-level testbench passing all twelve runs;
-* CI (`make ci`) on a clean checkout with an empty `HOME`: passed on a clean clone of `2d403e6` in 8.8 minutes;
+* CI (`make ci`) on a clean checkout with an empty `HOME`: passed on a clean clone of `8004e64` in 11.6 minutes (696 s); the later commits change documents only;
 * `make signoff` from a clean checkout to GDS on one commit without a stop,
   ECO and antenna rounds included (run 36, `ea80ca6`), and the full
   sign-off in it: 26 checks pass, LVS, DRC, clocks, hold at every corner,
@@ -197,16 +200,16 @@ the sign-off of run 36, `ea80ca6`):
   edges of the row that holds the south macros' top 0.8 um among them, so
   the read nets leave the top-edge pins only past the macro's ends, and
   repair buffers the detour (32 of 43 port 1 nets over 100 um, `make
-  macro-detours`, runs 31 and 36). With the row 1.1 um lower the first
+  macro-detours`, run 31 at `c4c0dab` and run 36 at `ea80ca6`). With the row 1.1 um lower the first
   global route was straight, but moved from the floorplan on it gave a
-  placement whose core_clk tree came 0.36 ns later (run 33), and moved at
-  global route the router stopped on GRT-0183 in repair (run 35); neither
+  placement whose core_clk tree came 0.36 ns later (run 33, `2f28d24`), and moved at
+  global route the router stopped on GRT-0183 in repair (run 35, `e53f438`); neither
   is in the flow;
 * one slew pin (a flop input, 1.046 ns) and one capacitance pin (an SRAM
   read pin on a detoured net, 28.25 fF against 27.56 fF) at ss; the 38
-  slew pins of run 30 on diode nets are gone, since the ECO antenna round
+  slew pins of run 30 (`7690b12`) on diode nets are gone, since the ECO antenna round
   now repairs the diode nets' drivers;
-* antennas, 20 nets (51 in run 30), none into an SRAM pin since the
+* antennas, 20 nets (51 in run 30, `7690b12`), none into an SRAM pin since the
   antenna round puts a buffer at pins that need more than twenty diodes;
   met1 pieces into logic inputs and met3 and met4 wires a little over
   their diode-raised limits remain;
