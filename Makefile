@@ -5,6 +5,7 @@ THREADS ?= 4
 BUILD ?= build/$(DESIGN)
 PLACE_TIMING_DRIVEN ?= 1
 ECO_ANTENNA ?= 1
+ECO_ANTENNA_ROUNDS ?= 2
 ECO_ANTENNA_BUFFERS ?= 1
 # Extra flags of the sign-off run in 'make signoff', such as --record.
 SIGNOFF_ARGS ?=
@@ -69,7 +70,8 @@ STAGE_INPUTS_6_final := flow/$(DESIGN)/final.tcl $(call LIB,flow)
 STAGE_INPUTS_6_gds := flow/klayout_tech.tcl
 STAGE_INPUTS_image := flow/image.tcl
 STAGE_SETTINGS_3_1_place_gp = PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
-STAGE_SETTINGS_5_4_eco = ECO_ANTENNA=$(ECO_ANTENNA) ECO_ANTENNA_BUFFERS=$(ECO_ANTENNA_BUFFERS)
+STAGE_SETTINGS_5_4_eco = ECO_ANTENNA=$(ECO_ANTENNA) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	ECO_ANTENNA_BUFFERS=$(ECO_ANTENNA_BUFFERS)
 
 # A stage's stamp: the settings from make that change its result, then its inputs' checksums.
 $(STAMPS)/%: FORCE
@@ -132,15 +134,24 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_fill.odb $(STAMPS)/5_4_eco
 	$(call run_stage,5_4_eco,$(OPENROAD) flow/$(DESIGN)/eco.tcl)
 ifeq ($(ECO_ANTENNA),1)
 	$(call run_stage,5_4_eco_route,scripts/eco_route.sh 5_4_eco_placed 5_4_eco_routed $(OPENROAD))
-	$(call run_stage,5_4_eco_antenna,$(OPENROAD) flow/$(DESIGN)/eco_antenna.tcl)
+	$(call run_stage,5_4_eco_antenna,env ECO_ANTENNA_ROUND=1 $(OPENROAD) flow/$(DESIGN)/eco_antenna.tcl)
+ifeq ($(ECO_ANTENNA_ROUNDS),2)
+	$(call run_stage,5_4_eco_antenna_route,scripts/eco_route.sh 5_4_eco_antenna_placed 5_4_eco_antenna_routed $(OPENROAD))
+	$(call run_stage,5_4_eco_antenna2_slack,env ECO_ANTENNA_ROUND=2 ECO_ANTENNA_SLACKS=1 $(OPENROAD) flow/$(DESIGN)/eco_antenna.tcl)
+	$(call run_stage,5_4_eco_antenna2,env ECO_ANTENNA_ROUND=2 $(OPENROAD) flow/$(DESIGN)/eco_antenna.tcl)
+	$(call run_stage,5_4_eco_antenna2_route,scripts/eco_route.sh 5_4_eco_antenna2_placed 5_4_eco $(OPENROAD))
+else
 	$(call run_stage,5_4_eco_antenna_route,scripts/eco_route.sh 5_4_eco_antenna_placed 5_4_eco $(OPENROAD))
+endif
 else
 	$(call run_stage,5_4_eco_route,scripts/eco_route.sh 5_4_eco_placed 5_4_eco $(OPENROAD))
 endif
 
 # ECO=0 takes the final database from fill, without the ECO round. The antenna round on the ECO's
 # routes is on by default: on run 23's database it took the antenna nets from 308 to 145 at no cost
-# in setup, slew or capacitance (run 26). ECO_ANTENNA=0 leaves it out.
+# in setup, slew or capacitance (run 26). ECO_ANTENNA=0 leaves it out. A second round
+# (flow/$(DESIGN)/eco_antenna.tcl) repairs the pins that the first round's route left over the rule;
+# ECO_ANTENNA_ROUNDS=1 leaves it out.
 ECO ?= 1
 FINAL_FROM := $(if $(filter 1,$(ECO)),5_4_eco,5_3_fill)
 STAGE_SETTINGS_6_final = FINAL_FROM=$(FINAL_FROM)

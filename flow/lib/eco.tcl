@@ -147,9 +147,9 @@ proc antenna_pins_over {report_file diode_limit} {
 # um2 against 0.06 on an SRAM input and 0.159 on a flop's D), and the short net from the buffer to the
 # pin carries the buffer's output diffusion. The buffer's input gets the diodes that the wire's ratio,
 # scaled by the two gate areas, still needs (one at least). Clock pins are left, since a buffer would
-# unbalance the tree. Returns the nets whose pins changed. Cells are placed beside their pins and want
-# a detailed_placement.
-proc insert_antenna_buffers {report_file prefix diode_limit gate_areas} {
+# unbalance the tree. Pins in the list skip are left too. Returns the nets whose pins changed. Cells are
+# placed beside their pins and want a detailed_placement.
+proc insert_antenna_buffers {report_file prefix diode_limit gate_areas {skip {}}} {
   set diode_area 0.4347
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
@@ -161,6 +161,9 @@ proc insert_antenna_buffers {report_file prefix diode_limit gate_areas} {
   set nets {}
   dict for {pin figures} [antenna_pins_over $report_file $diode_limit] {
     lassign $figures ratio required
+    if {$pin in $skip} {
+      continue
+    }
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
     set net [$iterm getNet]
@@ -206,4 +209,19 @@ proc insert_antenna_buffers {report_file prefix diode_limit gate_areas} {
   }
   puts "antenna buffers $buffers with $diodes diodes, $clock_pins clock pins left"
   return [dict create buffers $buffers diodes $diodes clock_pins $clock_pins nets $nets]
+}
+
+# Setup slack at a pin, in ns, from the timing of the session (a pin of an antenna report, named as
+# the database names it). A pin without a timed path reads as 1e30; a pin that timing does not know
+# is an error.
+proc pin_setup_slack {pin} {
+  set pins [get_pins -quiet $pin]
+  if {[llength $pins] != 1} {
+    error "pin setup slack: [llength $pins] timing pins for $pin"
+  }
+  set slack [get_property $pins slack_max]
+  if {![string is double -strict $slack] || $slack > 1e29} {
+    return 1e30
+  }
+  return $slack
 }

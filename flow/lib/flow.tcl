@@ -204,8 +204,9 @@ proc cells_near {inst distance} {
 # buffer. repair_antennas gives such pins eleven each to no effect, and in one round without jumpers
 # put 14,753 diodes on 3,888 pins. Clock pins are left unless asked for, since the trees are balanced
 # with their loads; a diode_2 adds about 1 fF at ss. The diodes are placed beside their pins and want
-# a detailed_placement.
-proc insert_antenna_diodes {report_file prefix {diode_limit 10} {clock_diodes 0}} {
+# a detailed_placement. Given a list of pins (only), the other pins of the report are left; margin
+# multiplies each pin's ratio before its count is taken.
+proc insert_antenna_diodes {report_file prefix {diode_limit 10} {clock_diodes 0} {only all} {margin 1.0}} {
   set diode_area 0.4347
   set needed [dict create]
   set report [open $report_file]
@@ -215,10 +216,14 @@ proc insert_antenna_diodes {report_file prefix {diode_limit 10} {clock_diodes 0}
     if {![regexp {Required ratio:\s+(\S+).*VIOLATED} $line -> required]} {
       continue
     }
+    if {$only ne "all" && $pin ni $only} {
+      continue
+    }
+    set scaled [expr {$ratio * $margin}]
     if {$required <= 400} {
-      set count [expr {int(ceil((($ratio - 2609) / 400.0 + 0.0225) / $diode_area))}]
+      set count [expr {int(ceil((($scaled - 2609) / 400.0 + 0.0225) / $diode_area))}]
     } else {
-      set count [expr {int(ceil(($ratio - $required) / 400.0 / $diode_area))}]
+      set count [expr {int(ceil(($scaled - $required) / 400.0 / $diode_area))}]
     }
     if {[dict exists $needed $pin]} {
       set count [expr {max($count, [dict get $needed $pin])}]
