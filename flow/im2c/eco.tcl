@@ -85,9 +85,31 @@ repair_timing -hold -hold_margin 0.01
 
 # The nets that repair made have no extracted parasitics, so it sized their buffers on wire load
 # models (EST-0027): in run 18 it left clkbuf_1 cells on 700 to 900 um nets, 4.3 ns of slew at ss.
-# A second pass estimates every net from the global routes, which now include the new nets.
+# A second pass estimates every net from the global routes, which now include the new nets, and
+# repairs the nets that the first pass made or split; every other net keeps the extraction that the
+# first pass judged, and is held. Up to run 36 the second pass took every net on the estimate: on
+# u_tx_spectra's read nets, whose global routes run round the macro's end (run 31), it put six
+# buffers into the half-cycle read from dout1[13], which had 2.21 ns of slack on the extraction and
+# ended 0.019 ns short at sign-off. The second pass keeps a wider margin for the nets it repairs,
+# since the estimate read lower than sign-off on them (run 36: 1.046 ns of slew at
+# u_bin_proc.update_index[5][4]/D, on a net that this round had buffered).
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+set extracted [dict get $snapshot pins]
+set held_extracted {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && ![$net isDoNotTouch] && [dict exists $extracted $name]
+      && [dict get $extracted $name] eq [net_pins $net]} {
+    $net setDoNotTouch 1
+    lappend held_extracted $net
+  }
+}
+puts "eco: second repair pass on [expr {[llength [$block getNets]] - [llength $held_extracted]}] nets,\
+  [llength $held_extracted] held"
+repair_design -slew_margin 20 -cap_margin 20
+foreach net $held_extracted {
+  $net setDoNotTouch 0
+}
 foreach net $output_lane_nets {
   $net setDoNotTouch 0
 }
