@@ -345,3 +345,48 @@ says otherwise. Cells are placed standard cells without taps.
      - 0
      - 0 router violations; 20 antenna nets; LVS pass
      - latest leaf 4.32 ns at ss (tree stage)
+   * - `37 <37_grid_origin.rst>`_
+     - run 36's tree database (experiment)
+     - first global route
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``-grid_origin`` moves nothing in this build
+   * - `38 <38_grt0183_trace.rst>`_
+     - run 36's tree database, south row moved (trace)
+     - global route, GRT-0183 in repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the failing net's pins beside ``u_bin_power``
+   * - `39 <39_eco_antenna_round2.rst>`_
+     - ``3c3639d``'s second antenna round on run 36's ECO routes (trial)
+     - final database; own OpenSTA
+     - -0.027 routed (own STA, SRAM read)
+     - -0.03 (own STA)
+     - 
+     - 
+     - 0 router violations; 0 antenna nets (router's check)
+     - 13 buffers, 9 diodes
+   * - `40 <40_eco_second_pass.rst>`_
+     - ``58b73da``'s ECO round on run 36's fill database (trial c of three)
+     - final database; own OpenSTA, one corner a session
+     - +0.005 routed (own STA, FFT twiddle multiplier)
+     - 0 (own STA)
+     - +0.05 (own STA)
+     - 
+     - 0 router violations; 0 antenna nets (router's check)
+     - SRAM read +2.22 ns
+   * - `41 <41_clean_run.rst>`_
+     - ``3c3639d``
+     - GDS and full sign-off, one commit, no stop
+     - -0.028 routed (sign-off, 1 endpoint, SRAM read)
+     - -0.03 (sign-off)
+     - +0.05 (sign-off)
+     - 0
+     - 0 router violations; 0 antenna nets; LVS pass
+     - SIGNOFF OPEN, 27 passed

@@ -160,6 +160,7 @@ off.
 | `make handoff`, `make check-handoff` | the hand-off views for chip integration from the final database and sign-off's extraction, and their read-back |
 | `make eco ECO_ANTENNA=0` | the ECO round without the antenna round on its own routes, which is on by default since run 27 |
 | `make eco ECO_ANTENNA_BUFFERS=0` | the antenna round without buffers at pins that need more than twenty diodes (on by default since `e53f438`; run 36 is the first clean run with it) |
+| `make eco ECO_ANTENNA_ROUNDS=1` | one antenna round only; the second, on by default since `3c3639d`, repairs the pins that the first round's route left over the rule (run 39) |
 | `make macro-detours` | global-route detours at the SRAM pins by macro and port, from the global-route database (a report) |
 
 `build/` is the flow's output folder. Set `THREADS` to pin the thread
