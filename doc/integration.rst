@@ -298,36 +298,25 @@ macros as black boxes.
 Open items
 ==========
 
-Every miss of run 30 stands in ``signoff/pending``. Each has an effect on
-the chip until it is closed:
+Run 42 (commit ``58b73da``, ``runs/42_clean_run.rst``) passes sign-off
+in both modes at every corner (SIGNOFF PASS), and ``signoff/pending`` is
+empty. The misses of run 30 that this section listed until then (setup
+at ss on the ``u_tx_spectra`` read, 38 slew pins, one clock pin's slew at
+tt, 51 antenna nets) are closed in that run. The clock, IR-drop, power
+and output-lane figures above are still run 30's (and run 18's where a
+line says so); run 42's are in the README and in its run record, and the
+lane timing sheet (``doc/lane_timing.rst``) is run 42's.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item (run 30)
-     - Effect on the chip
-   * - Setup at ss, -0.128 ns on 2 of 21,761 endpoints (the half-cycle
-       read of ``u_tx_spectra`` into ``spectra_read_data``; an SRAM path,
-       so an estimate)
-     - The block does not run at 90 MHz at ss on that path: it needs
-       0.128 ns more than the half cycle gives. Every lane meets setup
-       and hold at ss and ff.
-   * - Slew, 38 pins over 1 ns at ss (worst 1.092 ns), 31 of them
-       antenna-diode pins; clock slew at tt on one receive-domain flop
-       (304 ps against 150 ps)
-     - Delays on those nets are extrapolated beyond the Liberty tables, so
-       their timing is less certain. The flop is a status bit of the
-       receive lane.
-   * - Antennas, 51 nets over the rule
-     - The GDS cannot be taped out. The chip's own antenna check will flag
-       these nets inside the block.
+Setup at ss leaves +0.004 ns on the worst path (the twiddle multiplier of
+FFT stage 2), so the block has almost no setup margin at ss beyond the
+clock uncertainty that the constraints already hold.
 
 The README and the design review name these further weaknesses:
 
-* The block has 72,695 synthesized cells against the plan's 38,000. This
+* The block has 72,688 synthesized cells (run 42; 72,695 in run 30) against the plan's 38,000. This
   changes nothing at the pins but costs power and area, and the outline is
   already fixed.
-* The ``core_clk`` insertion meets 4.0 ns at ss with 57 ps to spare, and
+* The ``core_clk`` insertion meets 4.0 ns at ss with 93 ps to spare in run 42 (3.907 ns; 57 ps in run 30), and
   the SRAM clock pins' share of it rests on the SRAMs' typical view.
 * The flow's own reports, with both corners in one session, show the
   output lane about 3 ns worse than sign-off. Only sign-off's figures and

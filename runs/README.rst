@@ -3,7 +3,7 @@ Runs
 ====
 
 One row per run that decided something, newest last. ``signoff.csv``
-holds the main figures of the last full sign-off run (run 36), written by
+holds the main figures of the last full sign-off run (run 42), written by
 ``signoff run signoff/im2c.toml --record``. Timing is at
 ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) in ``func``, from the flow's
 own reports with placement parasitics and ideal clocks unless the stage
@@ -390,3 +390,12 @@ says otherwise. Cells are placed standard cells without taps.
      - 0
      - 0 router violations; 0 antenna nets; LVS pass
      - SIGNOFF OPEN, 27 passed
+   * - `42 <42_clean_run.rst>`_
+     - ``58b73da``
+     - GDS and full sign-off, one commit, no stop
+     - +0.004 routed (sign-off, FFT twiddle multiplier)
+     - 0 (sign-off)
+     - +0.05 (sign-off)
+     - 0
+     - 0 router violations; 0 antenna nets; LVS pass
+     - SIGNOFF PASS, 29 passed

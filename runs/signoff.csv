@@ -2,17 +2,17 @@ name,figure,value
 im2c,bench_cycles_per_sample,11.719
 im2c,bench_latency_cycles,2941
 im2c,bench_suppression_db,31.438
-im2c,cell_area_um2,761971
+im2c,cell_area_um2,761409
 im2c,core_area_um2,5.55693e+06
 im2c,die_area_um2,5.65735e+06
 im2c,excepted_endpoints,196
 im2c,exceptions,14
-im2c,hold_slack_ns,0.052766
+im2c,hold_slack_ns,0.053189
 im2c,max_delays_ns,11.111
 im2c,multicycles,-1
 im2c,period_ns,11.111
-im2c,power_mw,171.17
-im2c,setup_slack_ns,-0.019194
+im2c,power_mw,170.896
+im2c,setup_slack_ns,0.004311
 im2c,synth_cells,72688
 im2c,timed_endpoints,56949
-im2c,wire_length_um,3.80531e+06
+im2c,wire_length_um,3.7916e+06

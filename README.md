@@ -9,63 +9,59 @@ replica from every receive sample at a constant latency. It runs at
 lanes and one forwarded-clock output lane, and is built flat in sky130hd
 with seven SRAM macros, full scan and clock gating.
 
-![im2c as routed in run 36, cells coloured by unit](runs/img/routed_by_unit_run36.png)
+![im2c as routed in run 42, cells coloured by unit](runs/img/routed_by_unit_run42.png)
 
-The design is **not signed off**. Run 36 built every stage from a clean
-checkout of commit `ea80ca6` to GDS with `make signoff`, on one commit and
-without a stop, ECO round and its antenna round included, and the full
-sign-off ran on its build in both modes at all corners: SIGNOFF FAIL, 26
-checks passed; a second sign-off run on the same build at `8004e64`,
-whose `signoff/pending` has rows for every miss, gave SIGNOFF OPEN with the
-same figures. Setup at ss misses by 0.019 ns on 1 of 21,761 endpoints (the
-half-cycle SRAM read; -0.128 ns in run 30, `7690b12`), one flop input misses the slew
-limit (1.046 ns) and one SRAM read pin its capacitance limit (28.25 fF
-against 27.56 fF) at ss, and 20 nets break the antenna rule (51 in run 30, `7690b12`).
-Clock slew now passes. The run's own verdict was FAIL, not OPEN, because
-`signoff/pending` at `ea80ca6` had no row for the two electrical pins.
-DRC, LVS, IR drop, hold, shift timing, the lanes and every project
-measurement meet their targets (run 36, `ea80ca6`). Release 1.2 (commit `879a04c`, built
-by run 30) is the last release.
+The design is **signed off**: run 42 built every stage from a clean
+checkout of commit `58b73da` to GDS with `make signoff THREADS=8
+SIGNOFF_ARGS=--record`, on one commit and without a stop, ECO round and
+both antenna rounds included, and the full sign-off in it gave **SIGNOFF
+PASS** for `im2c` (29 checks passed; not applicable: frozen, rebuilt,
+levels, faults, record) with an empty `signoff/pending`. Every project
+measurement after it passes at ss and ff (`make measure`). The worst setup
+slack at ss is +0.004 ns, on the FFT engine's twiddle multiplier, and the
+worst hold slack +0.053 ns. Timing through the SRAMs, power and IR drop
+rest on the SRAMs' typical-only views and are estimates (see below).
 
 ## Targets and results
 
-All figures come from run 36 (`runs/36_clean_run.rst`): `make signoff
-THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone of commit `ea80ca6`, the
+All figures come from run 42 (`runs/42_clean_run.rst`): `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone of commit `58b73da`, the
 sign-off run inside it, which wrote `runs/signoff.csv`, and the project's
-measurements after it. Where a row names run 30 (`7690b12`), the figure is
+measurements after it. Where a row names run 36 (`ea80ca6`), the figure is
 the older one, kept for comparison.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| IM2 suppression, block 24, RTL | at least 20 dB | 31.4 dB | sign-off of run 36 (`ea80ca6`); `bench`, workload run |
+| IM2 suppression, block 24, RTL | at least 20 dB | 31.4 dB | sign-off of run 42 (`58b73da`); `bench`, workload run |
 | IM2 suppression, block 24, model | at least 20 dB | 31.4 dB (lag 0), 31.8 dB (lag 96) | `tests/test_model.py`, commit `3cfd5e6`; the test runs in CI |
-| Core cycles per cancelled sample | at most 11.72 | 11.719 | sign-off of run 36 (`ea80ca6`); `bench` |
-| Capture-to-output latency | at most 3,200 cycles, constant | 2,941 (`D` + 4 or `D` + 5) | sign-off of run 36 (`ea80ca6`); `bench` |
-| Function checks (`signoff --only lock,design,bench,mutants,coverage`) | pass, coverage 90% | pass; sign-off lists three surviving mutants (an inverted clock-gate clock, a write enable never reset, a stuck issue term), not examined again for this run | sign-off of run 36 (`ea80ca6`) |
-| Setup WNS at ss, routed, `func` (sign-off) | 0 | **-0.019 ns**, 1 endpoint (`u_tx_spectra` `dout1[13]` into `spectra_read_data[13]`); run 30 (`7690b12`): -0.128 ns on 2 | sign-off of run 36 (`ea80ca6`) |
-| Output setup and hold, routed (sign-off) | 0 | met | sign-off of run 36 (`ea80ca6`) |
-| Hold WNS, routed, `func` and `shift` (sign-off) | 0 | met, +0.053 ns | sign-off of run 36 (`ea80ca6`) |
-| Timing in `shift` (sign-off) | 0 | met, setup and hold at all corners | sign-off of run 36 (`ea80ca6`) |
-| Utilization, core less keep-out | 45% | 44.4% routed | run 36 (`ea80ca6`), `make measure` |
-| Placed cells | about 38,000 (estimate) | **72,688** synthesized | sign-off of run 36 (`ea80ca6`) |
-| core_clk insertion, skew | 4.0 ns, 0.8 ns | 3.936 ns, 0.681 ns at ss; 1.452, 0.212 ns at ff | run 36 (`ea80ca6`), `make measure` on sign-off parasitics |
-| Lane insertion, capture skew | 2.0 ns, 0.5 ns | tx 0.382, 0.014 ns and rx 0.394, 0.017 ns at ss; tx 0.155, 0.010 ns and rx 0.160, 0.011 ns at ff | run 36 (`ea80ca6`), `make measure` |
-| Output data-to-clock skew | within 0.6 ns | -0.201 to -0.111 ns at ss, -0.131 to -0.114 ns at ff | run 36 (`ea80ca6`), `make measure` |
-| Lane port skew and clock slew at tt (sign-off `clocks`) | 0.5 ns (func), 1.2 ns (shift); 150 ps | met (run 30, `7690b12`: one receive-domain flop at 304 ps) | sign-off of run 36 (`ea80ca6`) |
-| Slew and capacitance (sign-off `electrical`) | Liberty and SDC limits | **1 slew pin** (`u_bin_proc.update_index[5][4]/D`, 1.046 ns at ss) and **1 capacitance pin** (`u_tx_spectra` `dout1[1]`, 28.25 fF against 27.56 fF at ss), in both modes; run 30 (`7690b12`): 38 slew pins, capacitance met | sign-off of run 36 (`ea80ca6`) |
-| Global route overflow | 0 | 0 | run 36 (`ea80ca6`) |
-| Router violations after detailed route and ECO route | 0 | 0 | run 36 (`ea80ca6`) |
-| Antenna rule (sign-off `antenna`) | 0 nets | **20** nets, none into an SRAM pin (run 30, `7690b12`: 51) | sign-off of run 36 (`ea80ca6`) |
-| DRC deck, LVS, IR drop, gatesim, equiv, rtl, crossings | pass | pass (the SRAMs are black boxes to DRC and LVS); IR drop 0.47% (8.5 mV, estimate) | sign-off of run 36 (`ea80ca6`) |
-| Power at 90 MHz on the workload | recorded | 171.2 mW (estimate, see below) | run 36 (`ea80ca6`), `runs/signoff.csv` |
-| Scan shift on the final netlist, four-state reset | pass | 8 chains, 10,508 flops, no bit wrong; 35 output bits known in 413 samples | run 36 (`ea80ca6`), `make check-scan`, `make check-xreset` |
-| Sign-off, both modes, all corners | SIGNOFF PASS | **SIGNOFF OPEN** (not signed off): 26 checks pass; `slack`, `electrical` and `antenna` open, misses in `signoff/pending`. The run's own sign-off at `ea80ca6` gave SIGNOFF FAIL on the same figures, since its `signoff/pending` had no row for the electrical pins | second `signoff run --record` on run 36's build at `8004e64` |
+| Core cycles per cancelled sample | at most 11.72 | 11.719 | sign-off of run 42 (`58b73da`); `bench` |
+| Capture-to-output latency | at most 3,200 cycles, constant | 2,941 (`D` + 4 or `D` + 5) | sign-off of run 42 (`58b73da`); `bench` |
+| Function checks (`signoff --only lock,design,bench,mutants,coverage`) | pass, coverage 90% | pass: lines 99.6%, branches 99.0%; mutants 29 of 30 caught (all), 18 of 20 (control); sign-off lists three surviving mutants (an inverted clock-gate clock, a write enable never reset, a stuck issue term), not examined again for this run | sign-off of run 42 (`58b73da`) |
+| Setup WNS at ss, routed, `func` (sign-off) | 0 | **met, +0.004 ns** (`u_fft.g_stage[2]` twiddle multiplier, `re_re_high[23]`); the SRAM read that missed in run 36 (`ea80ca6`, -0.019 ns) now has about 2.2 ns | sign-off of run 42 (`58b73da`) |
+| Output setup and hold, routed (sign-off) | 0 | met | sign-off of run 42 (`58b73da`) |
+| Hold WNS, routed, `func` and `shift` (sign-off) | 0 | met, +0.053 ns | sign-off of run 42 (`58b73da`) |
+| Timing in `shift` (sign-off) | 0 | met, setup and hold at all corners | sign-off of run 42 (`58b73da`) |
+| Utilization, core less keep-out | 45% | 44.4% routed | run 42 (`58b73da`), `make measure` |
+| Placed cells | about 38,000 (estimate) | **72,688** synthesized; 70,102 without buffers and ties, against the sign-off size bar of 114,000 | sign-off of run 42 (`58b73da`) |
+| core_clk insertion, skew | 4.0 ns, 0.8 ns | 3.907 ns, 0.654 ns at ss; 1.449, 0.209 ns at ff | run 42 (`58b73da`), `make measure` on sign-off parasitics |
+| Lane insertion, capture skew | 2.0 ns, 0.5 ns | tx 0.382, 0.014 ns and rx 0.394, 0.017 ns at ss; tx 0.155, 0.010 ns and rx 0.160, 0.011 ns at ff | run 42 (`58b73da`), `make measure` |
+| Output data-to-clock skew | within 0.6 ns | -0.201 to -0.111 ns at ss, -0.131 to -0.114 ns at ff | run 42 (`58b73da`), `make measure` |
+| Lane port skew and clock slew at tt (sign-off `clocks`) | 0.5 ns (func), 1.2 ns (shift); 150 ps | met | sign-off of run 42 (`58b73da`) |
+| Slew and capacitance (sign-off `electrical`) | Liberty and SDC limits | met, both modes (run 36, `ea80ca6`: 1 slew and 1 capacitance pin) | sign-off of run 42 (`58b73da`) |
+| Global route overflow | 0 | 0 | run 42 (`58b73da`) |
+| Router violations after detailed route and ECO routes | 0 | 0 | run 42 (`58b73da`) |
+| Antenna rule (sign-off `antenna`) | 0 nets | met, 0 nets (run 36, `ea80ca6`: 20) | sign-off of run 42 (`58b73da`) |
+| DRC deck, LVS, IR drop, gatesim, equiv, rtl, crossings | pass | pass (the SRAMs are black boxes to DRC and LVS); IR drop 0.47% (8.5 mV, estimate) | sign-off of run 42 (`58b73da`) |
+| Power at 90 MHz on the workload | recorded | 170.9 mW (estimate, see below) | run 42 (`58b73da`), `runs/signoff.csv` |
+| Scan shift on the final netlist, four-state reset | pass | 8 chains, 10,508 flops, no bit wrong; 35 output bits known in 413 samples | run 42 (`58b73da`), `make check-scan`, `make check-xreset` |
+| Hand-off views, read back | every view | 15 files, manifest at `58b73da`; `make check-handoff`: 34 checks pass | run 42 (`58b73da`), `make handoff`, `make check-handoff` |
+| Sign-off, both modes, all corners | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, `signoff/pending` empty | run 42 (`58b73da`), `make signoff` |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
-derate, so those paths are estimates; the setup miss of run 36 is one of
-them. The power and the IR drop are estimates too: sign-off takes for each
-SRAM its Liberty power and the 4 mW of `macro_mw` in the specification's
-limits (`signoff/im2c.limits.toml`). Timing figures from sign-off are one
+derate, so those paths are estimates. The power and the IR drop are
+estimates too: sign-off takes for each SRAM its Liberty power and the
+4 mW of `macro_mw` in the specification's limits
+(`signoff/im2c.limits.toml`). Timing figures from sign-off are one
 corner a session on its own extraction. The flow's own reports, with both
 corners loaded, show the output lane about 3 ns worse than it is.
 
@@ -73,10 +69,10 @@ corners loaded, show the output lane about 3 ns worse than it is.
 
 | Criterion | State | Shown by |
 |---|---|---|
-| 1. Sign-off passes in both modes at both corners | not met: setup at ss (1 endpoint), one slew and one capacitance pin, antennas | sign-off of run 36 (`ea80ca6`), `signoff/pending` |
-| 2. Model and RTL reach 20 dB of IM2 suppression within 24 blocks | met, 31.4 dB at block 24 | `tests/test_model.py` (commit `3cfd5e6`); sign-off of run 36 (`ea80ca6`) (`bench`) |
-| 3. Lane capture skew, forwarded-clock insertion and output data-to-clock skew meet their targets at both corners on the routed database | met | run 36 (`ea80ca6`), `make measure` |
-| 4. Routed database, GDS, constraints and lane timing sheet handed over, with 1 to 3 holding on one clean build | views built and read back from run 30 (`7690b12`) (`make handoff`, `make check-handoff`, manifest at `879a04c`), `doc/lane_timing.rst` from run 30 (`7690b12`); 1 does not hold | run 30 (`7690b12`) |
+| 1. Sign-off passes in both modes at both corners | met, SIGNOFF PASS | sign-off of run 42 (`58b73da`) |
+| 2. Model and RTL reach 20 dB of IM2 suppression within 24 blocks | met, 31.4 dB at block 24 | `tests/test_model.py` (commit `3cfd5e6`); sign-off of run 42 (`58b73da`) (`bench`) |
+| 3. Lane capture skew, forwarded-clock insertion and output data-to-clock skew meet their targets at both corners on the routed database | met | run 42 (`58b73da`), `make measure` |
+| 4. Routed database, GDS, constraints and lane timing sheet handed over, with 1 to 3 holding on one clean build | met: views built and read back from run 42 (`make handoff`, `make check-handoff`, manifest at `58b73da`), `doc/lane_timing.rst` from run 42 | run 42 (`58b73da`) |
 
 ## Release 1.2
 
@@ -177,46 +173,45 @@ Closed:
 * reference model reaching 31.4 dB at block 24, with vectors;
 * RTL of all six units at full size (`LOG2N` = 8), each with a unit
   testbench, and the top-level testbench passing all twelve runs;
-* CI (`make ci`) on a clean checkout with an empty `HOME`: passed on a clean clone of `8004e64` in 11.6 minutes (696 s); the later commits change documents only;
+* CI (`make ci`) on a clean checkout with an empty `HOME`: passed on a clean clone of `8004e64` in 11.6 minutes (696 s); not yet run again on the ECO changes of `3c3639d` and `58b73da`, which CI's short flow does not reach;
 * `make signoff` from a clean checkout to GDS on one commit without a stop,
-  ECO and antenna rounds included (run 36, `ea80ca6`), and the full
-  sign-off in it: 26 checks pass, LVS, DRC, clocks, hold at every corner,
-  shift timing and the lanes' port skew among them;
+  ECO round and both antenna rounds included (run 42, `58b73da`), and the
+  full sign-off in it: SIGNOFF PASS, 29 checks passed;
 * the project's own measurements on the routed database at both corners
-  (`make measure`), core_clk insertion included (3.936 ns at ss), the scan
+  (`make measure`), core_clk insertion included (3.907 ns at ss), the scan
   shift through all eight chains and the four-state reset on the final
-  netlist, all on run 36 (`ea80ca6`);
-* the hand-off views (`make handoff`), read back by `make
-  check-handoff`, and the lane timing sheet (`doc/lane_timing.rst`), from
-  run 30 (`7690b12`; hand-off manifest at `879a04c`); not built again from
-  run 36.
+  netlist, all on run 42 (`58b73da`);
+* the hand-off views (`make handoff`, manifest at `58b73da`), read back by
+  `make check-handoff` (34 checks), and the lane timing sheet
+  (`doc/lane_timing.rst`, no miss), from run 42.
 
-Open (each sign-off miss has its row in `signoff/pending`; figures from
-the sign-off of run 36, `ea80ca6`):
+What the last runs changed (records 37 to 42):
 
-* setup at ss, -0.019 ns on 1 endpoint: the half-cycle read of
-  `u_tx_spectra` (the SRAM is clocked on the falling edge) into
-  `spectra_read_data[13]`. Traced in run 31: the global router takes every
-  vertical edge out of the grid cells that a macro touches, the upward
-  edges of the row that holds the south macros' top 0.8 um among them, so
-  the read nets leave the top-edge pins only past the macro's ends, and
-  repair buffers the detour (32 of 43 port 1 nets over 100 um, `make
-  macro-detours`, run 31 at `c4c0dab` and run 36 at `ea80ca6`). With the row 1.1 um lower the first
-  global route was straight, but moved from the floorplan on it gave a
-  placement whose core_clk tree came 0.36 ns later (run 33, `2f28d24`), and moved at
-  global route the router stopped on GRT-0183 in repair (run 35, `e53f438`); neither
-  is in the flow;
-* one slew pin (a flop input, 1.046 ns) and one capacitance pin (an SRAM
-  read pin on a detoured net, 28.25 fF against 27.56 fF) at ss; the 38
-  slew pins of run 30 (`7690b12`) on diode nets are gone, since the ECO antenna round
-  now repairs the diode nets' drivers;
-* antennas, 20 nets (51 in run 30, `7690b12`), none into an SRAM pin since the
-  antenna round puts a buffer at pins that need more than twenty diodes;
-  met1 pieces into logic inputs and met3 and met4 wires a little over
-  their diode-raised limits remain;
-* the cell count, 72,688 synthesized (run 36, `ea80ca6`) against the
-  plan's 38,000; the sign-off size check (synthesized cells against 1.5
-  times the limit) passes;
+* a second antenna round in the ECO stage repairs the pins that the first
+  round's route left over the rule: a buffer at data pins, half as many
+  diodes again at clock, output-lane and tight-setup pins (run 39; antenna
+  nets 20 to 0, run 41);
+* the ECO round's second repair pass, on the global routes' estimate,
+  takes only the nets that its first pass made or split and holds every
+  net whose extraction it judged (run 40). Before, it had buffered
+  `u_tx_spectra`'s read nets along their detoured global routes, which
+  gave run 36's setup miss (-0.019 ns) and its capacitance pin; the read
+  now has about 2.2 ns of slack.
+
+Open:
+
+* the south SRAM row's top-edge read pins still detour in global routing
+  (run 31; `make macro-detours`); the repair of the global-route stage
+  buffers them, and the read meets timing with that. Moving the row
+  relative to the router's grid was tried three ways and is not in the
+  flow: from the floorplan (run 33, tree 0.36 ns later), at global route
+  (runs 35 and 38, GRT-0183 in repair on a net beside `u_bin_power`), and
+  by the router's grid origin (run 37, no effect in this build);
+* setup margin at ss is small: +0.004 ns on the twiddle multiplier of FFT
+  stage 2 (+0.029 ns in run 36); the ECO round's sizing-only setup repair
+  ends about +0.04 ns in its own view and the later routes take some of it;
+* the cell count, 72,688 synthesized (run 42, `58b73da`) against the
+  plan's 38,000; the sign-off size check passes;
 * the integration notes (`doc/integration.rst`) give run 30's clock, IR
   drop, output-lane and open-item figures; their keep-out figures are
   still run 18's (`4b58a35`), not measured again.
