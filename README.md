@@ -74,6 +74,35 @@ corners loaded, show the output lane about 3 ns worse than it is.
 | 3. Lane capture skew, forwarded-clock insertion and output data-to-clock skew meet their targets at both corners on the routed database | met | run 42 (`58b73da`), `make measure` |
 | 4. Routed database, GDS, constraints and lane timing sheet handed over, with 1 to 3 holding on one clean build | met: views built and read back from run 42 (`make handoff`, `make check-handoff`, manifest at `58b73da`), `doc/lane_timing.rst` from run 42 | run 42 (`58b73da`) |
 
+## Release 1.3
+
+Release 1.3 is commit `77ca54b`. Its RTL, constraints, flow scripts and
+settings are those of commit `58b73da` (the commit between changes only
+documents, run records, pictures, `runs/signoff.csv` and the lane timing
+sheet), and run 42 built it from a clean checkout without a stop: SIGNOFF
+PASS. `signoff run signoff/im2c.toml --release` on run 42's build, in the
+run's clone at `58b73da` with its own `--out`, gave **SIGNOFF PASS im2c:
+30 passed** (not applicable: frozen, rebuilt, levels, faults; `record` 19
+of 19 items passed). Against release 1.2 (commit `879a04c`, run 30) it
+carries:
+
+* the tree stage's own leaves for lane flops left on branch nets (clock
+  slew at tt met since run 36);
+* the ECO antenna round's slew repair of the diode nets, buffers at pins
+  that need more than twenty diodes, and a second antenna round on the
+  first round's routes (antenna nets 51 in run 30, 20 in run 36, 0 in runs
+  41 and 42);
+* the ECO round's second repair pass held to the nets that its first pass
+  made or split (run 40): the half-cycle SRAM read that missed from run 25
+  to run 41 has about 2.2 ns of slack in run 42.
+
+From run 42's build, `make handoff` in the run's clone at `58b73da` wrote
+every view (15 files; the manifest names `58b73da`) and `make
+check-handoff` read each back with 34 checks and no failure. The lane
+timing sheet (`doc/lane_timing.rst`) is run 42's. The integration notes
+still give run 30's clock, IR-drop, power and output-lane figures (see
+*Status*).
+
 ## Release 1.2
 
 Release 1.2 is commit `879a04c`. Its RTL, constraints, flow scripts and
@@ -104,8 +133,7 @@ corner, the `func` and `shift` SDC, and the GDS with its top cell and the
 seven SRAMs. Release 1.2 is not signed off; its misses (run 30, `7690b12`)
 were setup -0.128 ns on 2 endpoints, 38 slew pins, one clock pin's slew
 and 51 antenna nets, each with its row in `signoff/pending` at `879a04c`.
-The open items under *Status* are run 36's. No `signoff run --release`
-was run on it.
+No `signoff run --release` was run on it.
 
 Release 1.1 (commit `82bffc0`, run 25) had setup -0.195 ns on 12
 endpoints, 19 slew and 2 capacitance pins and 308 antenna nets
@@ -173,7 +201,7 @@ Closed:
 * reference model reaching 31.4 dB at block 24, with vectors;
 * RTL of all six units at full size (`LOG2N` = 8), each with a unit
   testbench, and the top-level testbench passing all twelve runs;
-* CI (`make ci`) on a clean checkout with an empty `HOME`: passed on a clean clone of `8004e64` in 11.6 minutes (696 s); not yet run again on the ECO changes of `3c3639d` and `58b73da`, which CI's short flow does not reach;
+* CI (`make ci`) on a clean checkout with an empty `HOME`: passed on a clean clone of `77ca54b` in 9.7 minutes (581 s, exit 0); the later commits change documents only;
 * `make signoff` from a clean checkout to GDS on one commit without a stop,
   ECO round and both antenna rounds included (run 42, `58b73da`), and the
   full sign-off in it: SIGNOFF PASS, 29 checks passed;
