@@ -113,3 +113,15 @@ On the same build, afterwards, in the run's clone at ``58b73da``:
 Setup margin is thin: the twiddle multiplier's path read +0.029 ns in
 run 36 and +0.004 ns here, with the same cells, after the ECO and antenna
 rounds routed nets near it again (run 40).
+
+Release run
+-----------
+
+``signoff run signoff/im2c.toml --release --out`` (a folder of its own)
+on this build, in the run's clone at ``58b73da``, after the checks above::
+
+    PASS  drc          3 of 3 items passed, 1924 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS im2c: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.3 (README) is this build.
