@@ -87,14 +87,17 @@ of 19 items passed). Against release 1.2 (commit `879a04c`, run 30) it
 carries:
 
 * the tree stage's own leaves for lane flops left on branch nets (clock
-  slew at tt met since run 36);
+  slew at tt met since run 36, `ea80ca6`);
 * the ECO antenna round's slew repair of the diode nets, buffers at pins
   that need more than twenty diodes, and a second antenna round on the
-  first round's routes (antenna nets 51 in run 30, 20 in run 36, 0 in runs
-  41 and 42);
+  first round's routes (antenna nets 51 in run 30, `7690b12`; 20 in run
+  36, `ea80ca6`; 0 in runs 41, `3c3639d`, and 42, `58b73da`);
 * the ECO round's second repair pass held to the nets that its first pass
-  made or split (run 40): the half-cycle SRAM read that missed from run 25
-  to run 41 has about 2.2 ns of slack in run 42.
+  made or split (run 40, a trial of `58b73da`'s ECO round on run 36's
+  fill database): the half-cycle SRAM read that missed from run 25
+  (`82bffc0`) to run 41 (`3c3639d`) has about 2.2 ns of slack in run 42
+  (`58b73da`; our own OpenSTA session on trial run 40's identical final
+  database, +2.216 ns; not among sign-off's worst paths).
 
 From run 42's build, `make handoff` in the run's clone at `58b73da` wrote
 every view (15 files; the manifest names `58b73da`) and `make
@@ -118,7 +121,8 @@ settings are those of commit `7690b12` (the commit between changes only
 * the scan inputs free in the flow constraints, so that repair buffers
   them (the `scan_in[7]` net had 2.24 ns of slew);
 * the ECO antenna round on by default, with diodes on clock pins and up to
-  twenty a pin (antenna nets 308, 131, 51 in runs 25, 27 and 30);
+  twenty a pin (antenna nets 308, 131, 51 in runs 25, 27 and 30: `82bffc0`,
+  `e2ae52c`, `7690b12`);
 * a 0.15 ns setup margin in the ECO round;
 * the flow's SRAM view holding data, select and write-enable inputs to
   0.5 ns and read outputs to 90% of their load limit (capacitance met,
@@ -217,27 +221,32 @@ What the last runs changed (records 37 to 42):
 
 * a second antenna round in the ECO stage repairs the pins that the first
   round's route left over the rule: a buffer at data pins, half as many
-  diodes again at clock, output-lane and tight-setup pins (run 39; antenna
-  nets 20 to 0, run 41);
+  diodes again at clock, output-lane and tight-setup pins (`3c3639d`; trial
+  run 39 on run 36's ECO routes, then sign-off of clean run 41 at
+  `3c3639d`: antenna nets 20 to 0);
 * the ECO round's second repair pass, on the global routes' estimate,
   takes only the nets that its first pass made or split and holds every
-  net whose extraction it judged (run 40). Before, it had buffered
-  `u_tx_spectra`'s read nets along their detoured global routes, which
-  gave run 36's setup miss (-0.019 ns) and its capacitance pin; the read
-  now has about 2.2 ns of slack.
+  net whose extraction it judged (`58b73da`; trial run 40). Before, it had
+  buffered `u_tx_spectra`'s read nets along their detoured global routes,
+  which gave run 36's setup miss (-0.019 ns, `ea80ca6`) and its
+  capacitance pin (28.25 fF); in run 42 (`58b73da`) the read has about
+  2.2 ns of slack and no pin misses its slew or capacitance limit.
 
 Open:
 
 * the south SRAM row's top-edge read pins still detour in global routing
-  (run 31; `make macro-detours`); the repair of the global-route stage
+  (run 31, `c4c0dab`; `make macro-detours`); the repair of the global-route stage
   buffers them, and the read meets timing with that. Moving the row
   relative to the router's grid was tried three ways and is not in the
-  flow: from the floorplan (run 33, tree 0.36 ns later), at global route
-  (runs 35 and 38, GRT-0183 in repair on a net beside `u_bin_power`), and
-  by the router's grid origin (run 37, no effect in this build);
+  flow: from the floorplan (run 33, `2f28d24`: core_clk's latest leaf 0.36
+  ns later), at global route (run 35, `e53f438`, and trace run 38 on run
+  36's tree database: GRT-0183 in repair on a net beside `u_bin_power`),
+  and by the router's grid origin (experiment run 37 on run 36's tree
+  database: no effect in this build);
 * setup margin at ss is small: +0.004 ns on the twiddle multiplier of FFT
-  stage 2 (+0.029 ns in run 36); the ECO round's sizing-only setup repair
-  ends about +0.04 ns in its own view and the later routes take some of it;
+  stage 2 (run 42, `58b73da`; +0.029 ns in run 36, `ea80ca6`); the ECO
+  round's sizing-only setup repair ends at +0.040 ns in its own view (run
+  42's ECO log) and the later routes take the rest;
 * the cell count, 72,688 synthesized (run 42, `58b73da`) against the
   plan's 38,000; the sign-off size check passes;
 * the integration notes (`doc/integration.rst`) give run 30's clock, IR
