@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed twice before design work, each time by readers who
 had only the requirements and the plan and worked concrete cases through
-it. The table keeps each finding that held, the fix we made, and the test
+it, and its ECO 1 section once more before that ECO was built (findings
+E1 to E3). The table keeps each finding that held, the fix we made, and the test
 or run that covers it. The specification (*IM2 canceller: specification*)
 carries every fix.
 
@@ -102,3 +103,18 @@ carries every fix.
      - serious
      - ``D`` is derived from the slowest error (sample 3 of a block at offset 0) plus the release read lead of at most 135 cycles, so every release read follows its error write.
      - bench ``test=workload`` at offset 0 compares every sample with the model
+   * - E1
+     - ECO 1 routes the new select nets, the old select nets (which now end at the gate) and a ``scan_en`` net again, with every starting cell locked and +0.004 ns of setup slack at ss in the release. A 20 um parallel run at minimum spacing beside a near-critical net adds 1 to 2 fF, some 4 ps at ss, and a rerouted request-flop output also carries a scan input whose hold was repaired close to zero. The plan allowed nothing to repair such a loss.
+     - serious
+     - Before the edit, the nets of every path within 20 ps of the worst setup slack at ss and of the worst hold slack at ff are listed and their routes kept, and the new nets are routed off their tracks. In-place sizing or a hold buffer is allowed on a path that still fails, each listed under the ``[frozen]`` exceptions with its reason.
+     - the ECO 1 run record in ``runs/``: the before-and-after table of the worst paths in each mode and corner and of the 14 select paths
+   * - E2
+     - Input B of each OR2 was to come from the nearest ``scan_en`` net. ``csb0`` of a north-row macro lies in the 50 um outer channel, across a 397.5 um macro from every ``scan_en`` net, so a gate beside that pin needs 400 to 480 um of new ``scan_en`` wire (60 to 95 fF) on a leaf that repair had filled to its limit. With only the 14 gates allowed, that load fails sign-off's electrical check in ``shift``.
+     - serious
+     - Each gate stands beside the request flop that drives its select, where ``scan_en`` runs, and drives the select's existing route to the pin, sized for that load. The ``scan_en`` net is chosen by its headroom, read before the edit, or one buffer per macro row is added from a net higher in the tree.
+     - sign-off ``electrical`` in both modes on ``im2c_eco1``; the headroom table in the ECO 1 run record in ``runs/``
+   * - E3
+     - ``make signoff`` left the ECO level out, so a clean ``make signoff`` could pass on a database whose macros are still accessed in shift.
+     - minor
+     - ``make signoff`` builds and signs off ``im2c`` and then ``im2c_eco1``, and the hand-off views come from the ECO's final database.
+     - the release run of ECO 1

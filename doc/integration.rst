@@ -6,14 +6,17 @@ IM2 canceller: integration notes
 macros, one supply pair (``VDD``, ``VSS``) and three clock domains. It takes
 two center-aligned DDR input lanes from the front ends and drives one
 edge-aligned SDR output lane to the baseband. These notes give what chip
-integration needs to place, feed, clock and test it. The figures are from
-run 30, the routed database of release 1.2 (final database of commit
-``7690b12``), where a line names that run, and from run 18 (release 1.0,
-commit ``4b58a35``) where a line names run 18 or run 15; those were not
-measured again.
+integration needs to place, feed, clock and test it.
 
-The block is **not signed off**. Run 30's sign-off did not pass, and
-every open item below has an effect at chip level.
+The block is release 1.3 (commit ``77ca54b``). Its build is run 42, a clean
+``make signoff`` of the flow at commit ``58b73da``, whose sign-off gave
+**SIGNOFF PASS** for the level ``im2c`` (29 checks passed). Every figure
+below is from run 42 (``58b73da``). Sign-off's figures are read from run
+42's sign-off report. The project's own figures were measured again on run
+42's databases, on sign-off's extraction of that run, by the make target
+named at each figure (*Sources of the figures* lists them). Power, IR drop
+and every timing figure through an SRAM rest on the SRAMs' typical-only
+views and are estimates.
 
 The flow's ``make final`` writes the database, GDS, DEF, netlist and one
 SPEF for each of ss and ff (``build/im2c/6_final.*``), and sign-off
@@ -22,16 +25,18 @@ for the chip into ``build/im2c/handoff/``: the database, DEF and GDS, a LEF
 abstract, a Liberty model for each of ss, tt and ff (each written with only
 its own corner loaded), the netlist with and without supply pins, sign-off's
 SPEF, the ``func`` and ``shift`` constraints expanded so that they read
-without the project's own Tcl procedures, and a manifest of checksums and the commit.
-``make check-handoff`` reads every view back.
+without the project's own Tcl procedures, and a manifest of checksums and
+the commit. ``make check-handoff`` reads every view back. On run 42's build
+the manifest lists 15 files at commit ``58b73da`` with no local change, and
+``make check-handoff`` passed 34 checks.
 
 Pins
 ====
 
-Pins stand on the die edge. Each is a 0.3 x 1.2 um shape on met2 (north and
-south edges, 4.6 um pitch) or met3 (west and east edges, 4.08 um pitch). The
-table is the output of ``make pin-table`` (``scripts/pin_table.tcl``) on run
-18's ``6_final.odb``. Pins are listed west to east on the north and south
+Pins stand on the die edge. Each signal pin is a 0.3 x 1.2 um shape on met2
+(north and south edges, 4.6 um pitch within a group) or met3 (west and east
+edges, 4.08 um pitch). The table is the output of ``make pin-table`` on run
+42's ``6_final.odb``. Pins are listed west to east on the north and south
 edges and south to north on the west and east edges, and the span gives the
 lower-left corners of the first and last pin shapes.
 
@@ -56,18 +61,20 @@ on the east edge above it.
 Supply
 ======
 
-Signals route on met1 to met4 and met5 carries only the supply, in
+Signals route on met1 to met4 and met5 carries only the supply, in 71
 horizontal straps 3.2 um wide that run from the west to the east die edge,
-``VDD`` and ``VSS`` alternating every 27.2 um. Each strap has a pin at
-both ends. The chip's ring must feed every strap at both the west and the
-east edge, because the IR-drop analysis takes exactly those 142 points
-(the ``[power]`` table of ``signoff/im2c.toml``) as ideal sources. The block uses
-met1 to met4 for its own signals over its whole area outside the keep-out,
-and met5 for its supply, so the chip must route nothing over it.
+``VSS`` and ``VDD`` alternating every 27.2 um (36 ``VSS`` straps, the first
+at y 22.9 um and the last at y 1,926.9 um, and 35 ``VDD``). Each strap has a
+1.6 x 3.2 um pin shape at both ends. The chip's ring must feed every strap
+at both the west and the east edge, because the IR-drop analysis takes
+exactly those 142 points (72 on ``VSS``, 70 on ``VDD``, the ``[power]``
+table of ``signoff/im2c.toml``) as ideal sources. The block uses met1 to
+met4 for its own signals over its whole area outside the keep-out, and met5
+for its supply, so the chip must route nothing over it.
 
-Run 30's sign-off (``ir``) found a worst static drop of 0.46% (8.3 mV) on
-``VDD`` and 0.47% (8.5 mV) on ``VSS``, against the specification's 3% per
-rail (run 18: 0.57% and 0.60%):
+Run 42's sign-off (``ir``, static, on the functional workload) found these
+worst drops against the specification's 3% per rail. They are estimates
+(see below).
 
 .. list-table::
    :header-rows: 1
@@ -76,21 +83,22 @@ rail (run 18: 0.57% and 0.60%):
      - Worst drop
      - Where
    * - ``VDD``
-     - 0.46%, 8.3 mV
-     - a fill cell's supply pin (1,377.9, 1,368.2 um)
+     - 0.463%, 8.33 mV
+     - ``core_clk_branch_l2_5`` (1,379.5, 1,368.2 um)
    * - ``VSS``
-     - 0.47%, 8.5 mV
-     - a stage-2 gate clone's leaf buffer (1,400.7, 1,441.6 um)
+     - 0.475%, 8.54 mV
+     - ``u_fft.g_stage[2].u_stage.u_gate.u_gate_clone95_leaf_0`` (1,400.7, 1,441.6 um)
 
-In run 18 the analysis spread 207.2 mW (tt, the bench's sustained
-workload) over the cells; run 30's power check gives 171.0 mW on the same
-workload. Each SRAM takes its Liberty power from that activity (3.5 to
-5.0 mW in run 18) plus the 4 mW per macro that the specification assumes, 7.5 to 9.0 mW a
-macro and 55.4 mW for the seven. The SRAM power is thus an assumption, and
-both the power and the IR figure are estimates. The drop of the chip's own
-grid up to the strap ends adds to the block's, so the chip must hold its
-drop at those points within the rest of the 3%. Scan shift was not analysed
-for power or IR drop (see *Findings on the RTL*).
+The analysis spreads the power of sign-off's ``power`` check over the
+cells: 170.9 mW at tt on the bench's sustained workload (clock 33.0 mW,
+sequential 44.9 mW, combinational 37.6 mW, SRAMs 55.4 mW). Each SRAM takes
+its Liberty power from that activity, 3.46 to 5.01 mW, plus the 4 mW per
+macro that the specification assumes, so 7.46 to 9.01 mW a macro. The SRAM
+power is thus an assumption, and both the power and the IR figures are
+estimates. The drop of the chip's own grid up to the strap ends adds to the
+block's, so the chip must hold its drop at those points within the rest of
+the 3%. Scan shift was not analysed for power or IR drop (see *Findings on
+the RTL*).
 
 Keep-out
 ========
@@ -104,14 +112,23 @@ sites clear of its west edge. Only the block's met5 straps cross it.
 
 The chip must route no signal over the keep-out on any layer and place no
 cell in it. The abstract of the block must carry the met1 to met4
-obstructions so that the chip router sees them.
+obstructions so that the chip router sees them, as run 42's hand-off LEF
+does.
 
-On run 15 the project's floorplan check (``scripts/check_floorplan.tcl``)
-finds no row, instance or met1 to met4 supply shape inside the keep-out. That
-check does not trace routed signal wires, so we counted them in run 18's
-``6_final.def``: none of the 2,187,744 route points of its 90,189 nets lies
-inside the keep-out. The floorplan check itself was not run on run 18's
-database.
+The floorplan check (``make check-floorplan`` on run 42's placed database,
+``3_3_place_dp.odb``) finds no row, instance, pin or met1 to met4 supply
+shape inside the keep-out, and its keep-out item passes on the final
+database too (``make measure`` runs the same check there for utilization).
+The check does not trace routed signal wires, so we counted them in run
+42's ``6_final.def`` with a count of our own (not a make target): none of
+the 1,768,806 route points and 576,341 segments of its 86,672 routed nets
+lies inside the keep-out. The same count finds the one point moved into the
+keep-out on a damaged copy of that DEF.
+
+The floorplan check's scan-chain item fails on run 42's placed and final
+databases. It expects each ``scan_out`` gate's second input on the
+``test_mode`` port net, and repair has put a port buffer there. ``make
+check-scan`` shifts every chain of the final netlist (see *Reset and test*).
 
 Clocks
 ======
@@ -140,26 +157,51 @@ Clocks
      - 11.111
      - generated at the output pin
 
-``core_clk`` enters on the north edge and reaches 10,034 flops and SRAM
-clock pins. On run 30 (``make measure`` on sign-off's extraction) its
-insertion is at most 3.943 ns at ss and 1.450 ns at ff, with 0.684 and
-0.212 ns of skew. Flops see it 3.26 to 3.94 ns after the pin at ss (1.24 to
-1.45 ns at ff), the clock gates 2.76 to 3.25 ns and the SRAM clock pins 3.46
-to 3.72 ns (1.31 to 1.39 ns at ff). The chip's tree must balance against
-these figures.
+``core_clk`` enters on the north edge and reaches 10,020 flops, the 14 SRAM
+clock pins and 415 clock gates. The chip's tree must balance against these
+arrivals, measured by ``make measure`` (``check-core-clock``) on run 42:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - After the pin at ss (ns)
+     - After the pin at ff (ns)
+   * - flops
+     - 3.253 to 3.907
+     - 1.240 to 1.449
+   * - SRAM clock pins (estimate)
+     - 3.459 to 3.713
+     - 1.311 to 1.390
+   * - clock gates
+     - 2.754 to 3.205
+     - 1.045 to 1.214
+
+Insertion is 3.907 ns at ss and 1.449 ns at ff, and skew over the flops
+and SRAM clock pins 0.654 and 0.209 ns, against 4.0 and 0.8 ns. Sign-off
+(``clocks``) gives a worst clock slew of 144.2 ps at tt against 150 ps. The 28 registers at
+the ports in ``core_clk`` arrive within 0.298 ns of the mean ``core_clk``
+arrival (3.397 ns) at ss, against 0.5 ns.
 
 Each input lane's capture flops hang on one buffer fed straight from the
-lane's clock pin, about 0.4 ns after it at ss. The rest of each lane domain
-sits behind delay buffers near the core's mean arrival, so that in scan shift
-every register is within 1.2 ns of the scan clock's mean.
+lane's clock pin. ``make measure`` (``check-lane-clocks``) puts them 0.382 ns
+(``tx_fclk``) and 0.394 ns (``rx_fclk``) after the pin at ss and 0.155 and
+0.160 ns at ff, with at most 0.017 ns of skew over the 26 capture flops of a
+lane. The rest of each lane domain sits behind delay buffers near the
+core's mean arrival, so that in scan shift every register is within 1.2 ns
+of the scan clock's mean (0.616 ns at ss in run 42's sign-off).
 
 ``out_fclk`` is ``core_clk`` taken from the leaf that clocks the output
 lane's launch flops, through a ``clkdlybuf4s50_1`` delay cell and a
 ``clkbuf_4`` driver (``im2c_clock_forward``). The delay stands in for the
 launch flops' clock-to-output and output buffer, aiming at data 0.2 ns
-ahead of the clock at the pins. On run 30 it arrives at its pin 4.06 to
-4.48 ns after the ``core_clk`` edge at ss and 1.55 to 1.71 ns at ff. The lanes' windows, skews and insertions as
-built are in *im2c lane timing as built*, generated from the same database.
+ahead of the clock at the pins. ``make measure`` (``check-output-skew``)
+has it at its pin 4.054 to 4.480 ns after the ``core_clk`` edge at ss and
+1.548 to 1.711 ns at ff, with data 0.111 to 0.201 ns ahead of it at ss and
+0.114 to 0.131 ns at ff. Sign-off's output setup slack is +0.094 ns at ss
+and its output hold slack +0.232 ns at ss and +0.374 ns at ff. The lanes'
+windows, skews and insertions as built are in *im2c lane timing as built*,
+generated from the same database.
 
 In scan shift the tester drives ``core_clk``, ``tx_fclk`` and ``rx_fclk``
 with one 25 MHz scan clock, and ``out_fclk`` follows it. No tree holds a
@@ -191,11 +233,10 @@ Reset and test
      - chain inputs and outputs, ``scan_out`` low while ``test_mode`` is 0
      - time them against the scan clock (-max 10 and -min 0 ns)
 
-The eight chains were stitched after placement (``reports/scan_chains.rpt``
-of run 30), and ``make check-scan`` shifted a pattern through each of them
-on the final netlist. Every chain holds one clock domain. The twelve
-falling-edge capture flops of each input lane stand at the head of its
-chain, ahead of the rising-edge flops.
+The eight chains were stitched after placement. The table is from run 42's
+``reports/scan_chains.rpt``. Every chain holds one clock domain, and the
+twelve falling-edge capture flops of each input lane stand at the head of
+its chain, ahead of the rising-edge flops.
 
 .. list-table::
    :header-rows: 1
@@ -208,33 +249,33 @@ chain, ahead of the rising-edge flops.
    * - 0
      - ``core_clk``
      - 1,670
-     - ``u_envelope.q_high_product[14]``
-     - ``u_fft.g_stage[2].u_stage.line_re[54][11]``
+     - ``u_fft.g_stage[2].u_stage.line_re[23][4]``
+     - ``u_fft.g_stage[2].u_stage.line_re[44][9]``
    * - 1
      - ``core_clk``
      - 1,670
-     - ``u_fft.g_stage[2].u_stage.line_im[60][4]``
-     - ``u_bin_proc.dc_gradient_im[12]``
+     - ``u_fft.g_stage[2].u_stage.line_re[47][9]``
+     - ``u_fft.g_stage[2].u_stage.line_re[39][8]``
    * - 2
      - ``core_clk``
      - 1,670
-     - ``u_bin_proc.source_t4_first[9]``
-     - ``u_constraint.subtract_address[2][7]``
+     - ``u_fft.g_stage[2].u_stage.line_im[13][6]``
+     - ``u_fft.g_stage[2].u_stage.line_im[8][12]``
    * - 3
      - ``core_clk``
      - 1,670
-     - ``u_fft.g_stage[2].u_stage.g_twiddle.u_twiddle.u_cmul.re_im_high[8]``
-     - ``u_fft.g_stage[6].u_stage.g_twiddle.u_twiddle.factor_re[8]``
+     - ``u_fft.g_stage[2].u_stage.line_im[56][12]``
+     - ``u_fft.g_stage[2].u_stage.line_im[14][14]``
    * - 4
      - ``core_clk``
      - 1,670
-     - ``u_fft.g_stage[3].u_stage.line_im[0][6]``
-     - ``u_align.log_count[8][1]``
+     - ``e_write_data[26]``
+     - ``u_align.read0_data[6]``
    * - 5
      - ``core_clk``
      - 1,670
-     - ``u_config.queue_words[4][15]``
-     - ``out_valid``
+     - ``u_align.port_data[19]``
+     - ``u_fft.g_stage[2].u_stage.line_im[47][12]``
    * - 6
      - ``tx_fclk``
      - 244 (12 falling edge)
@@ -243,15 +284,20 @@ chain, ahead of the rising-edge flops.
    * - 7
      - ``rx_fclk``
      - 244 (12 falling edge)
-     - ``u_rx_lane.capture_q[11]``
-     - ``u_rx_lane.fifo_memory[6][3]``
+     - ``u_rx_lane.capture_q[7]``
+     - ``u_rx_lane.fifo_memory[2][14]``
 
-The 10,508 scan flops are every flop of the block. The 26 launch flops of the output lane are in chain 5,
-so while ``test_mode`` is 1 the output lane carries scan data on the scan
-clock and the baseband must ignore it. After a scan test the SRAMs hold
-random words (see *Findings on the RTL*), and ``rst_n`` must be applied
-before functional use. After ``rst_n`` the block clears its own state as
-*IM2 canceller: interface*, *Resets*, describes.
+The 10,508 scan flops are every flop of the block. ``make check-scan``
+shifted a pattern through every chain of run 42's final database with no
+bit wrong at ``scan_out`` (``PASS 8 chains, 10508 flops``), and ``make
+check-xreset`` found every output known after reset in a four-state
+simulation of run 42's final netlist (``PASS 35 output bits known in 413
+samples``). The 26 launch flops of the output lane are in chain 5, so while
+``test_mode`` is 1 the output lane carries scan data on the scan clock and
+the baseband must ignore it. After a scan test the SRAMs hold random words
+(see *Findings on the RTL*), and ``rst_n`` must be applied before
+functional use. After ``rst_n`` the block clears its own state as *IM2
+canceller: interface*, *Resets*, describes.
 
 Constraints
 ===========
@@ -270,8 +316,9 @@ per mode:
 Both read the sign-off tool's ``/opt/signoff/sdc.tcl`` for
 ``at_mean_arrival``, which places the ``rst_n`` and ``scan_en`` budgets
 against the mean clock arrival at the block's registers. A chip-level
-session needs that file or the same reference. ``constraints/im2c_flow.sdc``
-frees ``scan_en`` for the flow's repairs and is not for the chip.
+session needs that file or the same reference, or the expanded copies in
+the hand-off views. ``constraints/im2c_flow.sdc`` frees ``scan_en`` for the
+flow's repairs and is not for the chip.
 
 Every input is modelled as driven by ``sky130_fd_sc_hd__buf_4`` and every
 output as loaded with 20 fF. The lane figures hold only while the front
@@ -298,29 +345,28 @@ macros as black boxes.
 Open items
 ==========
 
-Run 42 (commit ``58b73da``, ``runs/42_clean_run.rst``) passes sign-off
-in both modes at every corner (SIGNOFF PASS), and ``signoff/pending`` is
-empty. The misses of run 30 that this section listed until then (setup
-at ss on the ``u_tx_spectra`` read, 38 slew pins, one clock pin's slew at
-tt, 51 antenna nets) are closed in that run. The clock, IR-drop, power
-and output-lane figures above are still run 30's (and run 18's where a
-line says so); run 42's are in the README and in its run record, and the
-lane timing sheet (``doc/lane_timing.rst``) is run 42's.
+Run 42 passes sign-off in both modes at every corner, and
+``signoff/pending`` is empty. These weaknesses remain, each from run 42
+(``58b73da``):
 
-Setup at ss leaves +0.004 ns on the worst path (the twiddle multiplier of
-FFT stage 2), so the block has almost no setup margin at ss beyond the
-clock uncertainty that the constraints already hold.
-
-The README and the design review name these further weaknesses:
-
-* The block has 72,688 synthesized cells (run 42; 72,695 in run 30) against the plan's 38,000. This
+* Setup at ss leaves +0.004 ns on the worst path (the twiddle multiplier of
+  FFT stage 2), so the block has almost no setup margin at ss beyond the
+  clock uncertainty that the constraints already hold.
+* The ``core_clk`` insertion meets 4.0 ns at ss with 93 ps to spare
+  (3.907 ns), and the SRAM clock pins' share of it rests on the SRAMs'
+  typical view.
+* The block has 72,688 synthesized cells against the plan's 38,000. This
   changes nothing at the pins but costs power and area, and the outline is
-  already fixed.
-* The ``core_clk`` insertion meets 4.0 ns at ss with 93 ps to spare in run 42 (3.907 ns; 57 ps in run 30), and
-  the SRAM clock pins' share of it rests on the SRAMs' typical view.
-* The flow's own reports, with both corners in one session, show the
-  output lane about 3 ns worse than sign-off. Only sign-off's figures and
-  the lane timing sheet hold.
+  fixed.
+* The flow's own reports, with both corners in one session and the flow's
+  constraints, show the output lane far worse than sign-off: run 42's
+  ``reports/6_final.rpt`` gives ``out_data[17]`` -2.72 ns of setup slack at
+  ss, where sign-off has +0.094 ns. Only sign-off's figures and the lane
+  timing sheet hold.
+* The notes inside the hand-off manifest still open with "The design is not
+  signed off", a sentence written for release 1.2. Run 42's verdict is
+  SIGNOFF PASS.
+* The SRAMs are not deselected in scan shift (below).
 
 The algorithm's own limits (the DC term of the replica and the transmit
 level at which bin 0 clips) are in *IM2 canceller (im2c): specification*,
@@ -329,8 +375,8 @@ level at which bin 0 clips) are in *IM2 canceller (im2c): specification*,
 Findings on the RTL
 ===================
 
-We checked two further findings against the RTL (``rtl/``) and the routed
-netlist of run 15. Both hold. The RTL is frozen, so neither is fixed.
+We checked two findings against the RTL (``rtl/``) and run 42's final
+database. Both hold in release 1.3, whose RTL is frozen.
 
 **The SRAM chip selects are not held off during scan shift.** Every SRAM
 wrapper drives the macro's selects straight from the unit's request flops:
@@ -341,9 +387,9 @@ flops, and the macros' ``clk0`` and ``clk1`` come straight from
 ``core_clk`` leaf buffers, with no clock gate. In shift every scan clock
 therefore clocks all seven macros while the select flops carry the scan
 data passing through them, so each macro is read and written at random
-addresses (the address and data flops are in the chains too). In run 15's
-netlist the selects came from these flops (the RTL and its synthesis are
-the same in run 18, which was not read again for them):
+addresses (the address and data flops are in the chains too). In run 42's
+final database the selects come from these flops (the fan-in of each select
+pin traced to its registers, chains from the run's chain lists):
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +405,7 @@ the same in run 18, which was not read again for them):
    * - ``u_fft_delay``
      - ``u_fft.delay_read_enable`` (write and read enables merged)
      - the same flop
-     - 0
+     - 1
    * - ``u_tx_spectra``
      - ``u_bin_proc.spectra_write_enable``
      - ``u_bin_proc.spectra_read_enable``
@@ -371,7 +417,7 @@ the same in run 18, which was not read again for them):
    * - ``u_fft_reorder``
      - ``u_bin_proc.reorder_write_enable``
      - ``u_bin_proc.source_t4[1]`` (merged with ``reorder_read_enable``)
-     - 2
+     - 1 and 2
    * - ``u_bin_power``
      - ``u_bin_proc.power_write_enable`` (byte mask from
        ``power_write_mask``)
@@ -381,7 +427,7 @@ the same in run 18, which was not read again for them):
      - ``u_align.port_write``, and ``u_align.port_read`` for the port 0
        read
      - ``u_align.port1_read``
-     - 4
+     - 3 and 4
 
 The effects on the chip are:
 
@@ -394,8 +440,14 @@ The effects on the chip are:
   sees as unknown (the macros are black boxes), so those registers must be
   masked in capture.
 
-Gating each select with ``scan_en`` in the two SRAM wrappers would hold the
-macros off in shift. It would be an ECO patch on the frozen RTL.
+ECO 1 (*IM2 canceller (im2c): specification*, *ECO 1: SRAMs deselected in
+scan shift*) deselects both ports of every macro while ``scan_en`` is high,
+as a layout ECO on release 1.3's routed database with its own sign-off
+level, ``im2c_eco1``. With it the macros keep their contents through shift,
+but a capture cycle (``scan_en`` low, ``test_mode`` high) still accesses
+them as in functional operation, so the pattern generator must still mask
+or constrain the read data registers. These notes describe the level
+``im2c``, which does not carry ECO 1.
 
 **STATUS.readback_lost can never be set.** In ``im2c_config`` the bit is set
 only by ``readback_drop = staged_valid & queue_full & ~queue_pop``, a read
@@ -405,13 +457,61 @@ cancelled sample takes the output slot (``readback_ready = ~release_valid``
 in ``im2c_constraint``). Beyond its first word the queue can therefore grow
 only in a cycle with a sample, and it shrinks in every other cycle without
 a new read. Samples leave about once every ten core cycles at most (seven
-lane slots of 16.276 ns), and reads arrive at most once a transmit slot (about 0.68 a core
-cycle), so the queue drains between samples and cannot reach eight words.
-*IM2 canceller: interface*, *Configuration packets*, states the same and
-says that the bit stays 0. In run 15's sign-off coverage the line
-``if (readback_drop)`` is the only uncovered line of ``im2c_config``. This
-is an argument from the rates, not a formal proof.
+lane slots of 16.276 ns), and reads arrive at most once a transmit slot
+(about 0.68 a core cycle), so the queue drains between samples and cannot
+reach eight words. *IM2 canceller: interface*, *Configuration packets*,
+states the same and says that the bit stays 0. In run 42's sign-off
+coverage, ``if (readback_drop)`` and the set below it are the only
+uncovered lines of ``im2c_config``. This is an argument from the rates,
+not a formal proof.
 
 The effect on the chip is small. The bit always reads 0, so software learns
 nothing from it, and the logic behind it (one scan flop, its set and clear
 terms and one read multiplexer input) serves no function.
+
+Sources of the figures
+======================
+
+Every figure above is from run 42 (commit ``58b73da``). Sign-off times
+one corner a session on its own extraction. We ran the
+project's targets again on run 42's databases in a clean export of
+``58b73da``, with a build folder of our own and sign-off's extraction of
+run 42 in place, so no stage was rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figures
+     - Source
+   * - die size, IR drop, power, clock slew and port register skew,
+       slack, coverage
+     - run 42's sign-off report (``signoff run --record`` inside ``make
+       signoff``)
+   * - ``core_clk``, lane and output clock arrivals and skews,
+       utilization, keep-out on the final database
+     - ``make measure MEASURE_DB=`` run 42's ``6_final.odb``: same figures
+       as run 42's own ``make measure``
+   * - pin table
+     - ``make pin-table PIN_DB=`` run 42's ``6_final.odb``
+   * - keep-out on the placed database
+     - ``make check-floorplan`` on run 42's ``3_3_place_dp.odb``
+   * - scan shift and four-state reset
+     - ``make check-scan SCAN_DB=`` run 42's ``6_final.odb``, ``make
+       check-xreset XRESET_NETLIST=`` run 42's ``6_final.v``
+   * - chain table
+     - run 42's ``reports/scan_chains.rpt`` (scan stage)
+   * - hand-off manifest and read-back
+     - run 42's ``make handoff`` and ``make check-handoff``, not run again
+   * - pin shapes and pitch, strap widths and pitch, routed wires in the
+       keep-out, select flops of each macro
+     - OpenROAD sessions and a DEF count of our own on run 42's databases
+       (no make target prints them)
+   * - flow's output slack
+     - run 42's ``reports/6_final.rpt`` (``make final``)
+
+Not measured again: the constraint settings (drive, load, budgets and
+derates), which are the text of ``constraints/`` at ``58b73da``, the
+placement margin at the keep-out's west edge, a flow setting, and the rate
+argument for ``STATUS.readback_lost``, which is reasoning. Scan shift
+power and IR drop were never analysed, and no SRAM figure exists at a
+corner other than typical.

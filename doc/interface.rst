@@ -377,3 +377,42 @@ Simultaneous requests
 * Memory ports: every port of every SRAM takes at most one access a cycle
   by construction of the block schedule (*IM2 canceller: specification*,
   *Block schedule*).
+
+Scan test
+=========
+
+In scan test ``test_mode`` is 1 and the tester drives ``core_clk``,
+``tx_fclk`` and ``rx_fclk`` from one scan clock. ``scan_en`` high shifts
+the eight chains, and ``scan_en`` low with ``test_mode`` high is a capture
+cycle. Every flop is in a chain, the request, address and data flops of the
+SRAMs included.
+
+What the SRAM macros see depends on the level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``scan_en`` low (``func`` and capture)
+     - ``scan_en`` high (shift)
+   * - ``im2c`` (release 1.3)
+     - accessed as the request flops ask
+     - accessed as the request flops ask, which carry scan data, so every
+       macro is read and written at random addresses and its contents are
+       lost
+   * - ``im2c_eco1`` (ECO 1)
+     - accessed as the request flops ask, as in ``im2c``
+     - both ports of every macro deselected (``csb0`` and ``csb1`` high),
+       contents kept
+
+In functional operation ``scan_en`` is 0, and ECO 1 changes nothing that
+can be seen at the ports. It gates only the two selects of each macro.
+``web0``, the addresses, the write data and masks and the read data
+registers are as in ``im2c``.
+
+A capture cycle reaches the macros as in ``func``, with the enables and
+addresses that the chains have loaded, so it can read or write a macro in
+either level. The read data registers then capture macro outputs, which a
+pattern generator sees as unknown. Masking or constraining those cycles is
+left to the pattern generator. In either level ``rst_n`` must be applied
+after a scan test, before functional use.

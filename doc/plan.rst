@@ -1,6 +1,6 @@
-==================================
+===================================
 IM2 canceller (im2c): specification
-==================================
+===================================
 
 The im2c block removes transmitter-leakage IM2 from one receive chain of an
 FDD LTE/NR transceiver. It squares the transmit envelope, adapts a 128-tap
@@ -8,7 +8,8 @@ complex filter once per 128-sample block in the frequency domain
 (overlap-save block LMS with 256-point transforms), and subtracts the
 replica from the receive samples. It runs at 7.68 Msps on a 90 MHz core
 clock and is built flat as one level, ``im2c``, in sky130hd with seven
-SRAM macros.
+SRAM macros. ECO 1 (see *ECO 1: SRAMs deselected in scan shift*) is signed
+off as a second level, ``im2c_eco1``.
 
 The ports, registers and packet formats are in *IM2 canceller: interface*.
 This document covers the algorithm, the arithmetic, the block schedule,
@@ -657,7 +658,8 @@ RTL freeze and outline
 The RTL is frozen at commit ``d99672b`` (the engine stages' clock gate
 enables from last cycle's activity, the last change that a report called
 for). A later RTL change needs a reason from a report, a review finding or
-a failing test, and is listed here with it; none has been made since.
+a failing test, and is listed here with it. The only one is ECO 1 (below),
+which is applied to a copy and leaves ``rtl/`` as released.
 
 The outline is fixed with it. Its derivation is the one under
 *Floorplan*: cells and taps are taken as 850,000 um², the placed area of
@@ -668,6 +670,148 @@ RTL placed on this outline measures 44.1% after the clock tree (run 13:
 cells 744,037 um², taps 62,078 um², over 5,284,986 um² of core less
 keep-out), within the check's tolerance of five points above the target,
 so the outline stands as estimated and needs no rebuild.
+
+ECO 1: SRAMs deselected in scan shift
+=====================================
+
+In release 1.3 every macro takes ``clk0`` and ``clk1`` from ``core_clk``
+leaf buffers with no gate, and each wrapper drives ``csb0``, ``web0`` and
+``csb1`` from the unit's request flops, which are scan flops. Every scan
+clock in shift therefore reads and writes every macro at whatever address
+the chains hold. A scan test destroys the contents, and the accesses add
+SRAM power to shift power that was never analysed (*IM2 canceller:
+integration notes*, *Findings on the RTL*). This has to be fixed before
+tape-out. We fix it as a functional ECO on the release's routed database,
+and the frozen design stays as released.
+
+Function
+--------
+
+While ``scan_en`` is high, both ports of every macro are deselected:
+
+* ``csb0 = ~(write_enable | read0_enable) | scan_en``
+* ``csb1 = ~read1_enable | scan_en``
+
+Nothing else changes. ``web0``, the addresses, the write data and masks and
+the read data registers are untouched, and in ``func`` (``scan_en`` held at
+0) the design is logically the release's. A capture cycle (``scan_en`` low
+with ``test_mode`` high) still accesses the macros as in ``func``. That is
+left to the pattern generator and is stated in the integration notes.
+
+RTL
+---
+
+The patch in ``eco/eco1/`` adds a ``scan_en`` input to
+``im2c_sram_256x32`` and ``im2c_sram_512x32`` and carries the top's
+``scan_en`` to all seven instances through the units that hold them. Make
+copies ``rtl/`` and ``tb/`` into ``build/im2c_eco1/src/`` and applies every
+patch of ``eco/eco1/`` there, and ``eco/eco1/design.json`` names the
+patched files. ``rtl/`` and ``tb/`` keep the release's text.
+
+Layout
+------
+
+The ECO starts from a copy of the release's final database (run 42,
+``58b73da``) and adds 14 OR2 cells, one per select pin (``csb0`` and
+``csb1`` of each macro).
+
+* Each gate is placed on free sites beside the request flop that drives
+  its select, where the ``scan_en`` buffer tree also runs, and not beside
+  the macro pin. ``csb0`` of a north-row macro lies in the 50 um outer
+  channel, across the macro from every ``scan_en`` net, so a gate at the
+  pin would need some 400 um of new ``scan_en`` wire.
+* The gate drives the select's existing route to the pin and is sized for
+  that load.
+* Input B comes from a ``scan_en`` net chosen by its headroom for one more
+  load and the new wire against the fanout, capacitance and slew limits,
+  read before the edit. Where no net has that headroom, one buffer per
+  macro row is added from a net higher in the ``scan_en`` tree.
+* Only the touched nets are routed again (incremental global route, then
+  detailed route), followed by fill, the antenna check, the final database
+  and GDS.
+* Every cell of the starting database is locked. The clock trees, pins and
+  outline are not touched.
+
+Timing
+------
+
+In ``func`` each select path gains one OR2 delay on a full-period path
+from the request flop to the macro's clock edge. The release's slack on
+those 14 paths is read before the edit. In ``shift`` ``scan_en`` reaches the
+selects against the 40 ns scan clock with its 5.0 ns input delay.
+
+The release leaves +0.004 ns of setup slack at ss (FFT stage 2 twiddle
+multiplier), and a 20 um parallel run at minimum spacing beside a
+near-critical net adds 1 to 2 fF, some 4 ps at ss. A rerouted request-flop
+output also carries a scan input whose hold was repaired close to zero.
+Before the edit the ECO therefore lists the nets of every path within
+20 ps of the worst setup slack at ss and of the worst hold slack at ff,
+keeps their routes and routes the new nets off their tracks. Where the
+extracted result still misses, in-place sizing or a hold buffer on the
+failing path is allowed, each listed under the ``[frozen]`` exceptions
+with its reason. The ECO's run record compares, before and after, the
+worst paths of each mode and corner and the 14 select paths, and gives the
+headroom of the ``scan_en`` nets that were chosen.
+
+Sign-off level
+--------------
+
+The ECO is signed off as its own level, ``im2c_eco1``.
+``signoff/im2c_eco1.toml`` includes the locked
+``signoff/im2c_eco1.limits.toml``, which holds exactly the limits of
+``im2c``. The level's own part holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Contents
+   * - ``files.synth``
+     - the synthesis of the patched RTL
+   * - ``[frozen]`` start
+     - the release's final database
+   * - ``[frozen]`` keep
+     - ports, pins, ``pin_order``, outline, ``clock_tree`` and placement
+   * - ``[frozen]`` except
+     - the new cells, the removed fill and any sizing or hold buffer
+       allowed under *Timing*, each with its reason
+   * - goals
+     - cells added, nets routed again
+
+Sign-off times and proves ``func`` with ``scan_en`` at 0, where the ECO is
+invisible, so the project checks the ECO's own function:
+
+* an assertion in each wrapper that no select is low while ``scan_en`` is
+  high;
+* a top-level run in the patched testbench that raises ``scan_en`` in
+  mid-traffic, watches every macro select, then resets the block and
+  checks exact output again;
+* the gate-level scan shift on the ECO's final netlist, which counts the
+  cycles with any select low while it shifts all eight chains. That count
+  is the ECO's figure. It is not zero on the release's netlist, where the
+  check is seen to fail, and must be 0 on the ECO's.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco1``
+     - the patched copy, its synthesis and the layout ECO from the
+       release's final database
+   * - ``make signoff-eco1``
+     - sign-off of ``im2c_eco1`` and the project's checks on its final
+       database
+   * - ``make signoff``
+     - every level: ``im2c`` as released, then ECO 1 and its sign-off
+
+The hand-off views are built from the ECO's final database. The release
+that carries the ECO is the commit at which one clean ``make signoff``
+gives SIGNOFF PASS for ``im2c`` and for ``im2c_eco1``, with the project's
+checks passing on both.
 
 Verification
 ============

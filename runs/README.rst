@@ -2,7 +2,9 @@
 Runs
 ====
 
-One row per run that decided something, newest last. ``signoff.csv``
+One row per run that decided something, newest last. What each release
+carries, and which runs it rests on, is in the release notes
+(`im2c: release notes <../doc/releases.rst>`_). ``signoff.csv``
 holds the main figures of the last full sign-off run (run 42), written by
 ``signoff run signoff/im2c.toml --record``. Timing is at
 ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) in ``func``, from the flow's

@@ -1,0 +1,190 @@
+===================
+im2c: release notes
+===================
+
+A release of ``im2c`` is a commit whose RTL, constraints, flow scripts and
+settings one clean run built from a fresh checkout to GDS without a stop.
+The newest release comes first. Every figure names the run and the commit
+that made it, and the run records are in *Runs*.
+
+Release 1.3
+===========
+
+Release 1.3 is commit ``77ca54b``. Its RTL, constraints, flow scripts and
+settings are those of commit ``58b73da`` (the commit between changes only
+documents, run records, pictures, ``runs/signoff.csv`` and the lane timing
+sheet). Run 42 built it from a clean checkout of ``58b73da`` with ``make
+signoff THREADS=8 SIGNOFF_ARGS=--record``, on one commit and without a
+stop, ECO round and both antenna rounds included. The full sign-off in it
+gave **SIGNOFF PASS** for ``im2c`` (29 checks passed; not applicable:
+frozen, rebuilt, levels, faults, record) with an empty ``signoff/pending``.
+``signoff run signoff/im2c.toml --release`` on run 42's build, in the run's
+clone at ``58b73da`` with its own ``--out``, gave **SIGNOFF PASS im2c: 30
+passed** (not applicable: frozen, rebuilt, levels, faults; ``record`` 19 of
+19 items passed).
+
+Against release 1.2 (commit ``879a04c``, run 30) it carries:
+
+* the tree stage's own leaves for lane flops left on branch nets (clock
+  slew at tt met since run 36, ``ea80ca6``);
+* the ECO antenna round's slew repair of the diode nets, buffers at pins
+  that need more than twenty diodes, and a second antenna round on the
+  first round's routes (antenna nets 51 in run 30, ``7690b12``; 20 in run
+  36, ``ea80ca6``; 0 in runs 41, ``3c3639d``, and 42, ``58b73da``);
+* the ECO round's second repair pass held to the nets that its first pass
+  made or split (run 40, a trial of ``58b73da``'s ECO round on run 36's
+  fill database): the half-cycle SRAM read that missed from run 25
+  (``82bffc0``) to run 41 (``3c3639d``) has about 2.2 ns of slack in run 42
+  (``58b73da``; our own OpenSTA session on trial run 40's identical final
+  database, +2.216 ns; not among sign-off's worst paths).
+
+Against run 36 (``ea80ca6``), the last clean run before the antenna and
+repair changes, run 42 (``58b73da``) moved these sign-off figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 36 (``ea80ca6``)
+     - Run 42 (``58b73da``)
+   * - setup WNS at ss, ``func``
+     - -0.019 ns (SRAM read of ``u_tx_spectra``)
+     - +0.004 ns (FFT stage 2 twiddle multiplier); the SRAM read about
+       +2.2 ns
+   * - twiddle multiplier path at ss
+     - +0.029 ns
+     - +0.004 ns, with the same cells
+   * - slew and capacitance pins
+     - 1 and 1 (``dout1[1]`` at 28.25 fF)
+     - 0 and 0, both modes
+   * - antenna nets
+     - 20
+     - 0
+   * - verdict
+     - SIGNOFF FAIL, 26 passed
+     - SIGNOFF PASS, 29 passed
+
+From run 42's build, ``make handoff`` in the run's clone at ``58b73da``
+wrote every view (15 files; the manifest names ``58b73da``) and ``make
+check-handoff`` read each back with 34 checks and no failure. The lane
+timing sheet (*im2c lane timing as built*) is run 42's. At the release
+commit the integration notes still gave run 30's clock, IR-drop, power and
+output-lane figures and run 18's keep-out figures. They now give run 42's
+throughout, measured again on its build.
+
+CI (``make ci``) passed on a clean clone of ``77ca54b`` with an empty
+``HOME`` in 9.7 minutes (581 s, exit 0). The later commits change documents
+only.
+
+What runs 37 to 42 changed
+--------------------------
+
+* A second antenna round in the ECO stage repairs the pins that the first
+  round's route left over the rule: a buffer at data pins, half as many
+  diodes again at clock, output-lane and tight-setup pins (``3c3639d``;
+  trial run 39 on run 36's ECO routes, then sign-off of clean run 41 at
+  ``3c3639d``: antenna nets 20 to 0).
+* The ECO round's second repair pass, on the global routes' estimate,
+  takes only the nets that its first pass made or split and holds every
+  net whose extraction it judged (``58b73da``; trial run 40). Before, it
+  had buffered ``u_tx_spectra``'s read nets along their detoured global
+  routes, which gave run 36's setup miss (-0.019 ns, ``ea80ca6``) and its
+  capacitance pin (28.25 fF). In run 42 (``58b73da``) the read has about
+  2.2 ns of slack and no pin misses its slew or capacitance limit.
+* Moving the south SRAM row relative to the router's grid, to remove the
+  detour of its top-edge read pins, was tried three ways and is not in the
+  flow: from the floorplan (run 33, ``2f28d24``: core_clk's latest leaf
+  0.36 ns later), at global route (run 35, ``e53f438``, and trace run 38 on
+  run 36's tree database: GRT-0183 in repair on a net beside
+  ``u_bin_power``), and by the router's grid origin (experiment run 37 on
+  run 36's tree database: no effect in this build). The detour was found
+  in run 31 (``c4c0dab``).
+* Setup margin at ss stayed small: the ECO round's sizing-only setup repair
+  ends at +0.040 ns in its own view (run 42's ECO log), and the later
+  routes take the rest, to +0.004 ns at sign-off.
+
+State at release 1.3
+--------------------
+
+* The RTL is frozen at commit ``d99672b``, and the outline is fixed with it
+  (*IM2 canceller (im2c): specification*, *RTL freeze and outline*).
+* Specification, interface and review table are written (``doc/``).
+* The reference model reaches 31.4 dB at block 24, with vectors
+  (``tests/test_model.py``, commit ``3cfd5e6``).
+* The RTL of all six units is at full size (``LOG2N`` = 8), each with a
+  unit testbench, and the top-level testbench passes all twelve runs.
+* ``make signoff`` runs from a clean checkout to GDS on one commit without
+  a stop, ECO round and both antenna rounds included (run 42,
+  ``58b73da``), and the full sign-off in it gives SIGNOFF PASS, 29 checks
+  passed.
+* The project's own measurements pass on the routed database at both
+  corners (``make measure``), core_clk insertion included (3.907 ns at
+  ss), as do the scan shift through all eight chains and the four-state
+  reset on the final netlist, all on run 42 (``58b73da``).
+* The hand-off views (``make handoff``, manifest at ``58b73da``) are read
+  back by ``make check-handoff`` (34 checks), and the lane timing sheet has
+  no miss, both from run 42.
+* The design has 72,688 synthesized cells, 70,102 without buffers and
+  ties, against sign-off's size bar of 114,000 and the plan's estimate of
+  38,000 (run 42, ``58b73da``).
+* Sign-off's mutant check (run 42) caught 29 of 30 mutants of all kinds and
+  18 of 20 of the control logic. It lists three survivors, which were not
+  examined again for that run: an inverted clock-gate clock
+  (``im2c_clock_gate``), a write enable of the first engine stage's memory
+  never reset (``im2c_fft_memory_stage``) and the T2 issue term stuck at 1
+  in the weights' read enable (``im2c_bin_proc``).
+
+Flow settings that came in with the releases
+--------------------------------------------
+
+* ``make eco ECO_ANTENNA=0`` leaves out the antenna round on the ECO
+  round's own routes, which is on by default since run 27.
+* ``make eco ECO_ANTENNA_BUFFERS=0`` leaves out the buffers at pins that
+  need more than twenty diodes, on by default since ``e53f438``; run 36 is
+  the first clean run with them.
+* ``make eco ECO_ANTENNA_ROUNDS=1`` runs one antenna round only. The
+  second, on by default since ``3c3639d``, repairs the pins that the first
+  round's route left over the rule (run 39).
+
+Release 1.2
+===========
+
+Release 1.2 is commit ``879a04c``. Its RTL, constraints, flow scripts and
+settings are those of commit ``7690b12`` (the commit between changes only
+``signoff/pending``, run records, pictures and ``runs/signoff.csv``), and
+run 30 built it from a clean checkout without a stop. Against release 1.1
+(commit ``82bffc0``, run 25) it carries:
+
+* nets renamed apart from instances before the first extraction, so that
+  the ECO round times on an annotated clock tree (run 28: the round had
+  seen core_clk arrive at 2.8 ns where sign-off saw 4.0 ns, and met setup
+  in its own view where sign-off missed by 0.195 ns);
+* the scan inputs free in the flow constraints, so that repair buffers
+  them (the ``scan_in[7]`` net had 2.24 ns of slew);
+* the ECO antenna round on by default, with diodes on clock pins and up to
+  twenty a pin (antenna nets 308, 131, 51 in runs 25, 27 and 30:
+  ``82bffc0``, ``e2ae52c``, ``7690b12``);
+* a 0.15 ns setup margin in the ECO round;
+* the flow's SRAM view holding data, select and write-enable inputs to
+  0.5 ns and read outputs to 90% of their load limit (capacitance met,
+  SRAM data-input slew met).
+
+From run 30's build, ``make handoff`` in a clean clone of ``879a04c`` wrote
+every view (15 files, the manifest names ``879a04c``) and ``make
+check-handoff`` read each back with 34 checks and no failure: the database
+and DEF, the LEF abstract with its pins, supplies and obstructions, a
+Liberty model for each corner, the netlists, sign-off's SPEF for each
+corner, the ``func`` and ``shift`` SDC, and the GDS with its top cell and
+the seven SRAMs.
+
+Release 1.2 is not signed off. Its misses (run 30, ``7690b12``) were setup
+-0.128 ns on 2 endpoints, 38 slew pins, one clock pin's slew and 51
+antenna nets, each with its row in ``signoff/pending`` at ``879a04c``. No
+``signoff run --release`` was run on it.
+
+Release 1.1
+===========
+
+Release 1.1 is commit ``82bffc0``, built by run 25. It had setup -0.195 ns
+on 12 endpoints, 19 slew and 2 capacitance pins and 308 antenna nets (run
+25 record).
