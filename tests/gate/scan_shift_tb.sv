@@ -4,7 +4,10 @@ module scan_shift_tb;
 
   // scan_chains.vh is written by scan_shift.py from the chain order files. It gives CHAINS,
   // LONGEST, chain_length() and the task check_load, which compares every flop with its expected bit.
+  // macro_selects.vh gives SELECTS, the buses select_pin and select_clock that gather the SRAM
+  // macros' csb pins and the clock pin each is sampled on, and select_name().
   `include "scan_chains.vh"
+  `include "macro_selects.vh"
 
   localparam integer PATTERN = LONGEST + 32;
   localparam integer CYCLES = PATTERN + LONGEST;
@@ -18,6 +21,15 @@ module scan_shift_tb;
   integer port_errors [0:CHAINS-1];
   integer load_errors [0:CHAINS-1];
   integer compared [0:CHAINS-1];
+  integer select_low [0:SELECTS-1];
+  integer select_unknown [0:SELECTS-1];
+  integer select_edges [0:SELECTS-1];
+  reg [SELECTS-1:0] low_in_cycle = '0;
+  reg [SELECTS-1:0] unknown_in_cycle = '0;
+  reg counting = 1'b0;
+  integer cycles_low = 0;
+  integer cycles_unknown = 0;
+  integer select;
   integer seed = 1;
   integer cycle;
   integer chain;
@@ -61,6 +73,38 @@ module scan_shift_tb;
     end
   endtask
 
+  // MACRO SELECTS
+
+  // A macro latches csb on the rising edge of its own clock pin, so the pin is sampled there.
+  // Flops have a unit delay and gates none, so the value read is the one the macro takes.
+  // An unknown select counts as low, as the macro may take it as an access.
+  for (genvar pin = 0; pin < SELECTS; pin = pin + 1) begin : watch
+    always @(posedge select_clock[pin]) begin
+      if (counting) begin
+        select_edges[pin] = select_edges[pin] + 1;
+        if (select_pin[pin] !== 1'b1)
+          low_in_cycle[pin] = 1'b1;
+        if (select_pin[pin] !== 1'b0 && select_pin[pin] !== 1'b1)
+          unknown_in_cycle[pin] = 1'b1;
+      end
+    end
+  end
+
+  task tally_selects;
+    begin
+      for (select = 0; select < SELECTS; select = select + 1) begin
+        select_low[select] = select_low[select] + low_in_cycle[select];
+        select_unknown[select] = select_unknown[select] + unknown_in_cycle[select];
+      end
+      if (low_in_cycle != '0)
+        cycles_low = cycles_low + 1;
+      if (unknown_in_cycle != '0)
+        cycles_unknown = cycles_unknown + 1;
+      low_in_cycle = '0;
+      unknown_in_cycle = '0;
+    end
+  endtask
+
   // SHIFT
 
   // Each 40 ns cycle applies scan_in at its start, clocks at 10 ns (rising) and 30 ns (falling),
@@ -72,6 +116,12 @@ module scan_shift_tb;
       load_errors[chain] = 0;
       compared[chain] = 0;
     end
+    for (select = 0; select < SELECTS; select = select + 1) begin
+      select_low[select] = 0;
+      select_unknown[select] = 0;
+      select_edges[select] = 0;
+    end
+    counting = 1'b1;
 
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
       scan_in = (cycle < PATTERN) ? $random(seed) : '0;
@@ -95,6 +145,7 @@ module scan_shift_tb;
 
       if (cycle >= PATTERN - LOAD_CHECKS && cycle < PATTERN)
         check_load;
+      tally_selects;
       #2;
     end
 
@@ -107,6 +158,10 @@ module scan_shift_tb;
       if (port_errors[chain] != 0 || load_errors[chain] != 0 || compared[chain] != PATTERN)
         failed = failed + 1;
     end
+    for (select = 0; select < SELECTS; select = select + 1)
+      $display("select %s: low in %0d of %0d cycles, unknown in %0d, %0d clock edges",
+               select_name(select), select_low[select], CYCLES, select_unknown[select], select_edges[select]);
+    $display("SELECTS LOW %0d of %0d cycles, unknown in %0d", cycles_low, CYCLES, cycles_unknown);
     if (failed != 0)
       $display("SCAN FAIL %0d of %0d chains", failed, CHAINS);
     else
