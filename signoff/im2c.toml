@@ -13,6 +13,18 @@ synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
+# BENCH
+
+# The testbench again, with its checks on the SRAM selects, the slot table and the gated clocks, which
+# read the macros and clock gate cells inside the design. The design's own bench leaves them out,
+# since it runs at the ports on the netlists too.
+[[extra_bench]]
+top = "im2c_tb"
+files = ["tb/im2c_tb.sv"]
+defines = ["IM2C_INTERNAL_CHECKS"]
+plusargs = ["+test=workload", "+test=drift", "+test=lag96", "+test=packets", "+test=reset_core", "+test=reset_tx",
+            "+test=reset_rx", "+test=reset_adapt", "+test=lane_edges", "+test=faults", "+test=full_scale", "+test=reset_edges"]
+
 # MODES
 
 [[mode]]

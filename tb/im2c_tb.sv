@@ -1061,6 +1061,133 @@ module im2c_tb;
     if (monitor_enable && !test_mode && scan_out != '0) fail($sformatf("scan_out %02h with test_mode low", scan_out));
   end
 
+`ifdef IM2C_INTERNAL_CHECKS
+  // MEMORY AND CLOCK GATE CHECKS
+
+  localparam int MACROS = 7;
+  localparam int RESET_EDGES = 3;            // two synchronizer flops, then the first cycle out of reset
+  localparam int PERIOD_SHORTEST = 1499;
+  localparam int PERIOD_LONGEST = 1501;
+  localparam int T1_GAP = 512;               // idle edges on the T1 read port before a new period
+
+  localparam int ENV_WINDOW = 0;
+  localparam int FFT_DELAY = 1;
+  localparam int FFT_REORDER = 2;
+  localparam int TX_SPECTRA = 3;
+  localparam int WEIGHTS = 4;
+  localparam int BIN_POWER = 5;
+  localparam int RX_ALIGN = 6;
+
+  string macro_name [MACROS] = '{"u_env_window", "u_fft_delay", "u_fft_reorder", "u_tx_spectra", "u_weights", "u_bin_power", "u_rx_align"};
+  int macro_instances [MACROS] = '{default: 0};
+  int gate_instances = 0;
+  bit [1:0] macro_selected [MACROS] = '{default: 2'b00};  // ports selected at the last core_clk rising edge
+  int port_count [MACROS][2] = '{default: '{0, 0}};
+  longint core_edges = 0;
+  int edges_since_release = RESET_EDGES;
+  bit edge_in_reset = 1'b0;
+  longint period_mark = -1;
+  bit period_clean = 1'b0;
+  bit previous_clean = 1'b0;
+  int t1_idle = T1_GAP;
+  int periods_checked = 0;
+  int internal_errors = 0;
+
+  function automatic int macro_index(string path);
+    for (int m = 0; m < MACROS; m++) begin
+      for (int k = 0; k + macro_name[m].len() <= path.len(); k++) begin
+        if (path.substr(k, k + macro_name[m].len() - 1) == macro_name[m]) begin
+          macro_instances[m]++;
+          return m;
+        end
+      end
+    end
+    fail($sformatf("SRAM macro %s is none of the seven", path));
+    return -1;
+  endfunction
+
+  function automatic void note_access(int index, bit port0, bit port1);
+    if (index >= 0) macro_selected[index] = {port1, port0};
+  endfunction
+
+  function automatic void internal_fail(string message);
+    internal_errors++;
+    fail(message);
+  endfunction
+
+  // Pairs of (port 0, port 1) accesses that one period of the slot table gives. T5 reads only the
+  // 128 words of phi, and a block that updates no weights or a cleared block skips the T5 and T1
+  // read-modify-write reads.
+  function automatic bit period_counts_fit(int m, int port0, int port1);
+    case (m)
+      ENV_WINDOW: return port0 == 128 && port1 == 256;
+      FFT_REORDER: return port0 == 256 && port1 == 256;
+      TX_SPECTRA: return port0 == 256 + 128 && port1 == 128 + 256 + 256;
+      WEIGHTS: return (port0 == 256 && port1 == 512) || (port0 == 0 && port1 == 256) || (port0 == 256 && port1 == 256);
+      BIN_POWER: return port0 == 256 && (port1 == 512 || port1 == 256);
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void close_period();
+    longint length = core_edges - period_mark;
+    bit clean = period_clean && length >= PERIOD_SHORTEST && length <= PERIOD_LONGEST;
+    if (clean && previous_clean) begin
+      for (int m = 0; m < MACROS; m++) begin
+        if (!period_counts_fit(m, port_count[m][0], port_count[m][1])) begin
+          internal_fail($sformatf("%s: %0d port 0 and %0d port 1 accesses in the period that ends at core cycle %0d",
+                                  macro_name[m], port_count[m][0], port_count[m][1], core_edges));
+        end
+      end
+      periods_checked++;
+    end
+    previous_clean = clean;
+  endfunction
+
+  // Core reset window in core_clk rising edges
+  always @(posedge core_clk) begin
+    core_edges++;
+    edge_in_reset = !rst_n || edges_since_release < RESET_EDGES;
+    if (!rst_n) edges_since_release = 0;
+    else if (edges_since_release < RESET_EDGES) edges_since_release++;
+  end
+
+  always @(negedge core_clk) begin
+    bit t1_start;
+    for (int m = 0; m < MACROS; m++) begin
+      if (macro_selected[m] != 2'b00 && edge_in_reset && monitor_enable) begin
+        internal_fail($sformatf("%s selected (ports %b) at core cycle %0d while its unit is in reset", macro_name[m], macro_selected[m], core_edges));
+      end
+    end
+
+    // Periods start with the T1 reads of the window
+    t1_start = macro_selected[ENV_WINDOW][1] && t1_idle >= T1_GAP;
+    t1_idle = macro_selected[ENV_WINDOW][1] ? 0 : t1_idle + 1;
+    if (t1_start) begin
+      if (period_mark >= 0) close_period();
+      period_mark = core_edges;
+      period_clean = 1'b1;
+      for (int m = 0; m < MACROS; m++) port_count[m] = '{0, 0};
+    end
+    if (edge_in_reset) period_clean = 1'b0;
+    for (int m = 0; m < MACROS; m++) begin
+      port_count[m][0] += int'(macro_selected[m][0]);
+      port_count[m][1] += int'(macro_selected[m][1]);
+      macro_selected[m] = 2'b00;
+    end
+  end
+
+  function automatic void internal_summary();
+    for (int m = 0; m < MACROS; m++) begin
+      if (macro_instances[m] != 1) fail($sformatf("%0d instances of SRAM %s checked, not one", macro_instances[m], macro_name[m]));
+    end
+    if (gate_instances == 0) fail("no clock gate checked");
+    if (periods_checked == 0) fail("no whole period to check SRAM accesses against the slot table");
+    $display("%0d clock gates and 7 SRAMs checked, SRAM accesses of %0d periods against the slot table, %0d internal errors",
+             gate_instances, periods_checked, internal_errors);
+  endfunction
+`endif
+
   // FINAL CHECKS
 
   function automatic real block_suppression(int first_vector);
@@ -1117,6 +1244,9 @@ module im2c_tb;
     $display("%0d samples and %0d readback words checked, %0d readback words waited for a sample", samples_checked, readbacks_checked, readback_after_sample);
     if (require_readback_after_sample && readback_after_sample == 0) fail("no readback word met a sample in its slot");
     if (test_name == "reset_edges") check_reset_edges();
+`ifdef IM2C_INTERNAL_CHECKS
+    internal_summary();
+`endif
     if (reading_name[0] != "") begin
       for (int r = 0; r < 3; r++) begin
         if (readings_alive[r]) $display("output consistent with the reading: %s", reading_name[r]);
@@ -1868,3 +1998,36 @@ module im2c_tb;
   end
 
 endmodule
+
+`ifdef IM2C_INTERNAL_CHECKS
+// Both sky130 SRAM macros and the clock gate cell stand as cells in the RTL, in the flat design of the
+// mutant check and in the netlists, so the checks are bound to them rather than to RTL names.
+module im2c_sram_check (
+  input logic clock,
+  input logic select0_n,
+  input logic select1_n
+);
+  int index;
+
+  initial index = im2c_tb.macro_index($sformatf("%m"));
+
+  always @(posedge clock) im2c_tb.note_access(index, !select0_n, !select1_n);
+endmodule
+
+module im2c_gate_check (
+  input logic gated_clock
+);
+  initial im2c_tb.gate_instances++;
+
+  // An inverted or late gate clock pulses while core_clk is low or away from its edge.
+  always @(posedge gated_clock) begin
+    if (im2c_tb.core_clk !== 1'b1 || $time != im2c_tb.last_core_rise_ps) begin
+      im2c_tb.internal_fail($sformatf("%m: gated clock rises at %0t ps, away from a core_clk rising edge", $time));
+    end
+  end
+endmodule
+
+bind sky130_sram_1kbyte_1rw1r_32x256_8 im2c_sram_check u_sram_check (.clock(clk0), .select0_n(csb0), .select1_n(csb1));
+bind sky130_sram_2kbyte_1rw1r_32x512_8 im2c_sram_check u_sram_check (.clock(clk0), .select0_n(csb0), .select1_n(csb1));
+bind sky130_fd_sc_hd__sdlclkp_1 im2c_gate_check u_gate_check (.gated_clock(GCLK));
+`endif
