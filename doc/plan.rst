@@ -715,20 +715,32 @@ The ECO starts from a copy of the release's final database (run 42,
 ``58b73da``) and adds 14 OR2 cells, one per select pin (``csb0`` and
 ``csb1`` of each macro).
 
-* Each gate is placed on free sites beside the request flop that drives
-  its select, where the ``scan_en`` buffer tree also runs, and not beside
-  the macro pin. ``csb0`` of a north-row macro lies in the 50 um outer
-  channel, across the macro from every ``scan_en`` net, so a gate at the
-  pin would need some 400 um of new ``scan_en`` wire.
-* The gate drives the select's existing route to the pin and is sized for
-  that load.
-* Input B comes from a ``scan_en`` net chosen by its headroom for one more
-  load and the new wire against the fanout, capacitance and slew limits,
-  read before the edit. Where no net has that headroom, one buffer per
-  macro row is added from a net higher in the ``scan_en`` tree.
+* Each gate sits among the unit's logic, beside the first cell back from
+  the select pin (through the select's buffers and inverters, toward the
+  request flop) that has a ``scan_en`` net with headroom within 60 um.
+  The gate reads that cell's output, through its inverted input
+  (``or2b``) where that output is the select's inverse, and drives the
+  select pin, or the buffers that serve that pin alone. ``web0`` and every
+  other load keep their nets.
+* The gate drives the select's route from there to the pin and is sized
+  for it (``or2_1`` up to 50 um, ``or2_2`` up to 200 um, ``or2_4`` beyond).
+  An OR2 drives no more than about 300 um within the SRAM pins' 0.5 ns
+  slew limit: on the placement estimate of the first trial, 1,123 um gave
+  1.26 ns at ss. Where the route from the logic is longer (the ``csb0``
+  pins of both rows, which lie in the outer channels, and the long selects
+  of ``u_envelope`` and ``u_fft``), the gate is placed beside the pin
+  instead, reads the select's net as it arrives there, and takes the
+  largest size for its input's gate area, since it ends a long route.
+* Input B comes from a ``scan_en`` net chosen by its headroom against the
+  slew and capacitance limits, read in ``shift`` at ss before the edit: at
+  least 0.2 ns of slew slack and 20 fF of capacitance slack for a gate
+  among the logic, and 0.4 ns and 0.1 pF (about 500 um of wire) for a gate
+  beside a pin. Each net takes one gate at most. sky130hd sets no fanout
+  limit.
 * Only the touched nets are routed again (incremental global route, then
-  detailed route), followed by fill, the antenna check, the final database
-  and GDS.
+  detailed route). Where the route leaves a pin over the antenna rule,
+  diodes go beside it and its net is routed again. Then fill, the final
+  database and GDS follow.
 * Every cell of the starting database is locked. The clock trees, pins and
   outline are not touched.
 

@@ -50,7 +50,12 @@ proc open_corner {} {
   set ::clock_tree_built 1
   read_sdc $::flow_sdc
 
-  set spef build/signoff/$::design/parasitics/$corner.spef
+  # Sign-off's extraction of the database, where sign-off has run on it.
+  set spef_dir build/signoff/$::design/parasitics
+  if {[info exists ::env(MEASURE_SPEF_DIR)]} {
+    set spef_dir $::env(MEASURE_SPEF_DIR)
+  }
+  set spef $spef_dir/$corner.spef
   if {[info exists ::env(MEASURE_PARASITICS)] && $::env(MEASURE_PARASITICS) eq "placement"} {
     source $::rc_setup
     estimate_parasitics -placement
