@@ -86,7 +86,10 @@ close $out
 # SCAN ENABLE NETS
 
 # Every net of the scan enable tree, from the port through buffers, with its slew and capacitance
-# slack: the headroom for one more load.
+# slack: the headroom for one more load. Only shift times the tree, since func holds scan_en at 0.
+if {$mode ne "shift"} {
+  exit
+}
 set nets [list [get_nets [[[$block findBTerm $scan_enable_port] getNet] getName]]]
 set tree {}
 while {[llength $nets]} {
