@@ -545,16 +545,19 @@ $(ECO1)/1_synth.v: $(ECO1_SRC)/.done $(ECO1_STAMPS)/1_synth $(ECO1)/views/.done
 
 # The release's timing in each mode at each corner, on its final database and extraction, before the
 # edit: the paths to hold, the select paths and the scan enable tree's headroom.
+# Four sessions side by side, two threads each.
 ECO1_TIMING_RUNS := func_slow func_fast shift_slow shift_fast
 define eco1_timing
 	@mkdir -p $(ECO1)/timing $(ECO1)/logs
-	@status=0; for run in $(ECO1_TIMING_RUNS); do \
+	@status=0; pids=; for run in $(ECO1_TIMING_RUNS); do \
 		mode=$${run%_*}; corner=$${run#*_}; \
 		$(ECO1_ENV) ECO1_TIMING_DB=$(1).odb ECO1_TIMING_SPEF=$(1)_$$corner.spef ECO1_CORNER=$$corner ECO1_MODE=$$mode \
-			ECO1_TIMING_OUT=$(ECO1)/timing/$(2)_$$run $(OPENROAD) flow/im2c_eco1/timing.tcl \
+			ECO1_TIMING_OUT=$(ECO1)/timing/$(2)_$$run THREADS=2 openroad -no_init -no_splash -threads 2 -exit \
+			flow/im2c_eco1/timing.tcl \
 			> $(ECO1)/logs/eco1_timing_$(2)_$$run.log 2>&1 & \
+		pids="$$pids $$!"; \
 	done; \
-	for run in $(ECO1_TIMING_RUNS); do wait -n || status=1; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h "^eco1 timing" $(ECO1)/logs/eco1_timing_$(2)_*.log; \
 	if [ $$status -ne 0 ]; then echo "eco1 timing: a session failed, see $(ECO1)/logs/eco1_timing_$(2)_*.log"; exit 1; fi
 endef
