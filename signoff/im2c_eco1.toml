@@ -17,13 +17,13 @@ gds = "$build/6_final.gds"
 
 # FROZEN DESIGN
 
-# Only the 14 select gates are new, each on free sites beside the logic of its select. Fill is taken
-# out for their legalization and placed again in the gaps, so its cells are removed and added.
+# The 14 select gates, and diodes or a buffer where a rerouted net breaks the antenna rule, are the
+# only new cells. They are placed on free sites with every start cell locked, and fill goes back
+# around them.
 [frozen]
 start = "$release/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco1_*", "FILLER_*"]
-reason = "ECO 1 adds one OR2 gate at each macro select, csb0 and csb1 of the seven macros, which scan_en deselects in shift, and antenna diodes (eco1_antenna_*) where a rerouted net needs them. The new cells are placed on free sites among the start cells, every start cell locked, so the fill cells are taken out and placed again."
+reason = "ECO 1 adds one OR2 gate at each macro select, csb0 and csb1 of the seven macros, which scan_en deselects in shift. No start cell moves, and the ports, pins, outline and clock trees are the release's."
 
 # BENCH
 
