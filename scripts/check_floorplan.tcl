@@ -260,7 +260,30 @@ proc port_driver {port} {
   return NULL
 }
 
-# Each chain is traced from its scan_in port through SCD and Q to the AND gate that drives scan_out.
+# The net that a port drives, followed forward through the buffers that placement puts at ports:
+# true where a net is reached from the port through buffers only.
+proc driven_from_port {net port} {
+  set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {$net ne "NULL"} {
+    if {$net eq $port_net} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_buffer $driver]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Each chain is traced from its scan_in port through SCD and Q to the AND gate that drives scan_out,
+# whose other input comes from test_mode.
 set chained 0
 set chain_faults {}
 foreach {chain domain} $scan_chains {
@@ -282,7 +305,7 @@ foreach {chain domain} $scan_chains {
   set gate [port_driver "scan_out\[$chain\]"]
   set gate_ok 0
   if {$gate ne "NULL" && $last ne "NULL" && [[$gate getMaster] getName] eq $scan_and_cell
-      && [[$gate findITerm B] getNet] eq [[$block findBTerm $test_mode_port] getNet]} {
+      && [driven_from_port [[$gate findITerm B] getNet] $test_mode_port]} {
     set gate_ok 1
   }
   set domains [lsort -unique $domains]
