@@ -635,6 +635,7 @@ signoff-eco1: eco1
 		SCAN_ARGS=--max-select-low-cycles=0 || status=1; \
 	$(MAKE) --no-print-directory check-xreset XRESET_NETLIST=$(ECO1)/6_final.v DFT=$(ECO1)/dft || status=1; \
 	$(MAKE) --no-print-directory check-scan-selects-selftest || status=1; \
+	python3 scripts/worst_paths.py build/signoff/$(DESIGN) build/signoff/im2c_eco1 || status=1; \
 	exit $$status
 
 # The select count must fail on the release's final netlist, whose macros are selected in shift.

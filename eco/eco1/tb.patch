@@ -12,14 +12,20 @@
    // RECEIVE STREAM
  
    int stream_count = 0;
-@@ -895,6 +900,19 @@
+@@ -895,6 +900,25 @@
      end
    endtask
  
-+  // test_mode is 1 in shift, so it brackets scan_en. Both change between core_clk edges.
++  // test_mode is 1 in shift, so it brackets scan_en. Both change between core_clk edges. In a
++  // netlist with scan the flops shift chain data from scan_en on, so the outputs carry no slots
++  // until rst_n has cleared them, and the output lane is not read in that window.
++  bit scan_window = 1'b0;
++  always @(negedge rst_n) scan_window = 1'b0;
++
 +  task automatic play_scan();
 +    if (scan_rise_ps < 0) return;
 +    #(scan_rise_ps - 2 * core_period_fs / 1000 - $time);
++    scan_window = 1'b1;
 +    test_mode = 1'b1;
 +    #(scan_rise_ps - $time);
 +    scan_en = 1'b1;
@@ -32,7 +38,16 @@
    // The first assertion starts the run, when outputs may hold anything until it acts.
    task automatic play_reset();
      foreach (reset_assert_ps[r]) begin
-@@ -1092,6 +1110,8 @@
+@@ -1027,7 +1051,7 @@
+   // The receiver captures half a core period after out_fclk rises, and the slot
+   // was launched by the latest core_clk rising edge.
+   always @(negedge out_fclk) begin
+-    if (monitor_enable && rst_n) begin
++    if (monitor_enable && rst_n && !scan_window) begin
+       longint launch;
+       launch = core_count_at($time);
+       if (out_valid && out_flag) begin
+@@ -1092,6 +1116,8 @@
    int t1_idle = T1_GAP;
    int periods_checked = 0;
    int internal_errors = 0;
@@ -41,7 +56,7 @@
  
    function automatic int macro_index(string path);
      for (int m = 0; m < MACROS; m++) begin
-@@ -1148,6 +1168,8 @@
+@@ -1148,6 +1174,8 @@
    always @(posedge core_clk) begin
      core_edges++;
      edge_in_reset = !rst_n || edges_since_release < RESET_EDGES;
@@ -50,7 +65,7 @@
      if (!rst_n) edges_since_release = 0;
      else if (edges_since_release < RESET_EDGES) edges_since_release++;
    end
-@@ -1158,6 +1180,9 @@
+@@ -1158,6 +1186,9 @@
        if (macro_selected[m] != 2'b00 && edge_in_reset && monitor_enable) begin
          internal_fail($sformatf("%s selected (ports %b) at core cycle %0d while its unit is in reset", macro_name[m], macro_selected[m], core_edges));
        end
@@ -60,7 +75,7 @@
      end
  
      // Periods start with the T1 reads of the window
-@@ -1169,7 +1194,7 @@
+@@ -1169,7 +1200,7 @@
        period_clean = 1'b1;
        for (int m = 0; m < MACROS; m++) port_count[m] = '{0, 0};
      end
@@ -69,7 +84,7 @@
      for (int m = 0; m < MACROS; m++) begin
        port_count[m][0] += int'(macro_selected[m][0]);
        port_count[m][1] += int'(macro_selected[m][1]);
-@@ -1183,6 +1208,8 @@
+@@ -1183,6 +1214,8 @@
      end
      if (gate_instances == 0) fail("no clock gate checked");
      if (periods_checked == 0) fail("no whole period to check SRAM accesses against the slot table");
@@ -78,7 +93,7 @@
      $display("%0d clock gates and 7 SRAMs checked, SRAM accesses of %0d periods against the slot table, %0d internal errors",
               gate_instances, periods_checked, internal_errors);
    endfunction
-@@ -1440,14 +1467,19 @@
+@@ -1440,14 +1473,19 @@
    endtask
  
    task automatic plan_reset_core();
@@ -102,7 +117,7 @@
  
      // Registers written shortly before rst_n cannot reach any output that leaves before it.
      first_period = vector_period[stop_vector - 60];
-@@ -1494,6 +1526,37 @@
+@@ -1494,6 +1532,48 @@
      add_status_read(period_cursor + 4, 5, -1);
    endtask
  
@@ -137,10 +152,21 @@
 +    $display("receive lane reset at capture cycle %0d, scan_en high from %0t to %0t ps, rst_n at %0t ps", write_capture, scan_rise_ps, scan_fall_ps, reset_assert_ps[$]);
 +  endtask
 +
++  // The output lane is not read from test_mode's rise to rst_n, so a readback due in that window
++  // may go unseen, and one captured in it may be lost to the reset.
++  task automatic mark_scan_reads();
++    longint first = core_count_at(scan_rise_ps) - 2;
++    longint last = core_count_at(reset_assert_ps[$]);
++    if (scan_rise_ps < 0) return;
++    for (int r = 0; r < read_count; r++) begin
++      if (read_capture[r] + CROSSING_MAX + READBACK_WAIT >= first && read_capture[r] <= last) read_maybe[r] = 1'b1;
++    end
++  endtask
++
    // The lane reset is written late in the period of block reset_block, after its
    // errors are formed, so the block under way is lost and pairing resumes two
    // blocks on.
-@@ -1954,6 +2017,7 @@
+@@ -1954,6 +2034,7 @@
        "lag96": plan_lag96();
        "packets": plan_packets();
        "reset_core": plan_reset_core();
@@ -148,7 +174,15 @@
        "reset_tx": plan_reset_tx();
        "reset_rx": plan_reset_rx();
        "reset_adapt": plan_reset_adapt();
-@@ -1979,6 +2043,7 @@
+@@ -1966,6 +2047,7 @@
+ 
+     tx_sample_capture.sort();
+     evaluate_packets();
++    mark_scan_reads();
+     mark_core_reset_drops();
+     end_time_ps = (tx_rise[tx_last_slot] > rx_rise[rx_last_slot] ? tx_rise[tx_last_slot] : rx_rise[rx_last_slot])
+                 + pause_total_fs / 1000
+@@ -1979,6 +2061,7 @@
        play_tx();
        play_rx();
        play_reset();
