@@ -401,3 +401,12 @@ says otherwise. Cells are placed standard cells without taps.
      - 0
      - 0 router violations; 0 antenna nets; LVS pass
      - SIGNOFF PASS, 29 passed
+   * - `44 <44_eco1_trial.rst>`_
+     - ECO 1 scripts of ``e009857`` to ``d07d0e5`` on run 42's final database (trial)
+     - ``im2c_eco1`` GDS and full sign-off
+     - +0.004 routed (sign-off, FFT twiddle multiplier, 0.1 ps below run 42)
+     - 0 (sign-off)
+     - +0.05 (sign-off)
+     - 
+     - 0 router violations; 0 antenna nets after one buffer; LVS and DRC pass
+     - SIGNOFF FAIL, 28 passed (frozen, gatesim, record); 15 cells added, 50 nets rerouted
