@@ -107,14 +107,14 @@ carries every fix.
      - ECO 1 routes the new select nets, the old select nets (which now end at the gate) and a ``scan_en`` net again, with every starting cell locked and +0.004 ns of setup slack at ss in the release. A 20 um parallel run at minimum spacing beside a near-critical net adds 1 to 2 fF, some 4 ps at ss, and a rerouted request-flop output also carries a scan input whose hold was repaired close to zero. The plan allowed nothing to repair such a loss.
      - serious
      - Before the edit, the nets of every path within 20 ps of the worst setup slack at ss and of the worst hold slack at ff are listed and their routes kept, and the new nets are routed off their tracks. In-place sizing or a hold buffer is allowed on a path that still fails, each listed under the ``[frozen]`` exceptions with its reason.
-     - the ECO 1 run record in ``runs/``: the before-and-after table of the worst paths in each mode and corner and of the 14 select paths
+     - the records of runs 44 and 45: the before-and-after table of the worst paths in each mode and corner and of the 14 select paths
    * - E2
      - Input B of each OR2 was to come from the nearest ``scan_en`` net. ``csb0`` of a north-row macro lies in the 50 um outer channel, across a 397.5 um macro from every ``scan_en`` net, so a gate beside that pin needs 400 to 480 um of new ``scan_en`` wire (60 to 95 fF) on a leaf that repair had filled to its limit. With only the 14 gates allowed, that load fails sign-off's electrical check in ``shift``.
      - serious
-     - Each gate stands beside the request flop that drives its select, where ``scan_en`` runs, and drives the select's existing route to the pin, sized for that load. The ``scan_en`` net is chosen by its headroom, read before the edit, or one buffer per macro row is added from a net higher in the tree.
-     - sign-off ``electrical`` in both modes on ``im2c_eco1``; the headroom table in the ECO 1 run record in ``runs/``
+     - Each gate stands among the unit's logic on the select's path, where ``scan_en`` runs, and drives the select's route to the pin, sized for it. Where that route is over 300 um, which an OR2 cannot drive within the SRAM pins' 0.5 ns slew limit (run 44), the gate stands beside the pin instead and ``scan_en`` comes from a net with 0.4 ns of slew slack and 0.1 pF of capacitance slack. Every net is chosen by its headroom, read before the edit, and takes one gate at most.
+     - sign-off ``electrical`` in both modes on ``im2c_eco1``; the headroom table in the records of runs 44 and 45
    * - E3
      - ``make signoff`` left the ECO level out, so a clean ``make signoff`` could pass on a database whose macros are still accessed in shift.
      - minor
      - ``make signoff`` builds and signs off ``im2c`` and then ``im2c_eco1``, and the hand-off views come from the ECO's final database.
-     - the release run of ECO 1
+     - run 45, ``make signoff`` over both levels, and the release run of ``im2c_eco1`` in its record

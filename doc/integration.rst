@@ -8,37 +8,58 @@ two center-aligned DDR input lanes from the front ends and drives one
 edge-aligned SDR output lane to the baseband. These notes give what chip
 integration needs to place, feed, clock and test it.
 
-The block is release 1.3 (commit ``77ca54b``). Its build is run 42, a clean
-``make signoff`` of the flow at commit ``58b73da``, whose sign-off gave
-**SIGNOFF PASS** for the level ``im2c`` (29 checks passed). Every figure
-below is from run 42 (``58b73da``). Sign-off's figures are read from run
-42's sign-off report. The project's own figures were measured again on run
-42's databases, on sign-off's extraction of that run, by the make target
-named at each figure (*Sources of the figures* lists them). Power, IR drop
+The design is signed off at two levels. ``im2c`` is release 1.3 as frozen
+(commit ``77ca54b``, flow of ``58b73da``). ``im2c_eco1`` is ECO 1 (*IM2
+canceller (im2c): specification*, *ECO 1: SRAMs deselected in scan shift*),
+the release's routed database with 14 OR2 gates added, one at each SRAM
+select pin (``csb0`` and ``csb1`` of every macro), that deselect every macro
+while ``scan_en`` is high. The chip takes ``im2c_eco1``, and these notes
+describe its final database.
+
+That database is from run 45. Run 43 built the release from a clean clone
+of ``cc43843`` with ``make final``, every stage stamp equal to run 42's
+(*Run 43: how a clean rebuild repeats*). Its placement differs from run
+42's in the order of the lane capture flop pairs, so its figures differ
+from run 42's in the last digits. In the same build folder, ``make signoff
+SIGNOFF_ARGS=--record`` at commit ``0b13481`` rebuilt nothing of ``im2c``
+and signed it off (**SIGNOFF PASS**, 29 passed), then built ECO 1 on run
+43's final database and signed it off (**SIGNOFF PASS** for ``im2c_eco1``,
+30 passed). Every figure below is from run 45 (flow of ``0b13481``, ECO on
+run 43's ``im2c`` build) unless it names another run. Sign-off's figures
+are read from ``im2c_eco1``'s sign-off report, and the project's come from
+the make target named at each (*Sources of the figures*). Power, IR drop
 and every timing figure through an SRAM rest on the SRAMs' typical-only
 views and are estimates.
 
-The flow's ``make final`` writes the database, GDS, DEF, netlist and one
-SPEF for each of ss and ff (``build/im2c/6_final.*``), and sign-off
-extracts its own SPEF for ss, tt and ff. ``make handoff`` gathers the views
-for the chip into ``build/im2c/handoff/``: the database, DEF and GDS, a LEF
-abstract, a Liberty model for each of ss, tt and ff (each written with only
-its own corner loaded), the netlist with and without supply pins, sign-off's
-SPEF, the ``func`` and ``shift`` constraints expanded so that they read
-without the project's own Tcl procedures, and a manifest of checksums and
-the commit. ``make check-handoff`` reads every view back. On run 42's build
-the manifest lists 15 files at commit ``58b73da`` with no local change, and
-``make check-handoff`` passed 34 checks.
+The flow's ``make final`` writes the release's database, GDS, DEF, netlist
+and one SPEF for each of ss and ff (``build/im2c/6_final.*``), and ECO 1's
+flow writes the same set for the ECO (``build/im2c_eco1/6_final.*``).
+Sign-off extracts its own SPEF for ss, tt and ff. ``make handoff`` gathers
+the views for the chip from ECO 1's final database into
+``build/im2c_eco1/handoff/``: the database, DEF and GDS, a LEF abstract, a
+Liberty model for each of ss, tt and ff (each written with only its own
+corner loaded), the netlist with and without supply pins, sign-off's SPEF,
+the ``func`` and ``shift`` constraints expanded so that they read without
+the project's own Tcl procedures, and a manifest of checksums and the
+commit. ``make check-handoff`` reads every view back. Run 45 did not make
+the hand-off. We ran ``make handoff`` and ``make check-handoff`` on run
+45's ECO database and sign-off extraction in a build folder of our own at
+commit ``3f34676``, whose hand-off scripts and constraints are those of
+``0b13481``. The manifest lists 15 files and ``make check-handoff`` passed
+34 checks.
 
 Pins
 ====
 
 Pins stand on the die edge. Each signal pin is a 0.3 x 1.2 um shape on met2
 (north and south edges, 4.6 um pitch within a group) or met3 (west and east
-edges, 4.08 um pitch). The table is the output of ``make pin-table`` on run
-42's ``6_final.odb``. Pins are listed west to east on the north and south
-edges and south to north on the west and east edges, and the span gives the
-lower-left corners of the first and last pin shapes.
+edges, 4.08 um pitch). ECO 1 changes no pin. Sign-off's ``frozen`` check of
+``im2c_eco1`` found no change to the ports, pins, pin order, outline, clock
+trees or placement of run 43's ``im2c`` database, and ``make pin-table`` on
+run 45's ECO ``6_final.odb`` prints the table below, the same as on run
+42's. Pins are listed west to east on the north and south edges and south
+to north on the west and east edges, and the span gives the lower-left
+corners of the first and last pin shapes.
 
 =====  =====  ==================  ===============================================================
 Edge   Layer  Span (um)           Pins
@@ -68,13 +89,13 @@ at y 22.9 um and the last at y 1,926.9 um, and 35 ``VDD``). Each strap has a
 1.6 x 3.2 um pin shape at both ends. The chip's ring must feed every strap
 at both the west and the east edge, because the IR-drop analysis takes
 exactly those 142 points (72 on ``VSS``, 70 on ``VDD``, the ``[power]``
-table of ``signoff/im2c.toml``) as ideal sources. The block uses met1 to
-met4 for its own signals over its whole area outside the keep-out, and met5
-for its supply, so the chip must route nothing over it.
+table of ``signoff/im2c_eco1.toml``) as ideal sources. The block uses met1
+to met4 for its own signals over its whole area outside the keep-out, and
+met5 for its supply, so the chip must route nothing over it.
 
-Run 42's sign-off (``ir``, static, on the functional workload) found these
-worst drops against the specification's 3% per rail. They are estimates
-(see below).
+Run 45's sign-off of ``im2c_eco1`` (``ir``, static, on the functional
+workload) found these worst drops against the specification's 3% per rail.
+They are estimates (see below).
 
 .. list-table::
    :header-rows: 1
@@ -83,22 +104,21 @@ worst drops against the specification's 3% per rail. They are estimates
      - Worst drop
      - Where
    * - ``VDD``
-     - 0.463%, 8.33 mV
+     - 0.465%, 8.37 mV
      - ``core_clk_branch_l2_5`` (1,379.5, 1,368.2 um)
    * - ``VSS``
-     - 0.475%, 8.54 mV
+     - 0.476%, 8.57 mV
      - ``u_fft.g_stage[2].u_stage.u_gate.u_gate_clone95_leaf_0`` (1,400.7, 1,441.6 um)
 
 The analysis spreads the power of sign-off's ``power`` check over the
-cells: 170.9 mW at tt on the bench's sustained workload (clock 33.0 mW,
-sequential 44.9 mW, combinational 37.6 mW, SRAMs 55.4 mW). Each SRAM takes
+cells: 171.3 mW at tt on the bench's sustained workload (clock 32.9 mW,
+sequential 44.9 mW, combinational 38.1 mW, SRAMs 55.4 mW). Each SRAM takes
 its Liberty power from that activity, 3.46 to 5.01 mW, plus the 4 mW per
 macro that the specification assumes, so 7.46 to 9.01 mW a macro. The SRAM
 power is thus an assumption, and both the power and the IR figures are
 estimates. The drop of the chip's own grid up to the strap ends adds to the
 block's, so the chip must hold its drop at those points within the rest of
-the 3%. Scan shift was not analysed for power or IR drop (see *Findings on
-the RTL*).
+the 3%. Scan shift was not analysed for power or IR drop.
 
 Keep-out
 ========
@@ -112,23 +132,22 @@ sites clear of its west edge. Only the block's met5 straps cross it.
 
 The chip must route no signal over the keep-out on any layer and place no
 cell in it. The abstract of the block must carry the met1 to met4
-obstructions so that the chip router sees them, as run 42's hand-off LEF
-does.
+obstructions so that the chip router sees them, as the abstract of our
+hand-off of run 45's ECO database does (``make check-handoff``, 8
+obstruction areas, the seven macros and the keep-out).
 
-The floorplan check (``make check-floorplan`` on run 42's placed database,
-``3_3_place_dp.odb``) finds no row, instance, pin or met1 to met4 supply
-shape inside the keep-out, and its keep-out item passes on the final
-database too (``make measure`` runs the same check there for utilization).
-The check does not trace routed signal wires, so we counted them in run
-42's ``6_final.def`` with a count of our own (not a make target): none of
-the 1,768,806 route points and 576,341 segments of its 86,672 routed nets
-lies inside the keep-out. The same count finds the one point moved into the
-keep-out on a damaged copy of that DEF.
-
-The floorplan check's scan-chain item fails on run 42's placed and final
-databases. It expects each ``scan_out`` gate's second input on the
-``test_mode`` port net, and repair has put a port buffer there. ``make
-check-scan`` shifts every chain of the final netlist (see *Reset and test*).
+ECO 1 keeps every cell of run 43's ``im2c`` database where it was (the
+``frozen`` check above). The floorplan check (the script of ``make
+check-floorplan``) finds no row, instance, pin or met1 to met4 supply shape
+inside the keep-out on run 43's placed database (``3_3_place_dp.odb``),
+where its scan-chain item passes too. On run 45's ECO ``6_final.odb``, which
+``make measure`` checks for utilization, its keep-out item passes as well.
+The check does not trace routed signal wires (its wire item passes only on
+an unrouted database), so we counted them in run 45's ECO ``6_final.def``
+with a count of our own (not a make target): none of the 1,770,044 route
+points and 576,670 segments of its 86,852 routed nets lies inside the
+keep-out. The same count finds a point moved into the keep-out, and a
+segment laid across it, on damaged copies of that DEF.
 
 Clocks
 ======
@@ -158,8 +177,9 @@ Clocks
      - generated at the output pin
 
 ``core_clk`` enters on the north edge and reaches 10,020 flops, the 14 SRAM
-clock pins and 415 clock gates. The chip's tree must balance against these
-arrivals, measured by ``make measure`` (``check-core-clock``) on run 42:
+clock pins and 415 clock gates. ECO 1 leaves the clock trees as they were.
+The chip's tree must balance against these arrivals, measured by ``make
+measure`` (``check-core-clock``) on run 45's ECO database:
 
 .. list-table::
    :header-rows: 1
@@ -168,40 +188,40 @@ arrivals, measured by ``make measure`` (``check-core-clock``) on run 42:
      - After the pin at ss (ns)
      - After the pin at ff (ns)
    * - flops
-     - 3.253 to 3.907
-     - 1.240 to 1.449
+     - 3.258 to 3.930
+     - 1.241 to 1.451
    * - SRAM clock pins (estimate)
-     - 3.459 to 3.713
-     - 1.311 to 1.390
+     - 3.466 to 3.709
+     - 1.311 to 1.388
    * - clock gates
-     - 2.754 to 3.205
-     - 1.045 to 1.214
+     - 2.768 to 3.238
+     - 1.051 to 1.225
 
-Insertion is 3.907 ns at ss and 1.449 ns at ff, and skew over the flops
-and SRAM clock pins 0.654 and 0.209 ns, against 4.0 and 0.8 ns. Sign-off
-(``clocks``) gives a worst clock slew of 144.2 ps at tt against 150 ps. The 28 registers at
-the ports in ``core_clk`` arrive within 0.298 ns of the mean ``core_clk``
-arrival (3.397 ns) at ss, against 0.5 ns.
+Insertion is 3.930 ns at ss and 1.451 ns at ff, and skew over the flops
+and SRAM clock pins 0.672 and 0.210 ns, against 4.0 and 0.8 ns. Sign-off
+(``clocks``) gives a worst clock slew of 144.8 ps at tt against 150 ps. The
+28 registers at the ports in ``core_clk`` arrive within 0.297 ns of the
+mean ``core_clk`` arrival (3.404 ns) at ss, against 0.5 ns.
 
 Each input lane's capture flops hang on one buffer fed straight from the
-lane's clock pin. ``make measure`` (``check-lane-clocks``) puts them 0.382 ns
-(``tx_fclk``) and 0.394 ns (``rx_fclk``) after the pin at ss and 0.155 and
-0.160 ns at ff, with at most 0.017 ns of skew over the 26 capture flops of a
+lane's clock pin. ``make measure`` (``check-lane-clocks``) puts them 0.386 ns
+(``tx_fclk``) and 0.397 ns (``rx_fclk``) after the pin at ss and 0.157 and
+0.161 ns at ff, with at most 0.018 ns of skew over the 26 capture flops of a
 lane. The rest of each lane domain sits behind delay buffers near the
 core's mean arrival, so that in scan shift every register is within 1.2 ns
-of the scan clock's mean (0.616 ns at ss in run 42's sign-off).
+of the scan clock's mean (0.563 ns at ss in run 45's sign-off).
 
 ``out_fclk`` is ``core_clk`` taken from the leaf that clocks the output
 lane's launch flops, through a ``clkdlybuf4s50_1`` delay cell and a
 ``clkbuf_4`` driver (``im2c_clock_forward``). The delay stands in for the
 launch flops' clock-to-output and output buffer, aiming at data 0.2 ns
 ahead of the clock at the pins. ``make measure`` (``check-output-skew``)
-has it at its pin 4.054 to 4.480 ns after the ``core_clk`` edge at ss and
-1.548 to 1.711 ns at ff, with data 0.111 to 0.201 ns ahead of it at ss and
-0.114 to 0.131 ns at ff. Sign-off's output setup slack is +0.094 ns at ss
-and its output hold slack +0.232 ns at ss and +0.374 ns at ff. The lanes'
+has it at its pin 4.057 to 4.484 ns after the ``core_clk`` edge at ss and
+1.549 to 1.712 ns at ff, with data 0.107 to 0.197 ns ahead of it at ss and
+0.112 to 0.130 ns at ff. Sign-off's output setup slack is +0.090 ns at ss
+and its output hold slack +0.237 ns at ss and +0.376 ns at ff. The lanes'
 windows, skews and insertions as built are in *im2c lane timing as built*,
-generated from the same database.
+which names the run it was generated from.
 
 In scan shift the tester drives ``core_clk``, ``tx_fclk`` and ``rx_fclk``
 with one 25 MHz scan clock, and ``out_fclk`` follows it. No tree holds a
@@ -222,7 +242,8 @@ Reset and test
      - deliver it 5.0 ns after the ``core_clk`` edge at the block's
        registers, as the constraints time it
    * - ``scan_en``
-     - scan shift enable, also the test enable of every clock gate
+     - scan shift enable, the test enable of every clock gate, and the
+       deselect of both ports of every SRAM
      - hold it at 0 in functional operation, and in shift deliver it 5.0 ns
        after the scan clock edge at the block's registers
    * - ``test_mode``
@@ -233,10 +254,10 @@ Reset and test
      - chain inputs and outputs, ``scan_out`` low while ``test_mode`` is 0
      - time them against the scan clock (-max 10 and -min 0 ns)
 
-The eight chains were stitched after placement. The table is from run 42's
-``reports/scan_chains.rpt``. Every chain holds one clock domain, and the
-twelve falling-edge capture flops of each input lane stand at the head of
-its chain, ahead of the rising-edge flops.
+The eight chains were stitched after placement, and ECO 1 keeps them. The
+table is from run 43's ``reports/scan_chains.rpt``. Every chain holds one
+clock domain, and the twelve falling-edge capture flops of each input lane
+stand at the head of its chain, ahead of the rising-edge flops.
 
 .. list-table::
    :header-rows: 1
@@ -284,20 +305,42 @@ its chain, ahead of the rising-edge flops.
    * - 7
      - ``rx_fclk``
      - 244 (12 falling edge)
-     - ``u_rx_lane.capture_q[7]``
+     - ``u_rx_lane.capture_q[6]``
      - ``u_rx_lane.fifo_memory[2][14]``
 
 The 10,508 scan flops are every flop of the block. ``make check-scan``
-shifted a pattern through every chain of run 42's final database with no
-bit wrong at ``scan_out`` (``PASS 8 chains, 10508 flops``), and ``make
+shifted a pattern through every chain of run 45's ECO netlist with no bit
+wrong at ``scan_out`` (``PASS 8 chains, 10508 flops``), and ``make
 check-xreset`` found every output known after reset in a four-state
-simulation of run 42's final netlist (``PASS 35 output bits known in 413
-samples``). The 26 launch flops of the output lane are in chain 5, so while
+simulation of that netlist (``PASS 35 output bits known in 413 samples``).
+The 26 launch flops of the output lane are in chain 5, so while
 ``test_mode`` is 1 the output lane carries scan data on the scan clock and
-the baseband must ignore it. After a scan test the SRAMs hold random words
-(see *Findings on the RTL*), and ``rst_n`` must be applied before
-functional use. After ``rst_n`` the block clears its own state as *IM2
-canceller: interface*, *Resets*, describes.
+the baseband must ignore it.
+
+In shift (``scan_en`` high) both selects of every SRAM are held high, so
+the macros take no access and keep their contents. ``make check-scan``
+counts the shift cycles with any select low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist (run 45)
+     - Shift cycles with a select low
+   * - ``im2c_eco1`` final
+     - 0 of 3,372
+   * - ``im2c`` final (release)
+     - 3,247 of 3,372
+
+In a capture cycle (``scan_en`` low, ``test_mode`` high) the macros are
+accessed as in functional operation, with the requests, addresses and data
+that the chains have loaded. The read data registers then capture macro
+outputs, which a pattern generator sees as unknown (the macros are black
+boxes). Masking or constraining those cycles is left to the pattern
+generator, as *IM2 canceller: interface*, *Scan test*, states. Because
+capture cycles can write the macros and every flop holds scan data,
+``rst_n`` must be applied after a scan test, before functional use. After
+``rst_n`` the block clears its own state as *IM2 canceller: interface*,
+*Resets*, describes.
 
 Constraints
 ===========
@@ -318,7 +361,8 @@ Both read the sign-off tool's ``/opt/signoff/sdc.tcl`` for
 against the mean clock arrival at the block's registers. A chip-level
 session needs that file or the same reference, or the expanded copies in
 the hand-off views. ``constraints/im2c_flow.sdc`` frees ``scan_en`` for the
-flow's repairs and is not for the chip.
+flow's repairs and is not for the chip. ECO 1 uses the release's
+constraints unchanged.
 
 Every input is modelled as driven by ``sky130_fd_sc_hd__buf_4`` and every
 output as loaded with 20 fF. The lane figures hold only while the front
@@ -337,36 +381,48 @@ and ``sky130_sram_2kbyte_1rw1r_32x512_8`` (``u_tx_spectra`` and
 derated by 10%. Every timing figure through an SRAM is therefore an
 estimate: the reads that land at the falling edge with half a period to
 their registers, the read-modify-write of the weights and the bin power,
-and the SRAM clock pins' part of the ``core_clk`` insertion. So are the
-power, which takes the SRAMs' Liberty power and the assumed 4 mW each, and
-the IR drop. The lane figures do not touch an SRAM. DRC and LVS treat the
-macros as black boxes.
+the select paths through ECO 1's gates, and the SRAM clock pins' part of
+the ``core_clk`` insertion. So are the power, which takes the SRAMs'
+Liberty power and the assumed 4 mW each, and the IR drop. The lane figures
+do not touch an SRAM. DRC and LVS treat the macros as black boxes.
+
+ECO 1's gates add one OR2 delay to each of the 14 select paths. On the
+flow's extraction of run 45 (``make eco1-report``) those paths lost 0.28 to
+0.69 ns of setup slack in ``func`` at ss and keep at least 7.19 ns, and
+their hold slack at ff is at least 0.389 ns. In ``shift`` ``scan_en``
+reaches the selects with at least 32.9 ns of setup slack at ss.
 
 Open items
 ==========
 
-Run 42 passes sign-off in both modes at every corner, and
-``signoff/pending`` is empty. These weaknesses remain, each from run 42
-(``58b73da``):
+Run 45 passes sign-off at both levels in both modes at every corner, and
+``signoff/pending`` is empty. These weaknesses remain, each from run 45
+(flow of ``0b13481``, ECO on run 43's ``im2c`` build):
 
-* Setup at ss leaves +0.004 ns on the worst path (the twiddle multiplier of
-  FFT stage 2), so the block has almost no setup margin at ss beyond the
-  clock uncertainty that the constraints already hold.
-* The ``core_clk`` insertion meets 4.0 ns at ss with 93 ps to spare
-  (3.907 ns), and the SRAM clock pins' share of it rests on the SRAMs'
+* Setup at ss leaves +0.090 ns at the output lane (``out_data[17]``) and
+  +0.107 ns inside the core (the twiddle multiplier of FFT stage 6), so the
+  block has little setup margin at ss beyond the clock uncertainty that the
+  constraints already hold. ECO 1 moved no worst path by more than 0.014 ns
+  in either mode (``scripts/worst_paths.py`` on both levels' sign-off).
+* The ``core_clk`` insertion meets 4.0 ns at ss with 70 ps to spare
+  (3.930 ns), and the SRAM clock pins' share of it rests on the SRAMs'
   typical view.
 * The block has 72,688 synthesized cells against the plan's 38,000. This
   changes nothing at the pins but costs power and area, and the outline is
   fixed.
 * The flow's own reports, with both corners in one session and the flow's
-  constraints, show the output lane far worse than sign-off: run 42's
-  ``reports/6_final.rpt`` gives ``out_data[17]`` -2.72 ns of setup slack at
-  ss, where sign-off has +0.094 ns. Only sign-off's figures and the lane
+  constraints, show the output lane far worse than sign-off: run 45's ECO
+  ``reports/6_final.rpt`` gives ``out_data[17]`` -2.73 ns of setup slack at
+  ss, where sign-off has +0.090 ns. Only sign-off's figures and the lane
   timing sheet hold.
-* The notes inside the hand-off manifest still open with "The design is not
-  signed off", a sentence written for release 1.2. Run 42's verdict is
-  SIGNOFF PASS.
-* The SRAMs are not deselected in scan shift (below).
+* Run 45 did not make the hand-off views. Our hand-off of its ECO database
+  names commit ``3f34676`` with a local change in its manifest, so the views
+  for the chip must be made again with ``make handoff`` and read back with
+  ``make check-handoff`` in run 45's build.
+* *im2c lane timing as built* is from run 42. ``make lane-timing`` on run
+  45's ECO database gives every lane met at both corners, with windows and
+  slacks within 0.01 ns of run 42's, but the sheet has not been replaced.
+* Capture cycles still access the macros (see *Reset and test*).
 
 The algorithm's own limits (the DC term of the replica and the transmit
 level at which bin 0 clips) are in *IM2 canceller (im2c): specification*,
@@ -375,21 +431,23 @@ level at which bin 0 clips) are in *IM2 canceller (im2c): specification*,
 Findings on the RTL
 ===================
 
-We checked two findings against the RTL (``rtl/``) and run 42's final
-database. Both hold in release 1.3, whose RTL is frozen.
+We checked two findings against the RTL (``rtl/``) and the release's final
+database. Both hold in release 1.3, whose RTL is frozen. ECO 1 fixes the
+first in ``im2c_eco1``.
 
-**The SRAM chip selects are not held off during scan shift.** Every SRAM
-wrapper drives the macro's selects straight from the unit's request flops:
-``csb0`` is the inverse of ``write_enable | read0_enable``, ``web0`` the
-inverse of ``write_enable`` and ``csb1`` the inverse of ``read1_enable``,
-with no term in ``scan_en`` or ``test_mode``. The request flops are scan
-flops, and the macros' ``clk0`` and ``clk1`` come straight from
-``core_clk`` leaf buffers, with no clock gate. In shift every scan clock
-therefore clocks all seven macros while the select flops carry the scan
-data passing through them, so each macro is read and written at random
-addresses (the address and data flops are in the chains too). In run 42's
-final database the selects come from these flops (the fan-in of each select
-pin traced to its registers, chains from the run's chain lists):
+**The SRAM chip selects are not held off during scan shift (fixed by ECO
+1).** In the release every SRAM wrapper drives the macro's selects straight
+from the unit's request flops: ``csb0`` is the inverse of ``write_enable |
+read0_enable``, ``web0`` the inverse of ``write_enable`` and ``csb1`` the
+inverse of ``read1_enable``, with no term in ``scan_en`` or ``test_mode``.
+The request flops are scan flops, and the macros' ``clk0`` and ``clk1``
+come straight from ``core_clk`` leaf buffers, with no clock gate. In shift
+every scan clock therefore clocks all seven macros while the select flops
+carry the scan data passing through them, so each macro is read and written
+at random addresses (the address and data flops are in the chains too). In
+run 42's final database the selects come from these flops (the fan-in of
+each select pin traced to its registers, chains from the run's chain
+lists):
 
 .. list-table::
    :header-rows: 1
@@ -429,25 +487,14 @@ pin traced to its registers, chains from the run's chain lists):
      - ``u_align.port1_read``
      - 3 and 4
 
-The effects on the chip are:
-
-* Every macro's contents are lost in a scan test, so the block must be reset
-  (``rst_n``) before functional use.
-* The random accesses add SRAM power to shift power at the 25 MHz scan
-  clock. Neither was analysed. Sign-off's power and IR figures are for the
-  functional workload only.
-* The read data registers capture macro outputs, which a pattern generator
-  sees as unknown (the macros are black boxes), so those registers must be
-  masked in capture.
-
-ECO 1 (*IM2 canceller (im2c): specification*, *ECO 1: SRAMs deselected in
-scan shift*) deselects both ports of every macro while ``scan_en`` is high,
-as a layout ECO on release 1.3's routed database with its own sign-off
-level, ``im2c_eco1``. With it the macros keep their contents through shift,
-but a capture cycle (``scan_en`` low, ``test_mode`` high) still accesses
-them as in functional operation, so the pattern generator must still mask
-or constrain the read data registers. These notes describe the level
-``im2c``, which does not carry ECO 1.
+ECO 1 ORs ``scan_en`` into ``csb0`` and ``csb1`` of every macro. On run
+45's netlists the gate-level scan check counts 3,247 of 3,372 shift cycles
+with a select low in the release and none in the ECO (*Reset and test*).
+With the ECO the macros keep their contents through shift, and their
+accesses no longer add to shift power. The same flops still drive the
+selects in a capture cycle, which accesses the macros as in functional
+operation, so the pattern generator must mask or constrain the read data
+registers, and ``rst_n`` must follow a scan test.
 
 **STATUS.readback_lost can never be set.** In ``im2c_config`` the bit is set
 only by ``readback_drop = staged_valid & queue_full & ~queue_pop``, a read
@@ -460,10 +507,10 @@ a new read. Samples leave about once every ten core cycles at most (seven
 lane slots of 16.276 ns), and reads arrive at most once a transmit slot
 (about 0.68 a core cycle), so the queue drains between samples and cannot
 reach eight words. *IM2 canceller: interface*, *Configuration packets*,
-states the same and says that the bit stays 0. In run 42's sign-off
-coverage, ``if (readback_drop)`` and the set below it are the only
-uncovered lines of ``im2c_config``. This is an argument from the rates,
-not a formal proof.
+states the same and says that the bit stays 0. In run 45's sign-off
+coverage of ``im2c_eco1``, ``if (readback_drop)`` and the set below it are
+the only uncovered lines of ``im2c_config``. This is an argument from the
+rates, not a formal proof.
 
 The effect on the chip is small. The bit always reads 0, so software learns
 nothing from it, and the logic behind it (one scan flop, its set and clear
@@ -472,11 +519,12 @@ terms and one read multiplexer input) serves no function.
 Sources of the figures
 ======================
 
-Every figure above is from run 42 (commit ``58b73da``). Sign-off times
-one corner a session on its own extraction. We ran the
-project's targets again on run 42's databases in a clean export of
-``58b73da``, with a build folder of our own and sign-off's extraction of
-run 42 in place, so no stage was rebuilt.
+Every figure above is from run 45 (flow of ``0b13481``, ECO on run 43's
+``im2c`` build) unless it names another run. Sign-off times one corner a
+session on its own extraction. The figures that no log of run 45 holds we
+made at commit ``3f34676``, whose flow, hand-off and check scripts are
+those of ``0b13481``, on run 45's databases and sign-off extraction, with
+build folders of our own, so no stage was rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -485,33 +533,52 @@ run 42 in place, so no stage was rebuilt.
      - Source
    * - die size, IR drop, power, clock slew and port register skew,
        slack, coverage
-     - run 42's sign-off report (``signoff run --record`` inside ``make
-       signoff``)
+     - run 45's sign-off report of ``im2c_eco1`` (``signoff run --record``
+       inside ``make signoff``)
+   * - unchanged ports, pins, pin order, outline, clock trees and placement
+     - the same report's ``frozen`` check, against run 43's ``im2c``
+       database
    * - ``core_clk``, lane and output clock arrivals and skews,
        utilization, keep-out on the final database
-     - ``make measure MEASURE_DB=`` run 42's ``6_final.odb``: same figures
-       as run 42's own ``make measure``
-   * - pin table
-     - ``make pin-table PIN_DB=`` run 42's ``6_final.odb``
-   * - keep-out on the placed database
-     - ``make check-floorplan`` on run 42's ``3_3_place_dp.odb``
-   * - scan shift and four-state reset
-     - ``make check-scan SCAN_DB=`` run 42's ``6_final.odb``, ``make
-       check-xreset XRESET_NETLIST=`` run 42's ``6_final.v``
+     - run 45's ``make measure`` on the ECO database (in ``make signoff``)
+   * - scan shift, select count and four-state reset
+     - run 45's ``make check-scan`` and ``make check-xreset`` on both
+       levels' final netlists (in ``make signoff``)
+   * - select paths and ``scan_en`` slack through ECO 1's gates
+     - run 45's ``make eco1-report`` (in ``make signoff``)
+   * - worst path change from ``im2c`` to ``im2c_eco1``
+     - run 45's ``scripts/worst_paths.py`` (in ``make signoff``)
    * - chain table
-     - run 42's ``reports/scan_chains.rpt`` (scan stage)
+     - run 43's ``reports/scan_chains.rpt`` (scan stage)
+   * - pin table
+     - ``make pin-table PIN_DB=`` run 45's ECO ``6_final.odb``
+   * - keep-out on the placed database
+     - the script of ``make check-floorplan`` on run 43's
+       ``3_3_place_dp.odb``
    * - hand-off manifest and read-back
-     - run 42's ``make handoff`` and ``make check-handoff``, not run again
-   * - pin shapes and pitch, strap widths and pitch, routed wires in the
-       keep-out, select flops of each macro
-     - OpenROAD sessions and a DEF count of our own on run 42's databases
-       (no make target prints them)
+     - ``make handoff`` and ``make check-handoff`` on run 45's ECO database,
+       not part of run 45
+   * - lane timing comparison
+     - ``make lane-timing`` on run 45's ECO database, written to a copy
+       of the sheet
+   * - routed wires in the keep-out
+     - a DEF count of our own on run 45's ECO ``6_final.def`` (no make
+       target prints it)
    * - flow's output slack
-     - run 42's ``reports/6_final.rpt`` (``make final``)
+     - run 45's ECO ``reports/6_final.rpt`` (ECO 1's final stage)
 
-Not measured again: the constraint settings (drive, load, budgets and
-derates), which are the text of ``constraints/`` at ``58b73da``, the
-placement margin at the keep-out's west edge, a flow setting, and the rate
-argument for ``STATUS.readback_lost``, which is reasoning. Scan shift
-power and IR drop were never analysed, and no SRAM figure exists at a
-corner other than typical.
+These were not measured again:
+
+* the pin shapes and pitch and the strap widths and pitch, read in
+  OpenROAD sessions on run 42's database (run 43's floorplan is identical
+  to run 42's, and the ``frozen`` check keeps the pins)
+* the select flops of each macro, traced on run 42's final database (run
+  43's synthesis is identical to run 42's, and ECO 1 leaves the flops as
+  they are)
+* the constraint settings (drive, load, budgets and derates), which are the
+  text of ``constraints/`` at ``0b13481``
+* the placement margin at the keep-out's west edge, a flow setting
+* the rate argument for ``STATUS.readback_lost``, which is reasoning
+
+Scan shift power and IR drop were never analysed, and no SRAM figure exists
+at a corner other than typical.

@@ -7,6 +7,39 @@ settings one clean run built from a fresh checkout to GDS without a stop.
 The newest release comes first. Every figure names the run and the commit
 that made it, and the run records are in *Runs*.
 
+Release 1.4
+===========
+
+Release 1.4 adds ECO 1 (*IM2 canceller: specification*, *ECO 1: SRAMs
+deselected in scan shift*) as a second sign-off level, ``im2c_eco1``, and
+hands over its database. Its flow is that of commit ``0b13481``. ``im2c``
+is release 1.3's design as frozen: no RTL, constraint or stage script of
+it changed, and its stage stamps equal release 1.3's.
+
+Run 45 built it in one build folder that started empty. ``make final
+THREADS=8`` at ``cc43843`` (run 43) built ``im2c`` to GDS, and ``make
+signoff THREADS=8 SIGNOFF_ARGS=--record`` at ``0b13481`` then found every
+``im2c`` stage up to date, ran ``im2c``'s sign-off (**SIGNOFF PASS**, 29
+passed), ``make measure``, ``check-scan`` and ``check-xreset`` on its final
+netlist, built ECO 1 on its final database and ran ECO 1's sign-off and
+checks (**SIGNOFF PASS**, 30 passed, with ``[frozen]`` passing: 14 cells added, none moved, removed or resized). On the ECO's final netlist no macro is selected in any of 3,372 shift cycles, against 3,247 on the release's. The run record is *Run 45*.
+
+Against release 1.3 it carries:
+
+* ECO 1: 14 OR2 gates, one at each SRAM select, that hold every macro
+  deselected while ``scan_en`` is high, placed and routed by a script on
+  the routed database (``flow/im2c_eco1/``), with the RTL and testbench
+  changes as patches (``eco/eco1/``);
+* ``make signoff`` over both levels, with the scan shift and four-state
+  reset checks of each final netlist inside it, and a scan shift check
+  that counts the cycles with a macro selected;
+* testbench checks on SRAM selects in reset, the slot table's access
+  counts and gated clock edges, in an extra bench that catches the three
+  mutants that survived release 1.3 (30 of 30, control 20 of 20);
+* the floorplan check's scan chain item, which now follows ``test_mode``
+  through the port buffers of the placed database;
+* hand-off views from ``im2c_eco1``.
+
 Release 1.3
 ===========
 

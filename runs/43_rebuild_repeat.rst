@@ -197,6 +197,34 @@ output-lane WNS in the flow's report hardly moved. Run 42's sign-off
 margin of +0.004 ns at ss is smaller than the change of these flow
 figures, so sign-off on a rebuild cannot be taken as given.
 
+Run 45 then signed off run 43's database in the same clone, with nothing
+rebuilt (its record). Against run 42's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run 42
+     - Run 43's build (run 45)
+   * - Setup WNS at ss, ``func``
+     - +0.0043 ns (FFT stage 2 twiddle multiplier)
+     - +0.0898 ns (``out_data[17]``)
+   * - Hold WNS, both modes
+     - +0.0532 ns
+     - +0.0558 ns
+   * - Power (estimate)
+     - 170.9 mW
+     - 171.3 mW
+   * - Final route (sign-off's figure)
+     - 3,791,598 um
+     - 3,794,891 um
+   * - Verdict
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+
+The setup margin of a rebuild thus lies anywhere from a few picoseconds to
+about 0.09 ns with this flow; only these two builds were signed off.
+
 Tool output
 -----------
 
@@ -225,9 +253,6 @@ written was never read.
 Not checked
 -----------
 
-* Sign-off did not run on run 43 (``make final`` only), so its sign-off
-  setup and hold slack are not known. The flow's own figures above are
-  no stand-in for them.
 * No comparison between machines was run. There is one machine here, so
   every figure above holds for rebuilds on it only.
 * Other thread counts were not tried. All four builds ran with

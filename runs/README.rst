@@ -5,8 +5,8 @@ Runs
 One row per run that decided something, newest last. What each release
 carries, and which runs it rests on, is in the release notes
 (`im2c: release notes <../doc/releases.rst>`_). ``signoff.csv``
-holds the main figures of the last full sign-off run (run 42), written by
-``signoff run signoff/im2c.toml --record``. Timing is at
+holds the main figures of the last full sign-off run of each level (run 45), written by
+``signoff run ... --record`` inside ``make signoff``. Timing is at
 ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) in ``func``, from the flow's
 own reports with placement parasitics and ideal clocks unless the stage
 says otherwise. Cells are placed standard cells without taps.
@@ -410,3 +410,21 @@ says otherwise. Cells are placed standard cells without taps.
      - 
      - 0 router violations; 0 antenna nets after one buffer; LVS and DRC pass
      - SIGNOFF FAIL, 28 passed (frozen, gatesim, record); 15 cells added, 50 nets rerouted
+   * - `43 <43_rebuild_repeat.rst>`_
+     - ``cc43843`` (flow inputs of ``58b73da``)
+     - GDS (``make final``); compared stage by stage with runs 41 and 42
+     - +0.090 routed (sign-off in run 45, ``out_data[17]``)
+     - 0 (sign-off in run 45)
+     - +0.056 (sign-off in run 45)
+     - 0
+     - 0 router violations; first difference from run 42 at global placement
+     - 88,228 cells; first global route +0.03%
+   * - `45 <45_release_both_levels.rst>`_
+     - ``0b13481`` on run 43's build
+     - both levels to GDS and full sign-off, ECO 1 built
+     - +0.090 routed, both levels (sign-off, ``out_data[17]``)
+     - 0 (sign-off)
+     - +0.056 ``im2c``, +0.067 ``im2c_eco1`` (sign-off)
+     - 0
+     - 0 router violations; 0 antenna nets; LVS and DRC pass on both levels
+     - SIGNOFF PASS ``im2c`` (29) and ``im2c_eco1`` (30); 14 cells added, 52 nets rerouted; 0 shift cycles with a macro selected
