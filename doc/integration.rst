@@ -41,12 +41,12 @@ Liberty model for each of ss, tt and ff (each written with only its own
 corner loaded), the netlist with and without supply pins, sign-off's SPEF,
 the ``func`` and ``shift`` constraints expanded so that they read without
 the project's own Tcl procedures, and a manifest of checksums and the
-commit. ``make check-handoff`` reads every view back. Run 45 did not make
-the hand-off. We ran ``make handoff`` and ``make check-handoff`` on run
-45's ECO database and sign-off extraction in a build folder of our own at
-commit ``3f34676``, whose hand-off scripts and constraints are those of
-``0b13481``. The manifest lists 15 files and ``make check-handoff`` passed
-34 checks.
+commit. ``make check-handoff`` reads every view back. After run 45,
+``make handoff`` and ``make check-handoff`` ran in its own build at
+``0b13481`` on the ECO's database and sign-off extraction: the manifest
+lists 15 files (``commit 0b13481 (dirty)``, the one local change being the
+``runs/signoff.csv`` that the run's ``--record`` wrote), and 34 checks
+passed.
 
 Pins
 ====
@@ -415,13 +415,6 @@ Run 45 passes sign-off at both levels in both modes at every corner, and
   ``reports/6_final.rpt`` gives ``out_data[17]`` -2.73 ns of setup slack at
   ss, where sign-off has +0.090 ns. Only sign-off's figures and the lane
   timing sheet hold.
-* Run 45 did not make the hand-off views. Our hand-off of its ECO database
-  names commit ``3f34676`` with a local change in its manifest, so the views
-  for the chip must be made again with ``make handoff`` and read back with
-  ``make check-handoff`` in run 45's build.
-* *im2c lane timing as built* is from run 42. ``make lane-timing`` on run
-  45's ECO database gives every lane met at both corners, with windows and
-  slacks within 0.01 ns of run 42's, but the sheet has not been replaced.
 * Capture cycles still access the macros (see *Reset and test*).
 
 The algorithm's own limits (the DC term of the replica and the transmit
@@ -556,11 +549,11 @@ build folders of our own, so no stage was rebuilt.
      - the script of ``make check-floorplan`` on run 43's
        ``3_3_place_dp.odb``
    * - hand-off manifest and read-back
-     - ``make handoff`` and ``make check-handoff`` on run 45's ECO database,
-       not part of run 45
+     - ``make handoff`` and ``make check-handoff`` in run 45's build, after
+       its ``make signoff``
    * - lane timing comparison
-     - ``make lane-timing`` on run 45's ECO database, written to a copy
-       of the sheet
+     - ``make lane-timing`` on run 45's ECO database (the sheet *im2c lane
+       timing as built*)
    * - routed wires in the keep-out
      - a DEF count of our own on run 45's ECO ``6_final.def`` (no make
        target prints it)

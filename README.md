@@ -9,71 +9,98 @@ replica from every receive sample at a constant latency. It runs at
 lanes and one forwarded-clock output lane, and is built flat in sky130hd
 with seven SRAM macros, full scan and clock gating.
 
-![im2c as routed in run 42, flops coloured by unit](runs/img/routed_by_unit_run42.png)
+The release has two sign-off levels: `im2c`, the design as frozen at
+release 1.3, and `im2c_eco1`, its routed database with ECO 1, which
+deselects every SRAM while `scan_en` is high. The hand-off views are built
+from `im2c_eco1`.
 
-*Run 42 (`58b73da`). A unit's flops, macros and clock gates are in its
-colour: `u_fft` green, `u_bin_proc` yellow, `u_envelope` cyan, `u_align`
-magenta, `u_constraint` red, `u_config` dark green, the input lanes orange,
-reset, clock forwarding and output flops blue. The logic between them is
-grey. The empty south-east corner is the keep-out.*
+![im2c_eco1 as routed in run 45, flops coloured by unit](runs/img/routed_by_unit_run45_eco1.png)
+
+*`im2c_eco1`, run 45 (flow of `0b13481`). Each unit's flops, macros and
+clock gates are in its colour: `u_fft` green, `u_bin_proc` yellow,
+`u_envelope` cyan, `u_align` magenta, `u_constraint` red, `u_config` dark
+green, the input lanes orange, reset, clock forwarding and output flops
+blue. All other logic is grey. The empty south-east corner is the
+keep-out.*
 
 ## Release
 
-Release 1.3 is commit `77ca54b`, with the RTL, constraints and flow of
-`58b73da`. Run 42 built it from a clean checkout with `make signoff`
-without a stop, and its sign-off gave **SIGNOFF PASS** for `im2c` (29
-checks passed), as did `signoff run --release` on that build (30 passed).
-CI passed on `77ca54b`. Earlier releases and what each run changed are in
-the [release notes](doc/releases.rst).
+Release 1.4 carries ECO 1. Its flow is that of commit `0b13481`, and run
+45 built it in one build folder that started empty: `make final
+THREADS=8` at `cc43843` (run 43; the stage inputs of `im2c` are the same
+at both commits), then `make signoff THREADS=8 SIGNOFF_ARGS=--record` at
+`0b13481`, which found every `im2c` stage up to date, signed `im2c` off
+with its own checks, built ECO 1 on that database and signed it off. Both
+levels gave **SIGNOFF PASS**. `im2c_eco1` passed with 30 checks, `[frozen]` among them (14 cells added, none moved, removed or resized, 52 nets rerouted); its release run is in the run record. Release 1.3 (`77ca54b`,
+run 42) is `im2c` as frozen, and `make signoff-release` still builds it.
+Earlier releases and what each run changed are in the
+[release notes](doc/releases.rst).
 
 | Level | Design | Build | Verdict |
 |---|---|---|---|
-| `im2c` | release 1.3 as frozen | run 42 (`58b73da`) | SIGNOFF PASS, 29 passed |
+| `im2c` | release 1.3 as frozen | run 45 on run 43's build (`cc43843`, `0b13481`) | SIGNOFF PASS, 29 passed |
+| `im2c_eco1` | ECO 1 on that database, handed over | run 45 (`0b13481`) | SIGNOFF PASS, 30 passed |
 
 ## Targets and results
 
-Figures are from run 42 (`58b73da`): its sign-off (`runs/signoff.csv`)
-and the project's targets on its build. A further level's results take a
-column of their own.
+Figures are from run 45: sign-off of each level (`runs/signoff.csv`) and
+the project's targets on each final database.
 
-| Target | Specification | `im2c`, run 42 (`58b73da`) | Source |
-|---|---|---|---|
-| IM2 suppression, block 24, RTL | at least 20 dB | 31.4 dB | sign-off `bench` |
-| IM2 suppression, block 24, model | at least 20 dB | 31.4 dB (lag 0), 31.8 dB (lag 96), commit `3cfd5e6` | `tests/test_model.py` in CI |
-| Core cycles per cancelled sample | at most 11.72 | 11.719 | sign-off `bench` |
-| Capture-to-output latency | at most 3,200 cycles, constant | 2,941 (`D` + 4 or `D` + 5) | sign-off `bench` |
-| Function checks | pass, coverage 90% | pass; lines 99.6%, branches 99.0%; mutants 29 of 30, control 18 of 20 | sign-off `bench`, `mutants`, `coverage` |
-| Setup WNS at ss, `func` | 0 | **+0.004 ns** (FFT stage 2 twiddle multiplier) | sign-off `slack` |
-| Hold WNS, `func` and `shift` | 0 | +0.053 ns | sign-off `slack` |
-| Output setup and hold; timing in `shift` | 0 | met at every corner | sign-off `slack` |
-| Utilization, core less keep-out | 45% | 44.4% routed | `make measure` |
-| Placed cells | about 38,000 (estimate) | **72,688** synthesized (size check passes) | sign-off `size` |
-| core_clk insertion, skew | 4.0 ns, 0.8 ns | 3.907, 0.654 ns at ss; 1.449, 0.209 ns at ff | `make measure` |
-| Lane insertion, capture skew | 2.0 ns, 0.5 ns | at most 0.394, 0.017 ns at ss; 0.160, 0.011 ns at ff | `make measure` |
-| Output data-to-clock skew | within 0.6 ns | -0.201 to -0.111 ns at ss, -0.131 to -0.114 ns at ff | `make measure` |
-| Port register skew at ss, clock slew at tt | 0.5 ns (func), 1.2 ns (shift); 150 ps | 0.298 ns, 0.616 ns; 144.2 ps | sign-off `clocks` |
-| Slew and capacitance | Liberty and SDC limits | met, both modes | sign-off `electrical` |
-| Route overflow, router violations, antenna nets | 0 | 0, 0, 0 | run 42 logs; sign-off `antenna` |
-| DRC, LVS, gatesim, equiv, rtl, crossings | pass | pass (SRAMs are black boxes to DRC and LVS) | sign-off |
-| IR drop | 3% per rail | 0.47%, 8.5 mV (estimate) | sign-off `ir` |
-| Power at 90 MHz on the workload | recorded | 170.9 mW (estimate) | sign-off `power` |
-| Scan shift, four-state reset, final netlist | pass | 8 chains, 10,508 flops, no bit wrong; 35 output bits known in 413 samples | `make check-scan`, `make check-xreset` |
-| Hand-off views, read back | every view | 15 files, manifest at `58b73da`; 34 checks pass | `make handoff`, `make check-handoff` |
-| Sign-off, both modes, all corners | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | `make signoff` |
+| Target | Specification | `im2c`, run 45 | `im2c_eco1`, run 45 | Source |
+|---|---|---|---|---|
+| IM2 suppression, block 24, RTL | at least 20 dB | 31.4 dB | 31.4 dB | sign-off `bench` |
+| IM2 suppression, block 24, model | at least 20 dB | 31.4 dB (lag 0), 31.8 dB (lag 96), commit `3cfd5e6` | same model | `tests/test_model.py` in CI |
+| Core cycles per cancelled sample | at most 11.72 | 11.719 | 11.719 | sign-off `bench` |
+| Capture-to-output latency | at most 3,200 cycles, constant | 2,941 (`D` + 4 or `D` + 5) | 2,941 | sign-off `bench` |
+| Function checks | pass, coverage 90% | pass; lines 99.6%, branches 99.0%; mutants 30 of 30, control 20 of 20 | pass; lines 99.6%, branches 99.5%; mutants 30 of 30, control 20 of 20 | sign-off `bench`, `mutants`, `coverage` |
+| Setup WNS at ss, `func` | 0 | **+0.090 ns** (`out_data[17]`) | **+0.090 ns** (`out_data[17]`, unchanged) | sign-off `slack` |
+| Hold WNS, `func` and `shift` | 0 | +0.056 ns | +0.067 ns | sign-off `slack` |
+| Output setup and hold; timing in `shift` | 0 | met at every corner | met at every corner | sign-off `slack` |
+| Macro selects low in scan shift | 0 cycles | 3,247 of 3,372 cycles | **0** of 3,372 cycles | `make check-scan` |
+| Utilization, core less keep-out | 45% | 44.5% routed | 44.5% routed | `make measure` |
+| Placed cells | about 38,000 (estimate) | **72,688** synthesized (size check passes) | 71,559 synthesized; 14 gates added to the layout | sign-off `size`, `frozen` |
+| core_clk insertion, skew | 4.0 ns, 0.8 ns | 3.929, 0.671 ns at ss; 1.451, 0.210 ns at ff | 3.930, 0.672 ns at ss; 1.451, 0.210 ns at ff | `make measure` |
+| Lane insertion, capture skew | 2.0 ns, 0.5 ns | at most 0.397, 0.018 ns at ss; 0.161, 0.011 ns at ff | at most 0.397, 0.018 ns at ss; 0.161, 0.011 ns at ff | `make measure` |
+| Output data-to-clock skew | within 0.6 ns | -0.197 to -0.107 ns at ss, -0.130 to -0.112 ns at ff | -0.197 to -0.107 ns at ss, -0.130 to -0.112 ns at ff | `make measure` |
+| Port register skew at ss, clock slew at tt | 0.5 ns (func), 1.2 ns (shift); 150 ps | 0.298 ns, 0.563 ns; 144.8 ps | 0.297 ns, 0.563 ns; 144.8 ps | sign-off `clocks` |
+| Slew and capacitance | Liberty and SDC limits | met, both modes | met, both modes | sign-off `electrical` |
+| Router violations, antenna nets | 0 | 0, 0 | 0, 0 | run logs; sign-off `antenna` |
+| DRC, LVS, gatesim, equiv, rtl, crossings | pass | pass (SRAMs are black boxes to DRC and LVS) | pass | sign-off |
+| IR drop | 3% per rail | 0.48%, 8.6 mV (estimate) | 0.48%, 8.6 mV (estimate) | sign-off `ir` |
+| Power at 90 MHz on the workload | recorded | 171.3 mW (estimate) | 171.3 mW (estimate) | sign-off `power` |
+| Scan shift, four-state reset, final netlist | pass | 8 chains, 10,508 flops, no bit wrong; 35 output bits known in 413 samples | 8 chains, 10,508 flops, no bit wrong; 35 output bits known in 413 samples | `make check-scan`, `make check-xreset` |
+| Hand-off views, read back | every view | not built from `im2c` | 15 files, manifest at `0b13481`; 34 checks pass (after run 45, in its build) | `make handoff`, `make check-handoff` |
+| Sign-off, both modes, all corners | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | **SIGNOFF PASS**, 30 passed | `make signoff` |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so those paths are estimates. So are the power and the IR drop,
 which take for each SRAM its Liberty power plus the 4 mW of `macro_mw` in
-`signoff/im2c.limits.toml`.
+the limits.
+
+## How a rebuild repeats
+
+A clean rebuild on this machine at a pinned thread count does not repeat
+exactly. Runs 41 (`3c3639d`) and 42 (`58b73da`), whose inputs are equal up
+to fill, gave equal databases up to fill. Run 43 (`cc43843`, the same
+stage inputs as run 42) differs from global placement on: the placement
+script orders each input lane's capture flop pair by object handle, which
+follows memory layout, so 17 of 24 pairs traded places and every later
+stage differs (`scripts/compare_builds.py`, run 43's record). Synthesis,
+the clock tree's leaves and delay buffers and the router's violation
+count repeated; the first global route grew by 0.03%, the detailed route
+by 0.10%, and the ECO round changed 162 cells against 564. The sign-off
+figures moved more: setup WNS at ss +0.004 ns in run 42 and +0.090 ns on
+run 43's build (run 45), hold +0.053 and +0.056 ns, power 170.9 and 171.3
+mW. No rebuild on a second machine was run here.
 
 ## Exit criteria
 
 | Criterion | State | Shown by |
 |---|---|---|
-| 1. Sign-off passes in both modes at both corners | met, SIGNOFF PASS | sign-off of run 42 (`58b73da`) |
-| 2. Model and RTL reach 20 dB of IM2 suppression within 24 blocks | met, 31.4 dB at block 24 | `tests/test_model.py` (`3cfd5e6`); sign-off `bench` of run 42 (`58b73da`) |
-| 3. Lane capture skew, forwarded-clock insertion and output data-to-clock skew meet their targets at both corners on the routed database | met | `make measure` on run 42 (`58b73da`) |
-| 4. Routed database, GDS, constraints and lane timing sheet handed over, with 1 to 3 holding on one clean build | met | `make handoff`, `make check-handoff` and `make lane-timing` on run 42 (`58b73da`) |
+| 1. Sign-off passes in both modes at both corners | met for both levels, SIGNOFF PASS | sign-off of run 45 (`0b13481`) |
+| 2. Model and RTL reach 20 dB of IM2 suppression within 24 blocks | met, 31.4 dB at block 24 | `tests/test_model.py` (`3cfd5e6`); sign-off `bench` of run 45 |
+| 3. Lane capture skew, forwarded-clock insertion and output data-to-clock skew meet their targets at both corners on the routed database | met on both levels | `make measure` in run 45 |
+| 4. Routed database, GDS, constraints and lane timing sheet handed over, with 1 to 3 holding on one clean build | met | `make handoff`, `make check-handoff` and `make lane-timing` on `im2c_eco1` of run 45 |
 
 ## Tools
 
@@ -88,17 +115,20 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and unit tests, sign-off's function and early checks, the flow through scan stitching |
+| `make ci` | the test command: model and unit tests, sign-off's function checks on both levels (the ECO's mutants only in its full sign-off) and early checks, the flow through scan stitching |
 | `make test-function` | model tests, unit testbenches and the sign-off function checks |
 | `make synth`, `floorplan`, `place_global`, `scan`, `place`, `cts`, `grt`, `drt`, `fill`, `eco`, `final` | the flow stage by stage into `build/im2c/` (`final ECO=0` skips the ECO round) |
 | `make eco ECO_ANTENNA=0`, `ECO_ANTENNA_BUFFERS=0`, `ECO_ANTENNA_ROUNDS=1` | the ECO round without its antenna rounds, without antenna buffers, or with one antenna round |
-| `make signoff` | every stage to GDS, the full sign-off run, then `make measure` (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | both levels from a clean checkout: `signoff-release`, then `signoff-eco1` (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make signoff-release` | `im2c` as frozen: every stage to GDS, its sign-off run, `make measure`, `check-scan` and `check-xreset` on its final netlist |
+| `make eco1`, `make signoff-eco1` | ECO 1 on `im2c`'s final database into `build/im2c_eco1/` (timing read before and after, held routes, report); its sign-off, `make measure`, the scan shift with no macro selected, the four-state reset, the select count's self-test on the release netlist, and the worst paths of both levels |
+| `make eco1-src`, `make eco1-synth` | the patched RTL and testbench copy; its synthesis |
 | `make check-floorplan`, `make early` | the floorplan and scan check, and `signoff run --early`, on the placed database |
 | `make measure` | clock, skew and utilization measurements on the routed database (`MEASURE_DB=`) |
 | `make report-lanes`, `make lane-timing RUN_NAME=...` | lane paths at each corner; the lane timing sheet |
 | `make pin-table`, `make macro-detours` | pins by edge and layer; global-route detours at the SRAM pins |
 | `make check-scan`, `make check-xreset` | scan shift through every chain, and the four-state reset |
-| `make images`, `make handoff`, `make check-handoff` | layout pictures; the hand-off views and their read-back |
+| `make images`, `make handoff`, `make check-handoff` | layout pictures; the hand-off views (from `im2c_eco1`, or `HANDOFF_BUILD=build/im2c HANDOFF_SPEF_DIR=build/signoff/im2c/parasitics` for `im2c`) and their read-back |
 
 `build/` is the flow's output folder, and `THREADS` sets OpenROAD's thread
 count (default 4). The RTL is in `rtl/`, the testbench in `tb/`, the model
@@ -109,17 +139,20 @@ and the [integration notes](doc/integration.rst) are in `doc/`.
 
 ## Open
 
-* Setup margin at ss is +0.004 ns on the twiddle multiplier of FFT stage 2
-  (run 42, `58b73da`).
+* Setup margin at ss is +0.090 ns on `out_data[17]` in run 45, and was
+  +0.004 ns on the FFT stage 2 twiddle multiplier in run 42: the same flow
+  lands anywhere in that range from one rebuild to the next.
+* The placement script orders the lane capture flop pairs by object handle
+  (`port_flops` in `flow/lib/place.tcl`), so a rebuild does not repeat.
+  Sorting by name would change the frozen release's flow and rebuild every
+  stage, so it waits for the next release.
 * The south SRAM row's read pins detour in global routing: 32 of
   `u_tx_spectra`'s 43 read-port nets run over 100 um beyond their half
   perimeter (`make macro-detours` on run 42, `58b73da`). The read meets
   timing.
-* 72,688 synthesized cells (run 42, `58b73da`) against the plan's 38,000.
-* The SRAMs are read and written at random in scan shift, since their
-  selects are not held off. ECO 1 (specification, *ECO 1: SRAMs deselected
-  in scan shift*) holds them off as the level `im2c_eco1`.
-* The hand-off manifest's notes still say the design is not signed off,
-  and the floorplan check's scan-chain item fails on run 42's placed
-  database (a port buffer stands between `test_mode` and the `scan_out`
-  gates).
+* 72,688 synthesized cells (runs 42 and 45) against the plan's 38,000.
+* In capture cycles (`scan_en` low, `test_mode` high) the SRAMs are still
+  accessed as in `func`; that is left to the pattern generator.
+* ECO 1's gates at the `csb0` pins of both rows and at the long selects of
+  `u_envelope` and `u_fft` sit beside the pin, not among the unit's logic,
+  and take `scan_en` over up to 688 um of new wire (run 45's record).
