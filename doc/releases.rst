@@ -22,7 +22,8 @@ signoff THREADS=8 SIGNOFF_ARGS=--record`` at ``0b13481`` then found every
 ``im2c`` stage up to date, ran ``im2c``'s sign-off (**SIGNOFF PASS**, 29
 passed), ``make measure``, ``check-scan`` and ``check-xreset`` on its final
 netlist, built ECO 1 on its final database and ran ECO 1's sign-off and
-checks (**SIGNOFF PASS**, 30 passed, with ``[frozen]`` passing: 14 cells added, none moved, removed or resized). On the ECO's final netlist no macro is selected in any of 3,372 shift cycles, against 3,247 on the release's. The run record is *Run 45*.
+checks (**SIGNOFF PASS**, 30 passed, with ``[frozen]`` passing: 14 cells added, none moved, removed or resized). On the ECO's final netlist no macro is selected in any of 3,372 shift cycles, against 3,247 on the release's. ``signoff run signoff/im2c_eco1.toml --release`` on that build gave
+**SIGNOFF PASS im2c_eco1: 31 passed**. The run record is *Run 45*.
 
 Against release 1.3 it carries:
 

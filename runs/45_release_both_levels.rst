@@ -110,7 +110,23 @@ wire, is the tightest).
 Release run
 -----------
 
-RELEASE_RUN
+``signoff run signoff/im2c_eco1.toml --release`` in run 45's clone at
+``0b13481``, on its build, with its own ``--out`` (the clone's
+``runs/signoff.csv`` is the one that ``--record`` wrote and that this
+commit holds)::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  drc          3 of 3 items passed, 2051 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS im2c_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+After it, in the same build, ``make handoff`` wrote the views from the
+ECO's database (``manifest: 15 files, commit 0b13481 (dirty)``, the local
+change being ``runs/signoff.csv``), ``make check-handoff`` passed all 34
+checks, and ``make lane-timing`` on the ECO's database wrote the lane
+timing sheet with no miss.
 
 Not run here: a rebuild on a second machine, and any thread count other
 than 8. Shift power and IR drop are not analysed by sign-off.

@@ -25,16 +25,18 @@ keep-out.*
 
 ## Release
 
-Release 1.4 carries ECO 1. Its flow is that of commit `0b13481`, and run
-45 built it in one build folder that started empty: `make final
+Release 1.4 carries ECO 1. It is the commit that adds the release run of
+`im2c_eco1` to run 45's record, and its flow is that of commit `0b13481`.
+Run 45 built it in one build folder that started empty: `make final
 THREADS=8` at `cc43843` (run 43; the stage inputs of `im2c` are the same
 at both commits), then `make signoff THREADS=8 SIGNOFF_ARGS=--record` at
 `0b13481`, which found every `im2c` stage up to date, signed `im2c` off
 with its own checks, built ECO 1 on that database and signed it off. Both
-levels gave **SIGNOFF PASS**. `im2c_eco1` passed with 30 checks, `[frozen]` among them (14 cells added, none moved, removed or resized, 52 nets rerouted); its release run is in the run record. Release 1.3 (`77ca54b`,
-run 42) is `im2c` as frozen, and `make signoff-release` still builds it.
-Earlier releases and what each run changed are in the
-[release notes](doc/releases.rst).
+levels gave **SIGNOFF PASS**. `im2c_eco1` passed 30 checks, `[frozen]`
+among them: 14 cells added, none moved, removed or resized, 52 nets
+rerouted. `signoff run signoff/im2c_eco1.toml --release` on run 45's build gave **SIGNOFF PASS im2c_eco1: 31 passed** (`record` 19 of 19 items). Release 1.3 (`77ca54b`, run 42) is `im2c` as
+frozen, and `make signoff-release` still builds it. Earlier releases and
+what each run changed are in the [release notes](doc/releases.rst).
 
 | Level | Design | Build | Verdict |
 |---|---|---|---|
