@@ -34,7 +34,8 @@ at both commits), then `make signoff THREADS=8 SIGNOFF_ARGS=--record` at
 with its own checks, built ECO 1 on that database and signed it off. Both
 levels gave **SIGNOFF PASS**. `im2c_eco1` passed 30 checks, `[frozen]`
 among them: 14 cells added, none moved, removed or resized, 52 nets
-rerouted. `signoff run signoff/im2c_eco1.toml --release` on run 45's build gave **SIGNOFF PASS im2c_eco1: 31 passed** (`record` 19 of 19 items). Release 1.3 (`77ca54b`, run 42) is `im2c` as
+rerouted. `signoff run signoff/im2c_eco1.toml --release` on run 45's build gave **SIGNOFF PASS im2c_eco1: 31 passed** (`record` 19 of 19 items). CI (`make ci`) passed on `6ae1991` in 684 s with an empty HOME; the
+commits after it change documents only. Release 1.3 (`77ca54b`, run 42) is `im2c` as
 frozen, and `make signoff-release` still builds it. Earlier releases and
 what each run changed are in the [release notes](doc/releases.rst).
 
