@@ -34,7 +34,7 @@ at both commits), then `make signoff THREADS=8 SIGNOFF_ARGS=--record` at
 with its own checks, built ECO 1 on that database and signed it off. Both
 levels gave **SIGNOFF PASS**. `im2c_eco1` passed 30 checks, `[frozen]`
 among them: 14 cells added, none moved, removed or resized, 52 nets
-rerouted. `signoff run signoff/im2c_eco1.toml --release` on run 45's build gave **SIGNOFF PASS im2c_eco1: 31 passed** (`record` 19 of 19 items). CI (`make ci`) passed on `6ae1991` in 684 s with an empty HOME; the
+rerouted. `signoff run signoff/im2c_eco1.toml --release` on run 45's build (`0b13481`) gave **SIGNOFF PASS im2c_eco1: 31 passed** (`record` 19 of 19 items). CI (`make ci`) passed on `6ae1991` in 684 s with an empty HOME; the
 commits after it change documents only. Release 1.3 (`77ca54b`, run 42) is `im2c` as
 frozen, and `make signoff-release` still builds it. Earlier releases and
 what each run changed are in the [release notes](doc/releases.rst).
@@ -46,8 +46,9 @@ what each run changed are in the [release notes](doc/releases.rst).
 
 ## Targets and results
 
-Figures are from run 45: sign-off of each level (`runs/signoff.csv`) and
-the project's targets on each final database.
+Figures are from run 45 (flow of `0b13481`; `im2c` built by run 43 at
+`cc43843`): sign-off of each level (`runs/signoff.csv`) and the project's
+targets on each final database, unless a row names another run.
 
 | Target | Specification | `im2c`, run 45 | `im2c_eco1`, run 45 | Source |
 |---|---|---|---|---|
@@ -93,7 +94,7 @@ the clock tree's leaves and delay buffers and the router's violation
 count repeated; the first global route grew by 0.03%, the detailed route
 by 0.10%, and the ECO round changed 162 cells against 564. The sign-off
 figures moved more: setup WNS at ss +0.004 ns in run 42 and +0.090 ns on
-run 43's build (run 45), hold +0.053 and +0.056 ns, power 170.9 and 171.3
+run 43's build (run 45, `0b13481`), hold +0.053 and +0.056 ns, power 170.9 and 171.3
 mW. No rebuild on a second machine was run here.
 
 ## Exit criteria
@@ -101,9 +102,9 @@ mW. No rebuild on a second machine was run here.
 | Criterion | State | Shown by |
 |---|---|---|
 | 1. Sign-off passes in both modes at both corners | met for both levels, SIGNOFF PASS | sign-off of run 45 (`0b13481`) |
-| 2. Model and RTL reach 20 dB of IM2 suppression within 24 blocks | met, 31.4 dB at block 24 | `tests/test_model.py` (`3cfd5e6`); sign-off `bench` of run 45 |
-| 3. Lane capture skew, forwarded-clock insertion and output data-to-clock skew meet their targets at both corners on the routed database | met on both levels | `make measure` in run 45 |
-| 4. Routed database, GDS, constraints and lane timing sheet handed over, with 1 to 3 holding on one clean build | met | `make handoff`, `make check-handoff` and `make lane-timing` on `im2c_eco1` of run 45 |
+| 2. Model and RTL reach 20 dB of IM2 suppression within 24 blocks | met, 31.4 dB at block 24 | `tests/test_model.py` (`3cfd5e6`); sign-off `bench` of run 45 (`0b13481`) |
+| 3. Lane capture skew, forwarded-clock insertion and output data-to-clock skew meet their targets at both corners on the routed database | met on both levels | `make measure` in run 45 (`0b13481`) |
+| 4. Routed database, GDS, constraints and lane timing sheet handed over, with 1 to 3 holding on one clean build | met | `make handoff`, `make check-handoff` and `make lane-timing` on `im2c_eco1` of run 45 (`0b13481`) |
 
 ## Tools
 
@@ -140,11 +141,16 @@ flow in `flow/`, our own checks in `scripts/`, the sign-off configuration
 in `signoff/` and run records in `runs/`. The [specification](doc/plan.rst)
 and the [integration notes](doc/integration.rst) are in `doc/`.
 
-## Open
+## Closed and open
 
-* Setup margin at ss is +0.090 ns on `out_data[17]` in run 45, and was
-  +0.004 ns on the FFT stage 2 twiddle multiplier in run 42: the same flow
-  lands anywhere in that range from one rebuild to the next.
+Closed: both levels pass sign-off in run 45 (`0b13481`) and `signoff/pending`
+is empty, since nothing fails; the project's own checks pass on both final
+netlists. What remains is weak, not failing:
+
+* Setup margin at ss is +0.090 ns on `out_data[17]` in run 45 (`0b13481`,
+  run 43's build of `cc43843`), and was +0.004 ns on the FFT stage 2
+  twiddle multiplier in run 42 (`58b73da`): two signed-off builds of the
+  same flow, so a rebuild's margin is not known in advance.
 * The placement script orders the lane capture flop pairs by object handle
   (`port_flops` in `flow/lib/place.tcl`), so a rebuild does not repeat.
   Sorting by name would change the frozen release's flow and rebuild every
@@ -153,9 +159,15 @@ and the [integration notes](doc/integration.rst) are in `doc/`.
   `u_tx_spectra`'s 43 read-port nets run over 100 um beyond their half
   perimeter (`make macro-detours` on run 42, `58b73da`). The read meets
   timing.
-* 72,688 synthesized cells (runs 42 and 45) against the plan's 38,000.
+* 72,688 synthesized cells (run 42, `58b73da`; run 45, `0b13481`) against
+  the plan's 38,000.
 * In capture cycles (`scan_en` low, `test_mode` high) the SRAMs are still
   accessed as in `func`; that is left to the pattern generator.
 * ECO 1's gates at the `csb0` pins of both rows and at the long selects of
   `u_envelope` and `u_fft` sit beside the pin, not among the unit's logic,
-  and take `scan_en` over up to 688 um of new wire (run 45's record).
+  and take `scan_en` over up to 688 um of new wire (run 45, `0b13481`).
+* CI runs ECO 1's bench and coverage but not its mutants, which run only
+  in `make signoff-eco1` (30 of 30 in run 45).
+* ECO 1's scan test run does not read the output lane from the rise of
+  `test_mode` to `rst_n`, since the chains shift there at gate level; only
+  the SRAM-select check covers that window.
