@@ -67,7 +67,7 @@
       "+test=drift",
       "+test=lag96",
       "+test=packets",
-      "+test=reset_core",
+      "+test=scan_shift",
       "+test=reset_tx",
       "+test=reset_rx",
       "+test=reset_adapt",

@@ -123,6 +123,112 @@ module im2c_bin_proc
     end
   end
 
+  // CLOCK GATES
+
+  // Most registers here load in the issue slots T2, T4 and T5 and in the engine's output slots T1,
+  // T3, T4 and T5, about half of a period. Each group of them is clocked through a gate of its own,
+  // by the engine's rule: the enable is a decode of flops or a flop, and a gate stays open from a
+  // group's first point until its last point has left it, so no group is frozen with a point in
+  // flight. A window counter reloads on each point and holds its group's gate open for that many
+  // cycles after it, a cycle or two beyond the group's depth.
+  localparam int SOURCE_SPAN = P_IN + 2;     // source product, step, scale and pipe to the engine
+  localparam int POWER_SPAN = 8;             // square, smoothing and the write of the new power
+  localparam int WEIGHT_SPAN = 5;            // gradient pipe and the weight write
+
+  logic       issue_source;
+  logic       address_enable;
+  logic       word_enable;
+  logic       source_enable;
+  logic       power_enable;
+  logic       weight_enable;
+  logic       tag_enable;
+  logic [3:0] source_window;
+  logic [3:0] power_window;
+  logic [2:0] weight_window;
+  logic       address_clk;
+  logic       word_clk;
+  logic       source_clk;
+  logic       power_clk;
+  logic       weight_clk;
+  logic       tag_clk;
+
+  assign issue_source = issue_t2 | issue_t4 | issue_t5;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source_window <= '0;
+      power_window <= '0;
+      weight_window <= '0;
+    end else begin
+      if (issue_source) begin
+        source_window <= 4'(SOURCE_SPAN);
+      end else if (source_window != '0) begin
+        source_window <= source_window - 1'b1;
+      end
+      if (out_t1) begin
+        power_window <= 4'(POWER_SPAN);
+      end else if (power_window != '0) begin
+        power_window <= power_window - 1'b1;
+      end
+      if (weight_update_write) begin
+        weight_window <= 3'(WEIGHT_SPAN);
+      end else if (weight_window != '0) begin
+        weight_window <= weight_window - 1'b1;
+      end
+    end
+  end
+
+  // The read addresses load with any read request, the engine output word and the write addresses
+  // with a write request of the next cycle; both are read only under the request's flop.
+  assign address_enable = issue_source | weight_update_read | power_update_read_late;
+  assign word_enable = out_t1 | out_t3 | out_t4;
+  assign source_enable = issue_source | (source_window != '0);
+  assign power_enable = out_t1 | (power_window != '0);
+  assign weight_enable = weight_update_write | (weight_window != '0);
+  assign tag_enable = power_enable | weight_enable;
+
+  im2c_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_enable),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  im2c_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  im2c_clock_gate u_source_gate (
+    .clk         (clk),
+    .enable      (source_enable),
+    .test_enable (scan_en),
+    .gated_clk   (source_clk)
+  );
+
+  im2c_clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (power_enable),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk)
+  );
+
+  im2c_clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (weight_enable),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
+  im2c_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
   // READ REQUESTS
 
   logic       spectra_read_enable;
@@ -148,7 +254,7 @@ module im2c_bin_proc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge address_clk) begin
     if (issue_t5) begin
       spectra_read_address <= {issue_parity, issue_index};
     end else if (issue_t4) begin
@@ -192,7 +298,7 @@ module im2c_bin_proc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (out_t1) begin
       spectra_write_address <= {out_parity, out_index};
     end else begin
@@ -217,8 +323,11 @@ module im2c_bin_proc
   logic [3:0]  power_write_mask;
   logic [15:0] new_power;
 
-  im2c_sram_512x32 u_tx_spectra (
+  im2c_sram_512x32 #(
+    .READ0        (1'b0)
+  ) u_tx_spectra (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (spectra_write_enable),
     .read0_enable (1'b0),
     .write_mask   (4'hf),
@@ -230,8 +339,11 @@ module im2c_bin_proc
     .read1_data   (spectra_read_data)
   );
 
-  im2c_sram_256x32 u_fft_reorder (
+  im2c_sram_256x32 #(
+    .READ0        (1'b0)
+  ) u_fft_reorder (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (reorder_write_enable),
     .read0_enable (1'b0),
     .write_mask   (4'hf),
@@ -243,8 +355,11 @@ module im2c_bin_proc
     .read1_data   (reorder_read_data)
   );
 
-  im2c_sram_256x32 u_weights (
+  im2c_sram_256x32 #(
+    .READ0        (1'b0)
+  ) u_weights (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (weights_write_enable),
     .read0_enable (1'b0),
     .write_mask   (4'hf),
@@ -256,8 +371,11 @@ module im2c_bin_proc
     .read1_data   (weights_read_data)
   );
 
-  im2c_sram_256x32 u_bin_power (
+  im2c_sram_256x32 #(
+    .READ0        (1'b0)
+  ) u_bin_power (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (power_write_enable),
     .read0_enable (1'b0),
     .write_mask   (power_write_mask),
@@ -318,7 +436,7 @@ module im2c_bin_proc
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge source_clk) begin
     product_a_re <= spectra_read_data[31:16];
     product_a_im <= spectra_read_data[15:0];
     if (source_t4[3]) begin
@@ -334,7 +452,7 @@ module im2c_bin_proc
     .A_WIDTH (16),
     .B_WIDTH (16)
   ) u_source_product (
-    .clk  (clk),
+    .clk  (source_clk),
     .a_re (product_a_re),
     .a_im (product_a_im),
     .b_re (product_b_re),
@@ -352,7 +470,7 @@ module im2c_bin_proc
   logic [4:0]  step_exponent_early;
 
   im2c_recip u_recip (
-    .clk      (clk),
+    .clk      (source_clk),
     .power    (previous_power),
     .delta    (delta),
     .mu0      (mu0),
@@ -361,7 +479,7 @@ module im2c_bin_proc
   );
 
   // The step waits one cycle for the registered product operands.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge source_clk) begin
     step <= step_early;
     step_exponent <= step_exponent_early;
   end
@@ -371,13 +489,13 @@ module im2c_bin_proc
   logic signed [17:0] correlation_re;
   logic signed [17:0] correlation_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge source_clk) begin
     correlation_re <= saturate18(product_im >>> C_SHIFT);
     correlation_im <= saturate18(product_re >>> C_SHIFT);
   end
 
   im2c_bin_scale u_scale (
-    .clk       (clk),
+    .clk       (source_clk),
     .value_re  (correlation_re),
     .value_im  (correlation_im),
     .step      (step),
@@ -392,7 +510,7 @@ module im2c_bin_proc
   // writes X into that bank only LAMBDA - 256 cycles behind the T5 reads. T2 joins at stage 7.
   logic [31:0] source_pipe [4:P_IN];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge source_clk) begin
     if (source_t5_zero[3]) begin
       source_pipe[4] <= '0;
     end else begin
@@ -429,7 +547,7 @@ module im2c_bin_proc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tag_clk) begin
     update_parity <= {update_parity[5:1], out_parity};
     update_clear <= {update_clear[3:1], out_clear};
     update_index[1] <= out_index;
@@ -445,7 +563,7 @@ module im2c_bin_proc
   logic [15:0]        power_point_im;
 
   // The engine output is registered here first, since its register sits across the die.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     power_point_re <= out_re;
     power_point_im <= out_im;
   end
@@ -455,7 +573,7 @@ module im2c_bin_proc
     .A_WIDTH (16),
     .B_WIDTH (16)
   ) u_power_square (
-    .clk  (clk),
+    .clk  (power_clk),
     .a_re (power_point_re),
     .a_im (power_point_im),
     .b_re (power_point_im),
@@ -465,7 +583,7 @@ module im2c_bin_proc
   );
 
   im2c_bin_smooth u_smooth (
-    .clk         (clk),
+    .clk         (power_clk),
     .energy      (energy),
     .previous    (previous_power),
     .clear       (update_clear[4]),
@@ -481,7 +599,7 @@ module im2c_bin_proc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge power_clk) begin
     power_write_address <= update_index[6];
     power_write_mask <= update_parity[6] ? 4'b1100 : 4'b0011;
   end
@@ -504,7 +622,7 @@ module im2c_bin_proc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge source_clk) begin
     if (source_t4_first[P_IN]) begin
       dc_gradient_re <= t4_re;
       dc_gradient_im <= t4_im;
@@ -515,7 +633,7 @@ module im2c_bin_proc
 
   logic [31:0] gradient_word [1:3];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge weight_clk) begin
     if (out_index == 8'd0) begin
       gradient_word[1] <= {16'(dc_gradient_re >>> DC_SHIFT), 16'(dc_gradient_im >>> DC_SHIFT)};
     end else begin
@@ -533,7 +651,7 @@ module im2c_bin_proc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge weight_clk) begin
     weights_write_address <= update_index[3];
     if (update_clear[3]) begin
       weights_write_data <= '0;

@@ -67,12 +67,22 @@ module im2c_config
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (packet_valid) begin
-      packet_operation <= packet_data[23:22];
-      packet_address <= packet_data[21:16];
-      packet_value <= packet_data[15:0];
-    end
+  // Each register group of this unit loads only under its own load enable, a flop or a decode of
+  // flops, and is clocked through a gate with that enable: packets, register writes, the period's
+  // copy of the adaptation registers and the readback words come seldom.
+  logic packet_clk;
+
+  im2c_clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (packet_valid),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
+    packet_operation <= packet_data[23:22];
+    packet_address <= packet_data[21:16];
+    packet_value <= packet_data[15:0];
   end
 
   // DECODE
@@ -97,8 +107,19 @@ module im2c_config
   logic [15:0] delta_register;
   logic [2:0]  power_shift_register;
   logic [3:0]  env_shift_register;
+  logic        register_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // These registers reset to values other than zero, so their gates also open while rst_n is low:
+  // the reset then acts at the clock edges of the reset as it does on a free clock, also in a
+  // two-state simulation whose reset starts low and has no falling edge.
+  im2c_clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      (register_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       adapt_enable <= 1'b1;
       rx_lag <= '0;
@@ -131,13 +152,22 @@ module im2c_config
   end
 
   // PERIOD START COPIES
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic active_clk;
+
+  im2c_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (period_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       mu0 <= MU0_RESET;
       delta <= DELTA_RESET;
       power_shift <= POWER_SHIFT_RESET;
       env_shift <= ENV_SHIFT_RESET;
-    end else if (period_start) begin
+    end else begin
       mu0 <= mu0_register;
       delta <= delta_register;
       power_shift <= power_shift_register;
@@ -266,10 +296,17 @@ module im2c_config
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (register_read) begin
-      staged_word <= {packet_address, read_value};
-    end
+  logic staged_clk;
+
+  im2c_clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (register_read),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_word <= {packet_address, read_value};
   end
 
   // READBACK QUEUE
@@ -308,10 +345,17 @@ module im2c_config
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_words[queue_tail] <= staged_word;
-    end
+  logic queue_clk;
+
+  im2c_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_push),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_words[queue_tail] <= staged_word;
   end
 
   assign readback_valid = queue_count != 0;

@@ -51,10 +51,21 @@ module im2c_constraint
 
   assign t2_start = issue_valid & (issue_slot == SLOT_T2) & (issue_index == 8'd0);
 
-  always_ff @(posedge clk) begin
-    if (t2_start) begin
-      frame_base <= block_base;
-    end
+  // The frame base, the subtraction pipe and the error write registers are clocked
+  // through gates of their own. Each gate's enable is the group's load enable or the pipe's valid
+  // bits, so a pipe runs while a point is in it and no point is frozen in flight. The output launch
+  // flops stay on the free clock beside the forwarded clock's delay cell.
+  logic frame_clk;
+
+  im2c_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (t2_start),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    frame_base <= block_base;
   end
 
   // A receive lane clear drops the samples that a frame already in the
@@ -112,7 +123,16 @@ module im2c_constraint
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic subtract_clk;
+
+  im2c_clock_gate u_subtract_gate (
+    .clk         (clk),
+    .enable      (error_point | (|subtract_valid[SUBTRACT_STAGES-1:1])),
+    .test_enable (scan_en),
+    .gated_clk   (subtract_clk)
+  );
+
+  always_ff @(posedge subtract_clk) begin
     subtract_address[0] <= frame_base + {2'd0, reversed_index[6:0]};
     subtract_re[0] <= replica_re;
     subtract_im[0] <= replica_im;
@@ -150,7 +170,16 @@ module im2c_constraint
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic error_clk;
+
+  im2c_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (subtract_valid[SUBTRACT_STAGES]),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
     e_write_address <= subtract_address[SUBTRACT_STAGES-1];
     e_write_data <= {read1_data[31:25], 1'b1, error_re, error_im};
   end
@@ -172,6 +201,8 @@ module im2c_constraint
     end
   end
 
+  // The T3 offset pipe stays on the free clock: synthesis shares its flops with an equal pipe of the
+  // issue index elsewhere, and a gate of its own would split them.
   always_ff @(posedge clk) begin
     t3_offset[0] <= issue_index[6:0];
     for (int stage = 1; stage < T3_REQUEST_STAGE - 1; stage++) begin

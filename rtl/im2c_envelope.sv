@@ -291,8 +291,11 @@ module im2c_envelope
   logic [31:0] read_data;
   logic [31:0] unused_read0_data;
 
-  im2c_sram_256x32 u_env_window (
+  im2c_sram_256x32 #(
+    .READ0        (1'b0)
+  ) u_env_window (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (write_valid),
     .read0_enable (1'b0),
     .write_mask   (4'b1111),

@@ -137,8 +137,11 @@ module im2c_fft
     .memory_read_data     (delay_read_data)
   );
 
-  im2c_sram_256x32 u_fft_delay (
+  im2c_sram_256x32 #(
+    .READ0        (1'b0)
+  ) u_fft_delay (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (delay_write_enable),
     .read0_enable (1'b0),
     .write_mask   (4'b1111),

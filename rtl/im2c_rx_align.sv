@@ -39,6 +39,17 @@ module im2c_rx_align
     logic [23:0] sample;
   } queue_entry_t;
 
+  // CLOCK GATES
+  // Each register group below loads only under its own load enable, a decode of flops, and is
+  // clocked through a gate with that enable: the epoch log once in 128 cycles, the skid, queue and
+  // port registers once a sample or read.
+  logic log_clk;
+  logic skid_clk;
+  logic queue_clk;
+  logic release_clk;
+  logic port_clk;
+  logic port1_clk;
+
   // CYCLE COUNTER
   logic [TIME_BITS-1:0] cycle_count;
   logic [TIME_BITS-1:0] release_time;
@@ -85,7 +96,14 @@ module im2c_rx_align
     end
   end
 
-  always_ff @(posedge clk) begin
+  im2c_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (receive_write | accept),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (receive_write) begin
       skid[0] <= skid[1];
     end
@@ -113,10 +131,15 @@ module im2c_rx_align
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (epoch_end) begin
-      log_count[cycle_count[11:7]] <= receive_count + {8'd0, accept};
-    end
+  im2c_clock_gate u_log_gate (
+    .clk         (clk),
+    .enable      (epoch_end),
+    .test_enable (scan_en),
+    .gated_clk   (log_clk)
+  );
+
+  always_ff @(posedge log_clk) begin
+    log_count[cycle_count[11:7]] <= receive_count + {8'd0, accept};
   end
 
   // READ WINDOW
@@ -200,6 +223,16 @@ module im2c_rx_align
   always_ff @(posedge clk) begin
     wait_parity <= port_parity;
     arrive_parity <= wait_parity;
+  end
+
+  im2c_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (due | read_arrive),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (due) begin
       queue[0] <= queue[1];
     end
@@ -217,10 +250,15 @@ module im2c_rx_align
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (due) begin
-      release_data <= queue[0].sample;
-    end
+  im2c_clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (due),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
+    release_data <= queue[0].sample;
   end
 
   // PORT 0 ARBITRATION
@@ -246,6 +284,16 @@ module im2c_rx_align
 
   always_ff @(posedge clk) begin
     port_parity <= read_parity;
+  end
+
+  im2c_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (error_write | release_read | receive_write),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (error_write) begin
       port_address <= e_write_address;
       port_data <= e_write_data;
@@ -269,13 +317,21 @@ module im2c_rx_align
     end
   end
 
-  always_ff @(posedge clk) begin
+  im2c_clock_gate u_port1_gate (
+    .clk         (clk),
+    .enable      (d_read_valid | e_read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (port1_clk)
+  );
+
+  always_ff @(posedge port1_clk) begin
     port1_address <= d_read_valid ? d_read_address : e_read_address;
   end
 
   // RECEIVE MEMORY
   im2c_sram_512x32 u_rx_align (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (port_write),
     .read0_enable (port_read),
     .write_mask   (4'hf),

@@ -105,3 +105,9 @@ max = 3200
 [[goal]]
 figure = "die_area_um2"               # 2,904.9 x 1,947.5 um
 max = 5657500
+
+# POWER, REVISION 2: at tt on the sustained workload, 12% below release 1.4's 171.3 mW
+
+[[goal]]
+figure = "power_mw"
+max = 150.0

@@ -20,9 +20,9 @@ gds = "$build/6_final.gds"
 # since it runs at the ports on the netlists too.
 [[extra_bench]]
 top = "im2c_tb"
-files = ["tb/im2c_tb.sv"]
+files = ["tb/im2c_tb.sv", "tests/bench/im2c_port1_clock_check.sv", "tests/bench/im2c_gate_budget.sv"]
 defines = ["IM2C_INTERNAL_CHECKS"]
-plusargs = ["+test=workload", "+test=drift", "+test=lag96", "+test=packets", "+test=reset_core", "+test=reset_tx",
+plusargs = ["+test=workload", "+test=drift", "+test=lag96", "+test=packets", "+test=scan_shift", "+test=reset_tx",
             "+test=reset_rx", "+test=reset_adapt", "+test=lane_edges", "+test=faults", "+test=full_scale", "+test=reset_edges"]
 
 # MODES
