@@ -33,8 +33,8 @@ endef
 	check-floorplan-selftest ci ci-flow test-function test-model test-units clean-flow \
 	cts grt drt fill eco final stamps measure signoff check-utilization check-core-clock check-lane-clocks \
 	check-output-skew check-guides-selftest check-core-clock-selftest check-lane-clocks-selftest check-output-skew-selftest report-lanes \
-	lane-timing pin-table macro-detours handoff check-handoff check-handoff-selftest signoff-release signoff-eco1 \
-	ci-eco1 test-function-eco1
+	lane-timing pin-table macro-detours handoff check-handoff check-handoff-selftest signoff-release check-scan-selects-selftest \
+	gate-duty gate-budget-selftest
 
 all: place
 
@@ -375,13 +375,11 @@ check-xreset-selftest: $(XRESET_NETLIST)
 
 # Views for chip integration, from the routed database and sign-off's extraction of it. The rules name
 # those inputs only in a stamp, never as prerequisites, so a hand-off never starts a flow stage.
-# The views are ECO 1's database by default. HANDOFF_BUILD=$(BUILD) with
-# HANDOFF_SPEF_DIR=build/signoff/$(DESIGN)/parasitics gives the frozen release's.
-HANDOFF_BUILD ?= build/im2c_eco1
+HANDOFF_BUILD ?= $(BUILD)
 HANDOFF := $(HANDOFF_BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_BUILD)/handoff_work
 HANDOFF_FROM ?= $(HANDOFF_BUILD)/6_final
-HANDOFF_SPEF_DIR ?= build/signoff/im2c_eco1/parasitics
+HANDOFF_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_FROM),.odb .def .gds) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_DIR)/$(corner).spef)
 HANDOFF_MODES := func shift
@@ -482,175 +480,40 @@ check-handoff-selftest:
 
 # SIGN-OFF
 
-# Every level from a clean checkout: the release as frozen, with its sign-off run, the project's own
-# measurements and the gate-level checks on its final netlist, then ECO 1 on the release's routed
-# database and its sign-off and checks. Each step runs whatever the others give, and any failing
-# fails the target.
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	exit $$status
-
-signoff-release: final
+# From a clean checkout: the layout, its sign-off run, the project's own measurements, and the
+# gate-level checks on the final netlist: every chain shifts with no SRAM selected in any shift
+# cycle, the select count rejects a netlist with one select's scan_en input tied low, and the
+# four-state reset. Each step runs whatever the others give, and any failing fails the target.
+signoff: final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) -D design_json=$(DESIGN_JSON) -D build=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_DB=$(BUILD)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-xreset XRESET_NETLIST=$(BUILD)/6_final.v || status=1; \
-	exit $$status
-
-# ECO 1: SRAMS DESELECTED IN SCAN SHIFT
-
-# The frozen design's RTL and testbench stay as released. The ECO's patches in eco/eco1/ are applied
-# to a copy, which eco/eco1/design.json names.
-ECO1 := build/im2c_eco1
-ECO1_SRC := $(ECO1)/src
-ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-
-$(ECO1_SRC)/.done: $(ECO1_PATCHES) $(DESIGN_FILES) tb/im2c_tb.sv
-	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	@cp -r rtl tb $(ECO1_SRC)/
-	@for patch in $(ECO1_PATCHES); do \
-		patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "eco1-src: $$patch does not apply"; exit 1; }; \
-	done
-	@touch $@
-	@echo "eco1-src: $(ECO1_SRC) patched with $(ECO1_PATCHES)"
-
-.PHONY: eco1-src
-eco1-src: $(ECO1_SRC)/.done
-
-# The patched RTL's synthesis, which sign-off of im2c_eco1 compares the final netlist with.
-ECO1_STAMPS := $(ECO1)/stamps
-ECO1_DESIGN_JSON := eco/eco1/design.json
-ECO1_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN_JSON)"))["files"]))')
-ECO1_ENV := env BUILD_DIR=$(ECO1)
-ECO1_INPUTS_1_synth = $(ECO1_DESIGN_JSON) $(ECO1_PATCHES) $(DESIGN_FILES) flow/synth.tcl $(SETUP)
-ECO1_INPUTS_timing_before := flow/im2c_eco1/timing.tcl $(SETUP) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
-ECO1_INPUTS_eco := flow/im2c_eco1/eco.tcl scripts/eco_route.sh flow/im2c/eco_route.tcl $(call LIB,flow eco) $(SETUP)
-ECO1_INPUTS_final := flow/im2c_eco1/final.tcl flow/im2c_eco1/antenna.tcl $(call LIB,flow eco)
-ECO1_INPUTS_gds := flow/klayout_tech.tcl
-
-$(ECO1_STAMPS)/%: FORCE
-	@mkdir -p $(ECO1_STAMPS)
-	$(call stamp,$(ECO1_INPUTS_$*),)
-
-# The release's views serve the ECO's sessions unchanged.
-$(ECO1)/views/.done: $(BUILD)/views/.done
-	@mkdir -p $(ECO1)
-	@ln -sfn ../$(notdir $(BUILD))/views $(ECO1)/views
-
-$(ECO1)/1_synth.v: $(ECO1_SRC)/.done $(ECO1_STAMPS)/1_synth $(ECO1)/views/.done
-	$(call run_stage,eco1_synth,$(ECO1_ENV) DESIGN_FILES="$(ECO1_FILES)" NETLIST=$@ yosys -c flow/synth.tcl)
-
-# The release's timing in each mode at each corner, on its final database and extraction, before the
-# edit: the paths to hold, the select paths and the scan enable tree's headroom.
-# Four sessions side by side, two threads each.
-ECO1_TIMING_RUNS := func_slow func_fast shift_slow shift_fast
-define eco1_timing
-	@mkdir -p $(ECO1)/timing $(ECO1)/logs
-	@status=0; pids=; for run in $(ECO1_TIMING_RUNS); do \
-		mode=$${run%_*}; corner=$${run#*_}; \
-		$(ECO1_ENV) ECO1_TIMING_DB=$(1).odb ECO1_TIMING_SPEF=$(1)_$$corner.spef ECO1_CORNER=$$corner ECO1_MODE=$$mode \
-			ECO1_TIMING_OUT=$(ECO1)/timing/$(2)_$$run THREADS=2 openroad -no_init -no_splash -threads 2 -exit \
-			flow/im2c_eco1/timing.tcl \
-			> $(ECO1)/logs/eco1_timing_$(2)_$$run.log 2>&1 & \
-		pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h "^eco1 timing" $(ECO1)/logs/eco1_timing_$(2)_*.log; \
-	if [ $$status -ne 0 ]; then echo "eco1 timing: a session failed, see $(ECO1)/logs/eco1_timing_$(2)_*.log"; exit 1; fi
-endef
-
-$(ECO1)/timing/before.done: $(BUILD)/6_final.odb $(ECO1_STAMPS)/timing_before $(ECO1)/views/.done
-	$(call eco1_timing,$(BUILD)/6_final,before)
-	@touch $@
-
-# The edit and the incremental global route, then the detailed route in sessions of its own.
-$(ECO1)/eco1_placed.odb: $(ECO1)/timing/before.done $(ECO1_STAMPS)/eco
-	$(call run_stage,eco1_edit,$(ECO1_ENV) ECO1_START=$(BUILD)/6_final.odb $(OPENROAD) flow/im2c_eco1/eco.tcl)
-
-$(ECO1)/eco1_routed.odb: $(ECO1)/eco1_placed.odb
-	$(call run_stage,eco1_route,$(ECO1_ENV) scripts/eco_route.sh eco1_placed eco1_routed $(OPENROAD))
-
-# Antenna repair where the route left a pin over the rule; without one, the route stands.
-$(ECO1)/eco1_antenna_routed.odb: $(ECO1)/eco1_routed.odb
-	$(call run_stage,eco1_antenna,$(ECO1_ENV) $(OPENROAD) flow/im2c_eco1/antenna.tcl)
-	@if [ -f $(ECO1)/eco1_antenna_placed.odb ]; then \
-		$(MAKE) --no-print-directory eco1-antenna-route; \
-	else \
-		cp $(ECO1)/eco1_routed.odb $@; \
-	fi
-
-.PHONY: eco1-antenna-route
-eco1-antenna-route:
-	$(call run_stage,eco1_antenna_route,$(ECO1_ENV) scripts/eco_route.sh eco1_antenna_placed eco1_antenna_routed $(OPENROAD))
-
-$(ECO1)/6_final.odb: $(ECO1)/eco1_antenna_routed.odb $(ECO1_STAMPS)/final
-	$(call run_stage,eco1_final,$(ECO1_ENV) $(OPENROAD) flow/im2c_eco1/final.tcl)
-
-$(ECO1)/6_final.gds: $(ECO1)/6_final.odb $(ECO1_STAMPS)/gds
-	$(ECO1_ENV) tclsh flow/klayout_tech.tcl
-	$(call run_stage,eco1_gds,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ECO1)/6_final.def \
-		-rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO1)/klayout.lyt \
-		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
-
-# The same timing read on the ECO's database, and the routes of the held nets against the release's.
-$(ECO1)/timing/after.done: $(ECO1)/6_final.odb
-	$(call eco1_timing,$(ECO1)/6_final,after)
-	@touch $@
-
-.PHONY: eco1 eco1-synth eco1-held-routes
-eco1-synth: $(ECO1)/1_synth.v
-
-eco1-held-routes: $(ECO1)/6_final.odb
-	python3 scripts/compare_net_routes.py $(BUILD)/6_final.def $(ECO1)/6_final.def $(ECO1)/eco1_held_nets.txt
-
-# The route comparison must fail on a DEF in which one held net's wire has moved.
-.PHONY: check-held-routes-selftest eco1-report
-check-held-routes-selftest:
-	@if python3 scripts/compare_net_routes.py tests/cases/held_routes/start.def tests/cases/held_routes/moved.def \
-		tests/cases/held_routes/nets.txt > /dev/null; then \
-		echo "check-held-routes-selftest: the check passed a moved route"; exit 1; \
-	fi
-	@python3 scripts/compare_net_routes.py tests/cases/held_routes/start.def tests/cases/held_routes/moved.def \
-		tests/cases/held_routes/nets.txt | grep -q "^changed sum\[3\]" || \
-		{ echo "check-held-routes-selftest: the check failed for another reason"; exit 1; }
-	@echo "check-held-routes-selftest: moved route rejected"
-
-# Before-and-after tables of the worst paths, the select paths and the scan enable nets that took a gate.
-eco1-report: $(ECO1)/timing/after.done
-	python3 scripts/eco1_timing_table.py $(ECO1)/timing --edits $(ECO1)/reports/eco1_edits.rpt | tee $(ECO1)/reports/eco1_timing.rst
-
-eco1: $(ECO1)/1_synth.v $(ECO1)/6_final.gds $(ECO1)/timing/after.done eco1-held-routes eco1-report
-
-# Sign-off of im2c_eco1, the measurements on its database, and the gate-level checks on its final
-# netlist: the scan shift with no macro selected in any shift cycle, and the four-state reset.
-signoff-eco1: eco1
-	@status=0; \
-	signoff run signoff/im2c_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/im2c_eco1 || status=1; \
-	$(MAKE) --no-print-directory measure MEASURE_DB=$(ECO1)/6_final.odb BUILD_DIR=$(ECO1) LOGS=$(ECO1)/logs \
-		MEASURE_SPEF_DIR=build/signoff/im2c_eco1/parasitics || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_DB=$(ECO1)/6_final.odb DFT=$(ECO1)/dft \
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(BUILD)/6_final.odb DFT=$(BUILD)/dft \
 		SCAN_ARGS=--max-select-low-cycles=0 || status=1; \
-	$(MAKE) --no-print-directory check-xreset XRESET_NETLIST=$(ECO1)/6_final.v DFT=$(ECO1)/dft || status=1; \
 	$(MAKE) --no-print-directory check-scan-selects-selftest || status=1; \
-	python3 scripts/worst_paths.py build/signoff/$(DESIGN) build/signoff/im2c_eco1 || status=1; \
+	$(MAKE) --no-print-directory check-xreset XRESET_NETLIST=$(BUILD)/6_final.v DFT=$(BUILD)/dft || status=1; \
 	exit $$status
 
-# The select count must fail on the release's final netlist, whose macros are selected in shift.
-.PHONY: check-scan-selects-selftest
-check-scan-selects-selftest: $(BUILD)/6_final.odb
-	@mkdir -p $(LOGS)
-	@if $(MAKE) --no-print-directory check-scan SCAN_DB=$(BUILD)/6_final.odb DFT=$(BUILD)/dft_selects \
-		SCAN_ARGS=--max-select-low-cycles=0 > $(LOGS)/check_scan_selects_selftest.log 2>&1; then \
-		echo "check-scan-selects-selftest: the check passed the release netlist"; exit 1; \
+# The release run's sign-off, from the database that 'make signoff' left.
+signoff-release: final
+	signoff run signoff/$(DESIGN).toml --release --out build/signoff/$(DESIGN)_release -D design_json=$(DESIGN_JSON) -D build=$(BUILD)
+
+# The select count must fail on the final netlist with one select gate's scan_en input tied low.
+SELECTS_SELFTEST_DB ?= $(BUILD)/6_final.odb
+SELECTS_DFT := $(BUILD)/dft_selects
+check-scan-selects-selftest:
+	@$(MAKE) --no-print-directory scan-netlist SCAN_DB=$(SELECTS_SELFTEST_DB) DFT=$(SELECTS_DFT)
+	@python3 tests/gate/tie_select_scan_en.py --netlist $(SELECTS_DFT)/scan_netlist.v \
+		--case tests/cases/scan_select_tied.txt --out $(SELECTS_DFT)/scan_select_tied_netlist.v
+	@if python3 tests/gate/scan_shift.py --netlist $(SELECTS_DFT)/scan_select_tied_netlist.v --chains $(SELECTS_DFT)/chains \
+		--work $(SELECTS_DFT)/scan --max-select-low-cycles=0 > $(SELECTS_DFT)/selects_selftest.log 2>&1; then \
+		echo "check-scan-selects-selftest: the check passed a netlist with a select that ignores scan_en"; exit 1; \
 	fi
-	@grep -q "^FAIL macro selects low in [1-9][0-9]* shift cycles, limit 0" $(LOGS)/check_scan_selects_selftest.log && \
-		! grep -qE "^FAIL [0-9]+ of 8 chains" $(LOGS)/check_scan_selects_selftest.log || \
-		{ echo "check-scan-selects-selftest: the check failed for another reason"; tail -5 $(LOGS)/check_scan_selects_selftest.log; exit 1; }
-	@grep -E "^FAIL" $(LOGS)/check_scan_selects_selftest.log
-	@echo "check-scan-selects-selftest: release netlist rejected"
+	@grep -q "^FAIL macro selects low in [1-9][0-9]* shift cycles, limit 0" $(SELECTS_DFT)/selects_selftest.log && \
+		! grep -qE "^FAIL [0-9]+ of 8 chains" $(SELECTS_DFT)/selects_selftest.log || \
+		{ echo "check-scan-selects-selftest: the check failed for another reason"; tail -5 $(SELECTS_DFT)/selects_selftest.log; exit 1; }
+	@grep -E "^(macro selects low|FAIL)" $(SELECTS_DFT)/selects_selftest.log
+	@echo "check-scan-selects-selftest: netlist with a select that ignores scan_en rejected"
 
 # CI
 
@@ -669,19 +532,34 @@ test-model:
 test-units:
 	$(MAKE) -C tests/unit all
 
-# ECO 1's patched RTL and testbench under the bench and coverage checks, and its constraints on the
-# patched RTL's synthesis. Its mutants run in its whole sign-off (signoff-eco1), to keep CI within
-# its time, and its layout stage stays out of CI.
-test-function-eco1: eco1-src
-	signoff run signoff/im2c_eco1.toml --only lock,design,bench,coverage --out build/signoff/function_eco1
-
-ci-eco1: test-function-eco1 eco1-synth
-	signoff run signoff/im2c_eco1.toml --early $(ECO1)/1_synth.v
-
 # The short flow has its own build folder and places without timing-driven mode, so that it stays
 # within CI's time and never stands in for the flow's own databases.
-ci: test-function ci-eco1 check-held-routes-selftest
+ci: test-function
 	$(MAKE) --no-print-directory ci-flow BUILD=build/ci PLACE_TIMING_DRIVEN=0
+
+# POWER BUDGET
+
+# Duty of every clock gate on the workload run, from the bench build of 'make test-function'.
+gate-duty:
+	python3 scripts/gate_duty.py build/signoff/function/bench --work build/gate_duty
+
+# The extra bench's duty budget must fail on a copy of the RTL whose source gate opens while idle.
+GATE_BUDGET_SELFTEST := build/gate_budget_selftest
+gate-budget-selftest:
+	@rm -rf $(GATE_BUDGET_SELFTEST) && mkdir -p $(GATE_BUDGET_SELFTEST)
+	@cp -r design.json rtl tb tests signoff flow constraints $(GATE_BUDGET_SELFTEST)/
+	@sed -i "s/assign source_enable = issue_source |/assign source_enable = ~issue_source |/" \
+		$(GATE_BUDGET_SELFTEST)/rtl/im2c_bin_proc.sv
+	@grep -q "assign source_enable = ~issue_source |" $(GATE_BUDGET_SELFTEST)/rtl/im2c_bin_proc.sv || \
+		{ echo "gate-budget-selftest: the source gate's enable was not found"; exit 1; }
+	@if (cd $(GATE_BUDGET_SELFTEST) && signoff run signoff/$(DESIGN).toml --only design,coverage --out out \
+		-D design_json=$(DESIGN_JSON) -D build=$(BUILD)) > $(GATE_BUDGET_SELFTEST)/selftest.log 2>&1; then \
+		echo "gate-budget-selftest: the budget passed a source gate that opens while idle"; exit 1; \
+	fi
+	@grep -q "u_source_gate.u_budget: clock gate passes .* over its budget of 55%" $(GATE_BUDGET_SELFTEST)/selftest.log || \
+		{ echo "gate-budget-selftest: the run failed for another reason"; tail -5 $(GATE_BUDGET_SELFTEST)/selftest.log; exit 1; }
+	@grep -o "u_source_gate.u_budget: clock gate passes .*%" $(GATE_BUDGET_SELFTEST)/selftest.log | head -1
+	@echo "gate-budget-selftest: source gate open while idle rejected"
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -1,6 +1,7 @@
 source $::env(CHECK_SETUP)
 source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
+source flow/lib/flow.tcl
 source flow/lib/place.tcl
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]

@@ -110,7 +110,9 @@ results = [line for line in output if line.startswith("SCAN ")]
 if len(results) != 1:
     fail("no result line")
 
-# Every select must have been sampled once in each shift cycle, or a count of 0 means nothing.
+# A select is sampled at each rising edge of its own clock pin, at most one a shift cycle. Each port's
+# clock passes a gate enabled by the port's select flop, which shifts scan data, so a port may see
+# fewer edges than cycles; a count of 0 means nothing unless some macro clock edge came in shift.
 pattern = re.compile(r"select (\S+): low in (\d+) of (\d+) cycles, unknown in (\d+), (\d+) clock edges")
 sampled = {}
 for line in output:
@@ -122,13 +124,18 @@ if sorted(sampled) != sorted(select_names):
     fail(f"{len(sampled)} select counts for {len(select_names)} macro selects")
 for name in select_names:
     low, cycles, unknown, edges = sampled[name]
-    if edges != cycles:
+    if edges > cycles:
         fail(f"{name} sampled on {edges} clock edges in {cycles} shift cycles")
+macro_edges = sum(sampled[name][3] for name in select_names)
+if macro_edges == 0:
+    fail("no macro clock pin rose in shift, so the select counts read nothing")
 totals = [line for line in output if line.startswith("SELECTS LOW ")]
 if len(totals) != 1:
     fail("no macro select total")
 low_cycles, shift_cycles, unknown_cycles = (int(value) for value in re.findall(r"\d+", totals[0]))
 
+print(f"macro clock edges in shift: {macro_edges} over {len(select_names)} ports "
+      f"({', '.join(f'{name} {sampled[name][3]}' for name in select_names)})")
 print(f"macro selects low in shift: {low_cycles} cycles of {shift_cycles} "
       f"({', '.join(f'{name} {sampled[name][0]}' for name in select_names)})")
 unknown = [f"{name} {sampled[name][2]}" for name in select_names if sampled[name][2]]
