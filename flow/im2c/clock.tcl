@@ -9,15 +9,45 @@ set_thread_count $threads
 open_stage 3_3_place_dp
 set block [ord::get_db_block]
 
+# The center of a set of pins: of each flop's cell, of a macro pin's own shapes.
 proc center {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [items_center [lmap iterm $iterms {pin_item $iterm}]]
+}
+
+# Gates that clock macro pins alone: each SRAM port's clock gate drives its one clock pin.
+proc drives_macros_only {gate} {
+  set loads 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+    incr loads
   }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+  return [expr {$loads > 0}]
+}
+
+# The origin for a cell just outside a macro, facing one of its pins: beyond the edge that the pin
+# lies on, centered on the pin. The detailed placer then takes it to the nearest free site.
+proc beside_macro_pin {iterm master} {
+  set macro [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set distances [list \
+    left [expr {$x - [$macro xMin]}] right [expr {[$macro xMax] - $x}] \
+    bottom [expr {$y - [$macro yMin]}] top [expr {[$macro yMax] - $y}]]
+  set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+  switch $edge {
+    left { return [list [expr {[$macro xMin] - $width}] [expr {$y - $height / 2}]] }
+    right { return [list [$macro xMax] [expr {$y - $height / 2}]] }
+    bottom { return [list [expr {$x - $width / 2}] [expr {[$macro yMin] - $height}]] }
+    default { return [list [expr {$x - $width / 2}] [$macro yMax]] }
+  }
 }
 
 # CLOCK GATE CLONES
@@ -81,7 +111,11 @@ foreach gate $gates {
   $gate setDoNotTouch 0
   $gate swapMaster $gate_master
   $gate setDoNotTouch $held
-  lassign [center [lindex $groups 0]] x y
+  if {[drives_macros_only $gate]} {
+    lassign [beside_macro_pin [lindex $sinks 0] $gate_master] x y
+  } else {
+    lassign [center [lindex $groups 0]] x y
+  }
   $gate setLocation $x $y
   for {set index 1} {$index < [llength $groups]} {incr index} {
     set clone [odb::dbInst_create $block $gate_master [$gate getName]_clone$index]
@@ -126,11 +160,17 @@ foreach inst [$block getInsts] {
 puts "clock: $moved gates take their scan enable beside their flops"
 
 # A gate drives its flops through one leaf buffer beside it. Driving 20 flops itself, an sdlclkp_4
-# took 1.2 ns at ss, three times a leaf buffer (run 11).
+# took 1.2 ns at ss, three times a leaf buffer (run 11). An SRAM port's gate drives its one clock
+# pin itself, standing where the pin's leaf buffer stood, so that the pin is no deeper in the tree.
 set gate_leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set gate_count 0
+set macro_gate_count 0
 foreach inst [$block getInsts] {
   if {![regexp {__s?dlclkp} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[drives_macros_only $inst]} {
+    incr macro_gate_count
     continue
   }
   set gated_net [[$inst findITerm GCLK] getNet]
@@ -144,7 +184,7 @@ foreach inst [$block getInsts] {
   reconnect [lindex $leaf_input 0] $gated_net
   incr gate_count
 }
-puts "clock: $gate_count gates, each on a leaf buffer"
+puts "clock: $gate_count gates, each on a leaf buffer; $macro_gate_count SRAM port gates on their pins"
 
 # SINKS HELD OUT OF THE TREES
 
@@ -160,7 +200,7 @@ foreach {clock_port pattern} $lane_capture_ports {
       }
     }
   }
-  set pins [lsort -unique $pins]
+  set pins [sort_by_name $pins]
   foreach iterm $pins {
     reconnect $iterm NULL
   }
@@ -347,7 +387,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set launch_pins [lsort -unique $launch_pins]
+set launch_pins [sort_by_name $launch_pins]
 set counts {}
 foreach iterm $launch_pins {
   dict incr counts [$iterm getNet]

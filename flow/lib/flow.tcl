@@ -267,7 +267,7 @@ proc insert_antenna_diodes {report_file prefix {diode_limit 10} {clock_diodes 0}
   set pins [expr {[dict size $needed] - $pins_left - $clock_pins}]
   puts "antenna diodes $diodes on $pins pins, $pins_left pins over $diode_limit, $clock_pins clock pins left"
   return [dict create diodes $diodes pins $pins pins_left $pins_left clock_pins $clock_pins \
-    nets [lsort -unique $nets]]
+    nets [sort_by_name $nets]]
 }
 
 # PICTURES
@@ -326,4 +326,17 @@ proc report_stage {stage} {
   report_checks -scenes slow -path_delay max -fields {slew cap fanout} >> $::report_dir/$stage.rpt
   report_checks -scenes fast -path_delay min >> $::report_dir/$stage.rpt
   puts [exec head -4 $::report_dir/$stage.rpt]
+}
+
+# ORDER
+
+# Database objects (cells, pins, nets) without repeats, in the order of their names. A list sorted as
+# strings would follow the objects' handles, which are memory addresses, so that two builds from the
+# same inputs could order a group differently and place it differently.
+proc sort_by_name {objects} {
+  set by_name {}
+  foreach object $objects {
+    dict set by_name [$object getName] $object
+  }
+  return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 }

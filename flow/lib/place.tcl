@@ -37,7 +37,7 @@ proc port_flops {port} {
       }
     }
   }
-  return [lsort -unique $flops]
+  return [sort_by_name $flops]
 }
 
 # Moves cells to just inside the die edge opposite a pin, each next one a step further in, for the
