@@ -34,7 +34,7 @@ endef
 	cts grt drt fill eco final stamps measure signoff check-utilization check-core-clock check-lane-clocks \
 	check-output-skew check-guides-selftest check-core-clock-selftest check-lane-clocks-selftest check-output-skew-selftest report-lanes \
 	lane-timing pin-table macro-detours handoff check-handoff check-handoff-selftest signoff-release check-scan-selects-selftest \
-	gate-duty gate-budget-selftest
+	gate-duty gate-budget-selftest trial-report
 
 all: place
 
@@ -227,6 +227,21 @@ check-core-clock check-lane-clocks check-output-skew: check-%: $(MEASURE_DB)
 		grep -q "all items passed" $(LOGS)/check_$(subst -,_,$*)_$$corner.log || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "check-$*: failed, see $(LOGS)/check_$(subst -,_,$*)_*.log"; fi; exit $$status
+
+# A placement or clock tree trial, judged against another build at the same stage: each path group's
+# worst slack and each SRAM's read path, the core clock's insertion, skew and SRAM pin arrivals, and
+# the output lane's skew, one corner a session, with placement parasitics.
+TRIAL_DB ?= $(BUILD)/4_cts.odb
+TRIAL_LOGS ?= $(LOGS)
+trial-report:
+	@mkdir -p $(TRIAL_LOGS)
+	@status=0; for corner in $(CORNERS); do \
+		for script in trial_timing check_core_clock check_output_skew; do \
+			env MEASURE_DB=$(TRIAL_DB) MEASURE_CORNER=$$corner MEASURE_PARASITICS=placement \
+				$(OPENROAD) scripts/$$script.tcl > $(TRIAL_LOGS)/trial_$${script}_$$corner.log 2>&1 || status=1; \
+			grep -E '^(group|read|PASS|FAIL|  )' $(TRIAL_LOGS)/trial_$${script}_$$corner.log; \
+		done; \
+	done; exit $$status
 
 # Utilization is the floorplan check's own figure, on the routed database. Its other items judge the placement in CI.
 check-utilization: $(MEASURE_DB)

@@ -8,58 +8,58 @@ two center-aligned DDR input lanes from the front ends and drives one
 edge-aligned SDR output lane to the baseband. These notes give what chip
 integration needs to place, feed, clock and test it.
 
-The design is signed off at two levels. ``im2c`` is release 1.3 as frozen
-(commit ``77ca54b``, flow of ``58b73da``). ``im2c_eco1`` is ECO 1 (*IM2
-canceller (im2c): specification*, *ECO 1: SRAMs deselected in scan shift*),
-the release's routed database with 14 OR2 gates added, one at each SRAM
-select pin (``csb0`` and ``csb1`` of every macro), that deselect every macro
-while ``scan_en`` is high. The chip takes ``im2c_eco1``, and these notes
-describe its final database.
+The design is signed off as one level, ``im2c``, and the chip takes the
+build's final database. In revision 2 the RTL deselects both ports of every
+SRAM while ``scan_en`` is high and clocks each SRAM port and most register
+groups through clock gates (*IM2 canceller (im2c): specification*, *SRAM
+wrappers (revision 2)*, *Clock gating (revision 2)*). Release 1.4 had the
+same deselect as ECO 1, 14 OR2 gates added to release 1.3's routed
+database. Revision 2 is not signed off yet, so the figures in these notes
+are release 1.4's and will be regenerated from revision 2's final
+database.
 
-That database is from run 45. Run 43 built the release from a clean clone
-of ``cc43843`` with ``make final``, every stage stamp equal to run 42's
-(*Run 43: how a clean rebuild repeats*). Its placement differs from run
-42's in the order of the lane capture flop pairs, so its figures differ
-from run 42's in the last digits. In the same build folder, ``make signoff
-SIGNOFF_ARGS=--record`` at commit ``0b13481`` rebuilt nothing of ``im2c``
-and signed it off (**SIGNOFF PASS**, 29 passed), then built ECO 1 on run
-43's final database and signed it off (**SIGNOFF PASS** for ``im2c_eco1``,
-30 passed). Every figure below is from run 45 (flow of ``0b13481``, ECO on
-run 43's ``im2c`` build) unless it names another run. Sign-off's figures
-are read from ``im2c_eco1``'s sign-off report, and the project's come from
-the make target named at each (*Sources of the figures*). Power, IR drop
-and every timing figure through an SRAM rest on the SRAMs' typical-only
-views and are estimates.
+Release 1.4's database is from run 45. Run 43 built the release from a
+clean clone of ``cc43843`` with ``make final``, every stage stamp equal to
+run 42's (*Run 43: how a clean rebuild repeats*). Its placement differs
+from run 42's in the order of the lane capture flop pairs, so its figures
+differ from run 42's in the last digits. In the same build folder, ``make
+signoff SIGNOFF_ARGS=--record`` at commit ``0b13481`` rebuilt nothing of
+``im2c`` and signed it off (**SIGNOFF PASS**, 29 passed), then built ECO 1
+on run 43's final database and signed it off (**SIGNOFF PASS**, 30 passed).
+Every figure below is from run 45 (release 1.4, flow of ``0b13481``) unless
+it names another run. Sign-off's figures are read from release 1.4's
+sign-off report, and the project's come from the make target named at each
+(*Sources of the figures*). Power, IR drop and every timing figure through
+an SRAM rest on the SRAMs' typical-only views and are estimates.
 
-The flow's ``make final`` writes the release's database, GDS, DEF, netlist
-and one SPEF for each of ss and ff (``build/im2c/6_final.*``), and ECO 1's
-flow writes the same set for the ECO (``build/im2c_eco1/6_final.*``).
-Sign-off extracts its own SPEF for ss, tt and ff. ``make handoff`` gathers
-the views for the chip from ECO 1's final database into
-``build/im2c_eco1/handoff/``: the database, DEF and GDS, a LEF abstract, a
-Liberty model for each of ss, tt and ff (each written with only its own
-corner loaded), the netlist with and without supply pins, sign-off's SPEF,
-the ``func`` and ``shift`` constraints expanded so that they read without
-the project's own Tcl procedures, and a manifest of checksums and the
-commit. ``make check-handoff`` reads every view back. After run 45,
-``make handoff`` and ``make check-handoff`` ran in its own build at
-``0b13481`` on the ECO's database and sign-off extraction: the manifest
-lists 15 files (``commit 0b13481 (dirty)``, the one local change being the
-``runs/signoff.csv`` that the run's ``--record`` wrote), and 34 checks
-passed.
+The flow's ``make final`` writes the database, GDS, DEF, netlist and one
+SPEF for each of ss and ff (``build/im2c/6_final.*``). Sign-off extracts
+its own SPEF for ss, tt and ff (``build/signoff/im2c/parasitics``). ``make
+handoff`` gathers the views for the chip from the build's final database
+and that extraction into ``build/im2c/handoff/``: the database, DEF and
+GDS, a LEF abstract, a Liberty model for each of ss, tt and ff (each
+written with only its own corner loaded), the netlist with and without
+supply pins, sign-off's SPEF, the ``func`` and ``shift`` constraints
+expanded so that they read without the project's own Tcl procedures, and a
+manifest of checksums and the commit. ``make check-handoff`` reads every
+view back. After run 45, ``make handoff`` and ``make check-handoff`` ran in
+its own build at ``0b13481`` on release 1.4's database and sign-off
+extraction: the manifest lists 15 files (``commit 0b13481 (dirty)``, the
+one local change being the ``runs/signoff.csv`` that the run's ``--record``
+wrote), and 34 checks passed.
 
 Pins
 ====
 
 Pins stand on the die edge. Each signal pin is a 0.3 x 1.2 um shape on met2
 (north and south edges, 4.6 um pitch within a group) or met3 (west and east
-edges, 4.08 um pitch). ECO 1 changes no pin. Sign-off's ``frozen`` check of
-``im2c_eco1`` found no change to the ports, pins, pin order, outline, clock
-trees or placement of run 43's ``im2c`` database, and ``make pin-table`` on
-run 45's ECO ``6_final.odb`` prints the table below, the same as on run
-42's. Pins are listed west to east on the north and south edges and south
-to north on the west and east edges, and the span gives the lower-left
-corners of the first and last pin shapes.
+edges, 4.08 um pitch). Release 1.4's sign-off ``frozen`` check found no
+change to the ports, pins, pin order, outline, clock trees or placement of
+run 43's database, and ``make pin-table`` on run 45's ``6_final.odb``
+(release 1.4) prints the table below, the same as on run 42's. Pins are
+listed west to east on the north and south edges and south to north on the
+west and east edges, and the span gives the lower-left corners of the first
+and last pin shapes.
 
 =====  =====  ==================  ===============================================================
 Edge   Layer  Span (um)           Pins
@@ -89,11 +89,11 @@ at y 22.9 um and the last at y 1,926.9 um, and 35 ``VDD``). Each strap has a
 1.6 x 3.2 um pin shape at both ends. The chip's ring must feed every strap
 at both the west and the east edge, because the IR-drop analysis takes
 exactly those 142 points (72 on ``VSS``, 70 on ``VDD``, the ``[power]``
-table of ``signoff/im2c_eco1.toml``) as ideal sources. The block uses met1
+table of ``signoff/im2c.toml``) as ideal sources. The block uses met1
 to met4 for its own signals over its whole area outside the keep-out, and
 met5 for its supply, so the chip must route nothing over it.
 
-Run 45's sign-off of ``im2c_eco1`` (``ir``, static, on the functional
+Run 45's sign-off of release 1.4 (``ir``, static, on the functional
 workload) found these worst drops against the specification's 3% per rail.
 They are estimates (see below).
 
@@ -133,17 +133,17 @@ sites clear of its west edge. Only the block's met5 straps cross it.
 The chip must route no signal over the keep-out on any layer and place no
 cell in it. The abstract of the block must carry the met1 to met4
 obstructions so that the chip router sees them, as the abstract of our
-hand-off of run 45's ECO database does (``make check-handoff``, 8
-obstruction areas, the seven macros and the keep-out).
+hand-off of run 45's database does (release 1.4, ``make check-handoff``,
+8 obstruction areas, the seven macros and the keep-out).
 
-ECO 1 keeps every cell of run 43's ``im2c`` database where it was (the
+Release 1.4 keeps every cell of run 43's database where it was (the
 ``frozen`` check above). The floorplan check (the script of ``make
 check-floorplan``) finds no row, instance, pin or met1 to met4 supply shape
 inside the keep-out on run 43's placed database (``3_3_place_dp.odb``),
-where its scan-chain item passes too. On run 45's ECO ``6_final.odb``, which
+where its scan-chain item passes too. On run 45's ``6_final.odb``, which
 ``make measure`` checks for utilization, its keep-out item passes as well.
 The check does not trace routed signal wires (its wire item passes only on
-an unrouted database), so we counted them in run 45's ECO ``6_final.def``
+an unrouted database), so we counted them in run 45's ``6_final.def``
 with a count of our own (not a make target): none of the 1,770,044 route
 points and 576,670 segments of its 86,852 routed nets lies inside the
 keep-out. The same count finds a point moved into the keep-out, and a
@@ -177,9 +177,10 @@ Clocks
      - generated at the output pin
 
 ``core_clk`` enters on the north edge and reaches 10,020 flops, the 14 SRAM
-clock pins and 415 clock gates. ECO 1 leaves the clock trees as they were.
-The chip's tree must balance against these arrivals, measured by ``make
-measure`` (``check-core-clock``) on run 45's ECO database:
+clock pins and 415 clock gates in release 1.4. In revision 2 each SRAM
+clock pin is driven by its port's clock gate. The chip's tree must balance
+against these arrivals, measured by ``make measure``
+(``check-core-clock``) on run 45's database (release 1.4):
 
 .. list-table::
    :header-rows: 1
@@ -242,8 +243,8 @@ Reset and test
      - deliver it 5.0 ns after the ``core_clk`` edge at the block's
        registers, as the constraints time it
    * - ``scan_en``
-     - scan shift enable, the test enable of every clock gate, and the
-       deselect of both ports of every SRAM
+     - scan shift enable, the test enable of every clock gate except the
+       SRAM port gates, and the deselect of both ports of every SRAM
      - hold it at 0 in functional operation, and in shift deliver it 5.0 ns
        after the scan clock edge at the block's registers
    * - ``test_mode``
@@ -254,10 +255,10 @@ Reset and test
      - chain inputs and outputs, ``scan_out`` low while ``test_mode`` is 0
      - time them against the scan clock (-max 10 and -min 0 ns)
 
-The eight chains were stitched after placement, and ECO 1 keeps them. The
-table is from run 43's ``reports/scan_chains.rpt``. Every chain holds one
-clock domain, and the twelve falling-edge capture flops of each input lane
-stand at the head of its chain, ahead of the rising-edge flops.
+The eight chains were stitched after placement. The table is from run 43's
+``reports/scan_chains.rpt``, whose chains release 1.4 keeps. Every chain
+holds one clock domain, and the twelve falling-edge capture flops of each
+input lane stand at the head of its chain, ahead of the rising-edge flops.
 
 .. list-table::
    :header-rows: 1
@@ -309,11 +310,11 @@ stand at the head of its chain, ahead of the rising-edge flops.
      - ``u_rx_lane.fifo_memory[2][14]``
 
 The 10,508 scan flops are every flop of the block. ``make check-scan``
-shifted a pattern through every chain of run 45's ECO netlist with no bit
-wrong at ``scan_out`` (``PASS 8 chains, 10508 flops``), and ``make
-check-xreset`` found every output known after reset in a four-state
-simulation of that netlist (``PASS 35 output bits known in 413 samples``).
-The 26 launch flops of the output lane are in chain 5, so while
+shifted a pattern through every chain of run 45's final netlist (release
+1.4) with no bit wrong at ``scan_out`` (``PASS 8 chains, 10508 flops``),
+and ``make check-xreset`` found every output known after reset in a
+four-state simulation of that netlist (``PASS 35 output bits known in 413
+samples``). The 26 launch flops of the output lane are in chain 5, so while
 ``test_mode`` is 1 the output lane carries scan data on the scan clock and
 the baseband must ignore it.
 
@@ -326,9 +327,9 @@ counts the shift cycles with any select low:
 
    * - Netlist (run 45)
      - Shift cycles with a select low
-   * - ``im2c_eco1`` final
+   * - release 1.4 final
      - 0 of 3,372
-   * - ``im2c`` final (release)
+   * - release 1.3 final (run 43's build)
      - 3,247 of 3,372
 
 In a capture cycle (``scan_en`` low, ``test_mode`` high) the macros are
@@ -361,8 +362,7 @@ Both read the sign-off tool's ``/opt/signoff/sdc.tcl`` for
 against the mean clock arrival at the block's registers. A chip-level
 session needs that file or the same reference, or the expanded copies in
 the hand-off views. ``constraints/im2c_flow.sdc`` frees ``scan_en`` for the
-flow's repairs and is not for the chip. ECO 1 uses the release's
-constraints unchanged.
+flow's repairs and is not for the chip.
 
 Every input is modelled as driven by ``sky130_fd_sc_hd__buf_4`` and every
 output as loaded with 20 fF. The lane figures hold only while the front
@@ -381,29 +381,28 @@ and ``sky130_sram_2kbyte_1rw1r_32x512_8`` (``u_tx_spectra`` and
 derated by 10%. Every timing figure through an SRAM is therefore an
 estimate: the reads that land at the falling edge with half a period to
 their registers, the read-modify-write of the weights and the bin power,
-the select paths through ECO 1's gates, and the SRAM clock pins' part of
-the ``core_clk`` insertion. So are the power, which takes the SRAMs'
-Liberty power and the assumed 4 mW each, and the IR drop. The lane figures
-do not touch an SRAM. DRC and LVS treat the macros as black boxes.
+the select paths, and the SRAM clock pins' part of the ``core_clk``
+insertion. So are the power, which takes the SRAMs' Liberty power and the
+assumed 4 mW each, and the IR drop. The lane figures do not touch an SRAM.
+DRC and LVS treat the macros as black boxes.
 
-ECO 1's gates add one OR2 delay to each of the 14 select paths. On the
-flow's extraction of run 45 (``make eco1-report``) those paths lost 0.28 to
-0.69 ns of setup slack in ``func`` at ss and keep at least 7.19 ns, and
-their hold slack at ff is at least 0.389 ns. In ``shift`` ``scan_en``
-reaches the selects with at least 32.9 ns of setup slack at ss.
+In release 1.4 the deselect added one OR2 delay to each of the 14 select
+paths. On the flow's extraction of run 45 those paths lost 0.28 to 0.69 ns
+of setup slack in ``func`` at ss and kept at least 7.19 ns, and their hold
+slack at ff was at least 0.389 ns. In ``shift`` ``scan_en`` reached the
+selects with at least 32.9 ns of setup slack at ss.
 
 Open items
 ==========
 
-Run 45 passes sign-off at both levels in both modes at every corner, and
-``signoff/pending`` is empty. These weaknesses remain, each from run 45
-(flow of ``0b13481``, ECO on run 43's ``im2c`` build):
+Run 45 passed sign-off at both of release 1.4's levels in both modes at
+every corner, with ``signoff/pending`` empty. These weaknesses remain, each
+from run 45 (release 1.4, flow of ``0b13481``):
 
 * Setup at ss leaves +0.090 ns at the output lane (``out_data[17]``) and
   +0.107 ns inside the core (the twiddle multiplier of FFT stage 6), so the
   block has little setup margin at ss beyond the clock uncertainty that the
-  constraints already hold. ECO 1 moved no worst path by more than 0.014 ns
-  in either mode (``scripts/worst_paths.py`` on both levels' sign-off).
+  constraints already hold.
 * The ``core_clk`` insertion meets 4.0 ns at ss with 70 ps to spare
   (3.930 ns), and the SRAM clock pins' share of it rests on the SRAMs'
   typical view.
@@ -411,7 +410,7 @@ Run 45 passes sign-off at both levels in both modes at every corner, and
   changes nothing at the pins but costs power and area, and the outline is
   fixed.
 * The flow's own reports, with both corners in one session and the flow's
-  constraints, show the output lane far worse than sign-off: run 45's ECO
+  constraints, show the output lane far worse than sign-off: run 45's
   ``reports/6_final.rpt`` gives ``out_data[17]`` -2.73 ns of setup slack at
   ss, where sign-off has +0.090 ns. Only sign-off's figures and the lane
   timing sheet hold.
@@ -425,22 +424,22 @@ Findings on the RTL
 ===================
 
 We checked two findings against the RTL (``rtl/``) and the release's final
-database. Both hold in release 1.3, whose RTL is frozen. ECO 1 fixes the
-first in ``im2c_eco1``.
+database. Both hold in release 1.3. Release 1.4 fixed the first in the
+layout (ECO 1), and revision 2 fixes it in the RTL.
 
-**The SRAM chip selects are not held off during scan shift (fixed by ECO
-1).** In the release every SRAM wrapper drives the macro's selects straight
-from the unit's request flops: ``csb0`` is the inverse of ``write_enable |
-read0_enable``, ``web0`` the inverse of ``write_enable`` and ``csb1`` the
-inverse of ``read1_enable``, with no term in ``scan_en`` or ``test_mode``.
-The request flops are scan flops, and the macros' ``clk0`` and ``clk1``
-come straight from ``core_clk`` leaf buffers, with no clock gate. In shift
-every scan clock therefore clocks all seven macros while the select flops
-carry the scan data passing through them, so each macro is read and written
-at random addresses (the address and data flops are in the chains too). In
-run 42's final database the selects come from these flops (the fan-in of
-each select pin traced to its registers, chains from the run's chain
-lists):
+**The SRAM chip selects are not held off during scan shift (fixed in
+revision 2's RTL).** In release 1.3 every SRAM wrapper drives the macro's
+selects straight from the unit's request flops: ``csb0`` is the inverse of
+``write_enable | read0_enable``, ``web0`` the inverse of ``write_enable``
+and ``csb1`` the inverse of ``read1_enable``, with no term in ``scan_en``
+or ``test_mode``. The request flops are scan flops, and the macros'
+``clk0`` and ``clk1`` come straight from ``core_clk`` leaf buffers, with no
+clock gate. In shift every scan clock therefore clocks all seven macros
+while the select flops carry the scan data passing through them, so each
+macro is read and written at random addresses (the address and data flops
+are in the chains too). In run 42's final database the selects come from
+these flops (the fan-in of each select pin traced to its registers, chains
+from the run's chain lists):
 
 .. list-table::
    :header-rows: 1
@@ -480,14 +479,16 @@ lists):
      - ``u_align.port1_read``
      - 3 and 4
 
-ECO 1 ORs ``scan_en`` into ``csb0`` and ``csb1`` of every macro. On run
-45's netlists the gate-level scan check counts 3,247 of 3,372 shift cycles
-with a select low in the release and none in the ECO (*Reset and test*).
-With the ECO the macros keep their contents through shift, and their
-accesses no longer add to shift power. The same flops still drive the
-selects in a capture cycle, which accesses the macros as in functional
-operation, so the pattern generator must mask or constrain the read data
-registers, and ``rst_n`` must follow a scan test.
+Revision 2's wrappers OR ``scan_en`` into ``csb0`` and ``csb1`` of every
+macro, as ECO 1 did in release 1.4's layout, and clock each port through a
+gate opened by its select. On run 45's netlists the gate-level scan check
+counts 3,247 of 3,372 shift cycles with a select low in release 1.3 and
+none in release 1.4 (*Reset and test*). With the deselect the macros keep
+their contents through shift, and their accesses no longer add to shift
+power. The same flops still drive the selects in a capture cycle, which
+accesses the macros as in functional operation, so the pattern generator
+must mask or constrain the read data registers, and ``rst_n`` must follow a
+scan test.
 
 **STATUS.readback_lost can never be set.** In ``im2c_config`` the bit is set
 only by ``readback_drop = staged_valid & queue_full & ~queue_pop``, a read
@@ -501,7 +502,7 @@ lane slots of 16.276 ns), and reads arrive at most once a transmit slot
 (about 0.68 a core cycle), so the queue drains between samples and cannot
 reach eight words. *IM2 canceller: interface*, *Configuration packets*,
 states the same and says that the bit stays 0. In run 45's sign-off
-coverage of ``im2c_eco1``, ``if (readback_drop)`` and the set below it are
+coverage (release 1.4), ``if (readback_drop)`` and the set below it are
 the only uncovered lines of ``im2c_config``. This is an argument from the
 rates, not a formal proof.
 
@@ -512,12 +513,12 @@ terms and one read multiplexer input) serves no function.
 Sources of the figures
 ======================
 
-Every figure above is from run 45 (flow of ``0b13481``, ECO on run 43's
-``im2c`` build) unless it names another run. Sign-off times one corner a
-session on its own extraction. The figures that no log of run 45 holds we
-made at commit ``3f34676``, whose flow, hand-off and check scripts are
-those of ``0b13481``, on run 45's databases and sign-off extraction, with
-build folders of our own, so no stage was rebuilt.
+Every figure above is from run 45 (release 1.4, flow of ``0b13481``) unless
+it names another run. Sign-off times one corner a session on its own
+extraction. The figures that no log of run 45 holds we made at commit
+``3f34676``, whose flow, hand-off and check scripts are those of
+``0b13481``, on run 45's databases and sign-off extraction, with build
+folders of our own, so no stage was rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -526,25 +527,24 @@ build folders of our own, so no stage was rebuilt.
      - Source
    * - die size, IR drop, power, clock slew and port register skew,
        slack, coverage
-     - run 45's sign-off report of ``im2c_eco1`` (``signoff run --record``
+     - run 45's sign-off report of release 1.4 (``signoff run --record``
        inside ``make signoff``)
    * - unchanged ports, pins, pin order, outline, clock trees and placement
-     - the same report's ``frozen`` check, against run 43's ``im2c``
-       database
+     - the same report's ``frozen`` check, against run 43's database
    * - ``core_clk``, lane and output clock arrivals and skews,
        utilization, keep-out on the final database
-     - run 45's ``make measure`` on the ECO database (in ``make signoff``)
+     - run 45's ``make measure`` on release 1.4's database (in ``make
+       signoff``)
    * - scan shift, select count and four-state reset
-     - run 45's ``make check-scan`` and ``make check-xreset`` on both
-       levels' final netlists (in ``make signoff``)
-   * - select paths and ``scan_en`` slack through ECO 1's gates
-     - run 45's ``make eco1-report`` (in ``make signoff``)
-   * - worst path change from ``im2c`` to ``im2c_eco1``
-     - run 45's ``scripts/worst_paths.py`` (in ``make signoff``)
+     - run 45's ``make check-scan`` and ``make check-xreset`` on the final
+       netlists of releases 1.3 and 1.4 (in ``make signoff``)
+   * - select paths and ``scan_en`` slack in release 1.4
+     - run 45's ``make eco1-report``, a target of release 1.4 (in its
+       ``make signoff``)
    * - chain table
      - run 43's ``reports/scan_chains.rpt`` (scan stage)
    * - pin table
-     - ``make pin-table PIN_DB=`` run 45's ECO ``6_final.odb``
+     - ``make pin-table PIN_DB=`` run 45's ``6_final.odb``
    * - keep-out on the placed database
      - the script of ``make check-floorplan`` on run 43's
        ``3_3_place_dp.odb``
@@ -552,13 +552,13 @@ build folders of our own, so no stage was rebuilt.
      - ``make handoff`` and ``make check-handoff`` in run 45's build, after
        its ``make signoff``
    * - lane timing comparison
-     - ``make lane-timing`` on run 45's ECO database (the sheet *im2c lane
+     - ``make lane-timing`` on run 45's database (the sheet *im2c lane
        timing as built*)
    * - routed wires in the keep-out
-     - a DEF count of our own on run 45's ECO ``6_final.def`` (no make
-       target prints it)
+     - a DEF count of our own on run 45's ``6_final.def`` (no make target
+       prints it)
    * - flow's output slack
-     - run 45's ECO ``reports/6_final.rpt`` (ECO 1's final stage)
+     - run 45's ``reports/6_final.rpt`` (the final stage of release 1.4)
 
 These were not measured again:
 
@@ -566,8 +566,8 @@ These were not measured again:
   OpenROAD sessions on run 42's database (run 43's floorplan is identical
   to run 42's, and the ``frozen`` check keeps the pins)
 * the select flops of each macro, traced on run 42's final database (run
-  43's synthesis is identical to run 42's, and ECO 1 leaves the flops as
-  they are)
+  43's synthesis is identical to run 42's, and release 1.4 leaves the flops
+  as they are)
 * the constraint settings (drive, load, budgets and derates), which are the
   text of ``constraints/`` at ``0b13481``
 * the placement margin at the keep-out's west edge, a flow setting

@@ -22,7 +22,7 @@ Ports
    * - ``core_clk``
      - in
      - 1
-     - 
+     -
      - core clock, 90 MHz
    * - ``rst_n``
      - in
@@ -32,7 +32,7 @@ Ports
    * - ``tx_fclk``
      - in
      - 1
-     - 
+     -
      - transmit lane clock, 61.44 MHz
    * - ``tx_data``
      - in
@@ -52,7 +52,7 @@ Ports
    * - ``rx_fclk``
      - in
      - 1
-     - 
+     -
      - receive lane clock, 61.44 MHz
    * - ``rx_data``
      - in
@@ -72,7 +72,7 @@ Ports
    * - ``out_fclk``
      - out
      - 1
-     - 
+     -
      - ``core_clk`` forwarded with the output lane
    * - ``out_data``
      - out
@@ -102,12 +102,12 @@ Ports
    * - ``scan_in``
      - in
      - 8
-     - 
+     -
      - scan chain inputs
    * - ``scan_out``
      - out
      - 8
-     - 
+     -
      - scan chain outputs, low while ``test_mode`` is 0
 
 Samples and words are 12-bit two's complement. A lane slot is one period
@@ -340,7 +340,7 @@ Resets
      - What the other parts see
    * - ``rst_n``
      - everything
-     - 
+     -
    * - transmit lane reset (``CONTROL[8]``)
      - the transmit lane capture, its FIFO, the envelope window count and block count, the period sequencer, ``STATUS`` bits 1, 3 and 4
      - receive samples keep flowing and leave as received until a block is paired again; the weights and bin power are kept
@@ -387,32 +387,35 @@ the eight chains, and ``scan_en`` low with ``test_mode`` high is a capture
 cycle. Every flop is in a chain, the request, address and data flops of the
 SRAMs included.
 
-What the SRAM macros see depends on the level:
+While ``scan_en`` is high, both ports of every SRAM macro are deselected
+(``csb0`` and ``csb1`` high), so shift neither reads nor writes a macro and
+the contents are kept. The RTL of both SRAM wrappers holds this (*IM2
+canceller: specification*, *SRAM wrappers (revision 2)*).
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Design
      - ``scan_en`` low (``func`` and capture)
      - ``scan_en`` high (shift)
-   * - ``im2c`` (release 1.3)
+   * - release 1.3
      - accessed as the request flops ask
      - accessed as the request flops ask, which carry scan data, so every
        macro is read and written at random addresses and its contents are
        lost
-   * - ``im2c_eco1`` (ECO 1)
-     - accessed as the request flops ask, as in ``im2c``
-     - both ports of every macro deselected (``csb0`` and ``csb1`` high),
-       contents kept
+   * - release 1.4 (ECO 1 in the layout) and revision 2
+     - accessed as the request flops ask, as in release 1.3
+     - both ports of every macro deselected, contents kept
 
-In functional operation ``scan_en`` is 0, and ECO 1 changes nothing that
-can be seen at the ports. It gates only the two selects of each macro.
-``web0``, the addresses, the write data and masks and the read data
-registers are as in ``im2c``.
+In functional operation ``scan_en`` is 0, and the deselect changes nothing
+that can be seen at the ports. ``web0``, the addresses and the write data
+and masks are as in release 1.3. In revision 2 each macro port's clock
+also passes a gate opened by that port's select, and each read data
+register loads only in the cycle after a read. Neither shows at the ports.
 
 A capture cycle reaches the macros as in ``func``, with the enables and
-addresses that the chains have loaded, so it can read or write a macro in
-either level. The read data registers then capture macro outputs, which a
-pattern generator sees as unknown. Masking or constraining those cycles is
-left to the pattern generator. In either level ``rst_n`` must be applied
-after a scan test, before functional use.
+addresses that the chains have loaded, so it can read or write a macro. A
+read data register whose pending flop the chains have set then captures
+macro outputs, which a pattern generator sees as unknown. Masking or
+constraining those cycles is left to the pattern generator. ``rst_n`` must
+be applied after a scan test, before functional use.

@@ -8,8 +8,9 @@ complex filter once per 128-sample block in the frequency domain
 (overlap-save block LMS with 256-point transforms), and subtracts the
 replica from the receive samples. It runs at 7.68 Msps on a 90 MHz core
 clock and is built flat as one level, ``im2c``, in sky130hd with seven
-SRAM macros. ECO 1 (see *ECO 1: SRAMs deselected in scan shift*) is signed
-off as a second level, ``im2c_eco1``.
+SRAM macros. Revision 2 holds every SRAM deselected in scan shift in the
+RTL and gates the clocks of the SRAM ports and of most register groups
+(see *SRAM wrappers (revision 2)* and *Clock gating (revision 2)*).
 
 The ports, registers and packet formats are in *IM2 canceller: interface*.
 This document covers the algorithm, the arithmetic, the block schedule,
@@ -589,7 +590,9 @@ Clock gates stop the envelope between samples and each engine stage while
 no valid point is in it. A stage's valid bits travel with its data, so a
 frame in flight is never frozen. An engine stage's gate opens for a point
 entering it and for one cycle after any activity, read from a flop, so the
-gate's enable is a two-input OR whatever the stage's span.
+gate's enable is a two-input OR whatever the stage's span. Revision 2
+adds gates on the SRAM ports and on most register groups (*Clock gating
+(revision 2)*).
 
 Clock trees
 -----------
@@ -604,8 +607,10 @@ enable from the enable tree at its own flops. The leaf buffers and the
 gates are grouped, eight to a ``clkbuf_16``, level by level, until at
 most 16 remain; those go four to a top buffer, and the top buffers hang
 on a ``clkbuf_16`` at the pin. Leaves that lead the latest leaf by more
-than 0.45 ns at ss get delay buffers ahead of their leaf buffer. The SRAM
-clock pins are ordinary sinks.
+than 0.45 ns at ss get delay buffers ahead of their leaf buffer. Each SRAM
+clock pin is driven by its port's clock gate alone, which stands beside the
+pin where the pin's leaf buffer would stand, so the pin is no deeper in the
+tree (*Design review*, P3).
 
 The lanes' capture flops have a buffer of their own, fed from the lane's
 clock pin, and are timed at the pins; sign-off lists them as clocked
@@ -655,11 +660,14 @@ edge, and the subtraction and output lane at the east end.
 RTL freeze and outline
 ======================
 
-The RTL is frozen at commit ``d99672b`` (the engine stages' clock gate
+The RTL was frozen at commit ``d99672b`` (the engine stages' clock gate
 enables from last cycle's activity, the last change that a report called
 for). A later RTL change needs a reason from a report, a review finding or
-a failing test, and is listed here with it. The only one is ECO 1 (below),
-which is applied to a copy and leaves ``rtl/`` as released.
+a failing test, and is listed here with it. The only one is revision 2. It
+writes release 1.4's ECO 1 into the SRAM wrappers (*IM2 canceller:
+integration notes*, *Findings on the RTL*) and adds clock gating for the
+power goal that the locked limits set for it, at most 150 mW at tt on the
+workload against release 1.4's 171.3 mW (run 45, estimate).
 
 The outline is fixed with it. Its derivation is the one under
 *Floorplan*: cells and taps are taken as 850,000 um², the placed area of
@@ -671,159 +679,232 @@ cells 744,037 um², taps 62,078 um², over 5,284,986 um² of core less
 keep-out), within the check's tolerance of five points above the target,
 so the outline stands as estimated and needs no rebuild.
 
-ECO 1: SRAMs deselected in scan shift
-=====================================
+SRAM wrappers (revision 2)
+==========================
 
-In release 1.3 every macro takes ``clk0`` and ``clk1`` from ``core_clk``
-leaf buffers with no gate, and each wrapper drives ``csb0``, ``web0`` and
+In release 1.3 every macro took ``clk0`` and ``clk1`` from ``core_clk``
+leaf buffers with no gate, and each wrapper drove ``csb0``, ``web0`` and
 ``csb1`` from the unit's request flops, which are scan flops. Every scan
-clock in shift therefore reads and writes every macro at whatever address
-the chains hold. A scan test destroys the contents, and the accesses add
-SRAM power to shift power that was never analysed (*IM2 canceller:
+clock in shift therefore read and wrote every macro at whatever address
+the chains held. A scan test destroyed the contents, and the accesses
+added SRAM power to shift power that was never analysed (*IM2 canceller:
 integration notes*, *Findings on the RTL*). This has to be fixed before
-tape-out. We fix it as a functional ECO on the release's routed database,
-and the frozen design stays as released.
+tape-out. Release 1.4 fixed it with 14 OR2 gates added to release 1.3's
+routed database (ECO 1). Revision 2 has the same function in the RTL of
+``im2c_sram_256x32`` and ``im2c_sram_512x32``, and it also gates each
+port's clock and each read data register.
 
-Function
---------
+Deselect in shift
+-----------------
 
-While ``scan_en`` is high, both ports of every macro are deselected:
+Each wrapper takes ``scan_en``, which the units carry from the top to all
+seven instances. While ``scan_en`` is high, both ports are deselected:
 
 * ``csb0 = ~(write_enable | read0_enable) | scan_en``
 * ``csb1 = ~read1_enable | scan_en``
 
-Nothing else changes. ``web0``, the addresses, the write data and masks and
-the read data registers are untouched, and in ``func`` (``scan_en`` held at
-0) the design is logically the release's. A capture cycle (``scan_en`` low
-with ``test_mode`` high) still accesses the macros as in ``func``. That is
-left to the pattern generator and is stated in the integration notes.
+``web0``, the addresses and the write data and masks are as in release
+1.3, and in ``func`` (``scan_en`` held at 0) so are the selects. A capture
+cycle (``scan_en`` low with ``test_mode`` high) still accesses the macros
+as in ``func``. That is left to the pattern generator and is stated in the
+integration notes.
 
-RTL
----
+Port clocks
+-----------
 
-The patch in ``eco/eco1/`` adds a ``scan_en`` input to
-``im2c_sram_256x32`` and ``im2c_sram_512x32`` and carries the top's
-``scan_en`` to all seven instances through the units that hold them. Make
-copies ``rtl/`` and ``tb/`` into ``build/im2c_eco1/src/`` and applies every
-patch of ``eco/eco1/`` there, and ``eco/eco1/design.json`` names the
-patched files. ``rtl/`` and ``tb/`` keep the release's text.
+Each port's clock passes a clock gate of its own (``im2c_clock_gate``, the
+kit's ``sdlclkp``) inside the wrapper, enabled by that port's select:
+``write_enable | read0_enable`` for port 0 and ``read1_enable`` for port 1.
+A select is a flop output of the cycle before the access, so the gate
+passes the access cycle's whole high phase and the read still lands at the
+falling edge (*Memories*). A port sees a clock edge only in its own access
+cycles.
 
-Layout
-------
+The test enable of these 14 gates is tied low, because the macros hold no
+scan cells and need no clock in shift. A select flop that holds a 1 of
+scan data still opens its gate in shift, but ``scan_en`` holds the select
+pin high, so no macro is selected while ``scan_en`` is high.
 
-The ECO starts from a copy of the release's final database (run 42,
-``58b73da``) and adds 14 OR2 cells, one per select pin (``csb0`` and
-``csb1`` of each macro).
+In the layout each port's gate stands beside its macro's clock pin and
+drives the pin in place of a leaf buffer (*Clock trees*).
 
-* Each gate sits among the unit's logic, beside the first cell back from
-  the select pin (through the select's buffers and inverters, toward the
-  request flop) that has a ``scan_en`` net with headroom within 60 um.
-  The gate reads that cell's output, through its inverted input
-  (``or2b``) where that output is the select's inverse, and drives the
-  select pin, or the buffers that serve that pin alone. ``web0`` and every
-  other load keep their nets.
-* The gate drives the select's route from there to the pin and is sized
-  for it (``or2_1`` up to 50 um, ``or2_2`` up to 200 um, ``or2_4`` beyond).
-  An OR2 drives no more than about 300 um within the SRAM pins' 0.5 ns
-  slew limit: on the placement estimate of the first trial, 1,123 um gave
-  1.26 ns at ss. Where the route from the logic is longer (the ``csb0``
-  pins of both rows, which lie in the outer channels, and the long selects
-  of ``u_envelope`` and ``u_fft``), the gate is placed beside the pin
-  instead, reads the select's net as it arrives there, and takes the
-  largest size for its input's gate area, since it ends a long route.
-* Input B comes from a ``scan_en`` net chosen by its headroom against the
-  slew and capacitance limits, read in ``shift`` at ss before the edit: at
-  least 0.2 ns of slew slack and 20 fF of capacitance slack for a gate
-  among the logic, and 0.4 ns and 0.1 pF (about 500 um of wire) for a gate
-  beside a pin. Each net takes one gate at most. sky130hd sets no fanout
-  limit.
-* Only the touched nets are routed again (incremental global route, then
-  detailed route). Where the route leaves a pin over the antenna rule,
-  diodes go beside it and its net is routed again. Then fill, the final
-  database and GDS follow.
-* Every cell of the starting database is locked. The clock trees, pins and
-  outline are not touched.
+Read data registers
+-------------------
 
-Timing
-------
+Each read data register is clocked through a gate of its own, enabled by
+``read0_pending`` or ``read1_pending``, so it loads only in the cycle after
+a read. These gates take ``scan_en`` as their test enable, so the
+registers shift. The port 0 read data register, its pending flop and its
+gate exist only where port 0 reads (parameter ``READ0``, set only in
+``u_rx_align``). A wrapper without them asserts that port 0 is never read.
 
-In ``func`` each select path gains one OR2 delay on a full-period path
-from the request flop to the macro's clock edge. The release's slack on
-those 14 paths is read before the edit. In ``shift`` ``scan_en`` reaches the
-selects against the 40 ns scan clock with its 5.0 ns input delay.
+Checks of the deselect
+----------------------
 
-The release leaves +0.004 ns of setup slack at ss (FFT stage 2 twiddle
-multiplier), and a 20 um parallel run at minimum spacing beside a
-near-critical net adds 1 to 2 fF, some 4 ps at ss. A rerouted request-flop
-output also carries a scan input whose hold was repaired close to zero.
-Before the edit the ECO therefore lists the nets of every path within
-20 ps of the worst setup slack at ss and of the worst hold slack at ff,
-keeps their routes and routes the new nets off their tracks. Where the
-extracted result still misses, in-place sizing or a hold buffer on the
-failing path is allowed, each listed under the ``[frozen]`` exceptions
-with its reason. The ECO's run record compares, before and after, the
-worst paths of each mode and corner and the 14 select paths, and gives the
-headroom of the ``scan_en`` nets that were chosen.
+Sign-off times and proves ``func`` with ``scan_en`` at 0, where the
+deselect cannot be seen, so the project checks it:
 
-Sign-off level
---------------
+* the testbench, built with ``IM2C_INTERNAL_CHECKS``, fails if any macro
+  port is selected at a clock edge while ``scan_en`` is high;
+* the bench run ``scan_shift`` raises ``scan_en`` in mid-traffic, watches
+  every macro select, then resets the block and checks exact output again;
+* the gate-level scan shift on the final netlist counts the cycles with
+  any select low while it shifts all eight chains. The count must be 0, and
+  on the same netlist with one select gate's ``scan_en`` input tied low the
+  check must fail.
 
-The ECO is signed off as its own level, ``im2c_eco1``.
-``signoff/im2c_eco1.toml`` includes the locked
-``signoff/im2c_eco1.limits.toml``, which holds exactly the limits of
-``im2c``. The level's own part holds:
+Clock gating (revision 2)
+=========================
+
+Release 1.4's RTL has 11 clock gates, on the engine stages and the
+envelope. Revision 2 has 53: those 11, the 22 of the SRAM wrappers and 20
+on register groups of the bin processor, the alignment unit, the
+configuration unit and the constraint unit. Every new gate follows the
+engine's rule. Its enable is a flop or a decode of flops that is high in
+every cycle in which a register of its group loads, and a group that holds
+a pipe keeps its gate open until its last point has left, so no point is
+frozen in flight. ``scan_en`` is the test enable of every register group's
+gate.
+
+A pipe's gate is held open by a window counter or by the pipe's own valid
+bits. The counter reloads at each point entering the pipe and counts down
+to zero, and the gate is open while it is not zero. Its length is a cycle
+or two beyond the pipe's depth.
 
 .. list-table::
    :header-rows: 1
 
-   * - Entry
-     - Contents
-   * - ``files.synth``
-     - the synthesis of the patched RTL
-   * - ``[frozen]`` start
-     - the release's final database
-   * - ``[frozen]`` keep
-     - ports, pins, ``pin_order``, outline, ``clock_tree`` and placement
-   * - ``[frozen]`` except
-     - the new cells, the removed fill and any sizing or hold buffer
-       allowed under *Timing*, each with its reason
-   * - goals
-     - cells added, nets routed again
+   * - Unit
+     - Group (gate)
+     - Enable
+   * - ``u_bin_proc``
+     - read addresses (``u_address_gate``)
+     - an issue in T2, T4 or T5, a weight read or a late power read
+   * -
+     - engine output word and the spectra write address and data
+       (``u_word_gate``)
+     - engine output in T1, T3 or T4
+   * -
+     - source pipe: product operands, step, scale and pipe to the engine
+       (``u_source_gate``)
+     - an issue in T2, T4 or T5, then a window of ``P_IN`` + 2 cycles
+   * -
+     - power update: square, smoothing and power write (``u_power_gate``)
+     - engine output in T1, then a window of 8 cycles
+   * -
+     - weight update: gradient pipe and weight write (``u_weight_gate``)
+     - a weight write, then a window of 5 cycles
+   * -
+     - update tags: parity, clear and index pipes (``u_tag_gate``)
+     - the power or the weight update's enable
+   * - ``u_align``
+     - epoch log (``u_log_gate``)
+     - end of a 128-cycle epoch
+   * -
+     - skid (``u_skid_gate``)
+     - a receive write or an accepted sample
+   * -
+     - queue (``u_queue_gate``)
+     - a release due or a release read arriving
+   * -
+     - release data (``u_release_gate``)
+     - a release due
+   * -
+     - port 0 address and data (``u_port_gate``)
+     - an error write, a release read or a receive write
+   * -
+     - port 1 address (``u_port1_gate``)
+     - a subtraction read or a T3 read
+   * - ``u_config``
+     - packet (``u_packet_gate``)
+     - a valid packet
+   * -
+     - writable registers (``u_register_gate``)
+     - a register write, or ``rst_n`` low
+   * -
+     - period copy of ``MU0``, ``DELTA`` and the shifts (``u_active_gate``)
+     - a period start, or ``rst_n`` low
+   * -
+     - readback staging (``u_staged_gate``)
+     - a register read
+   * -
+     - readback queue (``u_queue_gate``)
+     - a push into the queue
+   * - ``u_constraint``
+     - frame base (``u_frame_gate``)
+     - T2's issue of point 0
+   * -
+     - subtraction pipe (``u_subtract_gate``)
+     - an error point, or a valid bit in the pipe
+   * -
+     - error write registers (``u_error_gate``)
+     - the valid bit at the end of the subtraction pipe
 
-Sign-off times and proves ``func`` with ``scan_en`` at 0, where the ECO is
-invisible, so the project checks the ECO's own function:
+The writable registers and the period copy reset to values other than
+zero, so their gates also open while ``rst_n`` is low. Their reset then
+acts at the clock edges during reset as on a free clock, also in a
+two-state simulation whose reset starts low and never falls.
 
-* an assertion in each wrapper that no select is low while ``scan_en`` is
-  high;
-* a top-level run in the patched testbench that raises ``scan_en`` in
-  mid-traffic, watches every macro select, then resets the block and
-  checks exact output again;
-* the gate-level scan shift on the ECO's final netlist, which counts the
-  cycles with any select low while it shifts all eight chains. That count
-  is the ECO's figure. It is not zero on the release's netlist, where the
-  check is seen to fail, and must be 0 on the ECO's.
+Two groups stay on the free clock:
 
-Make targets
+* The output lane's launch flops (``out_data``, ``out_valid``,
+  ``out_flag``) share one leaf with the ``out_fclk`` delay cell, which is
+  matched to the launch path. A gate ahead of the flops would put the data
+  0.30 to 0.37 ns behind ``out_fclk`` at ss, against a window that ends
+  0.1 ns after it (*Design review*, P1). The flops and the delay cell
+  therefore stay on their one ungated leaf, and a gate may stop only the
+  stage before them.
+* The lanes' capture flops keep their one buffer from the lane's clock
+  pin, since they are timed at the pins against the lane windows (*Clock
+  trees*).
+
+The constraint unit's T3 offset pipe is also left ungated, because
+synthesis shares its flops with an equal pipe of the issue index. The
+extra bench holds the duty of every new gate outside the engine on the
+workload to its share in the power budget.
+
+Power budget
 ------------
+
+The budget table comes from run 46's instance power and the gate duty
+table of ``make gate-duty``.
+
+Sign-off
+========
+
+Revision 2 is signed off as one level, ``im2c``. ``signoff/im2c.toml``
+includes the locked ``signoff/im2c.limits.toml``, and its extra bench adds
+the port 1 clock check and the gate duty budget to the testbench.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - What it does
-   * - ``make eco1``
-     - the patched copy, its synthesis and the layout ECO from the
-       release's final database
-   * - ``make signoff-eco1``
-     - sign-off of ``im2c_eco1`` and the project's checks on its final
-       database
    * - ``make signoff``
-     - every level: ``im2c`` as released, then ECO 1 and its sign-off
+     - from a clean checkout: ``make final``, the sign-off run, ``make
+       measure``, the gate-level scan shift of the final netlist with no
+       select low in any shift cycle, the select count's self-test and the
+       four-state reset
+   * - ``make signoff-release``
+     - ``signoff run signoff/im2c.toml --release`` on the database that
+       ``make signoff`` left
+   * - ``make check-scan-selects-selftest``
+     - the select count on the final netlist with one select gate's
+       ``scan_en`` input tied low (the pin in
+       ``tests/cases/scan_select_tied.txt``), which must fail
+   * - ``make gate-duty``
+     - the duty of every clock gate on the workload, from the bench build
+       of ``make test-function``
+   * - ``make gate-budget-selftest``
+     - the duty budget on a copy of the RTL whose source gate opens while
+       idle, which must fail
 
-The hand-off views are built from the ECO's final database. The release
-that carries the ECO is the commit at which one clean ``make signoff``
-gives SIGNOFF PASS for ``im2c`` and for ``im2c_eco1``, with the project's
-checks passing on both.
+The hand-off views are built from the final database of ``build/im2c``
+and sign-off's extraction of it. A release of revision 2 is a commit at
+which one clean ``make signoff`` gives SIGNOFF PASS for ``im2c`` with the
+project's checks passing. Release 1.4 and the releases before it are built
+from their own commits (*im2c: release notes*).
 
 Verification
 ============
@@ -849,5 +930,5 @@ Verification
   each reset alone in mid-traffic, lane edge cases, a full-scale replica
   and a stopped core clock.
 * ``tests/gate/`` shifts a pattern through every scan chain of a flow
-  netlist and checks that no output is unknown after reset in a four-state
-  simulation.
+  netlist, counting the shift cycles with any SRAM select low, and checks
+  that no output is unknown after reset in a four-state simulation.

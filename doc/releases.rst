@@ -7,14 +7,52 @@ settings one clean run built from a fresh checkout to GDS without a stop.
 The newest release comes first. Every figure names the run and the commit
 that made it, and the run records are in *Runs*.
 
+Revision 2 (in progress)
+========================
+
+Revision 2 is not yet a release. Release 1.4 (commit ``5d41e3e``, flow of
+``0b13481``) is built from its own commit, not from this one. Against it,
+revision 2 carries:
+
+* ECO 1 in the RTL: both SRAM wrappers take ``scan_en``, which reaches all
+  seven instances, and drive ``csb0 = ~(write_enable | read0_enable) |
+  scan_en`` and ``csb1 = ~read1_enable | scan_en``. The level
+  ``im2c_eco1``, its patches, layout ECO, sign-off configuration and limits
+  copy, and its timing table and route comparison scripts are removed;
+* each SRAM port clocked through its own clock gate, enabled by that
+  port's select one cycle ahead of the access, with the test enable tied
+  low, and each read data register gated by its pending flop. The port 0
+  read data register is kept only in ``u_rx_align``, the one instance
+  whose port 0 reads;
+* clock gates on register groups of the bin processor, the alignment
+  unit, the configuration unit and the constraint unit, enabled by their
+  load enables or by window counters that cover each pipe, 53 clock gates
+  in all against 11. The output lane's launch flops and the lanes' capture
+  flops stay ungated;
+* the testbench locked as release 1.4's, with ECO 1's bench changes, and
+  ``tb/pending`` as the open list. ``design.json`` runs ``scan_shift`` in
+  place of ``reset_core``, and the extra bench adds the port 1 clock
+  companion of the SRAM access checks and a duty budget for each new gate
+  outside the engine;
+* ``make signoff`` over one level: ``make final``, the sign-off run,
+  ``make measure``, the scan shift of the final netlist with no select low
+  in any shift cycle, the select count's self-test (one select gate's
+  ``scan_en`` input tied low) and the four-state reset. ``make
+  signoff-release`` runs ``signoff run signoff/im2c.toml --release``, and
+  ``make handoff`` takes ``build/im2c`` and
+  ``build/signoff/im2c/parasitics`` by default;
+* placement scripts that order objects by name (``sort_by_name`` in
+  ``flow/lib/flow.tcl``), so that a rebuild repeats, and each SRAM port's
+  gate placed beside its clock pin, driving it in place of a leaf buffer.
+
 Release 1.4
 ===========
 
-Release 1.4 adds ECO 1 (*IM2 canceller: specification*, *ECO 1: SRAMs
-deselected in scan shift*) as a second sign-off level, ``im2c_eco1``, and
-hands over its database. Its flow is that of commit ``0b13481``. ``im2c``
-is release 1.3's design as frozen: no RTL, constraint or stage script of
-it changed, and its stage stamps equal release 1.3's.
+Release 1.4 adds ECO 1 (*IM2 canceller: specification* at that release,
+*ECO 1: SRAMs deselected in scan shift*) as a second sign-off level,
+``im2c_eco1``, and hands over its database. Its flow is that of commit
+``0b13481``. ``im2c`` is release 1.3's design as frozen: no RTL, constraint
+or stage script of it changed, and its stage stamps equal release 1.3's.
 
 Run 45 built it in one build folder that started empty. ``make final
 THREADS=8`` at ``cc43843`` (run 43) built ``im2c`` to GDS, and ``make

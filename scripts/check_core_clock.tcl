@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 
 # Every flop, clock gate and SRAM clock pin that core_clk reaches, each at its active edge.
 set latencies {}
+set sram_pins {}
 set worst {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -30,6 +31,9 @@ foreach inst [$block getInsts] {
     set falling [expr {$class eq "flop" && [falling_edge $inst [lindex $source 1]]}]
     set latency [clock_latency $iterm $falling]
     dict lappend latencies $class $latency
+    if {$class eq "sram"} {
+      lappend sram_pins [list [$inst getName]/$pin $latency]
+    }
     if {![dict exists $worst $class] || $latency > [lindex [dict get $worst $class] 0]} {
       dict set worst $class [list $latency [$inst getName]/$pin]
     }
@@ -43,6 +47,12 @@ foreach class {flop gate sram} {
   set values [dict get $latencies $class]
   puts [format "  %-5s %5d sinks  latency %.3f to %.3f ns  latest %s" $class [llength $values] \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [lindex [dict get $worst $class] 1]]
+}
+
+# SRAM CLOCK PINS
+
+foreach entry [lsort -index 0 $sram_pins] {
+  puts [format "  sram pin %-40s %.3f ns" {*}$entry]
 }
 
 # INSERTION AND SKEW

@@ -56,6 +56,8 @@ if net not in driven:
     raise SystemExit(f"{macro}/{pin} comes from {net}, not from a gate")
 gate = driven[net]
 master, pins = cells[gate]
+if "CLK" in pins or "CLK_N" in pins:
+    raise SystemExit(f"{macro}/{pin} comes from the flop {gate} ({master}), not from a gate that scan_en reaches")
 output_pins = {"Q", "X", "Y"}
 tied = None
 for input_pin, input_net in sorted(pins.items()):

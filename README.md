@@ -9,14 +9,14 @@ replica from every receive sample at a constant latency. It runs at
 lanes and one forwarded-clock output lane, and is built flat in sky130hd
 with seven SRAM macros, full scan and clock gating.
 
-The release has two sign-off levels: `im2c`, the design as frozen at
-release 1.3, and `im2c_eco1`, its routed database with ECO 1, which
-deselects every SRAM while `scan_en` is high. The hand-off views are built
-from `im2c_eco1`.
+The design is signed off as one level, `im2c`, and the hand-off views are
+built from its final database. Revision 2, in progress, deselects every
+SRAM while `scan_en` is high in the RTL, as ECO 1 did in release 1.4's
+layout, and adds clock gating. The figures below are release 1.4's.
 
-![im2c_eco1 as routed in run 45, flops coloured by unit](runs/img/routed_by_unit_run45_eco1.png)
+![Release 1.4 as routed in run 45, flops coloured by unit](runs/img/routed_by_unit_run45_eco1.png)
 
-*`im2c_eco1`, run 45 (flow of `0b13481`). Each unit's flops, macros and
+*Release 1.4, run 45 (flow of `0b13481`). Each unit's flops, macros and
 clock gates are in its colour: `u_fft` green, `u_bin_proc` yellow,
 `u_envelope` cyan, `u_align` magenta, `u_constraint` red, `u_config` dark
 green, the input lanes orange, reset, clock forwarding and output flops
@@ -35,8 +35,8 @@ with its own checks, built ECO 1 on that database and signed it off. Both
 levels gave **SIGNOFF PASS**. `im2c_eco1` passed 30 checks, `[frozen]`
 among them: 14 cells added, none moved, removed or resized, 52 nets
 rerouted. `signoff run signoff/im2c_eco1.toml --release` on run 45's build (`0b13481`) gave **SIGNOFF PASS im2c_eco1: 31 passed** (`record` 19 of 19 items). CI (`make ci`) passed on `6ae1991` in 684 s with an empty HOME; the
-commits after it change documents only. Release 1.3 (`77ca54b`, run 42) is `im2c` as
-frozen, and `make signoff-release` still builds it. Earlier releases and
+commits after it change documents only. Release 1.4 (`5d41e3e`) and release
+1.3 (`77ca54b`, run 42) are built from their own commits. Earlier releases and
 what each run changed are in the [release notes](doc/releases.rst).
 
 | Level | Design | Build | Verdict |
@@ -104,7 +104,7 @@ mW. No rebuild on a second machine was run here.
 | 1. Sign-off passes in both modes at both corners | met for both levels, SIGNOFF PASS | sign-off of run 45 (`0b13481`) |
 | 2. Model and RTL reach 20 dB of IM2 suppression within 24 blocks | met, 31.4 dB at block 24 | `tests/test_model.py` (`3cfd5e6`); sign-off `bench` of run 45 (`0b13481`) |
 | 3. Lane capture skew, forwarded-clock insertion and output data-to-clock skew meet their targets at both corners on the routed database | met on both levels | `make measure` in run 45 (`0b13481`) |
-| 4. Routed database, GDS, constraints and lane timing sheet handed over, with 1 to 3 holding on one clean build | met | `make handoff`, `make check-handoff` and `make lane-timing` on `im2c_eco1` of run 45 (`0b13481`) |
+| 4. Routed database, GDS, constraints and lane timing sheet handed over, with 1 to 3 holding on one clean build | met | `make handoff`, `make check-handoff` and `make lane-timing` on release 1.4's database of run 45 (`0b13481`) |
 
 ## Tools
 
@@ -119,20 +119,19 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and unit tests, sign-off's function checks on both levels (the ECO's mutants only in its full sign-off) and early checks, the flow through scan stitching |
+| `make ci` | the test command: model and unit tests, sign-off's function checks and early checks, the flow through scan stitching |
 | `make test-function` | model tests, unit testbenches and the sign-off function checks |
 | `make synth`, `floorplan`, `place_global`, `scan`, `place`, `cts`, `grt`, `drt`, `fill`, `eco`, `final` | the flow stage by stage into `build/im2c/` (`final ECO=0` skips the ECO round) |
 | `make eco ECO_ANTENNA=0`, `ECO_ANTENNA_BUFFERS=0`, `ECO_ANTENNA_ROUNDS=1` | the ECO round without its antenna rounds, without antenna buffers, or with one antenna round |
-| `make signoff` | both levels from a clean checkout: `signoff-release`, then `signoff-eco1` (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
-| `make signoff-release` | `im2c` as frozen: every stage to GDS, its sign-off run, `make measure`, `check-scan` and `check-xreset` on its final netlist |
-| `make eco1`, `make signoff-eco1` | ECO 1 on `im2c`'s final database into `build/im2c_eco1/` (timing read before and after, held routes, report); its sign-off, `make measure`, the scan shift with no macro selected, the four-state reset, the select count's self-test on the release netlist, and the worst paths of both levels |
-| `make eco1-src`, `make eco1-synth` | the patched RTL and testbench copy; its synthesis |
+| `make signoff` | from a clean checkout: every stage to GDS, the sign-off run, `make measure`, the scan shift with no macro selected, the select count's self-test and the four-state reset on the final netlist (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make signoff-release` | `signoff run signoff/im2c.toml --release` on the build |
+| `make gate-duty`, `make gate-budget-selftest` | each clock gate's duty on the workload; the duty budget's self-test |
 | `make check-floorplan`, `make early` | the floorplan and scan check, and `signoff run --early`, on the placed database |
 | `make measure` | clock, skew and utilization measurements on the routed database (`MEASURE_DB=`) |
 | `make report-lanes`, `make lane-timing RUN_NAME=...` | lane paths at each corner; the lane timing sheet |
 | `make pin-table`, `make macro-detours` | pins by edge and layer; global-route detours at the SRAM pins |
 | `make check-scan`, `make check-xreset` | scan shift through every chain, and the four-state reset |
-| `make images`, `make handoff`, `make check-handoff` | layout pictures; the hand-off views (from `im2c_eco1`, or `HANDOFF_BUILD=build/im2c HANDOFF_SPEF_DIR=build/signoff/im2c/parasitics` for `im2c`) and their read-back |
+| `make images`, `make handoff`, `make check-handoff` | layout pictures; the hand-off views (from `build/im2c` and `build/signoff/im2c/parasitics`) and their read-back |
 
 `build/` is the flow's output folder, and `THREADS` sets OpenROAD's thread
 count (default 4). The RTL is in `rtl/`, the testbench in `tb/`, the model
@@ -143,18 +142,18 @@ and the [integration notes](doc/integration.rst) are in `doc/`.
 
 ## Closed and open
 
-Closed: both levels pass sign-off in run 45 (`0b13481`) and `signoff/pending`
-is empty, since nothing fails; the project's own checks pass on both final
-netlists. What remains is weak, not failing:
+Closed in release 1.4: both levels pass sign-off in run 45 (`0b13481`) and
+`signoff/pending` is empty, since nothing fails; the project's own checks
+pass on both final netlists. What remains is weak, not failing:
 
 * Setup margin at ss is +0.090 ns on `out_data[17]` in run 45 (`0b13481`,
   run 43's build of `cc43843`), and was +0.004 ns on the FFT stage 2
   twiddle multiplier in run 42 (`58b73da`): two signed-off builds of the
   same flow, so a rebuild's margin is not known in advance.
-* The placement script orders the lane capture flop pairs by object handle
-  (`port_flops` in `flow/lib/place.tcl`), so a rebuild does not repeat.
-  Sorting by name would change the frozen release's flow and rebuild every
-  stage, so it waits for the next release.
+* Release 1.4's placement script orders the lane capture flop pairs by
+  object handle (`port_flops` in `flow/lib/place.tcl`), so a rebuild does
+  not repeat. Revision 2 orders them by name (`sort_by_name` in
+  `flow/lib/flow.tcl`).
 * The south SRAM row's read pins detour in global routing: 32 of
   `u_tx_spectra`'s 43 read-port nets run over 100 um beyond their half
   perimeter (`make macro-detours` on run 42, `58b73da`). The read meets
@@ -163,11 +162,6 @@ netlists. What remains is weak, not failing:
   the plan's 38,000.
 * In capture cycles (`scan_en` low, `test_mode` high) the SRAMs are still
   accessed as in `func`; that is left to the pattern generator.
-* ECO 1's gates at the `csb0` pins of both rows and at the long selects of
-  `u_envelope` and `u_fft` sit beside the pin, not among the unit's logic,
-  and take `scan_en` over up to 688 um of new wire (run 45, `0b13481`).
-* CI runs ECO 1's bench and coverage but not its mutants, which run only
-  in `make signoff-eco1` (30 of 30 in run 45).
-* ECO 1's scan test run does not read the output lane from the rise of
+* The bench's `scan_shift` run does not read the output lane from the rise of
   `test_mode` to `rst_n`, since the chains shift there at gate level; only
   the SRAM-select check covers that window.
