@@ -5,10 +5,10 @@ BIN_PROC_CASES := $(BIN_PROC_ROOT)/tests/cases/bin_proc
 BIN_PROC_SRAM_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 BIN_PROC_GENERATOR := $(BIN_PROC_ROOT)/tests/unit/im2c_bin_proc_vectors.py
 BIN_PROC_RTL := $(addprefix $(BIN_PROC_ROOT)/rtl/,im2c_pkg.sv im2c_cmul.sv im2c_sram_256x32.sv \
-  im2c_sram_512x32.sv im2c_recip.sv im2c_bin_scale.sv im2c_bin_smooth.sv im2c_bin_proc.sv)
+  im2c_sram_512x32.sv im2c_clock_gate.sv im2c_recip.sv im2c_bin_scale.sv im2c_bin_smooth.sv im2c_bin_proc.sv)
 BIN_PROC_SRAMS := $(addprefix $(BIN_PROC_BUILD)/sram/,sky130_sram_1kbyte_1rw1r_32x256_8.v \
   sky130_sram_2kbyte_1rw1r_32x512_8.v)
-BIN_PROC_TB := $(BIN_PROC_ROOT)/tests/unit/im2c_bin_proc_tb.sv
+BIN_PROC_TB := $(BIN_PROC_ROOT)/tests/unit/im2c_bin_proc_tb.sv $(BIN_PROC_ROOT)/tests/unit/clock_gate_cell.sv
 BIN_PROC_VECTORS := $(BIN_PROC_CASES)/periods.txt
 
 .PHONY: im2c_bin_proc im2c_bin_proc_vectors

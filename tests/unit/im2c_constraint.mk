@@ -1,7 +1,8 @@
 UNITS += im2c_constraint
 
 CONSTRAINT_BUILD := $(BUILD)/im2c_constraint
-CONSTRAINT_SOURCES := $(RTL)/im2c_pkg.sv $(RTL)/im2c_sram_512x32.sv $(RTL)/im2c_rx_align.sv \
+CONSTRAINT_SOURCES := $(RTL)/im2c_pkg.sv $(RTL)/im2c_clock_gate.sv $(RTL)/im2c_sram_512x32.sv $(RTL)/im2c_rx_align.sv \
+  $(CURDIR)/clock_gate_cell.sv \
   $(RTL)/im2c_clock_forward.sv $(RTL)/im2c_constraint.sv $(CURDIR)/im2c_constraint_tb.sv $(BUILD)/sram_models.v
 
 im2c_constraint: $(BUILD)/sram_models.v
