@@ -435,7 +435,9 @@ estimate_parasitics -placement
 
 # Leaves far from the pin come late and those near it early. Each leaf whose latest sink at ss leads
 # the latest leaf by more than the allowance gets delay buffers ahead of its buffer, about 0.25 ns
-# each, until it is within reach of the latest.
+# each, until it is within reach of the latest. An SRAM port's gate is its pin's leaf driver and is
+# balanced the same way: without it, the pins came up to 1.1 ns ahead of the latest gated flops at
+# ss, against a skew limit of 0.8 ns (run 47).
 set balance_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
 set balance_allowance 0.45
 set balance_step 0.25
@@ -450,15 +452,20 @@ proc sink_latency {iterm} {
 }
 
 set leaf_buffers {}
+set leaf_pins {}
 foreach inst [$block getInsts] {
   if {[regexp {^core_clk_leaf_|_leaf_0$} [$inst getName]]} {
     lappend leaf_buffers $inst
+    dict set leaf_pins $inst {A X}
+  } elseif {[regexp {__s?dlclkp} [[$inst getMaster] getName]] && [drives_macros_only $inst]} {
+    lappend leaf_buffers $inst
+    dict set leaf_pins $inst {CLK GCLK}
   }
 }
 set leaf_latency {}
 foreach buffer $leaf_buffers {
   set latest 0.0
-  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+  foreach iterm [[[$buffer findITerm [lindex [dict get $leaf_pins $buffer] 1]] getNet] getITerms] {
     if {![$iterm isOutputSignal]} {
       set latest [expr {max($latest, [sink_latency $iterm])}]
     }
@@ -473,7 +480,7 @@ dict for {buffer latency} $leaf_latency {
     continue
   }
   set count [expr {int(ceil(($lead - $balance_allowance) / $balance_step))}]
-  set input [$buffer findITerm A]
+  set input [$buffer findITerm [lindex [dict get $leaf_pins $buffer] 0]]
   lassign [$buffer getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
     set name [$buffer getName]_delay$index
