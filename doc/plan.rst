@@ -866,8 +866,99 @@ workload to its share in the power budget.
 Power budget
 ------------
 
-The budget table comes from run 46's instance power and the gate duty
-table of ``make gate-duty``.
+The goal is at most 150 mW at tt on the workload, as sign-off measures it
+on the final netlist with extracted parasitics (the locked limits).
+Release 1.4 draws 171.3 mW there in run 45 (estimate, since the SRAMs
+have a typical model only). Run 46, a clean rebuild of release 1.4's
+commit, gives 171.3 mW too: 143.3 mW from the instance table and the
+specification's 4 mW for each of the seven macros. ``scripts/power_budget.py``
+splits the table by unit, by gate group and by macro, and ``make
+gate-duty`` reads the share of core clock edges that each gate passes on
+the workload run (the enables are those of revision 2, which release 1.4's
+registers load under).
+
+We planned each part as its release 1.4 power times the duty that revision
+2 leaves it: a flop's power and its leaf's follow the edges it sees, and
+an SRAM port's clock pin energy (9.59 pJ an edge on a 256 x 32 macro,
+13.8 pJ on a 512 x 32) follows its access cycles. The plan gates the
+largest items first: the SRAM ports, the bin processor and the free core
+leaves.
+
+.. list-table:: Power by part at tt on the workload (mW, estimates)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.4 (run 46)
+     - Duty after gating
+     - Planned
+   * - SRAM clock pins, seven macros
+     - 27.4
+     - 0.08 to 0.93 a port
+     - 8.5
+   * - Bin processor flops (1,799)
+     - 8.1
+     - 0.40
+     - 3.2
+   * - Alignment flops (591)
+     - 2.3
+     - 0.19
+     - 0.4
+   * - Configuration flops (290)
+     - 1.1
+     - 0.10
+     - 0.1
+   * - Constraint and output flops (155)
+     - 0.8
+     - 0.16
+     - 0.1
+   * - Top-level register names (420)
+     - 1.8
+     - about 0.6
+     - 1.2
+   * - Engine, envelope and lane flops
+     - 30.9
+     - unchanged
+     - 30.9
+   * - Free core leaves (3,546 sinks in release 1.4, 666 in revision 2)
+     - 10.5
+     - 0.3 for the 2,880 sinks that move behind gates
+     - 4.6
+   * - New gate cells (226 more clones)
+     - 0
+     - free-running clock input
+     - 1.8
+   * - Other clock buffers and gates
+     - 21.8
+     - unchanged
+     - 21.8
+   * - Combinational
+     - 38.7
+     - slightly lower
+     - 37
+   * - Assumed SRAM power, 4 mW a macro
+     - 28.0
+     - fixed
+     - 28.0
+   * - Total
+     - 171.3
+     -
+     - 137.6
+
+The SRAM ports give most of the saving, 18.9 mW, and the register gating
+about 9 mW with its leaves. The duty of each SRAM port on the workload is
+0.08 and 0.16 (``u_env_window``), 0.93 and 0.93 (``u_fft_delay``), 0.16
+and 0.16 (``u_fft_reorder``), 0.24 and 0.40 (``u_tx_spectra``), 0.15 and
+0.31 (``u_weights``), 0.16 and 0.32 (``u_bin_power``) and 0.24 and 0.16
+(``u_rx_align``), port 0 first. The extra bench holds each new gate to
+its duty plus five points. Leaf drivers are not downsized in revision 2
+(*Design review*, P2).
+
+Release 1.4's SRAM clock pins arrive at 3.46 to 3.72 ns at ss (run 46,
+extracted). Five are later than 3.6 ns: ``clk0`` of ``u_fft_delay``
+(3.72), ``u_tx_spectra`` (3.69), ``u_env_window`` (3.65) and
+``u_weights`` (3.60), and ``clk1`` of ``u_bin_power`` (3.62). Every port's
+gate is fed from the branch that fed the pin's leaf buffer, one level
+above the pin, and drives the pin itself, so no pin gains a level (P3).
 
 Sign-off
 ========
