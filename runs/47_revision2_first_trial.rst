@@ -41,6 +41,13 @@ What the trial shows
   multiplier) against release 1.4's -0.79 ns at global route.
 * The tree has 641 gate clones (415 in release 1.4) and 672 balance
   buffers (275), most of them behind the new gates.
+* Global route ends with no overflow in either build. Its wire is
+  5,078,475 um against 5,180,382 um, on 85,726 nets against 86,751.
+
+Pictures: ``img/placed_run47.png`` (detailed placement) and
+``img/congestion_run47.png`` (global route over the placement), scaled to
+1,000 pixels from ``make build/im2c/3_3_place_dp.png
+build/im2c/5_1_grt_congestion.png`` in run 47's build.
 
 Fix
 ---

@@ -428,3 +428,21 @@ says otherwise. Cells are placed standard cells without taps.
      - 0
      - 0 router violations; 0 antenna nets; LVS and DRC pass on both levels
      - SIGNOFF PASS ``im2c`` (29) and ``im2c_eco1`` (30); 14 cells added, 52 nets rerouted; 0 shift cycles with a macro selected
+   * - `46 <46_release_14_rebuilt.rst>`_
+     - ``7954142`` (release 1.4)
+     - GDS and full sign-off, the power baseline of revision 2
+     - -0.068 routed (sign-off, FFT twiddle multiplier, 1 endpoint)
+     - -0.068 (sign-off)
+     - +0.057 (sign-off)
+     - 0
+     - 0 router violations; 0 antenna nets; LVS and DRC pass
+     - SIGNOFF FAIL, 28 passed (lock, by design; slack); 171.32 mW, as run 45
+   * - `47 <47_revision2_first_trial.rst>`_
+     - ``f8516e2`` (revision 2)
+     - clock tree and global route trial against run 46, stopped in detailed route
+     - -0.89 global route (flow's report; run 46: -0.79)
+     - -442 (flow's report; run 46: -415)
+     - see record
+     - 0
+     - 
+     - ``core_clk`` skew 0.97 ns at ss at the tree (limit 0.8): SRAM port gates unbalanced, fixed in ``1970797``
