@@ -571,9 +571,9 @@ gate-budget-selftest:
 		-D design_json=$(DESIGN_JSON) -D build=$(BUILD)) > $(GATE_BUDGET_SELFTEST)/selftest.log 2>&1; then \
 		echo "gate-budget-selftest: the budget passed a source gate that opens while idle"; exit 1; \
 	fi
-	@grep -q "u_source_gate.u_budget: clock gate passes .* over its budget of 55%" $(GATE_BUDGET_SELFTEST)/selftest.log || \
+	@grep -rqh --include="*.log" "u_source_gate.u_gate.u_budget: clock gate passes .* over its budget of 55%" $(GATE_BUDGET_SELFTEST)/out/coverage || \
 		{ echo "gate-budget-selftest: the run failed for another reason"; tail -5 $(GATE_BUDGET_SELFTEST)/selftest.log; exit 1; }
-	@grep -o "u_source_gate.u_budget: clock gate passes .*%" $(GATE_BUDGET_SELFTEST)/selftest.log | head -1
+	@grep -rhom1 --include="*.log" "u_source_gate.u_gate.u_budget: clock gate passes .*%" $(GATE_BUDGET_SELFTEST)/out/coverage | head -1
 	@echo "gate-budget-selftest: source gate open while idle rejected"
 
 clean-flow:

@@ -81,4 +81,6 @@ module im2c_gate_budget (
   end
 endmodule
 
-bind im2c_clock_gate im2c_gate_budget u_budget (.clk(clk), .enable(enable), .test_enable(test_enable));
+// Bound to the kit's gate cell, which stands as a cell in the RTL, in the flat design of the mutant
+// check and in the netlists, as the testbench's own gate check is.
+bind sky130_fd_sc_hd__sdlclkp_1 im2c_gate_budget u_budget (.clk(CLK), .enable(GATE), .test_enable(SCE));
