@@ -446,3 +446,12 @@ says otherwise. Cells are placed standard cells without taps.
      - 0
      - 
      - ``core_clk`` skew 0.97 ns at ss at the tree (limit 0.8): SRAM port gates unbalanced, fixed in ``1970797``
+   * - `49 <49_rebuild_repeat.rst>`_
+     - ``1970797`` (revision 2, run 48's commit)
+     - global route, compared stage by stage with run 48
+     - -3.014 (flow's report, equal to run 48)
+     - 
+     - 
+     - 0
+     - 
+     - equal to run 48 through global route (byte for byte through the tree)
