@@ -5,7 +5,7 @@ THREADS ?= 4
 BUILD ?= build/$(DESIGN)
 PLACE_TIMING_DRIVEN ?= 1
 ECO_ANTENNA ?= 1
-ECO_ANTENNA_ROUNDS ?= 2
+ECO_ANTENNA_ROUNDS ?= 3
 ECO_ANTENNA_BUFFERS ?= 1
 # Extra flags of the sign-off run in 'make signoff', such as --record.
 SIGNOFF_ARGS ?=
@@ -136,7 +136,15 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_fill.odb $(STAMPS)/5_4_eco
 ifeq ($(ECO_ANTENNA),1)
 	$(call run_stage,5_4_eco_route,scripts/eco_route.sh 5_4_eco_placed 5_4_eco_routed $(OPENROAD))
 	$(call run_stage,5_4_eco_antenna,env ECO_ANTENNA_ROUND=1 $(OPENROAD) flow/$(DESIGN)/eco_antenna.tcl)
-ifeq ($(ECO_ANTENNA_ROUNDS),2)
+ifeq ($(ECO_ANTENNA_ROUNDS),3)
+	$(call run_stage,5_4_eco_antenna_route,scripts/eco_route.sh 5_4_eco_antenna_placed 5_4_eco_antenna_routed $(OPENROAD))
+	$(call run_stage,5_4_eco_antenna2_slack,env ECO_ANTENNA_ROUND=2 ECO_ANTENNA_SLACKS=1 $(OPENROAD) flow/$(DESIGN)/eco_antenna.tcl)
+	$(call run_stage,5_4_eco_antenna2,env ECO_ANTENNA_ROUND=2 $(OPENROAD) flow/$(DESIGN)/eco_antenna.tcl)
+	$(call run_stage,5_4_eco_antenna2_route,scripts/eco_route.sh 5_4_eco_antenna2_placed 5_4_eco_antenna2_routed $(OPENROAD))
+	$(call run_stage,5_4_eco_antenna3_slack,env ECO_ANTENNA_ROUND=3 ECO_ANTENNA_SLACKS=1 $(OPENROAD) flow/$(DESIGN)/eco_antenna.tcl)
+	$(call run_stage,5_4_eco_antenna3,env ECO_ANTENNA_ROUND=3 $(OPENROAD) flow/$(DESIGN)/eco_antenna.tcl)
+	$(call run_stage,5_4_eco_antenna3_route,scripts/eco_route.sh 5_4_eco_antenna3_placed 5_4_eco $(OPENROAD))
+else ifeq ($(ECO_ANTENNA_ROUNDS),2)
 	$(call run_stage,5_4_eco_antenna_route,scripts/eco_route.sh 5_4_eco_antenna_placed 5_4_eco_antenna_routed $(OPENROAD))
 	$(call run_stage,5_4_eco_antenna2_slack,env ECO_ANTENNA_ROUND=2 ECO_ANTENNA_SLACKS=1 $(OPENROAD) flow/$(DESIGN)/eco_antenna.tcl)
 	$(call run_stage,5_4_eco_antenna2,env ECO_ANTENNA_ROUND=2 $(OPENROAD) flow/$(DESIGN)/eco_antenna.tcl)
@@ -151,8 +159,9 @@ endif
 # ECO=0 takes the final database from fill, without the ECO round. The antenna round on the ECO's
 # routes is on by default: on run 23's database it took the antenna nets from 308 to 145 at no cost
 # in setup, slew or capacitance (run 26). ECO_ANTENNA=0 leaves it out. A second round
-# (flow/$(DESIGN)/eco_antenna.tcl) repairs the pins that the first round's route left over the rule;
-# ECO_ANTENNA_ROUNDS=1 leaves it out.
+# (flow/$(DESIGN)/eco_antenna.tcl) repairs the pins that the first round's route left over the rule,
+# and a third those of the second's (run 48 ended with one net over the rule after two rounds);
+# ECO_ANTENNA_ROUNDS=2 or 1 leaves them out.
 ECO ?= 1
 FINAL_FROM := $(if $(filter 1,$(ECO)),5_4_eco,5_3_fill)
 STAGE_SETTINGS_6_final = FINAL_FROM=$(FINAL_FROM)

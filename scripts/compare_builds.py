@@ -27,7 +27,7 @@ STAGES = [
     ("5_1_grt", ["5_1_grt.odb"]),
     ("5_2_drt", ["5_2_drt.odb"]),
     ("5_3_fill", ["5_3_fill.odb"]),
-    ("5_4_eco", ["5_4_eco_placed.odb", "5_4_eco_routed.odb", "5_4_eco_antenna_placed.odb",
+    ("5_4_eco", ["5_4_eco_placed.odb", "5_4_eco_routed.odb", "5_4_eco_antenna_placed.odb", "5_4_eco_antenna2_routed.odb", "5_4_eco_antenna3_placed.odb",
                  "5_4_eco_antenna_routed.odb", "5_4_eco_antenna2_placed.odb", "5_4_eco.odb"]),
     ("6_final", ["6_final.odb", "6_final.def", "6_final.v"]),
     ("6_gds", ["6_final.gds"]),

@@ -5,7 +5,7 @@ set_thread_count $threads
 
 # ANTENNA REPAIR ON THE ECO ROUTES
 
-# Two rounds (make's ECO_ANTENNA_ROUNDS, ECO_ANTENNA_ROUND here): each takes the detailed routes of
+# Up to three rounds (make's ECO_ANTENNA_ROUNDS, ECO_ANTENNA_ROUND here): each takes the detailed routes of
 # the step before, checks them, repairs and saves placement and global routes for a detailed route.
 # The first round's route changes the nets that it repairs, and the pins that still break the rule
 # on them go to the second: in run 36 all 20 nets left after one round were nets of its own repair,
@@ -19,6 +19,12 @@ if {$round == 1} {
   set from 5_4_eco_antenna_routed
   set to 5_4_eco_antenna2_placed
   set tag _2
+} elseif {$round == 3} {
+  # The second round's route left one net over the rule in run 48 (net26960, a ratio of 963 against
+  # 400 on met1), so a third round repairs that route as the second repairs the first's.
+  set from 5_4_eco_antenna2_routed
+  set to 5_4_eco_antenna3_placed
+  set tag _3
 } else {
   error "eco antenna: no round $round"
 }
@@ -44,7 +50,7 @@ if {[info exists ::env(ECO_ANTENNA_SLACKS)] && $::env(ECO_ANTENNA_SLACKS) eq "1"
   close $out
   exit
 }
-if {$round == 2} {
+if {$round >= 2} {
   if {![file exists $slack_file]} {
     error "eco antenna: no pin slacks in $slack_file"
   }
