@@ -104,8 +104,8 @@ if {$round == 1} {
       puts [format "eco antenna: %s keeps diodes (%s, setup slack %.3f ns)" $pin [$net getName] $slack]
     }
   }
-  set repair [insert_antenna_diodes $routed_report antenna2_eco_ 30 1 $diode_pins 1.5]
-  set antenna_buffers [insert_antenna_buffers $routed_report antenna2_buffer_ -1000000 $gate_areas \
+  set repair [insert_antenna_diodes $routed_report antenna${round}_eco_ 30 1 $diode_pins 1.5]
+  set antenna_buffers [insert_antenna_buffers $routed_report antenna${round}_buffer_ -1000000 $gate_areas \
     $diode_pins]
 }
 dict set repair nets [concat [dict get $repair nets] [dict get $antenna_buffers nets]]
