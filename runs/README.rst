@@ -5,7 +5,7 @@ Runs
 One row per run that decided something, newest last. What each release
 carries, and which runs it rests on, is in the release notes
 (`im2c: release notes <../doc/releases.rst>`_). ``signoff.csv``
-holds the main figures of the last full sign-off run of each level (run 45), written by
+holds the main figures of the last passing sign-off run of each level (run 45), written by
 ``signoff run ... --record`` inside ``make signoff``. Timing is at
 ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) in ``func``, from the flow's
 own reports with placement parasitics and ideal clocks unless the stage
@@ -446,6 +446,15 @@ says otherwise. Cells are placed standard cells without taps.
      - 0
      - 
      - ``core_clk`` skew 0.97 ns at ss at the tree (limit 0.8): SRAM port gates unbalanced, fixed in ``1970797``
+   * - `48 <48_revision2_signoff.rst>`_
+     - ``1970797`` (revision 2)
+     - GDS and full sign-off, one ``make signoff`` from a clean clone
+     - +0.101 routed (sign-off, ``out_data[17]``)
+     - 0 (sign-off)
+     - +0.042 (sign-off)
+     - 0
+     - 0 router violations; 1 antenna net; LVS and DRC pass
+     - SIGNOFF FAIL, 28 passed (antenna); 138.82 mW; measure, scan shift with 0 select-low cycles, self-test and four-state reset pass
    * - `49 <49_rebuild_repeat.rst>`_
      - ``1970797`` (revision 2, run 48's commit)
      - global route, compared stage by stage with run 48
