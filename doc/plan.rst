@@ -953,6 +953,10 @@ and 0.16 (``u_fft_reorder``), 0.24 and 0.40 (``u_tx_spectra``), 0.15 and
 its duty plus five points. Leaf drivers are not downsized in revision 2
 (*Design review*, P2).
 
+Run 48, revision 2's first full build, measured 138.82 mW (estimate): the
+SRAM clock pins 8.59 mW, the bin processor's flops 4.01 mW and the free
+core leaves 4.70 mW, close to the plan, and the total 1.2 mW above it.
+
 Release 1.4's SRAM clock pins arrive at 3.46 to 3.72 ns at ss (run 46,
 extracted). Five are later than 3.6 ns: ``clk0`` of ``u_fft_delay``
 (3.72), ``u_tx_spectra`` (3.69), ``u_env_window`` (3.65) and

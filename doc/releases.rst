@@ -45,6 +45,24 @@ revision 2 carries:
   ``flow/lib/flow.tcl``), so that a rebuild repeats, and each SRAM port's
   gate placed beside its clock pin, driving it in place of a leaf buffer.
 
+Runs so far:
+
+* run 46 (``7954142``): release 1.4 rebuilt as the power baseline, 171.32 mW
+  against run 45's 171.3 mW; its setup at ss misses by 0.068 ns on one
+  engine multiplier endpoint, which release 1.4's build did not;
+* run 47 (``f8516e2``): the first placement and clock tree trial against
+  run 46. SRAM read paths gained 0.3 to 2.2 ns, no SRAM clock pin came
+  later and the output lane's skew held, but ``core_clk`` skew rose to
+  0.97 ns at ss, because the SRAM port gates were not balanced. The leaf
+  balance now treats each port gate as its pin's leaf driver (``1970797``);
+* run 48 (``1970797``): one clean ``make signoff``, SIGNOFF FAIL with 28
+  checks passed and one antenna net left by the ECO round. Power 138.82 mW
+  (goal at most 150), setup +0.101 ns, hold +0.042 ns, ``core_clk``
+  insertion 3.964 ns and skew 0.583 ns at ss, no SRAM selected in any
+  shift cycle. The ECO round now has a third antenna round (``506da6f``);
+* run 49 (``1970797``): a second clean build, equal to run 48 through
+  global route.
+
 Release 1.4
 ===========
 

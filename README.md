@@ -9,102 +9,129 @@ replica from every receive sample at a constant latency. It runs at
 lanes and one forwarded-clock output lane, and is built flat in sky130hd
 with seven SRAM macros, full scan and clock gating.
 
-The design is signed off as one level, `im2c`, and the hand-off views are
-built from its final database. Revision 2, in progress, deselects every
-SRAM while `scan_en` is high in the RTL, as ECO 1 did in release 1.4's
-layout, and adds clock gating. The figures below are release 1.4's.
+Revision 2 recovers power and folds release 1.4's ECO 1 into the RTL. Every
+SRAM port is clocked through its own gate in its access cycles, most
+register groups outside the transform engine sit behind gates of their own,
+and both SRAM wrappers deselect their ports while `scan_en` is high. It is
+signed off as one level, `im2c`, and is to be released as 2.0.
 
-![Release 1.4 as routed in run 45, flops coloured by unit](runs/img/routed_by_unit_run45_eco1.png)
+![Revision 2 as routed in run 48, flops coloured by unit](runs/img/routed_by_unit_run48.png)
 
-*Release 1.4, run 45 (flow of `0b13481`). Each unit's flops, macros and
-clock gates are in its colour: `u_fft` green, `u_bin_proc` yellow,
-`u_envelope` cyan, `u_align` magenta, `u_constraint` red, `u_config` dark
-green, the input lanes orange, reset, clock forwarding and output flops
-blue. All other logic is grey. The empty south-east corner is the
-keep-out.*
+*Revision 2, run 48 (`1970797`). Each unit's flops, macros and clock gates
+are in its colour: `u_fft` green, `u_bin_proc` yellow, `u_envelope` cyan,
+`u_align` magenta, `u_constraint` red, `u_config` dark green, the input
+lanes orange, reset, clock forwarding and output flops blue. All other
+logic is grey. The empty south-east corner is the keep-out.*
 
-## Release
+## State
 
-Release 1.4 carries ECO 1. It is the commit that adds the release run of
-`im2c_eco1` to run 45's record, and its flow is that of commit `0b13481`.
-Run 45 built it in one build folder that started empty: `make final
-THREADS=8` at `cc43843` (run 43; the stage inputs of `im2c` are the same
-at both commits), then `make signoff THREADS=8 SIGNOFF_ARGS=--record` at
-`0b13481`, which found every `im2c` stage up to date, signed `im2c` off
-with its own checks, built ECO 1 on that database and signed it off. Both
-levels gave **SIGNOFF PASS**. `im2c_eco1` passed 30 checks, `[frozen]`
-among them: 14 cells added, none moved, removed or resized, 52 nets
-rerouted. `signoff run signoff/im2c_eco1.toml --release` on run 45's build (`0b13481`) gave **SIGNOFF PASS im2c_eco1: 31 passed** (`record` 19 of 19 items). CI (`make ci`) passed on `6ae1991` in 684 s with an empty HOME; the
-commits after it change documents only. Release 1.4 (`5d41e3e`) and release
-1.3 (`77ca54b`, run 42) are built from their own commits. Earlier releases and
-what each run changed are in the [release notes](doc/releases.rst).
+Release 1.4 is the signed-off release: **SIGNOFF PASS** for `im2c` and for
+ECO 1 as level `im2c_eco1` in run 45, and `signoff run
+signoff/im2c_eco1.toml --release` on that build. It is built from its own
+commit (`5d41e3e`, flow of `0b13481`), not from this one.
+
+Revision 2 is not released yet. Run 48, one `make signoff THREADS=8` from
+a clean clone of `1970797`, gave **SIGNOFF FAIL, 28 passed; failed:
+antenna**: one net of the final database (net26960, ratio 963 against
+400 on met1) was left over the antenna rule by the ECO round's second
+antenna route. Everything else passed, the power goal among them (138.8 mW
+against at most 150), and so did `make measure`, the scan shift with no
+SRAM selected in any shift cycle, its self-test and the four-state reset.
+The ECO round now runs a third antenna round (`506da6f`); run 50 tries it
+on a copy of run 48's build. Release 2.0 needs one clean `make signoff`
+at one commit with SIGNOFF PASS, then `make signoff-release`, `make
+handoff`, `make check-handoff` and the lane timing sheet and integration
+notes from its database.
 
 | Level | Design | Build | Verdict |
 |---|---|---|---|
-| `im2c` | release 1.3 as frozen | run 45 on run 43's build (`cc43843`, `0b13481`) | SIGNOFF PASS, 29 passed |
-| `im2c_eco1` | ECO 1 on that database, handed over | run 45 (`0b13481`) | SIGNOFF PASS, 30 passed |
+| `im2c` | release 1.4 as frozen, `im2c_eco1` on its database | run 45 (`0b13481`) | SIGNOFF PASS, 29 and 30 passed |
+| `im2c` | revision 2 | run 48 (`1970797`) | SIGNOFF FAIL, 28 passed (antenna) |
+
 
 ## Targets and results
 
-Figures are from run 45 (flow of `0b13481`; `im2c` built by run 43 at
-`cc43843`): sign-off of each level (`runs/signoff.csv`) and the project's
-targets on each final database, unless a row names another run.
+Release 1.4's figures are from run 45 (flow of `0b13481`, `im2c` built by
+run 43 at `cc43843`, ECO 1 as level `im2c_eco1`). Revision 2's are from run
+48 (`1970797`, one `make signoff THREADS=8` from a clean clone), unless a
+row names another run.
 
-| Target | Specification | `im2c`, run 45 | `im2c_eco1`, run 45 | Source |
+| Target | Specification | Release 1.4, run 45 | Revision 2, run 48 | Source |
 |---|---|---|---|---|
 | IM2 suppression, block 24, RTL | at least 20 dB | 31.4 dB | 31.4 dB | sign-off `bench` |
-| IM2 suppression, block 24, model | at least 20 dB | 31.4 dB (lag 0), 31.8 dB (lag 96), commit `3cfd5e6` | same model | `tests/test_model.py` in CI |
+| IM2 suppression, block 24, model | at least 20 dB | 31.4 dB (lag 0), 31.8 dB (lag 96), `3cfd5e6` | same model | `tests/test_model.py` in CI |
 | Core cycles per cancelled sample | at most 11.72 | 11.719 | 11.719 | sign-off `bench` |
 | Capture-to-output latency | at most 3,200 cycles, constant | 2,941 (`D` + 4 or `D` + 5) | 2,941 | sign-off `bench` |
-| Function checks | pass, coverage 90% | pass; lines 99.6%, branches 99.0%; mutants 30 of 30, control 20 of 20 | pass; lines 99.6%, branches 99.5%; mutants 30 of 30, control 20 of 20 | sign-off `bench`, `mutants`, `coverage` |
-| Setup WNS at ss, `func` | 0 | **+0.090 ns** (`out_data[17]`) | **+0.090 ns** (`out_data[17]`, unchanged) | sign-off `slack` |
-| Hold WNS, `func` and `shift` | 0 | +0.056 ns | +0.067 ns | sign-off `slack` |
+| Function checks | pass, coverage 90% | pass; lines 99.6%, branches 99.0%; mutants 30 of 30, control 20 of 20 | pass; lines 99.82%, branches 99.75%; mutants 28 of 30, control 19 of 20 (30 of 30 and 19 of 20 at `e778f94`, `make test-function`) | sign-off `bench`, `coverage`, `mutants` |
+| Power at tt on the workload | at most 150 mW | 171.3 mW (estimate) | **138.8 mW** (estimate) | sign-off `power` |
+| Setup WNS at ss, `func` | 0 | +0.090 ns (`out_data[17]`) | +0.101 ns (`out_data[17]`) | sign-off `slack` |
+| Hold WNS, `func` and `shift` | 0 | +0.056 ns | +0.042 ns | sign-off `slack` |
 | Output setup and hold; timing in `shift` | 0 | met at every corner | met at every corner | sign-off `slack` |
-| Macro selects low in scan shift | 0 cycles | 3,247 of 3,372 cycles | **0** of 3,372 cycles | `make check-scan` |
-| Utilization, core less keep-out | 45% | 44.5% routed | 44.5% routed | `make measure` |
-| Placed cells | about 38,000 (estimate) | **72,688** synthesized (size check passes) | 71,559 synthesized; 14 gates added to the layout | sign-off `size`, `frozen` |
-| core_clk insertion, skew | 4.0 ns, 0.8 ns | 3.929, 0.671 ns at ss; 1.451, 0.210 ns at ff | 3.930, 0.672 ns at ss; 1.451, 0.210 ns at ff | `make measure` |
-| Lane insertion, capture skew | 2.0 ns, 0.5 ns | at most 0.397, 0.018 ns at ss; 0.161, 0.011 ns at ff | at most 0.397, 0.018 ns at ss; 0.161, 0.011 ns at ff | `make measure` |
-| Output data-to-clock skew | within 0.6 ns | -0.197 to -0.107 ns at ss, -0.130 to -0.112 ns at ff | -0.197 to -0.107 ns at ss, -0.130 to -0.112 ns at ff | `make measure` |
-| Port register skew at ss, clock slew at tt | 0.5 ns (func), 1.2 ns (shift); 150 ps | 0.298 ns, 0.563 ns; 144.8 ps | 0.297 ns, 0.563 ns; 144.8 ps | sign-off `clocks` |
+| SRAM selects low in scan shift | 0 cycles | 0 of 3,372 (`im2c_eco1`) | **0** of 3,384; a select tied past `scan_en` fails with 1,021 | `make check-scan`, `check-scan-selects-selftest` |
+| Utilization, core less keep-out | 45% | 44.5% routed | 44.4% routed | `make measure` |
+| Placed cells | about 38,000 (estimate) | 72,688 synthesized | 71,966 synthesized, 69,436 without buffers and ties | sign-off `size` |
+| core_clk insertion, skew | 4.0 ns, 0.8 ns | 3.929, 0.671 ns at ss; 1.451, 0.210 ns at ff | 3.964, 0.583 ns at ss; 1.457, 0.208 ns at ff | `make measure` |
+| Lane insertion, capture skew | 2.0 ns, 0.5 ns | at most 0.397, 0.018 ns at ss; 0.161, 0.011 ns at ff | at most 0.397, 0.019 ns at ss; 0.161, 0.012 ns at ff | `make measure` |
+| Output data-to-clock skew | within 0.6 ns | -0.197 to -0.107 ns at ss, -0.130 to -0.112 ns at ff | -0.215 to -0.118 ns at ss, -0.138 to -0.116 ns at ff | `make measure` |
+| Port register skew at ss, clock slew at tt | 0.5 ns (func), 1.2 ns (shift); 150 ps | 0.298, 0.563 ns; 144.8 ps | 0.113, 0.368 ns; 147.3 ps | sign-off `clocks` |
 | Slew and capacitance | Liberty and SDC limits | met, both modes | met, both modes | sign-off `electrical` |
-| Router violations, antenna nets | 0 | 0, 0 | 0, 0 | run logs; sign-off `antenna` |
+| Router violations, antenna nets | 0 | 0, 0 | 0, **1** | sign-off `routing`, `antenna` |
 | DRC, LVS, gatesim, equiv, rtl, crossings | pass | pass (SRAMs are black boxes to DRC and LVS) | pass | sign-off |
-| IR drop | 3% per rail | 0.48%, 8.6 mV (estimate) | 0.48%, 8.6 mV (estimate) | sign-off `ir` |
-| Power at 90 MHz on the workload | recorded | 171.3 mW (estimate) | 171.3 mW (estimate) | sign-off `power` |
-| Scan shift, four-state reset, final netlist | pass | 8 chains, 10,508 flops, no bit wrong; 35 output bits known in 413 samples | 8 chains, 10,508 flops, no bit wrong; 35 output bits known in 413 samples | `make check-scan`, `make check-xreset` |
-| Hand-off views, read back | every view | not built from `im2c` | 15 files, manifest at `0b13481`; 34 checks pass (after run 45, in its build) | `make handoff`, `make check-handoff` |
-| Sign-off, both modes, all corners | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | **SIGNOFF PASS**, 30 passed | `make signoff` |
+| IR drop | 3% per rail | 0.48% (estimate) | 0.42% (estimate) | sign-off `ir` |
+| Scan shift, four-state reset, final netlist | pass | 8 chains, 10,508 flops; 35 output bits known | 8 chains, 10,543 flops; 35 output bits known | `make check-scan`, `make check-xreset` |
+| Die area | locked outline | 2,904.9 x 1,947.5 um | same | sign-off `placement` |
+| Two clean builds equal through global route | equal, or the stage that differs | differ from global placement (runs 42, 43) | equal (runs 48, 49) | `scripts/compare_builds.py` |
+| Hand-off views, read back | every view | 15 files, 34 checks (run 45, ECO database) | not built yet | `make handoff`, `make check-handoff` |
+| Sign-off, both modes, all corners | SIGNOFF PASS | **SIGNOFF PASS** | SIGNOFF FAIL, 28 passed (antenna) | `make signoff` |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so those paths are estimates. So are the power and the IR drop,
 which take for each SRAM its Liberty power plus the 4 mW of `macro_mw` in
 the limits.
 
+## Power
+
+Sign-off's power at tt on the bench's workload, by component (estimates,
+since the SRAMs have a typical model only and carry the specification's
+4 mW each, 28 mW in all):
+
+| Component | Release 1.4, run 45 | Release 1.4 rebuilt, run 46 (`7954142`) | Revision 2, run 48 (`1970797`) |
+|---|---|---|---|
+| Clock network | 32.9 mW | 32.96 mW | 31.22 mW |
+| Sequential | 44.9 mW | 44.90 mW | 36.94 mW |
+| Combinational | 38.1 mW | 38.06 mW | 34.07 mW |
+| Macros (28 mW assumed) | 55.4 mW | 55.40 mW | 36.59 mW |
+| Total | 171.3 mW | 171.32 mW | **138.82 mW** |
+
+The SRAM clock pins fell from 27.4 to 8.6 mW, because each port's clock
+now runs only in its access cycles, and the gated register groups and
+their leaves gave most of the rest. The budget per part and each gate's
+duty are in the [specification](doc/plan.rst), *Power budget*.
+
 ## How a rebuild repeats
 
-A clean rebuild on this machine at a pinned thread count does not repeat
-exactly. Runs 41 (`3c3639d`) and 42 (`58b73da`), whose inputs are equal up
-to fill, gave equal databases up to fill. Run 43 (`cc43843`, the same
-stage inputs as run 42) differs from global placement on: the placement
-script orders each input lane's capture flop pair by object handle, which
-follows memory layout, so 17 of 24 pairs traded places and every later
-stage differs (`scripts/compare_builds.py`, run 43's record). Synthesis,
-the clock tree's leaves and delay buffers and the router's violation
-count repeated; the first global route grew by 0.03%, the detailed route
-by 0.10%, and the ECO round changed 162 cells against 564. The sign-off
-figures moved more: setup WNS at ss +0.004 ns in run 42 and +0.090 ns on
-run 43's build (run 45, `0b13481`), hold +0.053 and +0.056 ns, power 170.9 and 171.3
-mW. No rebuild on a second machine was run here.
+Two clean builds of revision 2 at eight threads on this machine are equal
+through the first global route: runs 48 and 49 (`1970797`) match byte for
+byte up to the clock tree, and their global route databases hold the same
+content (`scripts/compare_builds.py`, run 49's record). Release 1.4's
+rebuilds parted at global placement, because its placement ordered the
+lane capture flop pairs by object handle (run 43). Revision 2 orders every
+such list by name. The stages after global route were not compared, and
+no rebuild at another thread count or on another machine was run.
+
+Release 1.4's own rebuild (run 46, `7954142`) misses setup at ss by
+0.068 ns on one engine multiplier endpoint, where its release build passed
+with +0.090 ns (run 45) and run 42 with +0.004 ns, so its margin lay within
+the spread of its rebuilds.
 
 ## Exit criteria
 
-| Criterion | State | Shown by |
+| Criterion | State for revision 2 | Shown by |
 |---|---|---|
-| 1. Sign-off passes in both modes at both corners | met for both levels, SIGNOFF PASS | sign-off of run 45 (`0b13481`) |
-| 2. Model and RTL reach 20 dB of IM2 suppression within 24 blocks | met, 31.4 dB at block 24 | `tests/test_model.py` (`3cfd5e6`); sign-off `bench` of run 45 (`0b13481`) |
-| 3. Lane capture skew, forwarded-clock insertion and output data-to-clock skew meet their targets at both corners on the routed database | met on both levels | `make measure` in run 45 (`0b13481`) |
-| 4. Routed database, GDS, constraints and lane timing sheet handed over, with 1 to 3 holding on one clean build | met | `make handoff`, `make check-handoff` and `make lane-timing` on release 1.4's database of run 45 (`0b13481`) |
+| 1. Sign-off passes in both modes at both corners | not met: one antenna net; every timing item passes | sign-off of run 48 (`1970797`) |
+| 2. Model and RTL reach 20 dB of IM2 suppression within 24 blocks | met, 31.4 dB at block 24 | `tests/test_model.py` (`3cfd5e6`); sign-off `bench` of run 48 |
+| 3. Lane capture skew, forwarded-clock insertion and output data-to-clock skew meet their targets at both corners on the routed database | met | `make measure` in run 48 |
+| 4. Routed database, GDS, constraints and lane timing sheet handed over, with 1 to 3 holding on one clean build | met for release 1.4 (run 45); not yet for revision 2 | `make handoff`, `make check-handoff`, `make lane-timing` |
 
 ## Tools
 
@@ -126,6 +153,7 @@ off.
 | `make signoff` | from a clean checkout: every stage to GDS, the sign-off run, `make measure`, the scan shift with no macro selected, the select count's self-test and the four-state reset on the final netlist (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make signoff-release` | `signoff run signoff/im2c.toml --release` on the build |
 | `make gate-duty`, `make gate-budget-selftest` | each clock gate's duty on the workload; the duty budget's self-test |
+| `make trial-report TRIAL_DB=...` | a placement or tree trial: each path group's worst slack, the SRAM read paths, clock insertion, skew and SRAM pin arrivals, output skew |
 | `make check-floorplan`, `make early` | the floorplan and scan check, and `signoff run --early`, on the placed database |
 | `make measure` | clock, skew and utilization measurements on the routed database (`MEASURE_DB=`) |
 | `make report-lanes`, `make lane-timing RUN_NAME=...` | lane paths at each corner; the lane timing sheet |
@@ -140,28 +168,31 @@ flow in `flow/`, our own checks in `scripts/`, the sign-off configuration
 in `signoff/` and run records in `runs/`. The [specification](doc/plan.rst)
 and the [integration notes](doc/integration.rst) are in `doc/`.
 
+
 ## Closed and open
 
-Closed in release 1.4: both levels pass sign-off in run 45 (`0b13481`) and
-`signoff/pending` is empty, since nothing fails; the project's own checks
-pass on both final netlists. What remains is weak, not failing:
+Open in revision 2, with what stands against each:
 
-* Setup margin at ss is +0.090 ns on `out_data[17]` in run 45 (`0b13481`,
-  run 43's build of `cc43843`), and was +0.004 ns on the FFT stage 2
-  twiddle multiplier in run 42 (`58b73da`): two signed-off builds of the
-  same flow, so a rebuild's margin is not known in advance.
-* Release 1.4's placement script orders the lane capture flop pairs by
-  object handle (`port_flops` in `flow/lib/place.tcl`), so a rebuild does
-  not repeat. Revision 2 orders them by name (`sort_by_name` in
-  `flow/lib/flow.tcl`).
-* The south SRAM row's read pins detour in global routing: 32 of
-  `u_tx_spectra`'s 43 read-port nets run over 100 um beyond their half
-  perimeter (`make macro-detours` on run 42, `58b73da`). The read meets
-  timing.
-* 72,688 synthesized cells (run 42, `58b73da`; run 45, `0b13481`) against
-  the plan's 38,000.
+* One antenna net of run 48's final database (sign-off `antenna`). The
+  ECO round runs a third antenna round from `506da6f`; run 50 tried it on
+  a copy of run 48's build. A clean run at one commit has not been made.
+* Release 2.0 itself: its one clean `make signoff`, `make
+  signoff-release`, the hand-off and its read-back, the lane timing sheet
+  and the integration notes are from release 1.4 (run 45) until then.
+* The latest flop leaf of `core_clk` is 3.964 ns at ss against 4.0 ns (run
+  48), behind the bin processor's source gate, and clock slew at tt is
+  147.3 ps against 150 ps.
+* Setup margin differs between rebuilds of one flow: release 1.4 had
+  +0.004 ns (run 42), +0.090 ns (run 45) and -0.068 ns (run 46, one engine
+  multiplier endpoint). Runs 48 and 49 show that revision 2 repeats
+  through global route, but no later stage was compared.
+* The south SRAM row's read pins detour in global routing (run 42); the
+  read meets timing.
+* About 72,000 synthesized cells against the plan's 38,000.
 * In capture cycles (`scan_en` low, `test_mode` high) the SRAMs are still
   accessed as in `func`; that is left to the pattern generator.
-* The bench's `scan_shift` run does not read the output lane from the rise of
-  `test_mode` to `rst_n`, since the chains shift there at gate level; only
-  the SRAM-select check covers that window.
+* The bench's `scan_shift` run does not read the output lane from the rise
+  of `test_mode` to `rst_n`, since the chains shift there at gate level;
+  only the SRAM-select check covers that window.
+* Leaf drivers were not downsized (review finding P2), and the lanes'
+  FIFO storage is not gated; neither is needed for the power goal.
