@@ -121,8 +121,14 @@ eco_unlock $locked
 # 38 pins over the 1 ns slew limit at ss, 31 of them diode pins of this round and 5 buffer pins on
 # nets with diodes. The nets that got diodes are repaired again on the global routes' estimate, all
 # other nets held, to a margin of half the limit (a margin of 30% left slew misses on diode nets
-# where 50% did not, at another sky130 block), and only the new and resized cells move.
-estimate_parasitics -global_routing
+# where 50% did not, at another sky130 block), and only the new and resized cells move. The third
+# round repairs on the placement estimate: its diodes joined a net whose global route it could not
+# extend to them, and repair_design stopped on it (RSZ-0074 on net26960 in run 50).
+if {$round >= 3} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 set diode_nets [dict create]
 foreach net [dict get $repair nets] {
   dict set diode_nets [$net getName] $net
