@@ -61,7 +61,11 @@ Runs so far:
   insertion 3.964 ns and skew 0.583 ns at ss, no SRAM selected in any
   shift cycle. The ECO round now has a third antenna round (``506da6f``);
 * run 49 (``1970797``): a second clean build, equal to run 48 through
-  global route.
+  global route;
+* run 50 (``e8ead60``): the ECO round with the third antenna round on a
+  copy of run 48's build, from fill. No antenna net is left, and slack,
+  slew and capacitance pass as in run 48. The rest of sign-off was not
+  run on it.
 
 Release 1.4
 ===========

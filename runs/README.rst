@@ -464,3 +464,12 @@ says otherwise. Cells are placed standard cells without taps.
      - 0
      - 
      - equal to run 48 through global route (byte for byte through the tree)
+   * - `50 <50_eco_antenna_round3.rst>`_
+     - ``e8ead60`` on a copy of run 48's build
+     - ECO round again from fill with a third antenna round, GDS, part of sign-off
+     - +0.101 (sign-off)
+     - 0 (sign-off)
+     - +0.042 (sign-off)
+     - 
+     - 0 antenna nets (flow and sign-off)
+     - antenna, slack, electrical, corners, parasitics pass; the rest not run

@@ -37,8 +37,11 @@ antenna**: one net of the final database (net26960, ratio 963 against
 antenna route. Everything else passed, the power goal among them (138.8 mW
 against at most 150), and so did `make measure`, the scan shift with no
 SRAM selected in any shift cycle, its self-test and the four-state reset.
-The ECO round now runs a third antenna round (`506da6f`); run 50 tries it
-on a copy of run 48's build. Release 2.0 needs one clean `make signoff`
+The ECO round now runs a third antenna round (`e8ead60`). On a copy of
+run 48's build (run 50) it repaired that net: the flow's final antenna
+report and sign-off's `antenna` check list no net, and `slack` and
+`electrical` pass as in run 48. `tb/pending` is empty, since nothing fails
+under its row any more. Release 2.0 needs one clean `make signoff`
 at one commit with SIGNOFF PASS, then `make signoff-release`, `make
 handoff`, `make check-handoff` and the lane timing sheet and integration
 notes from its database.
@@ -47,6 +50,7 @@ notes from its database.
 |---|---|---|---|
 | `im2c` | release 1.4 as frozen, `im2c_eco1` on its database | run 45 (`0b13481`) | SIGNOFF PASS, 29 and 30 passed |
 | `im2c` | revision 2 | run 48 (`1970797`) | SIGNOFF FAIL, 28 passed (antenna) |
+| `im2c` | revision 2, third antenna round | run 50 (`e8ead60`, run 48's build from fill) | antenna, slack, electrical, corners, parasitics pass; the rest not run |
 
 
 ## Targets and results
@@ -174,8 +178,9 @@ and the [integration notes](doc/integration.rst) are in `doc/`.
 Open in revision 2, with what stands against each:
 
 * One antenna net of run 48's final database (sign-off `antenna`). The
-  ECO round runs a third antenna round from `506da6f`; run 50 tried it on
-  a copy of run 48's build. A clean run at one commit has not been made.
+  ECO round's third antenna round (`e8ead60`) repaired it on a copy of run
+  48's build (run 50, partial sign-off). A clean `make signoff` at one
+  commit with the third round has not been run.
 * Release 2.0 itself: its one clean `make signoff`, `make
   signoff-release`, the hand-off and its read-back, the lane timing sheet
   and the integration notes are from release 1.4 (run 45) until then.
