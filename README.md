@@ -41,7 +41,8 @@ The ECO round now runs a third antenna round (`e8ead60`). On a copy of
 run 48's build (run 50) it repaired that net: the flow's final antenna
 report and sign-off's `antenna` check list no net, and `slack` and
 `electrical` pass as in run 48. `tb/pending` is empty, since nothing fails
-under its row any more. Release 2.0 needs one clean `make signoff`
+under its row any more. CI (`make ci`) passed on `d609897` in 542 s with
+an empty HOME; later commits change documents only. Release 2.0 needs one clean `make signoff`
 at one commit with SIGNOFF PASS, then `make signoff-release`, `make
 handoff`, `make check-handoff` and the lane timing sheet and integration
 notes from its database.
