@@ -26,7 +26,7 @@ logic is grey. The empty south-east corner is the keep-out.*
 ## State
 
 Release 1.4 is the signed-off release: **SIGNOFF PASS** for `im2c` and for
-ECO 1 as level `im2c_eco1` in run 45, and `signoff run
+ECO 1 as level `im2c_eco1` in run 45 (`0b13481`), and `signoff run
 signoff/im2c_eco1.toml --release` on that build. It is built from its own
 commit (`5d41e3e`, flow of `0b13481`), not from this one.
 
@@ -38,7 +38,7 @@ antenna route. Everything else passed, the power goal among them (138.8 mW
 against at most 150), and so did `make measure`, the scan shift with no
 SRAM selected in any shift cycle, its self-test and the four-state reset.
 The ECO round now runs a third antenna round (`e8ead60`). On a copy of
-run 48's build (run 50) it repaired that net: the flow's final antenna
+run 48's build (run 50, `e8ead60`) it repaired that net: the flow's final antenna
 report and sign-off's `antenna` check list no net, and `slack` and
 `electrical` pass as in run 48. `tb/pending` is empty, since nothing fails
 under its row any more. CI (`make ci`) passed on `d609897` in 542 s with
@@ -61,7 +61,7 @@ run 43 at `cc43843`, ECO 1 as level `im2c_eco1`). Revision 2's are from run
 48 (`1970797`, one `make signoff THREADS=8` from a clean clone), unless a
 row names another run.
 
-| Target | Specification | Release 1.4, run 45 | Revision 2, run 48 | Source |
+| Target | Specification | Release 1.4, run 45 (`0b13481`) | Revision 2, run 48 (`1970797`) | Source |
 |---|---|---|---|---|
 | IM2 suppression, block 24, RTL | at least 20 dB | 31.4 dB | 31.4 dB | sign-off `bench` |
 | IM2 suppression, block 24, model | at least 20 dB | 31.4 dB (lag 0), 31.8 dB (lag 96), `3cfd5e6` | same model | `tests/test_model.py` in CI |
@@ -85,8 +85,8 @@ row names another run.
 | IR drop | 3% per rail | 0.48% (estimate) | 0.42% (estimate) | sign-off `ir` |
 | Scan shift, four-state reset, final netlist | pass | 8 chains, 10,508 flops; 35 output bits known | 8 chains, 10,543 flops; 35 output bits known | `make check-scan`, `make check-xreset` |
 | Die area | locked outline | 2,904.9 x 1,947.5 um | same | sign-off `placement` |
-| Two clean builds equal through global route | equal, or the stage that differs | differ from global placement (runs 42, 43) | equal (runs 48, 49) | `scripts/compare_builds.py` |
-| Hand-off views, read back | every view | 15 files, 34 checks (run 45, ECO database) | not built yet | `make handoff`, `make check-handoff` |
+| Two clean builds equal through global route | equal, or the stage that differs | differ from global placement (runs 42 and 43, `58b73da` and `cc43843`) | equal (runs 48 and 49, `1970797`) | `scripts/compare_builds.py` |
+| Hand-off views, read back | every view | 15 files, 34 checks (run 45, `0b13481`, ECO database) | not built yet | `make handoff`, `make check-handoff` |
 | Sign-off, both modes, all corners | SIGNOFF PASS | **SIGNOFF PASS** | SIGNOFF FAIL, 28 passed (antenna) | `make signoff` |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
@@ -100,7 +100,7 @@ Sign-off's power at tt on the bench's workload, by component (estimates,
 since the SRAMs have a typical model only and carry the specification's
 4 mW each, 28 mW in all):
 
-| Component | Release 1.4, run 45 | Release 1.4 rebuilt, run 46 (`7954142`) | Revision 2, run 48 (`1970797`) |
+| Component | Release 1.4, run 45 (`0b13481`) | Release 1.4 rebuilt, run 46 (`7954142`) | Revision 2, run 48 (`1970797`) |
 |---|---|---|---|
 | Clock network | 32.9 mW | 32.96 mW | 31.22 mW |
 | Sequential | 44.9 mW | 44.90 mW | 36.94 mW |
@@ -120,13 +120,13 @@ through the first global route: runs 48 and 49 (`1970797`) match byte for
 byte up to the clock tree, and their global route databases hold the same
 content (`scripts/compare_builds.py`, run 49's record). Release 1.4's
 rebuilds parted at global placement, because its placement ordered the
-lane capture flop pairs by object handle (run 43). Revision 2 orders every
+lane capture flop pairs by object handle (run 43, `cc43843`). Revision 2 orders every
 such list by name. The stages after global route were not compared, and
 no rebuild at another thread count or on another machine was run.
 
 Release 1.4's own rebuild (run 46, `7954142`) misses setup at ss by
 0.068 ns on one engine multiplier endpoint, where its release build passed
-with +0.090 ns (run 45) and run 42 with +0.004 ns, so its margin lay within
+with +0.090 ns (run 45, `0b13481`) and run 42 with +0.004 ns (`58b73da`), so its margin lay within
 the spread of its rebuilds.
 
 ## Exit criteria
@@ -134,9 +134,9 @@ the spread of its rebuilds.
 | Criterion | State for revision 2 | Shown by |
 |---|---|---|
 | 1. Sign-off passes in both modes at both corners | not met: one antenna net; every timing item passes | sign-off of run 48 (`1970797`) |
-| 2. Model and RTL reach 20 dB of IM2 suppression within 24 blocks | met, 31.4 dB at block 24 | `tests/test_model.py` (`3cfd5e6`); sign-off `bench` of run 48 |
-| 3. Lane capture skew, forwarded-clock insertion and output data-to-clock skew meet their targets at both corners on the routed database | met | `make measure` in run 48 |
-| 4. Routed database, GDS, constraints and lane timing sheet handed over, with 1 to 3 holding on one clean build | met for release 1.4 (run 45); not yet for revision 2 | `make handoff`, `make check-handoff`, `make lane-timing` |
+| 2. Model and RTL reach 20 dB of IM2 suppression within 24 blocks | met, 31.4 dB at block 24 | `tests/test_model.py` (`3cfd5e6`); sign-off `bench` of run 48 (`1970797`) |
+| 3. Lane capture skew, forwarded-clock insertion and output data-to-clock skew meet their targets at both corners on the routed database | met | `make measure` in run 48 (`1970797`) |
+| 4. Routed database, GDS, constraints and lane timing sheet handed over, with 1 to 3 holding on one clean build | met for release 1.4 (run 45, `0b13481`); not yet for revision 2 | `make handoff`, `make check-handoff`, `make lane-timing` |
 
 ## Tools
 
@@ -154,7 +154,7 @@ off.
 | `make ci` | the test command: model and unit tests, sign-off's function checks and early checks, the flow through scan stitching |
 | `make test-function` | model tests, unit testbenches and the sign-off function checks |
 | `make synth`, `floorplan`, `place_global`, `scan`, `place`, `cts`, `grt`, `drt`, `fill`, `eco`, `final` | the flow stage by stage into `build/im2c/` (`final ECO=0` skips the ECO round) |
-| `make eco ECO_ANTENNA=0`, `ECO_ANTENNA_BUFFERS=0`, `ECO_ANTENNA_ROUNDS=1` | the ECO round without its antenna rounds, without antenna buffers, or with one antenna round |
+| `make eco ECO_ANTENNA=0`, `ECO_ANTENNA_BUFFERS=0`, `ECO_ANTENNA_ROUNDS=2` or `1` | the ECO round without its antenna rounds, without antenna buffers, or with two or one of its three antenna rounds |
 | `make signoff` | from a clean checkout: every stage to GDS, the sign-off run, `make measure`, the scan shift with no macro selected, the select count's self-test and the four-state reset on the final netlist (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make signoff-release` | `signoff run signoff/im2c.toml --release` on the build |
 | `make gate-duty`, `make gate-budget-selftest` | each clock gate's duty on the workload; the duty budget's self-test |
@@ -176,25 +176,41 @@ and the [integration notes](doc/integration.rst) are in `doc/`.
 
 ## Closed and open
 
+Closed in revision 2:
+
+* The power goal: 138.82 mW against at most 150 mW (run 48, `1970797`,
+  estimate), with every timing item, DRC, LVS, gatesim, equivalence and
+  crossings passing in that run.
+* ECO 1 in the RTL: no SRAM is selected in any shift cycle of the final
+  netlist, and the check rejects a netlist with one select's `scan_en`
+  input tied low (run 48, `1970797`). The level `im2c_eco1` is retired.
+* A rebuild repeats through global route (runs 48 and 49, `1970797`).
+* Mutants of the new gating: 30 of 30 and 19 of 20 with the duty budget
+  bound to the gate cell (`e778f94`, `make test-function`; CI on
+  `d609897`).
+* The first trial's skew fault (run 47, `f8516e2`: 0.97 ns at ss): fixed by
+  balancing the SRAM port gates (`1970797`; run 48 0.583 ns).
+
 Open in revision 2, with what stands against each:
 
-* One antenna net of run 48's final database (sign-off `antenna`). The
+* One antenna net of run 48's final database (`1970797`, sign-off `antenna`). The
   ECO round's third antenna round (`e8ead60`) repaired it on a copy of run
-  48's build (run 50, partial sign-off). A clean `make signoff` at one
+  48's build (run 50, `e8ead60`, partial sign-off). A clean `make signoff` at one
   commit with the third round has not been run.
 * Release 2.0 itself: its one clean `make signoff`, `make
   signoff-release`, the hand-off and its read-back, the lane timing sheet
-  and the integration notes are from release 1.4 (run 45) until then.
+  and the integration notes are from release 1.4 (run 45, `0b13481`) until
+  then.
 * The latest flop leaf of `core_clk` is 3.964 ns at ss against 4.0 ns (run
-  48), behind the bin processor's source gate, and clock slew at tt is
+  48, `1970797`), behind the bin processor's source gate, and clock slew at tt is
   147.3 ps against 150 ps.
 * Setup margin differs between rebuilds of one flow: release 1.4 had
-  +0.004 ns (run 42), +0.090 ns (run 45) and -0.068 ns (run 46, one engine
-  multiplier endpoint). Runs 48 and 49 show that revision 2 repeats
+  +0.004 ns (run 42, `58b73da`), +0.090 ns (run 45, `0b13481`) and -0.068 ns
+  (run 46, `7954142`, one engine multiplier endpoint). Runs 48 and 49 show that revision 2 repeats
   through global route, but no later stage was compared.
-* The south SRAM row's read pins detour in global routing (run 42); the
-  read meets timing.
-* About 72,000 synthesized cells against the plan's 38,000.
+* The south SRAM row's read pins detour in global routing (run 42,
+  `58b73da`; not measured on revision 2); the read meets timing.
+* 71,966 synthesized cells (run 48, `1970797`) against the plan's 38,000.
 * In capture cycles (`scan_en` low, `test_mode` high) the SRAMs are still
   accessed as in `func`; that is left to the pattern generator.
 * The bench's `scan_shift` run does not read the output lane from the rise
