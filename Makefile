@@ -34,7 +34,7 @@ endef
 	cts grt drt fill eco final stamps measure signoff check-utilization check-core-clock check-lane-clocks \
 	check-output-skew check-guides-selftest check-core-clock-selftest check-lane-clocks-selftest check-output-skew-selftest report-lanes \
 	lane-timing pin-table macro-detours handoff check-handoff check-handoff-selftest signoff-release check-scan-selects-selftest \
-	gate-duty gate-budget-selftest trial-report
+	gate-duty gate-budget-selftest trial-report check-keepout-wires check-keepout-wires-selftest
 
 all: place
 
@@ -260,8 +260,33 @@ check-utilization: $(MEASURE_DB)
 		{ echo "check-utilization: no utilization item"; tail -5 $(LOGS)/check_utilization.log; exit 1; }; \
 	grep -q '^PASS utilization' $(LOGS)/check_utilization.log
 
+# Routed wires in the keep-out, from the floorplan check's own item.
+check-keepout-wires: $(MEASURE_DB)
+	@mkdir -p $(LOGS)
+	@env CHECK_DB=$< CHECK_SETUP=$(SETUP) $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_keepout_wires.log 2>&1; \
+	grep -E '^(PASS|FAIL) keep-out wires' $(LOGS)/check_keepout_wires.log || \
+		{ echo "check-keepout-wires: no keep-out wires item"; tail -5 $(LOGS)/check_keepout_wires.log; exit 1; }; \
+	grep -q '^PASS keep-out wires' $(LOGS)/check_keepout_wires.log
+
+# The item must fail on the routed database with one met2 segment added across the keep-out, and
+# name the net that the segment was added to.
+check-keepout-wires-selftest: $(MEASURE_DB)
+	@mkdir -p $(LOGS)
+	@env CHECK_DB=$< CHECK_SETUP=$(SETUP) CHECK_EDIT=tests/cases/keepout_met2_wire.tcl \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_keepout_wires_selftest.log 2>&1; \
+	if grep -q '^PASS keep-out wires' $(LOGS)/check_keepout_wires_selftest.log; then \
+		echo "check-keepout-wires-selftest: the check passed a damaged database"; exit 1; \
+	fi; \
+	net=$$(sed -n 's/^keep-out edit: .* on net //p' $(LOGS)/check_keepout_wires_selftest.log); \
+	test -n "$$net" && grep -q "^FAIL keep-out wires: .*, 1 in the keep-out $$net$$" \
+		$(LOGS)/check_keepout_wires_selftest.log || \
+		{ echo "check-keepout-wires-selftest: the check failed for another reason"; \
+		tail -5 $(LOGS)/check_keepout_wires_selftest.log; exit 1; }; \
+	grep -E '^(keep-out edit|FAIL keep-out wires)' $(LOGS)/check_keepout_wires_selftest.log; \
+	echo "check-keepout-wires-selftest: damaged database rejected"
+
 measure:
-	@status=0; for check in check-utilization check-core-clock check-lane-clocks check-output-skew; do \
+	@status=0; for check in check-utilization check-keepout-wires check-core-clock check-lane-clocks check-output-skew; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 

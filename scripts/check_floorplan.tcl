@@ -5,6 +5,10 @@ source flow/lib/flow.tcl
 source flow/lib/place.tcl
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
+if {[info exists ::env(CHECK_EDIT)]} {
+  puts "edit: $::env(CHECK_EDIT)"
+  source $::env(CHECK_EDIT)
+}
 set failures 0
 
 proc result {item ok detail} {
@@ -82,7 +86,6 @@ foreach inst [$block getInsts] {
     lappend inside "instance [$inst getName]"
   }
 }
-set routed 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -92,9 +95,6 @@ foreach net [$block getNets] {
         lappend inside "[$layer getName] shape of [$net getName]"
       }
     }
-  }
-  if {[$net getWire] ne "NULL"} {
-    incr routed
   }
 }
 foreach bterm [$block getBTerms] {
@@ -110,8 +110,134 @@ foreach bterm [$block getBTerms] {
 result keep-out [expr {![llength $inside]}] \
   "[llength $inside] rows, instances or met1-met4 shapes inside [lrange $inside 0 4]"
 
-# Routed signal wires are not traced here yet, so a routed database fails this item.
-result "keep-out wires" [expr {$routed == 0}] "$routed routed signal nets"
+# KEEP-OUT WIRES
+
+# Every net's routed wire is decoded into segments, patches and vias. A shape that only touches the
+# keep-out's edge is clear. The decoder's getRect cannot be called from Tcl, so a patch's offsets are
+# read from the wire's own data at the opcode's index. The loop sits in a proc, where Tcl compiles
+# its variables, because it reads every wire of a routed database.
+proc trace_wires {block x0 y0 x1 y1} {
+  set decoder [odb::dbWireDecoder]
+  foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE} {
+    set opcodes([set odb::dbWireDecoder_$name]) $name
+  }
+  set end $odb::dbWireDecoder_END_DECODE
+  set routed 0
+  set segments 0
+  set patches 0
+  set vias 0
+  set strays 0
+  set stray_nets {}
+  set fault ""
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    incr routed
+    set hits 0
+    set failed [catch {
+      $decoder begin $wire
+      set start 1
+      while {[set opcode [$decoder next]] != $end} {
+        set kind $opcodes($opcode)
+        set shape 0
+        switch $kind {
+          PATH - JUNCTION - SHORT - VWIRE {
+            set half [expr {[[$decoder getLayer] getWidth] / 2}]
+            set rule NULL
+            set start 1
+          }
+          RULE {
+            set layer_rule [$decoder getRule]
+            set half [expr {[$layer_rule getWidth] / 2}]
+            set rule [$layer_rule getNonDefaultRule]
+          }
+          POINT - POINT_EXT {
+            if {$kind eq "POINT"} {
+              lassign [$decoder getPoint] x y
+              set ext $half
+            } else {
+              lassign [$decoder getPoint_ext] x y ext
+            }
+            if {$start || ($kind eq "POINT_EXT" && $x == $px && $y == $py)} {
+              set start 0
+            } elseif {$y == $py} {
+              set left [expr {$x > $px ? $px - $pext : $x - $ext}]
+              set right [expr {$x > $px ? $x + $ext : $px + $pext}]
+              set bottom [expr {$y - $half}]
+              set top [expr {$y + $half}]
+              set shape 1
+              incr segments
+            } else {
+              set left [expr {min($x, $px) - $half}]
+              set right [expr {max($x, $px) + $half}]
+              set bottom [expr {$y > $py ? $py - $pext : $y - $ext}]
+              set top [expr {$y > $py ? $y + $ext : $py + $pext}]
+              set shape 1
+              incr segments
+            }
+            set px $x
+            set py $y
+            set pext $ext
+          }
+          VIA - TECH_VIA {
+            set via [expr {$kind eq "VIA" ? [$decoder getVia] : [$decoder getTechVia]}]
+            if {![info exists via_boxes($via)]} {
+              set box [$via getBBox]
+              set via_boxes($via) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            lassign $via_boxes($via) left bottom right top
+            set left [expr {$px + $left}]
+            set bottom [expr {$py + $bottom}]
+            set right [expr {$px + $right}]
+            set top [expr {$py + $top}]
+            set shape 1
+            incr vias
+            set layer [$decoder getLayer]
+            set half [expr {[$layer getWidth] / 2}]
+            if {$rule ne "NULL" && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"} {
+              set half [expr {[$layer_rule getWidth] / 2}]
+            }
+            set pext $half
+          }
+          RECT {
+            set index [$decoder getJunctionId]
+            set left [expr {$px + [$wire getData $index]}]
+            set bottom [expr {$py + [$wire getData [expr {$index + 1}]]}]
+            set right [expr {$px + [$wire getData [expr {$index + 2}]]}]
+            set top [expr {$py + [$wire getData [expr {$index + 3}]]}]
+            set shape 1
+            incr patches
+          }
+        }
+        if {$shape && $right > $x0 && $left < $x1 && $top > $y0 && $bottom < $y1} {
+          incr hits
+        }
+      }
+    } message]
+    if {$failed} {
+      set fault "[$net getName]: $message"
+      break
+    }
+    if {$hits} {
+      incr strays $hits
+      lappend stray_nets [$net getName]
+    }
+  }
+  $decoder -delete
+  return [list $routed $segments $patches $vias $strays $stray_nets $fault]
+}
+
+lassign [trace_wires $block $keepout_x0 0 [$die xMax] $keepout_y1] routed segments patches vias strays stray_nets fault
+set traced "$routed routed nets traced, $segments segments, $patches patches and $vias vias"
+if {$fault ne ""} {
+  result "keep-out wires" 0 "decoding failed on net $fault"
+} elseif {$routed && $segments + $vias == 0} {
+  result "keep-out wires" 0 "$traced, so no shape was read"
+} else {
+  result "keep-out wires" [expr {!$strays}] "$traced, $strays in the keep-out [lrange $stray_nets 0 4]"
+}
 
 # PINS
 
