@@ -114,29 +114,29 @@ specification (*IM2 canceller: specification*) carries every fix.
      - Input B of each OR2 was to come from the nearest ``scan_en`` net. ``csb0`` of a north-row macro lies in the 50 um outer channel, across a 397.5 um macro from every ``scan_en`` net, so a gate beside that pin needs 400 to 480 um of new ``scan_en`` wire (60 to 95 fF) on a leaf that repair had filled to its limit. With only the 14 gates allowed, that load fails sign-off's electrical check in ``shift``.
      - serious
      - Each gate stands among the unit's logic on the select's path, where ``scan_en`` runs, and drives the select's route to the pin, sized for it. Where that route is over 300 um, which an OR2 cannot drive within the SRAM pins' 0.5 ns slew limit (run 44), the gate stands beside the pin instead and ``scan_en`` comes from a net with 0.4 ns of slew slack and 0.1 pF of capacitance slack. Every net is chosen by its headroom, read before the edit, and takes one gate at most.
-     - sign-off ``electrical`` in both modes on release 1.4's ECO level (run 45); the headroom table in the records of runs 44 and 45. The layout ECO was retired with revision 2
+     - sign-off ``electrical`` in both modes on release 1.4's ECO level (run 45); the headroom table in the records of runs 44 and 45. The layout ECO was retired with revision 2, and release 2.0's ``electrical`` passes in both modes (run 51)
    * - E3
      - ``make signoff`` left the ECO level out, so a clean ``make signoff`` could pass on a database whose macros are still accessed in shift.
      - minor
      - In release 1.4 ``make signoff`` built and signed off ``im2c`` and then the ECO level, and the hand-off views came from the ECO's final database. Revision 2 has the deselect in the RTL and one level, ``im2c``: ``make signoff`` counts the shift cycles with a select low on the final netlist (limit 0) and checks that the count fails with one select gate's ``scan_en`` input tied low, and the hand-off views come from the build's final database.
-     - run 45, ``make signoff`` over both levels, and the release run of the ECO level in its record (release 1.4); ``make signoff`` of revision 2 (``check-scan`` and ``check-scan-selects-selftest``)
+     - run 45, ``make signoff`` over both levels, and the release run of the ECO level in its record (release 1.4); run 51, ``make signoff`` of release 2.0: 0 of 3,384 shift cycles with a select low, and 1,021 in the self-test's netlist
    * - P1
      - Gating the output lane's launch flops would put the data 0.30 to 0.37 ns behind ``out_fclk`` at ss, against a window that ends 0.1 ns after it.
      - serious
      - The launch flops and the ``out_fclk`` delay cell stay on their one ungated leaf. A gate may stop the stage before them.
-     - output data-to-clock skew at both corners at the first placement and clock tree trial (run 47) and in ``make measure`` of the release run
+     - output data-to-clock skew at both corners at the first placement and clock tree trial (run 47) and in ``make measure`` of release 2.0 (run 51: -0.215 to -0.118 ns at ss, -0.138 to -0.116 ns at ff)
    * - P2
      - Downsizing leaf drivers to ``clkbuf_2`` against the 1.0 ns slew limit alone adds 0.22 to 0.45 ns at ss to the latest leaves, which at release 1.4's 3.93 ns passes the 4.0 ns insertion limit, and 0.10 to 0.15 ns of net setup loss.
      - serious
      - Only leaves at least 0.3 ns inside the insertion limit that clock no path within 0.3 ns of the worst slack may be downsized, with clock slew near 0.2 ns, and the power goal does not rest on it. Revision 2 downsizes no leaf driver.
-     - run 47's comparison of the latest leaf and of every path group's worst slack with release 1.4
+     - run 47's comparison of the latest leaf and of every path group's worst slack with release 1.4; no leaf driver is downsized in release 2.0 (run 51: insertion 3.964 ns at ss, clock slew 147.3 ps)
    * - P3
      - A macro port's gate in series at the end of its pin's branch adds 0.32 to 0.39 ns at ss.
      - minor
      - Release 1.4's arrival at each of the 14 macro clock pins is listed, and any pin later than 3.6 ns is fed from an earlier branch. In revision 2 each macro port's gate stands in place of the pin's leaf buffer and drives the pin itself, so the pin is no deeper in the tree.
-     - the pin arrival table of run 46 (release 1.4 rebuilt) and of run 47 (first trial)
+     - the pin arrival table of run 46 (release 1.4 rebuilt) and of run 47 (first trial); ``make measure`` of release 2.0 lists every pin (run 51: 3.548 to 3.823 ns at ss, at the same depth; ``u_weights`` ``clk0`` arrives 0.22 ns later than in release 1.4, within the skew limit)
    * - P4
      - The baseline rests on a rebuild of release 1.4 that does not repeat.
      - minor
      - Run 45's figures are the reference. A rebuild's totals are compared with them and the difference is recorded.
-     - the power budget table in *IM2 canceller: specification*, *Power budget* (run 46)
+     - the power budget table in *IM2 canceller: specification*, *Power budget* (run 46); release 2.0's parts against it (run 51)

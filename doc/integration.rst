@@ -9,28 +9,24 @@ edge-aligned SDR output lane to the baseband. These notes give what chip
 integration needs to place, feed, clock and test it.
 
 The design is signed off as one level, ``im2c``, and the chip takes the
-build's final database. In revision 2 the RTL deselects both ports of every
-SRAM while ``scan_en`` is high and clocks each SRAM port and most register
-groups through clock gates (*IM2 canceller (im2c): specification*, *SRAM
-wrappers (revision 2)*, *Clock gating (revision 2)*). Release 1.4 had the
-same deselect as ECO 1, 14 OR2 gates added to release 1.3's routed
-database. Revision 2 is not signed off yet, so the figures in these notes
-are release 1.4's and will be regenerated from revision 2's final
-database.
+build's final database. Release 2.0 is revision 2 of the block: its RTL
+deselects both ports of every SRAM while ``scan_en`` is high and clocks
+each SRAM port and most register groups through clock gates (*IM2
+canceller (im2c): specification*, *SRAM wrappers (revision 2)*, *Clock
+gating (revision 2)*). Release 1.4 had the same deselect as ECO 1, 14 OR2
+gates added to release 1.3's routed database.
 
-Release 1.4's database is from run 45. Run 43 built the release from a
-clean clone of ``cc43843`` with ``make final``, every stage stamp equal to
-run 42's (*Run 43: how a clean rebuild repeats*). Its placement differs
-from run 42's in the order of the lane capture flop pairs, so its figures
-differ from run 42's in the last digits. In the same build folder, ``make
-signoff SIGNOFF_ARGS=--record`` at commit ``0b13481`` rebuilt nothing of
-``im2c`` and signed it off (**SIGNOFF PASS**, 29 passed), then built ECO 1
-on run 43's final database and signed it off (**SIGNOFF PASS**, 30 passed).
-Every figure below is from run 45 (release 1.4, flow of ``0b13481``) unless
-it names another run. Sign-off's figures are read from release 1.4's
-sign-off report, and the project's come from the make target named at each
-(*Sources of the figures*). Power, IR drop and every timing figure through
-an SRAM rest on the SRAMs' typical-only views and are estimates.
+Release 2.0's database is from run 51, one ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` from a clean clone of ``dce9797`` that built the
+block to GDS and signed it off (**SIGNOFF PASS**, 29 passed), followed by
+``signoff run signoff/im2c.toml --release`` on the same build. Run 51 is
+equal to run 48 (``1970797``) up to fill, detailed route byte for byte,
+and differs from it only in the ECO round's third antenna round. Every
+figure below is from run 51 (release 2.0, ``dce9797``) unless it names
+another run. Sign-off's figures are read from run 51's sign-off report, and
+the project's come from the make target named at each (*Sources of the
+figures*). Power, IR drop and every timing figure through an SRAM rest on
+the SRAMs' typical-only views and are estimates.
 
 The flow's ``make final`` writes the database, GDS, DEF, netlist and one
 SPEF for each of ss and ff (``build/im2c/6_final.*``). Sign-off extracts
@@ -42,21 +38,20 @@ written with only its own corner loaded), the netlist with and without
 supply pins, sign-off's SPEF, the ``func`` and ``shift`` constraints
 expanded so that they read without the project's own Tcl procedures, and a
 manifest of checksums and the commit. ``make check-handoff`` reads every
-view back. After run 45, ``make handoff`` and ``make check-handoff`` ran in
-its own build at ``0b13481`` on release 1.4's database and sign-off
-extraction: the manifest lists 15 files (``commit 0b13481 (dirty)``, the
-one local change being the ``runs/signoff.csv`` that the run's ``--record``
-wrote), and 34 checks passed.
+view back. After run 51's sign-off, ``make handoff`` and ``make
+check-handoff`` ran in its own build at ``dce9797`` on release 2.0's
+database and sign-off extraction: the manifest lists 15 files (``commit
+dce9797 (dirty)``, the one local change being the ``runs/signoff.csv``
+that the run's ``--record`` wrote), and 34 checks passed.
 
 Pins
 ====
 
 Pins stand on the die edge. Each signal pin is a 0.3 x 1.2 um shape on met2
 (north and south edges, 4.6 um pitch within a group) or met3 (west and east
-edges, 4.08 um pitch). Release 1.4's sign-off ``frozen`` check found no
-change to the ports, pins, pin order, outline, clock trees or placement of
-run 43's database, and ``make pin-table`` on run 45's ``6_final.odb``
-(release 1.4) prints the table below, the same as on run 42's. Pins are
+edges, 4.08 um pitch). ``make pin-table`` on run 51's ``6_final.odb``
+(release 2.0) prints the table below, the same as on release 1.4's (run
+45) and run 42's databases. Pins are
 listed west to east on the north and south edges and south to north on the
 west and east edges, and the span gives the lower-left corners of the first
 and last pin shapes.
@@ -93,7 +88,7 @@ table of ``signoff/im2c.toml``) as ideal sources. The block uses met1
 to met4 for its own signals over its whole area outside the keep-out, and
 met5 for its supply, so the chip must route nothing over it.
 
-Run 45's sign-off of release 1.4 (``ir``, static, on the functional
+Run 51's sign-off of release 2.0 (``ir``, static, on the functional
 workload) found these worst drops against the specification's 3% per rail.
 They are estimates (see below).
 
@@ -104,17 +99,19 @@ They are estimates (see below).
      - Worst drop
      - Where
    * - ``VDD``
-     - 0.465%, 8.37 mV
-     - ``core_clk_branch_l2_5`` (1,379.5, 1,368.2 um)
+     - 0.410%, 7.38 mV
+     - ``core_clk_branch_l2_5`` (1,214.4, 1,400.8 um)
    * - ``VSS``
-     - 0.476%, 8.57 mV
-     - ``u_fft.g_stage[2].u_stage.u_gate.u_gate_clone95_leaf_0`` (1,400.7, 1,441.6 um)
+     - 0.421%, 7.58 mV
+     - ``u_fft.g_stage[2].u_stage.u_gate.u_gate_clone84_leaf_0`` (1,315.1, 1,414.4 um)
 
 The analysis spreads the power of sign-off's ``power`` check over the
-cells: 171.3 mW at tt on the bench's sustained workload (clock 32.9 mW,
-sequential 44.9 mW, combinational 38.1 mW, SRAMs 55.4 mW). Each SRAM takes
-its Liberty power from that activity, 3.46 to 5.01 mW, plus the 4 mW per
-macro that the specification assumes, so 7.46 to 9.01 mW a macro. The SRAM
+cells: 138.82 mW at tt on the bench's sustained workload (clock 31.22 mW,
+sequential 36.94 mW, combinational 34.06 mW, SRAMs 36.59 mW), against
+171.3 mW in release 1.4 (run 45). Each SRAM takes its Liberty power from
+that activity, 0.43 to 3.24 mW now that its port clocks run only in access
+cycles, plus the 4 mW per macro that the specification assumes, so 4.43 to
+7.24 mW a macro. The SRAM
 power is thus an assumption, and both the power and the IR figures are
 estimates. The drop of the chip's own grid up to the strap ends adds to the
 block's, so the chip must hold its drop at those points within the rest of
@@ -133,21 +130,16 @@ sites clear of its west edge. Only the block's met5 straps cross it.
 The chip must route no signal over the keep-out on any layer and place no
 cell in it. The abstract of the block must carry the met1 to met4
 obstructions so that the chip router sees them, as the abstract of our
-hand-off of run 45's database does (release 1.4, ``make check-handoff``,
+hand-off of run 51's database does (release 2.0, ``make check-handoff``,
 8 obstruction areas, the seven macros and the keep-out).
 
-Release 1.4 keeps every cell of run 43's database where it was (the
-``frozen`` check above). The floorplan check (the script of ``make
-check-floorplan``) finds no row, instance, pin or met1 to met4 supply shape
-inside the keep-out on run 43's placed database (``3_3_place_dp.odb``),
-where its scan-chain item passes too. On run 45's ``6_final.odb``, which
-``make measure`` checks for utilization, its keep-out item passes as well.
-The check does not trace routed signal wires (its wire item passes only on
-an unrouted database), so we counted them in run 45's ``6_final.def``
-with a count of our own (not a make target): none of the 1,770,044 route
-points and 576,670 segments of its 86,852 routed nets lies inside the
-keep-out. The same count finds a point moved into the keep-out, and a
-segment laid across it, on damaged copies of that DEF.
+The floorplan check (the script of ``make check-floorplan``) finds no row,
+instance, pin or met1 to met4 supply shape inside the keep-out on run 51's
+placed database (``3_3_place_dp.odb``), where its scan-chain item passes
+too. On run 51's ``6_final.odb``, ``make check-keepout-wires`` decodes
+every routed wire: none of the 571,910 segments, 5,171 patches and 604,600
+vias of its 85,808 routed nets lies inside the keep-out. Its self-test adds
+one met2 segment across the keep-out and sees the check fail.
 
 Clocks
 ======
@@ -176,11 +168,12 @@ Clocks
      - 11.111
      - generated at the output pin
 
-``core_clk`` enters on the north edge and reaches 10,020 flops, the 14 SRAM
-clock pins and 415 clock gates in release 1.4. In revision 2 each SRAM
-clock pin is driven by its port's clock gate. The chip's tree must balance
-against these arrivals, measured by ``make measure``
-(``check-core-clock``) on run 45's database (release 1.4):
+``core_clk`` enters on the north edge and reaches 10,055 flops, the 14 SRAM
+clock pins and 641 clock gates (the 53 gates of the RTL and their clones)
+in release 2.0. Each SRAM clock pin is driven by its port's clock gate,
+which stands beside the pin. The chip's tree must balance against these
+arrivals, measured by ``make measure`` (``check-core-clock``) on run 51's
+database (release 2.0):
 
 .. list-table::
    :header-rows: 1
@@ -189,38 +182,40 @@ against these arrivals, measured by ``make measure``
      - After the pin at ss (ns)
      - After the pin at ff (ns)
    * - flops
-     - 3.258 to 3.930
-     - 1.241 to 1.451
+     - 3.381 to 3.964
+     - 1.249 to 1.457
    * - SRAM clock pins (estimate)
-     - 3.466 to 3.709
-     - 1.311 to 1.388
+     - 3.548 to 3.823
+     - 1.306 to 1.401
    * - clock gates
-     - 2.768 to 3.238
-     - 1.051 to 1.225
+     - 2.601 to 3.506
+     - 0.985 to 1.307
 
-Insertion is 3.930 ns at ss and 1.451 ns at ff, and skew over the flops
-and SRAM clock pins 0.672 and 0.210 ns, against 4.0 and 0.8 ns. Sign-off
-(``clocks``) gives a worst clock slew of 144.8 ps at tt against 150 ps. The
-28 registers at the ports in ``core_clk`` arrive within 0.297 ns of the
-mean ``core_clk`` arrival (3.404 ns) at ss, against 0.5 ns.
+Insertion is 3.964 ns at ss and 1.457 ns at ff, and skew over the flops
+and SRAM clock pins 0.583 and 0.208 ns, against 4.0 and 0.8 ns. The latest
+flop (``u_bin_proc.product_a_re[2]``) sits behind the bin processor's
+source gate, 36 ps inside the limit at ss. Sign-off (``clocks``) gives a
+worst clock slew of 147.3 ps at tt against 150 ps. The 28 registers at the
+ports in ``core_clk`` arrive within 0.113 ns of the mean ``core_clk``
+arrival (3.430 ns) at ss, against 0.5 ns.
 
 Each input lane's capture flops hang on one buffer fed straight from the
-lane's clock pin. ``make measure`` (``check-lane-clocks``) puts them 0.386 ns
-(``tx_fclk``) and 0.397 ns (``rx_fclk``) after the pin at ss and 0.157 and
-0.161 ns at ff, with at most 0.018 ns of skew over the 26 capture flops of a
+lane's clock pin. ``make measure`` (``check-lane-clocks``) puts them 0.388 ns
+(``tx_fclk``) and 0.397 ns (``rx_fclk``) after the pin at ss and 0.158 and
+0.161 ns at ff, with at most 0.019 ns of skew over the 26 capture flops of a
 lane. The rest of each lane domain sits behind delay buffers near the
 core's mean arrival, so that in scan shift every register is within 1.2 ns
-of the scan clock's mean (0.563 ns at ss in run 45's sign-off).
+of the scan clock's mean (0.368 ns at ss in run 51's sign-off).
 
 ``out_fclk`` is ``core_clk`` taken from the leaf that clocks the output
 lane's launch flops, through a ``clkdlybuf4s50_1`` delay cell and a
 ``clkbuf_4`` driver (``im2c_clock_forward``). The delay stands in for the
 launch flops' clock-to-output and output buffer, aiming at data 0.2 ns
 ahead of the clock at the pins. ``make measure`` (``check-output-skew``)
-has it at its pin 4.057 to 4.484 ns after the ``core_clk`` edge at ss and
-1.549 to 1.712 ns at ff, with data 0.107 to 0.197 ns ahead of it at ss and
-0.112 to 0.130 ns at ff. Sign-off's output setup slack is +0.090 ns at ss
-and its output hold slack +0.237 ns at ss and +0.376 ns at ff. The lanes'
+has it at its pin 4.267 to 4.716 ns after the ``core_clk`` edge at ss and
+1.612 to 1.782 ns at ff, with data 0.118 to 0.215 ns ahead of it at ss and
+0.116 to 0.138 ns at ff. Sign-off's output setup slack is +0.101 ns at ss
+and its output hold slack +0.217 ns at ss and +0.367 ns at ff. The lanes'
 windows, skews and insertions as built are in *im2c lane timing as built*,
 which names the run it was generated from.
 
@@ -255,10 +250,12 @@ Reset and test
      - chain inputs and outputs, ``scan_out`` low while ``test_mode`` is 0
      - time them against the scan clock (-max 10 and -min 0 ns)
 
-The eight chains were stitched after placement. The table is from run 43's
-``reports/scan_chains.rpt``, whose chains release 1.4 keeps. Every chain
-holds one clock domain, and the twelve falling-edge capture flops of each
-input lane stand at the head of its chain, ahead of the rising-edge flops.
+The eight chains were stitched after placement. The table is from run 51's
+``reports/scan_chains.rpt``. Every chain holds one clock domain, and the
+twelve falling-edge capture flops of each input lane stand at the head of
+its chain, ahead of the rising-edge flops. Synthesis left 62 read data
+flops of the SRAM wrappers without an instance prefix (``read1_data``), as
+the netlist names them.
 
 .. list-table::
    :header-rows: 1
@@ -270,34 +267,34 @@ input lane stand at the head of its chain, ahead of the rising-edge flops.
      - Last flop
    * - 0
      - ``core_clk``
-     - 1,670
-     - ``u_fft.g_stage[2].u_stage.line_re[23][4]``
-     - ``u_fft.g_stage[2].u_stage.line_re[44][9]``
+     - 1,676
+     - ``u_envelope.u_env_window.write_data[7]``
+     - ``u_fft.g_stage[2].u_stage.line_re[28][1]``
    * - 1
      - ``core_clk``
-     - 1,670
-     - ``u_fft.g_stage[2].u_stage.line_re[47][9]``
-     - ``u_fft.g_stage[2].u_stage.line_re[39][8]``
+     - 1,676
+     - ``u_fft.delay_write_data[2]``
+     - ``u_fft.u_stage1.read_pointer[1]``
    * - 2
      - ``core_clk``
-     - 1,670
-     - ``u_fft.g_stage[2].u_stage.line_im[13][6]``
-     - ``u_fft.g_stage[2].u_stage.line_im[8][12]``
+     - 1,676
+     - ``u_fft.u_stage1.read_pointer[3]``
+     - ``read1_data[13]``
    * - 3
      - ``core_clk``
-     - 1,670
-     - ``u_fft.g_stage[2].u_stage.line_im[56][12]``
-     - ``u_fft.g_stage[2].u_stage.line_im[14][14]``
+     - 1,676
+     - ``u_align.port_address[7]``
+     - ``read1_data[28]``
    * - 4
      - ``core_clk``
-     - 1,670
-     - ``e_write_data[26]``
-     - ``u_align.read0_data[6]``
+     - 1,676
+     - ``u_align.u_rx_align.read1_pending``
+     - ``u_fft.g_stage[2].u_stage.line_re[20][15]``
    * - 5
      - ``core_clk``
-     - 1,670
-     - ``u_align.port_data[19]``
-     - ``u_fft.g_stage[2].u_stage.line_im[47][12]``
+     - 1,675
+     - ``u_fft.g_stage[2].u_stage.line_re[24][15]``
+     - ``u_fft.g_stage[2].u_stage.line_re[46][12]``
    * - 6
      - ``tx_fclk``
      - 244 (12 falling edge)
@@ -307,11 +304,11 @@ input lane stand at the head of its chain, ahead of the rising-edge flops.
      - ``rx_fclk``
      - 244 (12 falling edge)
      - ``u_rx_lane.capture_q[6]``
-     - ``u_rx_lane.fifo_memory[2][14]``
+     - ``u_rx_lane.capture_i[0]``
 
-The 10,508 scan flops are every flop of the block. ``make check-scan``
-shifted a pattern through every chain of run 45's final netlist (release
-1.4) with no bit wrong at ``scan_out`` (``PASS 8 chains, 10508 flops``),
+The 10,543 scan flops are every flop of the block. ``make check-scan``
+shifted a pattern through every chain of run 51's final netlist (release
+2.0) with no bit wrong at ``scan_out`` (``PASS 8 chains, 10543 flops``),
 and ``make check-xreset`` found every output known after reset in a
 four-state simulation of that netlist (``PASS 35 output bits known in 413
 samples``). The 26 launch flops of the output lane are in chain 5, so while
@@ -319,17 +316,24 @@ samples``). The 26 launch flops of the output lane are in chain 5, so while
 the baseband must ignore it.
 
 In shift (``scan_en`` high) both selects of every SRAM are held high, so
-the macros take no access and keep their contents. ``make check-scan``
-counts the shift cycles with any select low:
+the macros take no access and keep their contents. A port's clock gate can
+still pass scan clock edges when its select flop holds a 1 of scan data
+(21,601 edges over the 14 ports in 3,384 shift cycles), but with the select
+high the macro does nothing with them. ``make check-scan`` counts the shift
+cycles with any select low:
 
 .. list-table::
    :header-rows: 1
 
-   * - Netlist (run 45)
+   * - Netlist
      - Shift cycles with a select low
-   * - release 1.4 final
+   * - release 2.0 final (run 51)
+     - 0 of 3,384
+   * - release 2.0 final with ``u_weights``' ``csb1`` gate ignoring ``scan_en`` (self-test, run 51)
+     - 1,021 of 3,384
+   * - release 1.4 final (run 45)
      - 0 of 3,372
-   * - release 1.3 final (run 43's build)
+   * - release 1.3 final (run 45, run 43's build)
      - 3,247 of 3,372
 
 In a capture cycle (``scan_en`` low, ``test_mode`` high) the macros are
@@ -386,34 +390,39 @@ insertion. So are the power, which takes the SRAMs' Liberty power and the
 assumed 4 mW each, and the IR drop. The lane figures do not touch an SRAM.
 DRC and LVS treat the macros as black boxes.
 
-In release 1.4 the deselect added one OR2 delay to each of the 14 select
-paths. On the flow's extraction of run 45 those paths lost 0.28 to 0.69 ns
-of setup slack in ``func`` at ss and kept at least 7.19 ns, and their hold
-slack at ff was at least 0.389 ns. In ``shift`` ``scan_en`` reached the
-selects with at least 32.9 ns of setup slack at ss.
+Each SRAM port's clock gate opens in the cycle of the port's access, from
+the select flop a cycle ahead, so the read still lands at the falling edge
+of that cycle. Sign-off times the gates' enables and the selects with the
+rest of the block (``slack``, every corner, both modes). The SRAM clock
+pins' arrivals above rest on the macros' typical view.
 
 Open items
 ==========
 
-Run 45 passed sign-off at both of release 1.4's levels in both modes at
-every corner, with ``signoff/pending`` empty. These weaknesses remain, each
-from run 45 (release 1.4, flow of ``0b13481``):
+Run 51 passed sign-off of release 2.0 in both modes at every corner, with
+``tb/pending`` empty. These weaknesses remain, each from run 51 (release
+2.0, ``dce9797``):
 
-* Setup at ss leaves +0.090 ns at the output lane (``out_data[17]``) and
-  +0.107 ns inside the core (the twiddle multiplier of FFT stage 6), so the
-  block has little setup margin at ss beyond the clock uncertainty that the
-  constraints already hold.
-* The ``core_clk`` insertion meets 4.0 ns at ss with 70 ps to spare
-  (3.930 ns), and the SRAM clock pins' share of it rests on the SRAMs'
-  typical view.
-* The block has 72,688 synthesized cells against the plan's 38,000. This
+* Setup at ss leaves +0.101 ns at the output lane (``out_data[17]``), so
+  the block has little setup margin at ss beyond the clock uncertainty
+  that the constraints already hold. Release 1.4's rebuilds parted by up
+  to 0.16 ns of setup margin (runs 42, 45 and 46). Revision 2's rebuilds
+  (runs 48, 49 and 51, at eight threads) are equal up to fill.
+* The ``core_clk`` insertion meets 4.0 ns at ss with 36 ps to spare
+  (3.964 ns), and the clock slew at tt is 147.3 ps against 150 ps. The SRAM
+  clock pins' share of the insertion rests on the SRAMs' typical view.
+* The block has 71,966 synthesized cells against the plan's 38,000. This
   changes nothing at the pins but costs power and area, and the outline is
   fixed.
 * The flow's own reports, with both corners in one session and the flow's
-  constraints, show the output lane far worse than sign-off: run 45's
-  ``reports/6_final.rpt`` gives ``out_data[17]`` -2.73 ns of setup slack at
-  ss, where sign-off has +0.090 ns. Only sign-off's figures and the lane
+  constraints, show the output lane far worse than sign-off: run 51's
+  ``reports/6_final.rpt`` gives ``out_data[17]`` -2.88 ns of setup slack at
+  ss, where sign-off has +0.101 ns. Only sign-off's figures and the lane
   timing sheet hold.
+* The read pins of ``u_tx_spectra`` (port 1, south row) detour in global
+  routing: 32 of its 43 port 1 nets run over 100 um beyond their direct
+  length, worst 708 um at ``dout1[16]`` (``make macro-detours`` on run 51's
+  ``5_1_grt.odb``). The read meets timing.
 * Capture cycles still access the macros (see *Reset and test*).
 
 The algorithm's own limits (the DC term of the replica and the transmit
@@ -425,10 +434,10 @@ Findings on the RTL
 
 We checked two findings against the RTL (``rtl/``) and the release's final
 database. Both hold in release 1.3. Release 1.4 fixed the first in the
-layout (ECO 1), and revision 2 fixes it in the RTL.
+layout (ECO 1), and release 2.0 fixes it in the RTL.
 
 **The SRAM chip selects are not held off during scan shift (fixed in
-revision 2's RTL).** In release 1.3 every SRAM wrapper drives the macro's
+release 2.0's RTL).** In release 1.3 every SRAM wrapper drives the macro's
 selects straight from the unit's request flops: ``csb0`` is the inverse of
 ``write_enable | read0_enable``, ``web0`` the inverse of ``write_enable``
 and ``csb1`` the inverse of ``read1_enable``, with no term in ``scan_en``
@@ -479,11 +488,11 @@ from the run's chain lists):
      - ``u_align.port1_read``
      - 3 and 4
 
-Revision 2's wrappers OR ``scan_en`` into ``csb0`` and ``csb1`` of every
+Release 2.0's wrappers OR ``scan_en`` into ``csb0`` and ``csb1`` of every
 macro, as ECO 1 did in release 1.4's layout, and clock each port through a
-gate opened by its select. On run 45's netlists the gate-level scan check
-counts 3,247 of 3,372 shift cycles with a select low in release 1.3 and
-none in release 1.4 (*Reset and test*). With the deselect the macros keep
+gate opened by its select. The gate-level scan check counts 3,247 of 3,372
+shift cycles with a select low in release 1.3 (run 45) and none in release
+2.0 (run 51, *Reset and test*). With the deselect the macros keep
 their contents through shift, and their accesses no longer add to shift
 power. The same flops still drive the selects in a capture cycle, which
 accesses the macros as in functional operation, so the pattern generator
@@ -501,8 +510,8 @@ a new read. Samples leave about once every ten core cycles at most (seven
 lane slots of 16.276 ns), and reads arrive at most once a transmit slot
 (about 0.68 a core cycle), so the queue drains between samples and cannot
 reach eight words. *IM2 canceller: interface*, *Configuration packets*,
-states the same and says that the bit stays 0. In run 45's sign-off
-coverage (release 1.4), ``if (readback_drop)`` and the set below it are
+states the same and says that the bit stays 0. In run 51's sign-off
+coverage (release 2.0), ``if (readback_drop)`` and the set below it are
 the only uncovered lines of ``im2c_config``. This is an argument from the
 rates, not a formal proof.
 
@@ -513,12 +522,12 @@ terms and one read multiplexer input) serves no function.
 Sources of the figures
 ======================
 
-Every figure above is from run 45 (release 1.4, flow of ``0b13481``) unless
-it names another run. Sign-off times one corner a session on its own
-extraction. The figures that no log of run 45 holds we made at commit
-``3f34676``, whose flow, hand-off and check scripts are those of
-``0b13481``, on run 45's databases and sign-off extraction, with build
-folders of our own, so no stage was rebuilt.
+Every figure above is from run 51 (release 2.0, ``dce9797``) unless it
+names another run. Sign-off times one corner a session on its own
+extraction. The figures that no log of run 51 holds we made at commit
+``5743b45``, whose flow and check scripts are those of ``dce9797`` apart
+from the keep-out wire item, on run 51's databases, with build folders of
+our own, so no stage was rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -527,49 +536,46 @@ folders of our own, so no stage was rebuilt.
      - Source
    * - die size, IR drop, power, clock slew and port register skew,
        slack, coverage
-     - run 45's sign-off report of release 1.4 (``signoff run --record``
-       inside ``make signoff``)
-   * - unchanged ports, pins, pin order, outline, clock trees and placement
-     - the same report's ``frozen`` check, against run 43's database
-   * - ``core_clk``, lane and output clock arrivals and skews,
-       utilization, keep-out on the final database
-     - run 45's ``make measure`` on release 1.4's database (in ``make
+     - run 51's sign-off report (``signoff run --record`` inside ``make
        signoff``)
-   * - scan shift, select count and four-state reset
-     - run 45's ``make check-scan`` and ``make check-xreset`` on the final
-       netlists of releases 1.3 and 1.4 (in ``make signoff``)
-   * - select paths and ``scan_en`` slack in release 1.4
-     - run 45's ``make eco1-report``, a target of release 1.4 (in its
-       ``make signoff``)
+   * - ``core_clk``, lane and output clock arrivals and skews,
+       utilization
+     - run 51's ``make measure`` on release 2.0's database (in ``make
+       signoff``)
+   * - scan shift, select count, its self-test and four-state reset
+     - run 51's ``make check-scan``, ``make check-scan-selects-selftest``
+       and ``make check-xreset`` on the final netlist (in ``make
+       signoff``); release 1.3's and 1.4's counts from run 45
    * - chain table
-     - run 43's ``reports/scan_chains.rpt`` (scan stage)
+     - run 51's ``reports/scan_chains.rpt`` (scan stage)
    * - pin table
-     - ``make pin-table PIN_DB=`` run 45's ``6_final.odb``
+     - ``make pin-table PIN_DB=`` run 51's ``6_final.odb``
    * - keep-out on the placed database
-     - the script of ``make check-floorplan`` on run 43's
+     - the script of ``make check-floorplan`` on run 51's
        ``3_3_place_dp.odb``
+   * - routed wires in the keep-out
+     - ``make check-keepout-wires`` and its self-test on run 51's
+       ``6_final.odb``
+   * - SRAM read pin detours
+     - ``make macro-detours`` on run 51's ``5_1_grt.odb``
    * - hand-off manifest and read-back
-     - ``make handoff`` and ``make check-handoff`` in run 45's build, after
+     - ``make handoff`` and ``make check-handoff`` in run 51's build, after
        its ``make signoff``
    * - lane timing comparison
-     - ``make lane-timing`` on run 45's database (the sheet *im2c lane
+     - ``make lane-timing`` on run 51's database (the sheet *im2c lane
        timing as built*)
-   * - routed wires in the keep-out
-     - a DEF count of our own on run 45's ``6_final.def`` (no make target
-       prints it)
    * - flow's output slack
-     - run 45's ``reports/6_final.rpt`` (the final stage of release 1.4)
+     - run 51's ``reports/6_final.rpt`` (the final stage)
 
 These were not measured again:
 
 * the pin shapes and pitch and the strap widths and pitch, read in
-  OpenROAD sessions on run 42's database (run 43's floorplan is identical
-  to run 42's, and the ``frozen`` check keeps the pins)
-* the select flops of each macro, traced on run 42's final database (run
-  43's synthesis is identical to run 42's, and release 1.4 leaves the flops
-  as they are)
+  OpenROAD sessions on run 42's database (the floorplan script and the pin
+  table are unchanged since)
+* the select flops of each macro, traced on run 42's final database
+  (release 1.3's findings, which the table above describes)
 * the constraint settings (drive, load, budgets and derates), which are the
-  text of ``constraints/`` at ``0b13481``
+  text of ``constraints/`` at ``dce9797``
 * the placement margin at the keep-out's west edge, a flow setting
 * the rate argument for ``STATUS.readback_lost``, which is reasoning
 

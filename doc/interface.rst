@@ -403,13 +403,13 @@ canceller: specification*, *SRAM wrappers (revision 2)*).
      - accessed as the request flops ask, which carry scan data, so every
        macro is read and written at random addresses and its contents are
        lost
-   * - release 1.4 (ECO 1 in the layout) and revision 2
+   * - release 1.4 (ECO 1 in the layout) and release 2.0 (in the RTL)
      - accessed as the request flops ask, as in release 1.3
      - both ports of every macro deselected, contents kept
 
 In functional operation ``scan_en`` is 0, and the deselect changes nothing
 that can be seen at the ports. ``web0``, the addresses and the write data
-and masks are as in release 1.3. In revision 2 each macro port's clock
+and masks are as in release 1.3. In release 2.0 each macro port's clock
 also passes a gate opened by that port's select, and each read data
 register loads only in the cycle after a read. Neither shows at the ports.
 

@@ -956,6 +956,9 @@ its duty plus five points. Leaf drivers are not downsized in revision 2
 Run 48, revision 2's first full build, measured 138.82 mW (estimate): the
 SRAM clock pins 8.59 mW, the bin processor's flops 4.01 mW and the free
 core leaves 4.70 mW, close to the plan, and the total 1.2 mW above it.
+Release 2.0 (run 51, ``dce9797``) measured the same parts and total.
+In release 2.0 the 14 SRAM clock pins arrive at 3.55 to 3.82 ns at ss,
+within 0.15 ns of the latest flop (3.964 ns).
 
 Release 1.4's SRAM clock pins arrive at 3.46 to 3.72 ns at ss (run 46,
 extracted). Five are later than 3.6 ns: ``clk0`` of ``u_fft_delay``
@@ -994,11 +997,18 @@ the port 1 clock check and the gate duty budget to the testbench.
    * - ``make gate-budget-selftest``
      - the duty budget on a copy of the RTL whose source gate opens while
        idle, which must fail
+   * - ``make check-keepout-wires``
+     - every routed wire of the final database decoded and checked against
+       the keep-out (also part of ``make measure`` since ``5743b45``, so
+       release 2.0's own run did not include it)
+   * - ``make check-keepout-wires-selftest``
+     - the same check with one met2 segment added across the keep-out
+       (``tests/cases/keepout_met2_wire.tcl``), which must fail
 
 The hand-off views are built from the final database of ``build/im2c``
 and sign-off's extraction of it. A release of revision 2 is a commit at
 which one clean ``make signoff`` gives SIGNOFF PASS for ``im2c`` with the
-project's checks passing. Release 1.4 and the releases before it are built
+project's checks passing. Release 2.0 is ``dce9797`` (run 51). Release 1.4 and the releases before it are built
 from their own commits (*im2c: release notes*).
 
 Verification

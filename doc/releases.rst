@@ -7,12 +7,26 @@ settings one clean run built from a fresh checkout to GDS without a stop.
 The newest release comes first. Every figure names the run and the commit
 that made it, and the run records are in *Runs*.
 
-Revision 2 (in progress)
-========================
+Release 2.0
+===========
 
-Revision 2 is not yet a release. Release 1.4 (commit ``5d41e3e``, flow of
-``0b13481``) is built from its own commit, not from this one. Against it,
-revision 2 carries:
+Release 2.0 is revision 2 of ``im2c``. Its RTL, constraints, flow scripts
+and settings are those of commit ``dce9797``. Run 51 built it from a clean
+clone of ``dce9797`` with one ``make signoff THREADS=8
+SIGNOFF_ARGS=--record``, from an empty build folder to GDS without a stop.
+Sign-off gave **SIGNOFF PASS im2c: 29 passed** (not applicable: frozen,
+rebuilt, levels, faults, record) with an empty ``tb/pending``, the power
+goal included (138.82 mW at tt on the workload against at most 150 mW,
+estimate). ``make measure``, the scan shift of the final netlist with no
+SRAM selected in any of 3,384 shift cycles, the select count's self-test
+and the four-state reset passed in the same run. ``signoff run
+signoff/im2c.toml --release`` on run 51's build, in its clone with its own
+``--out``, gave **SIGNOFF PASS im2c: 30 passed** (not applicable: frozen, rebuilt, levels, faults; ``record`` 19 of 19 items passed). ``make handoff`` and ``make
+check-handoff`` then wrote and read back the views from run 51's final
+database (15 files, 34 checks passed), and ``make lane-timing`` wrote the
+lane timing sheet from it. The run record is *Run 51*.
+
+Against release 1.4 (commit ``5d41e3e``, flow of ``0b13481``) it carries:
 
 * ECO 1 in the RTL: both SRAM wrappers take ``scan_en``, which reaches all
   seven instances, and drive ``csb0 = ~(write_enable | read0_enable) |
@@ -29,11 +43,14 @@ revision 2 carries:
   load enables or by window counters that cover each pipe, 53 clock gates
   in all against 11. The output lane's launch flops and the lanes' capture
   flops stay ungated;
+* power at tt on the workload down from 171.3 mW (run 45) to 138.82 mW
+  (run 51), both estimates. The SRAM clock pins fell from 27.4 to 8.6 mW;
 * the testbench locked as release 1.4's, with ECO 1's bench changes, and
   ``tb/pending`` as the open list. ``design.json`` runs ``scan_shift`` in
   place of ``reset_core``, and the extra bench adds the port 1 clock
   companion of the SRAM access checks and a duty budget for each new gate
-  outside the engine;
+  outside the engine, bound to the gate cell (mutants 30 of 30, control
+  19 of 20);
 * ``make signoff`` over one level: ``make final``, the sign-off run,
   ``make measure``, the scan shift of the final netlist with no select low
   in any shift cycle, the select count's self-test (one select gate's
@@ -42,10 +59,17 @@ revision 2 carries:
   ``make handoff`` takes ``build/im2c`` and
   ``build/signoff/im2c/parasitics`` by default;
 * placement scripts that order objects by name (``sort_by_name`` in
-  ``flow/lib/flow.tcl``), so that a rebuild repeats, and each SRAM port's
-  gate placed beside its clock pin, driving it in place of a leaf buffer.
+  ``flow/lib/flow.tcl``), so that a rebuild repeats (runs 48, 49 and 51 at
+  eight threads: equal up to fill), and each SRAM port's gate placed
+  beside its clock pin, driving it in place of a leaf buffer;
+* a third antenna round in the ECO round (``e8ead60``), which repairs the
+  one net that run 48's second round left over the rule.
 
-Runs so far:
+After the release, ``5743b45`` added ``make check-keepout-wires``, which
+traces every routed wire for the keep-out. It found none inside on run
+51's final database. It changes no stage of the flow.
+
+The runs of revision 2:
 
 * run 46 (``7954142``): release 1.4 rebuilt as the power baseline, 171.32 mW
   against run 45's 171.3 mW; its setup at ss misses by 0.068 ns on one
@@ -59,13 +83,13 @@ Runs so far:
   checks passed and one antenna net left by the ECO round. Power 138.82 mW
   (goal at most 150), setup +0.101 ns, hold +0.042 ns, ``core_clk``
   insertion 3.964 ns and skew 0.583 ns at ss, no SRAM selected in any
-  shift cycle. The ECO round now has a third antenna round (``506da6f``);
+  shift cycle;
 * run 49 (``1970797``): a second clean build, equal to run 48 through
   global route;
 * run 50 (``e8ead60``): the ECO round with the third antenna round on a
   copy of run 48's build, from fill. No antenna net is left, and slack,
-  slew and capacitance pass as in run 48. The rest of sign-off was not
-  run on it.
+  slew and capacitance pass as in run 48;
+* run 51 (``dce9797``): release 2.0.
 
 Release 1.4
 ===========

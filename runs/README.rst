@@ -5,7 +5,8 @@ Runs
 One row per run that decided something, newest last. What each release
 carries, and which runs it rests on, is in the release notes
 (`im2c: release notes <../doc/releases.rst>`_). ``signoff.csv``
-holds the main figures of the last passing sign-off run of each level (run 45), written by
+holds the main figures of the last passing sign-off run of each level (run 51 for ``im2c``;
+run 45 for the retired ``im2c_eco1``), written by
 ``signoff run ... --record`` inside ``make signoff``. Timing is at
 ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) in ``func``, from the flow's
 own reports with placement parasitics and ideal clocks unless the stage
@@ -473,3 +474,12 @@ says otherwise. Cells are placed standard cells without taps.
      - 
      - 0 antenna nets (flow and sign-off)
      - antenna, slack, electrical, corners, parasitics pass; the rest not run
+   * - `51 <51_release_20.rst>`_
+     - ``dce9797`` (release 2.0)
+     - GDS and full sign-off, one ``make signoff`` from a clean clone; release run, hand-off, lane timing sheet
+     - +0.101 (sign-off, ``out_data[17]``)
+     - 0 (sign-off)
+     - +0.042 (sign-off)
+     - 0
+     - 0 router violations; 0 antenna nets; LVS and DRC pass
+     - SIGNOFF PASS, 29 passed; 138.82 mW; equal to run 48 through fill; measure, scan shift with 0 select-low cycles, self-test and four-state reset pass
