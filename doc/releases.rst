@@ -10,8 +10,10 @@ that made it, and the run records are in *Runs*.
 Release 2.0
 ===========
 
-Release 2.0 is revision 2 of ``im2c``. Its RTL, constraints, flow scripts
-and settings are those of commit ``dce9797``. Run 51 built it from a clean
+Release 2.0 is revision 2 of ``im2c`` and commit ``3d163a1``. Its RTL,
+constraints, flow scripts and settings are those of commit ``dce9797``
+(the commits between add only the keep-out wire check, documents, run
+records, a picture, ``runs/signoff.csv`` and the lane timing sheet). Run 51 built it from a clean
 clone of ``dce9797`` with one ``make signoff THREADS=8
 SIGNOFF_ARGS=--record``, from an empty build folder to GDS without a stop.
 Sign-off gave **SIGNOFF PASS im2c: 29 passed** (not applicable: frozen,
@@ -59,8 +61,9 @@ Against release 1.4 (commit ``5d41e3e``, flow of ``0b13481``) it carries:
   ``make handoff`` takes ``build/im2c`` and
   ``build/signoff/im2c/parasitics`` by default;
 * placement scripts that order objects by name (``sort_by_name`` in
-  ``flow/lib/flow.tcl``), so that a rebuild repeats (runs 48, 49 and 51 at
-  eight threads: equal up to fill), and each SRAM port's gate placed
+  ``flow/lib/flow.tcl``), so that a rebuild repeats (at eight threads runs
+  48 and 51 are equal up to fill, and runs 50 and 51 through GDS), and
+  each SRAM port's gate placed
   beside its clock pin, driving it in place of a leaf buffer;
 * a third antenna round in the ECO round (``e8ead60``), which repairs the
   one net that run 48's second round left over the rule.

@@ -166,8 +166,20 @@ byte for byte::
     5_3_fill       inputs equal (stamp equal, 5_2_drt output equal)           identical
     first stage whose output differs: none
 
-The ECO round's inputs differ (``e8ead60``), so it was not compared.
-Rebuilds at another thread count or on another machine were not run.
+The ECO round's inputs differ between runs 48 and 51 (``e8ead60``). Run
+50 ran the ECO round of ``e8ead60`` on a copy of run 48's build from fill,
+and the same script on runs 50 and 51 finds every stage equal through
+GDS, the ECO round and the final database byte for byte and the GDS with
+the same content::
+
+    5_3_fill       inputs equal (stamp equal, 5_2_drt output equal)           identical
+    5_4_eco        inputs equal (stamp equal, 5_3_fill output equal)          identical
+    6_final        inputs equal (stamp equal, 5_4_eco output equal)           identical
+    6_gds          inputs equal (stamp equal, 6_final output equal)           same content
+    first stage whose output differs: none
+
+So the whole flow repeats at eight threads on this machine. Rebuilds at
+another thread count or on another machine were not run.
 
 Checks added after the run
 --------------------------

@@ -37,8 +37,9 @@ check-handoff` wrote and read back the views of its final database (15
 files, 34 checks), and `make lane-timing` wrote the
 [lane timing sheet](doc/lane_timing.rst) from it. The commits after
 `dce9797` add records, documents and the keep-out wire check
-(`5743b45`), and change no stage of the flow. CI (`make ci`) passed on
-`5743b45` in 567 s with an empty HOME.
+(`5743b45`), and change no stage of the flow. Release 2.0 is commit
+`3d163a1`, which records run 51. CI (`make ci`) passed on `3d163a1` in
+742 s with an empty HOME.
 
 Release 1.4 (run 45, `0b13481`) is built from its own commit (`5d41e3e`),
 not from this one.
@@ -81,7 +82,7 @@ a row names another run.
 | IR drop | 3% per rail | 0.48% (estimate) | 0.42% (estimate) | sign-off `ir` |
 | Scan shift, four-state reset, final netlist | pass | 8 chains, 10,508 flops; 35 output bits known | 8 chains, 10,543 flops; 35 output bits known | `make check-scan`, `make check-xreset` |
 | Die area | locked outline | 2,904.9 x 1,947.5 um | same | sign-off `placement` |
-| Two clean builds equal through global route | equal, or the stage that differs | differ from global placement (runs 42 and 43, `58b73da` and `cc43843`) | equal through global route (runs 48 and 49, `1970797`); runs 48 and 51 equal through fill | `scripts/compare_builds.py` |
+| Two clean builds equal through global route | equal, or the stage that differs | differ from global placement (runs 42 and 43, `58b73da` and `cc43843`) | equal through global route (runs 48 and 49, `1970797`); runs 48 and 51 equal through fill, runs 50 and 51 through GDS | `scripts/compare_builds.py` |
 | Hand-off views, read back | every view | 15 files, 34 checks (run 45, `0b13481`, ECO database) | 15 files, 34 checks (run 51, `dce9797`) | `make handoff`, `make check-handoff` |
 | Sign-off, both modes, all corners | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS**, 29 passed | `make signoff` |
 
@@ -117,9 +118,11 @@ Clean builds of revision 2 at eight threads on this machine repeat. Runs
 48 and 49 (`1970797`) match byte for byte up to the clock tree and hold
 the same content at the first global route. Runs 48 (`1970797`) and 51
 (`dce9797`), whose flows differ only in the ECO round, match up to fill,
-detailed route and fill byte for byte (`scripts/compare_builds.py`, the
-records of runs 49 and 51). Run 51's sign-off figures equal run 48's to
-within 0.1 ps of slack and 0.01 mW of power. Release 1.4's rebuilds parted
+detailed route and fill byte for byte, and runs 50 (`e8ead60`, run 48's
+build from fill) and 51 match through GDS, the ECO round and the final
+database byte for byte (`scripts/compare_builds.py`, the records of runs
+49 and 51). Run 51's sign-off figures equal run 48's to within 0.1 ps of
+slack and 0.01 mW of power. Release 1.4's rebuilds parted
 at global placement, because its placement ordered the lane capture flop
 pairs by object handle (run 43, `cc43843`), and their setup margin at ss
 spread from -0.068 ns (run 46, `7954142`) to +0.090 ns (run 45,
@@ -183,8 +186,8 @@ Closed in release 2.0:
   input tied low (run 51, `dce9797`). The level `im2c_eco1` is retired.
 * Run 48's antenna net: the ECO round's third antenna round (`e8ead60`)
   repairs it (run 51, one diode).
-* A rebuild repeats: through global route (runs 48 and 49) and through
-  fill (runs 48 and 51).
+* A rebuild repeats: through global route (runs 48 and 49), through fill
+  (runs 48 and 51) and through GDS (runs 50 and 51), at eight threads.
 * Mutants of the new gating: 30 of 30 and 19 of 20 with the duty budget
   bound to the gate cell (run 51).
 * The first trial's skew fault (run 47, `f8516e2`: 0.97 ns at ss): fixed by
