@@ -408,8 +408,8 @@ Run 51 passed sign-off of release 2.0 in both modes at every corner, with
   that the constraints already hold. Release 1.4's rebuilds parted by up
   to 0.16 ns of setup margin (runs 42, 45 and 46). Release 2.0's rebuilds
   at eight threads on this machine are equal (runs 48 and 51 up to fill,
-  runs 50 and 51 through GDS); none was run at another thread count or on
-  another machine.
+  runs 50 and 51 through GDS), and a rebuild at four threads equals run
+  51 through global route (run 52). None was run on another machine.
 * The ``core_clk`` insertion meets 4.0 ns at ss with 36 ps to spare
   (3.964 ns), and the clock slew at tt is 147.3 ps against 150 ps. The SRAM
   clock pins' share of the insertion rests on the SRAMs' typical view.

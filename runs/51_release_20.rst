@@ -178,8 +178,9 @@ the same content::
     6_gds          inputs equal (stamp equal, 6_final output equal)           same content
     first stage whose output differs: none
 
-So the whole flow repeats at eight threads on this machine. Rebuilds at
-another thread count or on another machine were not run.
+So the whole flow repeats at eight threads on this machine. Run 52 then
+rebuilt the flow at four threads through global route and found it equal
+to run 51. No rebuild on another machine was run.
 
 Checks added after the run
 --------------------------

@@ -483,3 +483,12 @@ says otherwise. Cells are placed standard cells without taps.
      - 0
      - 0 router violations; 0 antenna nets; LVS and DRC pass
      - SIGNOFF PASS, 29 passed; 138.82 mW; equal to run 48 through fill; measure, scan shift with 0 select-low cycles, self-test and four-state reset pass
+   * - `52 <52_rebuild_four_threads.rst>`_
+     - ``3705f4c`` (release 2.0's flow)
+     - global route at four threads, compared stage by stage with run 51
+     - -3.014 (flow's report, equal to run 51)
+     - 
+     - 
+     - 0
+     - 
+     - equal to run 51 (eight threads) through global route

@@ -121,13 +121,16 @@ the same content at the first global route. Runs 48 (`1970797`) and 51
 detailed route and fill byte for byte, and runs 50 (`e8ead60`, run 48's
 build from fill) and 51 match through GDS, the ECO round and the final
 database byte for byte (`scripts/compare_builds.py`, the records of runs
-49 and 51). Run 51's sign-off figures equal run 48's to within 0.1 ps of
-slack and 0.01 mW of power. Release 1.4's rebuilds parted
+49 and 51). Run 52 (`3705f4c`), at four threads, equals run 51 through
+global route, so the thread count did not change the layout that far. Run
+51's sign-off figures equal run 48's to within 0.1 ps of slack and 0.01 mW
+of power. Release 1.4's rebuilds parted
 at global placement, because its placement ordered the lane capture flop
 pairs by object handle (run 43, `cc43843`), and their setup margin at ss
 spread from -0.068 ns (run 46, `7954142`) to +0.090 ns (run 45,
-`0b13481`). Revision 2 orders every such list by name. No rebuild at
-another thread count or on another machine was run.
+`0b13481`). Revision 2 orders every such list by name. No rebuild on
+another machine was run, and none at another thread count beyond global
+route.
 
 ## Exit criteria
 
@@ -187,7 +190,8 @@ Closed in release 2.0:
 * Run 48's antenna net: the ECO round's third antenna round (`e8ead60`)
   repairs it (run 51, one diode).
 * A rebuild repeats: through global route (runs 48 and 49), through fill
-  (runs 48 and 51) and through GDS (runs 50 and 51), at eight threads.
+  (runs 48 and 51) and through GDS (runs 50 and 51), at eight threads, and
+  through global route at four threads (runs 51 and 52).
 * Mutants of the new gating: 30 of 30 and 19 of 20 with the duty budget
   bound to the gate cell (run 51).
 * The first trial's skew fault (run 47, `f8516e2`: 0.97 ns at ss): fixed by
@@ -201,8 +205,9 @@ Open, with what stands against each:
   51, `dce9797`), behind the bin processor's source gate, and clock slew
   at tt is 147.3 ps against 150 ps.
 * Setup at ss leaves +0.101 ns at the output lane (run 51). Release 1.4's
-  rebuilds spread by 0.16 ns; revision 2's have not been tried at another
-  thread count or on another machine.
+  rebuilds spread by 0.16 ns. Revision 2's repeat on this machine, but none
+  was tried on another machine, or past global route at another thread
+  count.
 * The read pins of `u_tx_spectra` (south row, port 1) detour in global
   routing: 32 of 43 nets over 100 um, worst 708 um (run 51, `make
   macro-detours`); the read meets timing.
