@@ -39,7 +39,8 @@ files, 34 checks), and `make lane-timing` wrote the
 `dce9797` add records, documents and the keep-out wire check
 (`5743b45`), and change no stage of the flow. Release 2.0 is commit
 `3d163a1`, which records run 51. CI (`make ci`) passed on `3d163a1` in
-742 s with an empty HOME.
+742 s and on `a61cc3e` in 713 s, each with an empty HOME; later commits
+change the README only.
 
 Release 1.4 (run 45, `0b13481`) is built from its own commit (`5d41e3e`),
 not from this one.
