@@ -61,7 +61,7 @@ a row names another run.
 | Target | Specification | Release 1.4, run 45 (`0b13481`) | Release 2.0, run 51 (`dce9797`) | Source |
 |---|---|---|---|---|
 | IM2 suppression, block 24, RTL | at least 20 dB | 31.4 dB | 31.4 dB | sign-off `bench` |
-| IM2 suppression, block 24, model | at least 20 dB | 31.4 dB (lag 0), 31.8 dB (lag 96), `3cfd5e6` | same model | `tests/test_model.py` in CI |
+| IM2 suppression, block 24, model | at least 20 dB | 31.4 dB (lag 0), 31.8 dB (lag 96), `3cfd5e6` | same model and figures (`3cfd5e6`; CI on `a61cc3e`) | `tests/test_model.py` in CI |
 | Core cycles per cancelled sample | at most 11.72 | 11.719 | 11.719 | sign-off `bench` |
 | Capture-to-output latency | at most 3,200 cycles, constant | 2,941 (`D` + 4 or `D` + 5) | 2,941 | sign-off `bench` |
 | Function checks | pass, coverage 90% | pass; lines 99.6%, branches 99.0%; mutants 30 of 30, control 20 of 20 | pass; lines 99.82%, branches 99.75%; mutants 30 of 30, control 19 of 20; locked bench alone in the release run 28 of 30, 17 of 20 | sign-off `bench`, `coverage`, `mutants` |
@@ -106,10 +106,11 @@ since the SRAMs have a typical model only and carry the specification's
 | Macros (28 mW assumed) | 55.4 mW | 55.40 mW | 36.59 mW |
 | Total | 171.3 mW | 171.32 mW | **138.82 mW** |
 
-The SRAM clock pins fell from 27.4 to 8.6 mW, because each port's clock
-now runs only in its access cycles, and the gated register groups and
-their leaves gave most of the rest (`scripts/power_budget.py` on runs 46
-and 51). The budget per part and each gate's duty are in the
+The SRAM clock pins fell from 27.4 mW (run 45, `0b13481`) to 8.6 mW (run
+51, `dce9797`), because each port's clock now runs only in its access
+cycles, and the gated register groups and
+their leaves gave most of the rest (`scripts/power_budget.py` on runs 46,
+`7954142`, and 51, `dce9797`). The budget per part and each gate's duty are in the
 [specification](doc/plan.rst), *Power budget*. Run 48 (`1970797`), the same
 flow before the third antenna round, gave the same total.
 
@@ -188,30 +189,33 @@ Closed in release 2.0:
 * ECO 1 in the RTL: no SRAM is selected in any shift cycle of the final
   netlist, and the check rejects a netlist with one select's `scan_en`
   input tied low (run 51, `dce9797`). The level `im2c_eco1` is retired.
-* Run 48's antenna net: the ECO round's third antenna round (`e8ead60`)
-  repairs it (run 51, one diode).
-* A rebuild repeats: through global route (runs 48 and 49), through fill
-  (runs 48 and 51) and through GDS (runs 50 and 51), at eight threads, and
-  through global route at four threads (runs 51 and 52).
+* Run 48's antenna net (`1970797`): the ECO round's third antenna round
+  (`e8ead60`) repairs it (run 51, `dce9797`, one diode).
+* A rebuild repeats: through global route (runs 48 and 49, `1970797`),
+  through fill (runs 48 and 51, `1970797` and `dce9797`) and through GDS
+  (runs 50 and 51, `e8ead60` and `dce9797`), at eight threads, and through
+  global route at four threads (runs 51 and 52, `dce9797` and `3705f4c`).
 * Mutants of the new gating: 30 of 30 and 19 of 20 with the duty budget
-  bound to the gate cell (run 51).
+  bound to the gate cell (run 51, `dce9797`).
 * The first trial's skew fault (run 47, `f8516e2`: 0.97 ns at ss): fixed by
-  balancing the SRAM port gates (`1970797`; run 51 0.583 ns).
+  balancing the SRAM port gates (`1970797`; run 51, `dce9797`, 0.583 ns).
 * Routed wires in the keep-out are now traced by a make target
-  (`5743b45`), in place of a count of our own.
+  (`5743b45`), in place of a count of our own; none on run 51's database
+  (`dce9797`).
 
 Open, with what stands against each:
 
 * The latest flop leaf of `core_clk` is 3.964 ns at ss against 4.0 ns (run
   51, `dce9797`), behind the bin processor's source gate, and clock slew
   at tt is 147.3 ps against 150 ps.
-* Setup at ss leaves +0.101 ns at the output lane (run 51). Release 1.4's
-  rebuilds spread by 0.16 ns. Revision 2's repeat on this machine, but none
-  was tried on another machine, or past global route at another thread
-  count.
+* Setup at ss leaves +0.101 ns at the output lane (run 51, `dce9797`).
+  Release 1.4's rebuilds spread by 0.16 ns (+0.004 ns in run 42,
+  `58b73da`; +0.090 ns in run 45, `0b13481`; -0.068 ns in run 46,
+  `7954142`). Revision 2's repeat on this machine, but none was tried on
+  another machine, or past global route at another thread count.
 * The read pins of `u_tx_spectra` (south row, port 1) detour in global
-  routing: 32 of 43 nets over 100 um, worst 708 um (run 51, `make
-  macro-detours`); the read meets timing.
+  routing: 32 of 43 nets over 100 um, worst 708 um (run 51, `dce9797`,
+  `make macro-detours`); the read meets timing.
 * 71,966 synthesized cells (run 51, `dce9797`) against the plan's 38,000.
 * In capture cycles (`scan_en` low, `test_mode` high) the SRAMs are still
   accessed as in `func`; that is left to the pattern generator.
@@ -222,11 +226,13 @@ Open, with what stands against each:
   source gate's issue term) are caught only by the project's extra bench,
   not by the locked testbench, so the release run, which counts the
   locked bench alone, gave 28 of 30 (at least 85%) and 17 of 20 in its
-  control draw (run 51).
+  control draw (run 51's release run, `dce9797`).
 * Leaf drivers were not downsized (review finding P2), and the lanes'
   FIFO storage is not gated; neither is needed for the power goal.
-* The tree's balance step added 692 delay buffers (275 in release 1.4),
-  most behind the new gates, and gates over spread register groups clone
-  into many small leaves (run 51). Neither was optimized.
-* `runs/signoff.csv` still holds release 1.4's `im2c_eco1` rows, as
-  sign-off left them; the level is retired.
+* The tree's balance step added 692 delay buffers (run 51, `dce9797`;
+  275 for release 1.4 in run 43, `cc43843`), most behind the new gates,
+  and gates over spread register groups clone into many small leaves.
+  Neither was optimized.
+* `runs/signoff.csv` holds run 51's `im2c` rows (`dce9797`) and still
+  release 1.4's `im2c_eco1` rows (run 45, `0b13481`), as sign-off left
+  them; the level is retired.
