@@ -269,6 +269,7 @@ module im2c
     .issue_valid   (issue_valid),
     .issue_slot    (issue_slot),
     .issue_index   (issue_index),
+    .issue_clear   (issue_clear),
     .issue_parity  (issue_parity),
     .out_valid     (out_valid_engine),
     .out_slot      (out_slot),

@@ -9,6 +9,7 @@ module im2c_bin_proc
   input  logic        issue_valid,
   input  logic [2:0]  issue_slot,
   input  logic [7:0]  issue_index,
+  input  logic        issue_clear,
   input  logic        issue_parity,
 
   input  logic        out_valid,
@@ -69,12 +70,14 @@ module im2c_bin_proc
   logic       issue_t4;
   logic       issue_t5;
   logic       issue_t5_zero;
+  logic       issue_t2_zero;
   logic [7:0] issue_bin;
 
   assign issue_t2 = issue_valid & (issue_slot == SLOT_T2);
   assign issue_t4 = issue_valid & (issue_slot == SLOT_T4);
   assign issue_t5 = issue_valid & (issue_slot == SLOT_T5);
   assign issue_t5_zero = issue_t5 & issue_index[7];
+  assign issue_t2_zero = issue_t2 & issue_clear;
   assign issue_bin = bitrev8(issue_index);
 
   // ENGINE OUTPUT DECODE
@@ -393,16 +396,19 @@ module im2c_bin_proc
   logic [7:1] source_t2;
   logic [3:1] source_t4;
   logic [3:1] source_t5_zero;
+  logic [3:1] source_t2_zero;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       source_t2 <= '0;
       source_t4 <= '0;
       source_t5_zero <= '0;
+      source_t2_zero <= '0;
     end else begin
       source_t2 <= {source_t2[6:1], issue_t2};
       source_t4 <= {source_t4[2:1], issue_t4};
       source_t5_zero <= {source_t5_zero[2:1], issue_t5_zero};
+      source_t2_zero <= {source_t2_zero[2:1], issue_t2_zero};
     end
   end
 
@@ -425,8 +431,9 @@ module im2c_bin_proc
 
   // SOURCE PRODUCT
 
-  // T2 multiplies X by W. T4 multiplies X by E with its components swapped, which gives
-  // Im(conj(X) E) on p_re and Re(conj(X) E) on p_im without negating X.im (no 16-bit -(-32768)).
+  // T2 multiplies X by W, or by zero while an adaptation reset waits for the weights to be cleared.
+  // T4 multiplies X by E with its components swapped, which gives Im(conj(X) E) on p_re and
+  // Re(conj(X) E) on p_im without negating X.im (no 16-bit -(-32768)).
   // The operands are registered after the select, because E comes from the north macro row and
   // the select with its fanout left no time for the first partial products.
   logic [15:0]        product_a_re;
@@ -442,6 +449,9 @@ module im2c_bin_proc
     if (source_t4[3]) begin
       product_b_re <= reorder_read_data[15:0];
       product_b_im <= reorder_read_data[31:16];
+    end else if (source_t2_zero[3]) begin
+      product_b_re <= '0;
+      product_b_im <= '0;
     end else begin
       product_b_re <= weights_read_data[31:16];
       product_b_im <= weights_read_data[15:0];

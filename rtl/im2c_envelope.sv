@@ -28,7 +28,8 @@ module im2c_envelope
 );
 
   localparam logic [15:0] ENVELOPE_MAX = 16'd32767;
-  localparam int READ_DELAY = P_IN - 4;    // issue to address register, less the read latency
+  localparam int READ_LEAD = 3;            // issue to the T1 read, less one
+  localparam int READ_HOLD = P_IN - 4 - READ_LEAD;
 
   // SAMPLE VALID PIPELINE
   logic sample_accept;
@@ -133,11 +134,13 @@ module im2c_envelope
 
   assign block_complete = write_valid & (write_address[6:0] == 7'd127);
 
+  // A clear keeps the half that a running T1 reads first, and T1 reads each point there before a new
+  // sample can reach it. The other half holds the block that T1 reads last.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_address <= '0;
     end else if (clear) begin
-      write_address <= '0;
+      write_address <= {write_address[7], 7'd0};
     end else if (write_valid) begin
       write_address <= write_address + 1'b1;
     end
@@ -233,10 +236,12 @@ module im2c_envelope
   end
 
   // T1 READ ISSUE
-  // The window's oldest sample sits where the next block's first sample will be written.
+  // The window's oldest sample sits where the next block's first sample will be written. T1 reads
+  // it six cycles after the last window write and holds the words for the engine, because the next
+  // block's first sample can be written ten cycles after that write.
   logic [7:0] window_oldest;
-  logic       read_request [READ_DELAY];
-  logic [7:0] read_offset [READ_DELAY];
+  logic       read_request [READ_LEAD];
+  logic [7:0] read_offset [READ_LEAD];
 
   always_ff @(posedge clk) begin
     if (block_complete) begin
@@ -246,12 +251,12 @@ module im2c_envelope
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < READ_DELAY; stage++) begin
+      for (int stage = 0; stage < READ_LEAD; stage++) begin
         read_request[stage] <= 1'b0;
       end
     end else begin
       read_request[0] <= issue_valid & (issue_slot == SLOT_T1);
-      for (int stage = 1; stage < READ_DELAY; stage++) begin
+      for (int stage = 1; stage < READ_LEAD; stage++) begin
         read_request[stage] <= read_request[stage - 1];
       end
     end
@@ -259,7 +264,7 @@ module im2c_envelope
 
   always_ff @(posedge clk) begin
     read_offset[0] <= issue_index;
-    for (int stage = 1; stage < READ_DELAY; stage++) begin
+    for (int stage = 1; stage < READ_LEAD; stage++) begin
       read_offset[stage] <= read_offset[stage - 1];
     end
   end
@@ -268,23 +273,26 @@ module im2c_envelope
   logic       read_enable;
   logic [7:0] read_address;
   logic [7:0] read_index;
-  logic       read_landing [2];
+  logic       read_landing [READ_HOLD + 2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
-      read_landing[0] <= 1'b0;
-      read_landing[1] <= 1'b0;
+      for (int stage = 0; stage < READ_HOLD + 2; stage++) begin
+        read_landing[stage] <= 1'b0;
+      end
     end else begin
-      read_enable <= read_request[READ_DELAY - 1];
+      read_enable <= read_request[READ_LEAD - 1];
       read_landing[0] <= read_enable;
-      read_landing[1] <= read_landing[0];
+      for (int stage = 1; stage < READ_HOLD + 2; stage++) begin
+        read_landing[stage] <= read_landing[stage - 1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    read_address <= window_oldest + read_offset[READ_DELAY - 1];
-    read_index <= read_offset[READ_DELAY - 1];
+    read_address <= window_oldest + read_offset[READ_LEAD - 1];
+    read_index <= read_offset[READ_LEAD - 1];
   end
 
   // WINDOW MEMORY
@@ -309,14 +317,13 @@ module im2c_envelope
 
   // FIRST WINDOW
   // Block 0 after a reset or clear reads zeros for its older half, because those words were
-  // written before the reset or never, and the bin power would carry them for many blocks.
+  // written before the reset or never, and the bin power would carry them for many blocks. A clear
+  // leaves the flag to the T1 that is running and takes effect at the next block.
   logic first_window;
   logic zero_point [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_window <= 1'b0;
-    end else if (clear) begin
       first_window <= 1'b0;
     end else if (block_complete) begin
       first_window <= ~window_filled;
@@ -324,24 +331,34 @@ module im2c_envelope
   end
 
   always_ff @(posedge clk) begin
-    zero_point[0] <= first_window & ~read_offset[READ_DELAY - 1][7];
+    zero_point[0] <= first_window & ~read_offset[READ_LEAD - 1][7];
     zero_point[1] <= zero_point[0];
     zero_point[2] <= zero_point[1];
   end
 
+  // READ HOLD
+  logic [15:0] read_word [READ_HOLD + 1];
+
   always_ff @(posedge clk) begin
     if (read_landing[1]) begin
       if (zero_point[2]) begin
-        env_re <= '0;
+        read_word[0] <= '0;
       end else begin
-        env_re <= read_data[15:0];
+        read_word[0] <= read_data[15:0];
+      end
+    end
+    for (int stage = 1; stage <= READ_HOLD; stage++) begin
+      if (read_landing[stage + 1]) begin
+        read_word[stage] <= read_word[stage - 1];
       end
     end
   end
 
+  assign env_re = read_word[READ_HOLD];
+
   // WINDOW HAZARD CHECKS
   // Samples that arrive during T1 overwrite the oldest window points, each after T1 has read it.
-  // The check stops after a clear, which restarts the write address under a running T1.
+  // A clear restarts the count, since the next writes go to point 0 again.
   logic [7:0] writes_since_start;
   logic       hazard_check;
 
@@ -351,7 +368,6 @@ module im2c_envelope
       hazard_check <= 1'b0;
     end else if (clear) begin
       writes_since_start <= '0;
-      hazard_check <= 1'b0;
     end else if (period_start) begin
       writes_since_start <= 8'(write_valid);
       hazard_check <= 1'b1;

@@ -47,55 +47,6 @@ module im2c_fft_sequencer
     end
   end
 
-  // BLOCK FLAGS
-  // block_paired carries the new period's value only from period cycle 0, one cycle after the start pulse.
-  logic period_begun;
-  logic ok_n;
-  logic ok_n1;
-  logic ok_n2;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      period_begun <= 1'b0;
-      ok_n <= 1'b0;
-      ok_n1 <= 1'b0;
-      ok_n2 <= 1'b0;
-    end else begin
-      period_begun <= period_start;
-      if (disturb || adapt_reset) begin
-        ok_n <= 1'b0;
-        ok_n1 <= 1'b0;
-        ok_n2 <= 1'b0;
-      end else if (period_start) begin
-        ok_n <= 1'b0;
-        ok_n1 <= ok_n;
-        ok_n2 <= ok_n1;
-      end else if (period_begun) begin
-        ok_n <= block_paired;
-      end
-    end
-  end
-
-  // CLEAR
-  logic clear_pending;
-  logic clear_now;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clear_pending <= 1'b1;
-      clear_now <= 1'b0;
-    end else begin
-      if (adapt_reset) begin
-        clear_pending <= 1'b1;
-      end else if (period_start) begin
-        clear_pending <= 1'b0;
-      end
-      if (period_start) begin
-        clear_now <= clear_pending;
-      end
-    end
-  end
-
   // SLOT STARTS
   function automatic logic slot_starts(input int start, input logic pulse, input logic [CYCLE_WIDTH-1:0] cycle);
     if (start == 0) begin
@@ -118,14 +69,80 @@ module im2c_fft_sequencer
   assign start_t5 = slot_starts(START_T5, period_start, period_cycle);
   assign start_any = start_t1 | start_t2 | start_t3 | start_t4 | start_t5;
 
+  // BLOCK FLAGS
+  // block_paired carries the new period's value only from period cycle 0, one cycle after the start pulse.
+  // An adaptation reset drops the updates of blocks whose T2 has started, and keeps that of the running
+  // block before its T2, which then reads zero weights. A reset in a period start cycle counts as before it.
+  logic period_begun;
+  logic t2_started;
+  logic ok_n;
+  logic ok_n1;
+  logic ok_n2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_begun <= 1'b0;
+      t2_started <= 1'b0;
+      ok_n <= 1'b0;
+      ok_n1 <= 1'b0;
+      ok_n2 <= 1'b0;
+    end else begin
+      period_begun <= period_start;
+      if (period_start) begin
+        t2_started <= 1'b0;
+      end else if (start_t2) begin
+        t2_started <= 1'b1;
+      end
+
+      if (disturb) begin
+        ok_n <= 1'b0;
+        ok_n1 <= 1'b0;
+        ok_n2 <= 1'b0;
+      end else if (period_start) begin
+        ok_n <= 1'b0;
+        ok_n1 <= ok_n & ~adapt_reset;
+        ok_n2 <= ok_n1 & ~adapt_reset;
+      end else begin
+        if (period_begun) begin
+          ok_n <= block_paired;
+        end else if (adapt_reset && t2_started) begin
+          ok_n <= 1'b0;
+        end
+        if (adapt_reset) begin
+          ok_n1 <= 1'b0;
+          ok_n2 <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // CLEAR
+  // T1 and T5 of the first period after an adaptation reset reload the power and clear the weights.
+  // T2 reads zero weights while the clear is pending.
+  logic clear_pending;
+  logic clear_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b1;
+      clear_now <= 1'b0;
+    end else if (period_start) begin
+      clear_pending <= 1'b0;
+      clear_now <= clear_pending | adapt_reset;
+    end else if (adapt_reset) begin
+      clear_pending <= 1'b1;
+    end
+  end
+
   // TAGS OF A STARTING FRAME
+  // An adaptation reset counts as before a frame that starts in its cycle.
   logic       clear_next;
   logic       parity_next;
   logic [2:0] start_slot;
   logic       start_block_ok;
   logic       start_clear;
 
-  assign clear_next = period_start ? clear_pending : clear_now;
+  assign clear_next = period_start ? (clear_pending | adapt_reset) : clear_now;
   assign parity_next = period_parity ^ period_start;
 
   always_comb begin
@@ -139,15 +156,16 @@ module im2c_fft_sequencer
     end else if (start_t2) begin
       start_slot = SLOT_T2;
       start_block_ok = ok_n;
+      start_clear = clear_pending | adapt_reset;
     end else if (start_t3) begin
       start_slot = SLOT_T3;
-      start_block_ok = ok_n;
+      start_block_ok = ok_n & ~adapt_reset;
     end else if (start_t4) begin
       start_slot = SLOT_T4;
-      start_block_ok = ok_n1 & adapt_enable;
+      start_block_ok = ok_n1 & adapt_enable & ~adapt_reset;
     end else if (start_t5) begin
       start_slot = SLOT_T5;
-      start_block_ok = ok_n2 & adapt_enable;
+      start_block_ok = ok_n2 & adapt_enable & ~adapt_reset;
       start_clear = clear_next;
     end
   end

@@ -27,6 +27,7 @@ module im2c_bin_proc_tb;
   logic [2:0]  issue_slot = SLOT_NONE;
   logic [7:0]  issue_index = '0;
   logic        issue_parity = 1'b0;
+  logic        issue_clear = 1'b0;
   logic        out_valid = 1'b0;
   logic [2:0]  out_slot = SLOT_NONE;
   logic [7:0]  out_index = '0;
@@ -53,6 +54,7 @@ module im2c_bin_proc_tb;
     .issue_slot   (issue_slot),
     .issue_index  (issue_index),
     .issue_parity (issue_parity),
+    .issue_clear  (issue_clear),
     .out_valid    (out_valid),
     .out_slot     (out_slot),
     .out_index    (out_index),
@@ -330,6 +332,7 @@ module im2c_bin_proc_tb;
     issue_slot = 3'($urandom_range(7));
     issue_index = 8'($urandom);
     issue_parity = 1'($urandom);
+    issue_clear = 1'($urandom);
     if (cycle < period_begin[PERIODS]) begin
       for (int slot = 1; slot <= SLOTS; slot++) begin
         if (in_period >= slot_start(slot) && in_period < slot_start(slot) + POINTS) begin
@@ -337,6 +340,7 @@ module im2c_bin_proc_tb;
           issue_slot = 3'(slot);
           issue_index = 8'(in_period - slot_start(slot));
           issue_parity = 1'(period_parity[n]);
+          issue_clear = (slot == 1 || slot == 5) ? 1'(period_clear[n]) : 1'b0;
           issued_slot[cycle % 16] = slot;
           issued_period[cycle % 16] = n;
           issued_index[cycle % 16] = in_period - slot_start(slot);
@@ -448,9 +452,110 @@ module im2c_bin_proc_tb;
         end
       end
     end
+    run_clear_case();
     wait (recip_done);
     report_result();
   end
+
+  // T2 WITH ISSUE_CLEAR
+
+  // Three T2 frames run back to back over nonzero weights, the middle one with issue_clear set.
+  localparam int CLEAR_FRAMES = 3;
+  localparam int CLEAR_FRAME = 1;
+
+  int clear_checks = 0;
+  int product_checks = 0;
+
+  function automatic logic [15:0] saturate(input longint value);
+    if (value > 32767) begin
+      return 16'h7fff;
+    end
+    if (value < -32768) begin
+      return 16'h8000;
+    end
+    return 16'(value);
+  endfunction
+
+  function automatic logic [31:0] weighted(input logic [31:0] w, input logic [31:0] x);
+    longint w_re;
+    longint w_im;
+    longint x_re;
+    longint x_im;
+    w_re = longint'($signed(w[31:16]));
+    w_im = longint'($signed(w[15:0]));
+    x_re = longint'($signed(x[31:16]));
+    x_im = longint'($signed(x[15:0]));
+    return {saturate((x_re * w_re - x_im * w_im) >>> WX_SHIFT), saturate((x_re * w_im + x_im * w_re) >>> WX_SHIFT)};
+  endfunction
+
+  // Magnitudes up to 1400 keep W*X below saturation.
+  function automatic logic [15:0] random_component();
+    logic [15:0] magnitude;
+    magnitude = 16'($urandom_range(1400, 64));
+    return $urandom_range(1) ? -magnitude : magnitude;
+  endfunction
+
+  // Every bin gets a W whose product with X is nonzero in both banks, so a zero can only come from the clear.
+  task automatic load_clear_case();
+    for (int bin = 0; bin < POINTS; bin++) begin
+      logic [31:0] w;
+      dut.u_tx_spectra.u_sram.mem[bin] = {random_component(), random_component()};
+      dut.u_tx_spectra.u_sram.mem[POINTS + bin] = {random_component(), random_component()};
+      do begin
+        w = {random_component(), random_component()};
+      end while (weighted(w, dut.u_tx_spectra.u_sram.mem[bin]) == '0
+                 || weighted(w, dut.u_tx_spectra.u_sram.mem[POINTS + bin]) == '0);
+      dut.u_weights.u_sram.mem[bin] = w;
+    end
+  endtask
+
+  task automatic run_clear_case();
+    int frame_of [16];
+    int index_of [16];
+    load_clear_case();
+    out_valid = 1'b0;
+    for (int cycle = 0; cycle < CLEAR_FRAMES * POINTS + P_IN + 2; cycle++) begin
+      @(posedge clk);
+      #1;
+
+      // Output of the point issued P_IN cycles earlier
+      if (cycle >= P_IN && cycle - P_IN < CLEAR_FRAMES * POINTS) begin
+        int frame;
+        logic [7:0] bin;
+        logic [31:0] expected;
+        frame = frame_of[(cycle - P_IN) % 16];
+        bin = bitrev8(8'(index_of[(cycle - P_IN) % 16]));
+        if (frame == CLEAR_FRAME) begin
+          expected = '0;
+          clear_checks++;
+        end else begin
+          expected = weighted(dut.u_weights.u_sram.mem[bin], dut.u_tx_spectra.u_sram.mem[{frame[0], bin}]);
+          product_checks++;
+        end
+        if ({t2_re, t2_im} !== expected) begin
+          fail($sformatf("T2 frame %0d with issue_clear %0d point %0d is %08h, expected %08h", frame,
+                         frame == CLEAR_FRAME, index_of[(cycle - P_IN) % 16], {t2_re, t2_im}, expected));
+        end
+      end
+
+      // Issue
+      issue_valid = 1'b0;
+      issue_slot = 3'($urandom_range(7));
+      issue_index = 8'($urandom);
+      issue_parity = 1'($urandom);
+      issue_clear = 1'($urandom);
+      if (cycle < CLEAR_FRAMES * POINTS) begin
+        frame_of[cycle % 16] = cycle / POINTS;
+        index_of[cycle % 16] = cycle % POINTS;
+        issue_valid = 1'b1;
+        issue_slot = SLOT_T2;
+        issue_index = 8'(cycle % POINTS);
+        issue_parity = 1'(cycle / POINTS);
+        issue_clear = (cycle / POINTS) == CLEAR_FRAME;
+      end
+    end
+    issue_valid = 1'b0;
+  endtask
 
   // RECIPROCAL STEP
 
@@ -538,8 +643,13 @@ module im2c_bin_proc_tb;
     if (recip_checks == 0 || write_checks == 0 || read_checks == 0) begin
       fail("no reciprocal, write or read checks ran");
     end
+    if (clear_checks != POINTS || product_checks != (CLEAR_FRAMES - 1) * POINTS) begin
+      fail($sformatf("%0d cleared and %0d weighted T2 points checked, expected %0d and %0d", clear_checks,
+                     product_checks, POINTS, (CLEAR_FRAMES - 1) * POINTS));
+    end
     $display("im2c_bin_proc_tb: %0d source points, %0d memory words, %0d writes, %0d read cycles, %0d step cases checked",
              source_checks, memory_checks, write_checks, read_checks, recip_checks);
+    $display("T2 after the periods: %0d points with issue_clear, %0d without", clear_checks, product_checks);
     $display("longest output to write delay: u_tx_spectra %0d, u_fft_reorder %0d, u_weights %0d, u_bin_power %0d",
              longest_write_delay[0], longest_write_delay[1], longest_write_delay[2], longest_write_delay[3]);
     if (errors == 0) begin

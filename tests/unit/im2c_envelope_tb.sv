@@ -74,21 +74,27 @@ module im2c_envelope_tb;
     longint      accepted;
     logic [15:0] envelope;
     longint      number;
+    longint      serial;
   } sample_t;
 
   typedef struct {
     longint      due;
     logic [15:0] value;
-    bit          known;
   } t1_point_t;
 
   sample_t     in_flight [$];
   t1_point_t   t1_expected [$];
-  logic [15:0] window [256];
-  bit          window_known [256];
+  logic [15:0] previous_block [128];
+  logic [15:0] current_block [128];
+  longint      address_serial [256];       // newest sample written to each window word
+  longint      window_last = -1;            // newest sample of the window that T1 reads
   longint      samples_since_clear = 0;
+  longint      samples_total = 0;
   longint      periods_since_clear = 0;
   longint      completion_cycle = -100;
+  logic [7:0]  completion_address = '0;
+  logic [7:0]  next_address = '0;
+  bit          block_aligned = 1'b1;        // next write starts a block
   logic [8:0]  snapshot = '0;
   bit          clean = 1'b0;
   bit          pending = 1'b1;
@@ -99,6 +105,11 @@ module im2c_envelope_tb;
   int          paired_periods = 0;
   int          t1_checked = 0;
   int          samples_written = 0;
+  int          edge_count [13];             // blocks whose first write followed the last by 0 to 12 cycles
+
+  // CASES
+  string case_name = "steady traffic";
+  int    case_errors = 0;
 
   function automatic logic [15:0] envelope_of(logic [11:0] i, logic [11:0] q, logic [3:0] shift);
     longint power = longint'($signed(i)) * longint'($signed(i)) + longint'($signed(q)) * longint'($signed(q));
@@ -109,17 +120,47 @@ module im2c_envelope_tb;
   task automatic check(logic condition, string what);
     if (!condition) begin
       errors++;
-      $display("ERROR: cycle %0d: %s", cycle, what);
+      case_errors++;
+      if (case_errors <= 20) begin
+        $display("ERROR: cycle %0d: %s: %s", cycle, case_name, what);
+      end
     end
+  endtask
+
+  task automatic report_case();
+    if (case_errors == 0) begin
+      $display("%s: pass", case_name);
+    end else begin
+      $display("%s: FAIL, %0d errors", case_name, case_errors);
+    end
+  endtask
+
+  task automatic start_case(string name);
+    report_case();
+    case_name = name;
+    case_errors = 0;
   endtask
 
   // CHECKS AND REFERENCE UPDATES
   sample_t    written;
   t1_point_t  point;
-  logic [7:0] address;
+  logic [7:0] read_address;
+  longint     edge_gap_seen;
 
   always @(negedge clk) begin
     if (rst_n) begin
+      // Window port hazards
+      // A port 1 read and a port 0 write of one address in one cycle are undefined for the macro.
+      // Every T1 read must find the word of its own window, never one rewritten by a later sample.
+      if (dut.u_env_window.read1_enable) begin
+        read_address = dut.u_env_window.address1;
+        check(!(dut.u_env_window.write_enable && dut.u_env_window.address0 == read_address),
+              $sformatf("window read and write of address %0d in one cycle", read_address));
+        check(address_serial[read_address] <= window_last,
+              $sformatf("T1 read of address %0d after sample %0d rewrote it, window ends at sample %0d",
+                        read_address, address_serial[read_address], window_last));
+      end
+
       // Window write, five cycles after the sample
       if (dut.u_env_window.write_enable) begin
         if (in_flight.size() == 0) begin
@@ -127,14 +168,29 @@ module im2c_envelope_tb;
         end else begin
           written = in_flight.pop_front();
           check(cycle == written.accepted + 5, $sformatf("write %0d cycles after the sample", cycle - written.accepted));
-          check(dut.u_env_window.address0 == 8'(written.number), "write address");
+          if (block_aligned) begin
+            check(dut.u_env_window.address0[6:0] == 7'd0,
+                  $sformatf("first write at address %0d, not at a block start", dut.u_env_window.address0));
+          end else begin
+            check(dut.u_env_window.address0 == next_address, "write address");
+          end
           check(dut.u_env_window.write_data == {16'd0, written.envelope},
                 $sformatf("envelope %h, expected %h", dut.u_env_window.write_data[15:0], written.envelope));
-          window[8'(written.number)] = written.envelope;
-          window_known[8'(written.number)] = 1'b1;
+          next_address = dut.u_env_window.address0 + 1'b1;
+          block_aligned = 1'b0;
+          address_serial[dut.u_env_window.address0] = written.serial;
+          current_block[written.number % 128] = written.envelope;
           samples_written++;
+          if (written.number % 128 == 0 && written.number > 0) begin
+            edge_gap_seen = cycle - completion_cycle;
+            if (edge_gap_seen <= 12) begin
+              edge_count[edge_gap_seen]++;
+            end
+          end
           if (written.number % 128 == 127) begin
             completion_cycle = cycle;
+            completion_address = dut.u_env_window.address0;
+            window_last = written.serial;
           end
         end
       end
@@ -144,15 +200,6 @@ module im2c_envelope_tb;
       if (period_start) begin
         periods++;
         check(block_count == 16'(periods_since_clear), $sformatf("block count %0d, expected %0d", block_count, periods_since_clear));
-        for (int i = 0; i < 256; i++) begin
-          address = 8'(samples_since_clear + i);
-          // Block 0 after a reset or clear reads zeros for its older half
-          if (block_count == 16'd1 && i < 128) begin
-            t1_expected.push_back('{cycle + 1 + i + P_IN, 16'd0, 1'b1});
-          end else begin
-            t1_expected.push_back('{cycle + 1 + i + P_IN, window[address], window_known[address]});
-          end
-        end
         if (expected_paired) begin
           paired_periods++;
         end
@@ -162,13 +209,26 @@ module im2c_envelope_tb;
         check(block_base == expected_base, $sformatf("block_base %0d, expected %0d", block_base, expected_base));
       end
 
+      // T1 window, the previous block then the completed one
+      // Block 0 after a reset or clear reads zeros for its older half.
+      if (cycle == completion_cycle + 1) begin
+        for (int i = 0; i < 256; i++) begin
+          if (i >= 128) begin
+            t1_expected.push_back('{cycle + 1 + i + P_IN, current_block[i - 128]});
+          end else if (periods_since_clear == 1) begin
+            t1_expected.push_back('{cycle + 1 + i + P_IN, 16'd0});
+          end else begin
+            t1_expected.push_back('{cycle + 1 + i + P_IN, previous_block[i]});
+          end
+        end
+        previous_block = current_block;
+      end
+
       // T1 source at issue + P_IN
       while (t1_expected.size() > 0 && t1_expected[0].due == cycle) begin
         point = t1_expected.pop_front();
-        if (point.known) begin
-          check(env_re == point.value, $sformatf("env_re %h, expected %h", env_re, point.value));
-          t1_checked++;
-        end
+        check(env_re == point.value, $sformatf("env_re %h, expected %h", env_re, point.value));
+        t1_checked++;
       end
 
       // Reference pairing state, updated at the end of this cycle
@@ -190,22 +250,23 @@ module im2c_envelope_tb;
           snapshot = rx_count;
           clean = !disturb;
         end
-        in_flight.push_back('{cycle, envelope_of(sample_i, sample_q, env_shift), samples_since_clear});
+        in_flight.push_back('{cycle, envelope_of(sample_i, sample_q, env_shift), samples_since_clear, samples_total});
         samples_since_clear++;
+        samples_total++;
       end
       if (disturb) begin
         clean = 1'b0;
         pending = 1'b1;
         expected_paired = 1'b0;
       end
+
+      // A clear leaves a running T1 and its expected window alone.
       if (clear) begin
-        foreach (t1_expected[k]) begin
-          t1_expected[k].known = 1'b0;
-        end
         in_flight.delete();
         samples_since_clear = 0;
         periods_since_clear = 0;
         completion_cycle = -100;
+        block_aligned = 1'b1;
         clean = 1'b0;
         pending = 1'b1;
         expected_paired = 1'b0;
@@ -221,16 +282,19 @@ module im2c_envelope_tb;
   end
 
   // TRANSMIT SAMPLES
+  // After a block's last sample, edge_samples samples may follow at edge_gap cycles each.
   longint next_sample = 20;
-  longint sample_number = 0;
-  bit     samples_on = 1'b1;
+  real    sample_time = 20.0;
+  int     edge_gap = 10;
+  int     edge_samples = 0;
+  int     edge_left = 0;
 
   always @(posedge clk) begin
     #1;
     sample_valid = 1'b0;
     sample_i = 12'($urandom);
     sample_q = 12'($urandom);
-    if (rst_n && samples_on && cycle >= next_sample) begin
+    if (rst_n && cycle >= next_sample) begin
       sample_valid = 1'b1;
       case ($urandom % 8)
         0: sample_i = 12'h800;
@@ -238,8 +302,18 @@ module im2c_envelope_tb;
         default: begin
         end
       endcase
-      sample_number++;
-      next_sample = 20 + longint'($floor(real'(sample_number) * SAMPLE_SPACING)) + longint'($urandom % 2);
+      if (samples_since_clear % 128 == 127) begin
+        edge_left = edge_samples;
+      end else if (edge_left > 0) begin
+        edge_left--;
+      end
+      if (edge_left > 0) begin
+        next_sample = cycle + edge_gap;
+        sample_time = real'(next_sample);
+      end else begin
+        sample_time = sample_time + SAMPLE_SPACING;
+        next_sample = longint'($floor(sample_time)) + longint'($urandom % 2);
+      end
     end
   end
 
@@ -279,9 +353,11 @@ module im2c_envelope_tb;
   end
 
   // The configuration copies ENV_SHIFT at each period start.
+  bit shift_changes = 1'b1;
+
   always @(posedge clk) begin
     #1;
-    if (period_start && ($urandom % 3) == 0) begin
+    if (shift_changes && period_start && ($urandom % 3) == 0) begin
       env_shift = 4'($urandom % 9);
     end
   end
@@ -312,11 +388,34 @@ module im2c_envelope_tb;
     end
   endtask
 
+  // Clear from delay cycles after the count-th period start on, for length cycles. The next sample
+  // arrives resume cycles after the clear falls, so 0 gives the earliest legal sample.
+  int clear_halves [2];
+
+  task automatic clear_after_start(int count, int delay, int length, int resume);
+    repeat (count) begin
+      @(posedge period_start);
+    end
+    #2;
+    wait_cycles(delay);
+    clear_halves[completion_address[7]]++;
+    clear = 1'b1;
+    disturb = 1'b1;
+    next_sample = cycle + length + resume;
+    sample_time = real'(next_sample);
+    step();
+    disturb = 1'b0;
+    wait_cycles(length - 1);
+    clear = 1'b0;
+  endtask
+
   int gated_expected;
+  int clear_lengths [2] = '{1, 16};
+  int resume_gaps [2] = '{0, 30};
 
   initial begin
     for (int k = 0; k < 256; k++) begin
-      window_known[k] = 1'b0;
+      address_serial[k] = -1;
     end
     wait_cycles(4);
     rst_n = 1'b1;
@@ -328,6 +427,7 @@ module im2c_envelope_tb;
           $sformatf("%0d gated clock edges for %0d samples", gated_edges, samples_written));
 
     // Lag write in mid-block
+    start_case("pairing");
     wait_cycles(700);
     rx_lag = 7'd96;
     pulse_disturb();
@@ -361,6 +461,7 @@ module im2c_envelope_tb;
     wait_periods(3);
 
     // Transmit lane reset in mid-block, with its disturbance
+    start_case("transmit lane reset");
     wait_cycles(900);
     clear = 1'b1;
     disturb = 1'b1;
@@ -381,9 +482,60 @@ module im2c_envelope_tb;
     clear = 1'b0;
     wait_periods(4);
 
+    // Seven-slot gap at a block edge
+    // The first samples of a block follow the last one of the block before at 9 to 12 cycles,
+    // while T1 of that block starts reading its oldest points. Seven slots come to 10 cycles at
+    // the least, and 9 is run as margin. ENV_SHIFT stays at 8 from here on, where few envelopes
+    // saturate, so a word read from the wrong sample shows in env_re.
+    start_case("seven-slot gap at a block edge");
+    shift_changes = 1'b0;
+    env_shift = 4'd8;
+    for (int gap = 9; gap <= 12; gap++) begin
+      for (int count = 1; count <= 4; count += 3) begin
+        edge_gap = gap;
+        edge_samples = count;
+        wait_periods(1);
+        edge_samples = 0;
+        wait_periods(1);
+      end
+    end
+    for (int gap = 9; gap <= 12; gap++) begin
+      check(edge_count[gap] >= 2, $sformatf("%0d block edges of %0d cycles", edge_count[gap], gap));
+    end
+
+    // Transmit lane reset just after a period start
+    // The clear starts 0 to 8 cycles into the period, under T1. Alternating two and three periods
+    // between clears places the interrupted block in both halves of the window, never as the
+    // first block after a clear.
+    start_case("transmit lane reset after a period start");
+    wait_periods(2);
+    for (int delay = 0; delay <= 8; delay++) begin
+      foreach (clear_lengths[l]) begin
+        foreach (resume_gaps[r]) begin
+          clear_after_start(2, delay, clear_lengths[l], resume_gaps[r]);
+          clear_after_start(3, delay, clear_lengths[l], resume_gaps[r]);
+        end
+      end
+    end
+    wait_periods(2);
+    check(clear_halves[0] > 10 && clear_halves[1] > 10,
+          $sformatf("%0d clears with the block in the lower half, %0d in the upper", clear_halves[0], clear_halves[1]));
+
+    // Transmit lane reset under T1 of the first block after a clear
+    // That T1 must still read zeros for its older half.
+    start_case("transmit lane reset under the first T1 after a clear");
+    for (int delay = 0; delay <= 8; delay += 4) begin
+      foreach (clear_lengths[l]) begin
+        clear_after_start(2, delay, clear_lengths[l], resume_gaps[0]);
+        clear_after_start(1, delay, clear_lengths[l], resume_gaps[0]);
+      end
+    end
+    wait_periods(2);
+
     $display("envelope: %0d samples, %0d periods, %0d paired, %0d T1 points checked",
              samples_written, periods, paired_periods, t1_checked);
     check(paired_periods > 10 && t1_checked > 4000, "too little coverage");
+    report_case();
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d errors", errors);
     end

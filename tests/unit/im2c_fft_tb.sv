@@ -137,6 +137,8 @@ module im2c_fft_tb;
   logic       model_clear_now = 1'b0;
   logic       model_parity = 1'b0;
   logic       model_begun = 1'b0;
+  logic       model_t2_started = 1'b0;
+  logic       model_t2_starts = 1'b0;
 
   task automatic slot_at(input int period_cycle, output logic valid, output logic [2:0] slot, output int index);
     int starts [5];
@@ -190,23 +192,29 @@ module im2c_fft_tb;
     end
     slot_at(period_cycle, valid, slot, index);
 
+    // An adaptation reset counts as before a frame that starts in its cycle, a period start included.
+    model_t2_starts = valid && index == 0 && slot == SLOT_T2;
     if (valid && index == 0) begin
       expect_parity = model_parity ^ period_start;
       expect_clear = 1'b0;
       case (slot)
         SLOT_T1: begin
           expect_block_ok = 1'b1;
-          expect_clear = period_start ? model_clear_pending : model_clear_now;
+          expect_clear = period_start ? model_clear_pending | adapt_reset : model_clear_now;
         end
-        SLOT_T2, SLOT_T3: begin
+        SLOT_T2: begin
           expect_block_ok = model_ok_n;
+          expect_clear = model_clear_pending | adapt_reset;
+        end
+        SLOT_T3: begin
+          expect_block_ok = model_ok_n & ~adapt_reset;
         end
         SLOT_T4: begin
-          expect_block_ok = model_ok_n1 & adapt_enable;
+          expect_block_ok = model_ok_n1 & adapt_enable & ~adapt_reset;
         end
         default: begin
-          expect_block_ok = model_ok_n2 & adapt_enable;
-          expect_clear = period_start ? model_clear_pending : model_clear_now;
+          expect_block_ok = model_ok_n2 & adapt_enable & ~adapt_reset;
+          expect_clear = period_start ? model_clear_pending | adapt_reset : model_clear_now;
         end
       endcase
     end else if (!valid) begin
@@ -224,25 +232,39 @@ module im2c_fft_tb;
     end
   endtask
 
+  // A disturbance drops every block flag. An adaptation reset drops the updates of the blocks whose
+  // T2 has started, and the first period that starts after it reloads the power and clears the weights.
   task automatic update_flags();
-    if (disturb || adapt_reset) begin
+    if (disturb) begin
       model_ok_n = 1'b0;
       model_ok_n1 = 1'b0;
       model_ok_n2 = 1'b0;
     end else if (period_start) begin
-      model_ok_n2 = model_ok_n1;
-      model_ok_n1 = model_ok_n;
+      model_ok_n2 = model_ok_n1 & ~adapt_reset;
+      model_ok_n1 = model_ok_n & ~adapt_reset;
       model_ok_n = 1'b0;
-    end else if (model_begun) begin
-      model_ok_n = block_paired;
+    end else begin
+      if (model_begun) begin
+        model_ok_n = block_paired;
+      end else if (adapt_reset && model_t2_started) begin
+        model_ok_n = 1'b0;
+      end
+      if (adapt_reset) begin
+        model_ok_n1 = 1'b0;
+        model_ok_n2 = 1'b0;
+      end
     end
     if (period_start) begin
-      model_clear_now = model_clear_pending;
-    end
-    if (adapt_reset) begin
-      model_clear_pending = 1'b1;
-    end else if (period_start) begin
+      model_clear_now = model_clear_pending | adapt_reset;
       model_clear_pending = 1'b0;
+      model_t2_started = 1'b0;
+    end else begin
+      if (adapt_reset) begin
+        model_clear_pending = 1'b1;
+      end
+      if (model_t2_starts) begin
+        model_t2_started = 1'b1;
+      end
     end
     model_parity = model_parity ^ period_start;
     model_begun = period_start;
