@@ -236,7 +236,9 @@ Reset and test
      - active low, asserted asynchronously, released through a two-flop
        synchronizer in each domain (core, transmit, receive)
      - deliver it 5.0 ns after the ``core_clk`` edge at the block's
-       registers, as the constraints time it
+       registers, as the constraints time it, and have the front ends send
+       nothing in the slots at the first two rising edges of each lane
+       clock after it rises (three when it rises at an edge)
    * - ``scan_en``
      - scan shift enable, the test enable of every clock gate except the
        SRAM port gates, and the deselect of both ports of every SRAM

@@ -142,12 +142,16 @@ to 1.8 ns after each edge of its forwarded clock at the pins.
      - idle
 
 In normal traffic each lane carries one sample every eight slots
-(7.68 Msps). Samples on one lane must be at least seven slots apart. The
-two front ends share one reference, so the lanes have the same rate and an
-unknown phase. Packets may fill every transmit slot between samples.
+(7.68 Msps). Samples on one lane must be at least seven slots apart, and
+while a block is paired both lanes carry a sample every seven to nine
+slots. The two front ends share one reference, so the lanes have the same
+rate and an unknown phase. Packets may fill every transmit slot between
+samples.
 
 A realignment marker on the receive lane requests new pairing of receive
-samples with transmit blocks, as a lane reset does (see *Pairing*).
+samples with transmit blocks, as a lane reset does (see *Pairing*). When
+traffic resumes after a pause of either lane, a realignment marker is sent
+on the receive lane.
 
 Output lane
 ===========
@@ -172,8 +176,9 @@ delays its own capture. Every core cycle is one slot.
      - 0
      - idle, all zeros
 
-Every receive sample leaves exactly once, in order, ``D`` core cycles after
-it enters the core clock domain. ``D`` is 2,936 (set in ``im2c_pkg``). The
+Unless a reset drops it or ``core_clk`` stops (see *Registers*), every
+receive sample leaves exactly once, in order, ``D`` core cycles after it
+enters the core clock domain. ``D`` is 2,936 (set in ``im2c_pkg``). The
 latency from the ``rx_fclk`` rising edge that samples ``rx_valid`` to the
 ``core_clk`` rising edge that launches ``out_valid`` is ``D`` plus the
 crossing, which takes 4 or 5 core cycles depending on the phase of the two
@@ -190,7 +195,9 @@ Configuration packets
 =====================
 
 A packet is one transmit slot with ``tx_valid`` low and ``tx_flag`` high.
-Its 24 bits are ``I`` (bits 23:12) and ``Q`` (bits 11:0).
+Its 24 bits are ``I`` (bits 23:12) and ``Q`` (bits 11:0). A packet enters
+the core domain 4 or 5 core cycles after the ``tx_fclk`` rising edge of its
+slot, as a receive sample does.
 
 .. list-table::
    :header-rows: 1
@@ -294,13 +301,24 @@ ignored. Unused bits read 0.
 * The reset bits of ``CONTROL`` clear themselves. A reset bit reads 1 from
   its write until the reset has been applied and released (at most 16 core
   cycles), then 0. ``adapt_enable`` stays as written.
-* ``STATUS.paired`` is 1 while the current block is paired. The sticky bits
-  are cleared by ``rst_n`` and by the lane reset of their lane
+* ``adapt_enable`` = 0 stops the weight updates. A block's update is
+  applied only if the bit is 1 at the start of its T5 slot (cycle 256 of
+  the period two after the block's, see *Pairing*). The bin power and the
+  subtraction go on.
+* ``STATUS.paired`` is 1 from the period start of a paired block until the
+  next disturbance or the period start of an unpaired block. The sticky
+  bits are cleared by ``rst_n`` and by the lane reset of their lane
   (``period_overrun`` and ``readback_lost`` by the transmit lane reset).
 * Each lane crosses into the core clock through an 8-word FIFO, which the
-  core side empties every cycle. ``tx_overflow`` and ``rx_overflow`` are set
-  when a slot finds its lane's FIFO full, which cannot happen in legal
-  traffic; that slot is dropped.
+  core side empties every cycle. A slot that finds its lane's FIFO full is
+  dropped and sets ``tx_overflow`` or ``rx_overflow``. With ``core_clk``
+  running this cannot happen in legal traffic.
+* ``core_clk`` must run while a lane carries samples. After a stop, samples
+  of either lane can be lost, with or without the overflow bits, and
+  ``rst_n`` must be applied before further use. A stop loses no register,
+  no waiting readback word and no packet that the transmit FIFO has taken
+  (at most 8). Those packets take effect in order once ``core_clk`` runs
+  again.
 * ``period_overrun`` is set when a window completes before cycle 1,496 of
   the current period. The new period then starts at once and the rest of
   the old one is abandoned.
@@ -311,23 +329,37 @@ Pairing
 Receive samples are counted from the receive lane's reset, transmit samples
 from the transmit lane's reset. A block is 128 consecutive transmit
 samples, and the first block after a transmit lane reset is block 0.
+Each block has a period, which starts when its window is complete
+(*IM2 canceller: specification*, *Block schedule*). Counted in core cycles
+from the period start of block ``n``, T1 transforms the window of block
+``n`` from cycle 0, T5 applies the weight update of block ``n-2`` from
+cycle 256, and T2 forms the replica of block ``n`` and subtracts it from
+cycle 802.
 
 When the first sample of a transmit block enters the core domain, the
 number of receive samples already received is noted. At the start of the
 block's period, if new pairing is pending and nothing has disturbed the
 block since that note, the block is paired with receive samples from the
 noted count plus ``RX_LAG`` onwards. Every later block is then paired with
-the next 128 receive samples. A lane reset of either lane, ``rst_n``, a
-write to ``RX_LAG`` and a realignment marker each disturb the block under
-way and make new pairing pending. They also discard the weight updates
-of the two blocks before it, which are not yet applied, because those
-errors were formed under the old pairing. Block 0 after ``rst_n`` or a transmit
+the next 128 receive samples. Samples of a paired block that arrive after
+its subtraction are not cancelled, and their output values are not
+defined. Block 0 after ``rst_n`` or a transmit
 lane reset is never paired. Its window reads zeros in place of the 128
 older samples, which come from before the reset.
 
+A lane reset of either lane, ``rst_n``, a write to ``RX_LAG`` and a
+realignment marker are disturbances. A disturbance makes new pairing
+pending, so the block being collected is not paired. If it comes before
+cycle 802 of the running period (the start of T2), that period's block
+leaves as received. It discards every weight update not yet applied,
+because those errors were formed under the old pairing: the updates of the
+running block and of the block before it, and that of the block two before
+unless its T5 slot has started (cycle 256).
+
 Because the lanes are asynchronous, the noted count can differ by one from
-the count that a later or earlier sampling would have given. Once taken,
-the pairing does not drift.
+the count that a later or earlier sampling would have given, and a
+disturbance within two transmit slots of a block's first sample may count
+as before or after its note. Once taken, the pairing does not drift.
 
 Resets
 ======
@@ -346,21 +378,41 @@ Resets
      - receive samples keep flowing and leave as received until a block is paired again; the weights and bin power are kept
    * - receive lane reset (``CONTROL[9]``)
      - the receive lane capture, its FIFO, ``u_rx_align``'s counts, the stamp log and the release engine, ``STATUS`` bit 2
-     - samples captured before the reset that have not left are dropped; blocks under way lose their pairing; the weights are kept
+     - samples that have not left are dropped; blocks under way lose their pairing; the weights are kept
    * - adaptation reset (``CONTROL[10]``)
-     - the weights (set to 0) and the bin power (reloaded from the next block)
-     - gradients of blocks whose error was formed before the reset are discarded; the lanes keep running
-
-While a lane is in reset it accepts no slot: a sample, packet or marker
-that arrives then is ignored, and counts nothing. The first slot after the
-reset is released is taken normally. A transmit lane reset does not stop
-the sequencer's current period; the first period after it starts when 128
-new samples have arrived.
+     - the weights, which read as 0 from the first T2 slot that starts after the reset, and the bin power, which is reloaded from the block whose period starts first after the reset. A reset in the cycle of a period start counts as before it.
+     - A T2 under way finishes with the old weights. Updates of blocks whose T2 started before the reset are discarded. The lanes keep running.
 
 After ``rst_n`` the weights are 0, the block counts are 0, pairing is
-pending, and every register holds its reset value. The first packet in the
-first transmit slot after ``rst_n`` is released is accepted. Outputs are 0
-while ``rst_n`` is asserted.
+pending, and every register holds its reset value. Each lane ignores the
+slots at the first two rising edges of its clock after ``rst_n`` rises and
+takes every later slot. An edge at which ``rst_n`` rises counts as the
+first, and the slot of the third edge may then be ignored too. While
+``rst_n`` is asserted, ``out_data``, ``out_valid`` and ``out_flag`` are 0.
+``out_fclk`` follows ``core_clk`` throughout.
+
+While a lane is in reset it accepts no slot: a sample, packet or marker
+that arrives then is ignored, and counts nothing. A lane reset is applied
+2 core cycles after its ``CONTROL`` packet enters the core domain, which is
+38 to 50 ns after the rising edge of the packet's slot, and held for 12
+core cycles. It therefore ends 194 to 205 ns after that edge, and the lane
+then ignores the slots at the next two rising edges of its clock, as after
+``rst_n``.
+
+Counted in transmit slots after the packet's slot, a transmit lane reset
+takes slot 1, may take slot 2, ignores slots 3 to 13, may take slot 14 and
+takes every slot from 15 on. A read in slot 1 returns ``BLOCKS`` from
+before or after the reset, and a read taken in slot 2 from after it. A
+transmit sample in slot 1 or 2 is not counted.
+
+A receive lane reset drops every receive sample that would leave more than
+3 core cycles after its packet enters the core domain. A receive slot whose
+rising edge comes up to 226 ns after the rising edge of the packet's slot
+is ignored, and one from 238 ns on is taken (13.9 and 14.6 slot periods).
+A slot in between may be either.
+
+A transmit lane reset does not stop the sequencer's current period. The
+first period after it starts when 128 new samples have arrived.
 
 Simultaneous requests
 =====================

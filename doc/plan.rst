@@ -339,6 +339,13 @@ Each start follows from one constraint:
   ``512 + LAMBDA + P_W``, before T2 of block ``n`` reads each address, since
   ``T2 start - 256 - LAMBDA - P_W - 1 >= 225``.
 
+An adaptation reset acts at frame starts, and a reset in the cycle of a
+frame start counts as before it. T2 of the running period, if it has not
+started, reads zero weights (its ``W`` operand is forced to zero), and its
+block's update is kept. T1 and T5 of the first period that starts after the
+reset reload the bin power and clear the weights. The updates of blocks
+whose T2 had started are dropped.
+
 The table holds for ``LAMBDA`` from 257 to 298, where T3 still ends by
 cycle 1,496. The built engine has ``L_E`` = 277 (one input register, eight
 stages of span plus one, three twiddle multipliers of four cycles, one
@@ -390,6 +397,16 @@ is stored.
 T4 of block ``n`` writes ``phi_n`` over the first 128 words of block
 ``n``'s bank, after it has read them. T1 of block ``n+2`` overwrites the bank
 only after T5 of block ``n`` has read ``phi_n`` (``LAMBDA`` > 256).
+
+``u_env_window`` holds the last 256 envelope samples. T1 reads point ``i``
+in cycle ``i + 5`` of the period and holds each word four cycles, so that
+it reaches the engine input at ``P_IN``. Point 0 is the address of the next
+block's first sample, which at the seven-slot minimum is written ten cycles
+after the window's last sample (cycle 9 at the earliest), so T1 reads it
+four cycles ahead. Later points are read further ahead of their new
+samples. A transmit lane reset restarts the write address in the half that
+T1 reads first and leaves the zeroing of the first window to the next
+block, so a T1 under way reads its own window.
 
 Receive path and latency
 ========================
