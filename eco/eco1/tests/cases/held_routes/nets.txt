@@ -1,0 +1,2 @@
+select
+sum[3]
