@@ -317,7 +317,7 @@ foreach clock_port {tx_fclk rx_fclk} {
 # 3.2 to 5.0 ns after the pin (run 10). This tree is built by location instead: leaves of at most 24
 # sinks (flops and SRAM clock pins), each driven by a clkbuf_16 at its center, and the gates beside
 # them. Above them, each level puts at most eight inputs under one clkbuf_16; the top level puts at
-# most four under each of its buffers, all driven by the root at the pin. A single top buffer (run 13)
+# most four under each of its buffers, each driven by a root of its own at the pin. A single top buffer (run 13)
 # drove eight branch buffers across the die, 1.19 pF with a 1.46 ns slew at global route. The leaf
 # balance after the tree evens out what is left: the gated leaves, one cell deeper, and the leaves
 # near the pin.
@@ -373,7 +373,44 @@ proc buffer_at_pin {port} {
 
 # The netlist was edited outside the timer since the last estimate.
 estimate_parasitics -placement
-buffer_at_pin core_clk
+set core_root [buffer_at_pin core_clk]
+
+# Each top buffer gets a root buffer of its own at the pin, so that no root drives more than one of
+# the long wires across the die. One root over all four took 0.58 pF, its farthest top buffer saw a
+# 1.41 ns slew at ss, and the latest leaf came at 4.60 ns against 4.23 ns with four roots (run 53).
+proc split_root {root} {
+  set block [ord::get_db_block]
+  set input_net [[$root findITerm A] getNet]
+  set output_net [[$root findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $root} {
+      lappend loads $iterm
+    }
+  }
+  set loads [lsort -command compare_iterms $loads]
+  set index 1
+  foreach load [lrange $loads 1 end] {
+    set name [$root getName]_$index
+    set buffer [odb::dbInst_create $block [$root getMaster] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $net
+    reconnect $load $net
+    lassign [$root getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "clock: [llength $loads] top buffers on roots of their own"
+}
+
+proc compare_iterms {a b} {
+  string compare [[$a getInst] getName] [[$b getInst] getName]
+}
+
+split_root $core_root
 
 # OUTPUT LANE
 
