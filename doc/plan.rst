@@ -622,8 +622,9 @@ each clock gate is split into clones under the same two limits, each
 clone driving its flops through one leaf buffer and taking its scan
 enable from the enable tree at its own flops. The leaf buffers and the
 gates are grouped, eight to a ``clkbuf_16``, level by level, until at
-most 16 remain; those go four to a top buffer, and the top buffers hang
-on a ``clkbuf_16`` at the pin. Leaves that lead the latest leaf by more
+most 16 remain; those go four to a top buffer, and each top buffer has a
+``clkbuf_16`` of its own at the pin, so that no root drives more than one
+of the long wires across the die. Leaves that lead the latest leaf by more
 than 0.45 ns at ss get delay buffers ahead of their leaf buffer. Each SRAM
 clock pin is driven by its port's clock gate alone, which stands beside the
 pin where the pin's leaf buffer would stand, so the pin is no deeper in the
