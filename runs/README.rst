@@ -492,3 +492,12 @@ says otherwise. Cells are placed standard cells without taps.
      - 0
      - 
      - equal to run 51 (eight threads) through global route
+   * - `53 <53_window_reset_mends_tree.rst>`_
+     - ``ad7e1da`` (window and adaptation reset mends)
+     - stopped in detailed routing; tree stage trial with a root per top buffer
+     - -3.083 (tree stage, flow's report)
+     - 
+     - 
+     - 
+     - 
+     - 72,006 synthesized; core_clk insertion at the tree stage 4.582 ns, 4.214 ns with a root per top buffer
