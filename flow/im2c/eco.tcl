@@ -79,6 +79,11 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_buffering -skip_gate_cloning -repair_tns 100 \
   -max_passes 200
+
+# The endpoints that sizing leaves under the margin may also be buffered and their gates cloned. In
+# run 54 sizing ended at -0.017 ns on six endpoints behind the stage 6 twiddle factor registers, whose
+# bits fan out to 14 and 22 loads, and sign-off read -0.093 ns there.
+repair_timing -setup -setup_margin 0.15 -skip_pin_swap -repair_tns 100 -max_passes 200
 unset_case_analysis [get_ports $scan_enable_port]
 # Hold repair keeps a small margin: at 0.05 ns it tried to buffer a held net (RSZ-3009).
 repair_timing -hold -hold_margin 0.01
