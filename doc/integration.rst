@@ -14,17 +14,21 @@ deselects both ports of every SRAM while ``scan_en`` is high and clocks
 each SRAM port and most register groups through clock gates (*IM2
 canceller (im2c): specification*, *SRAM wrappers (revision 2)*, *Clock
 gating (revision 2)*). Release 1.4 had the same deselect as ECO 1, 14 OR2
-gates added to release 1.3's routed database.
+gates added to release 1.3's routed database. The build described here,
+run 55, is revision 2 with the RTL mends of the T1 window read, the
+transmit lane clear and the adaptation reset (*Timing terms*), a root
+buffer at the pin for each top buffer of the ``core_clk`` tree (*Clocks,
+modes and resets*), and a second setup repair in the ECO round.
 
-Release 2.0's database is from run 51, one ``make signoff THREADS=8
-SIGNOFF_ARGS=--record`` from a clean clone of ``dce9797`` that built the
-block to GDS and signed it off (**SIGNOFF PASS**, 29 passed), followed by
-``signoff run signoff/im2c.toml --release`` on the same build. Run 51 is
-equal to run 48 (``1970797``) up to fill, detailed route byte for byte,
-and differs from it only in the ECO round's third antenna round. Every
-figure below is from run 51 (release 2.0, ``dce9797``) unless it names
-another run. Sign-off's figures are read from run 51's sign-off report, and
-the project's come from the make target named at each (*Sources of the
+Run 54 (``9a3b750``) built the block from an empty folder up to fill, and
+run 55 (``6d61cf7``) ran the ECO round from fill on a copy of run 54's
+build, then the final stage, GDS and ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` (**SIGNOFF PASS**, 29 passed). The flow of the two
+commits differs only in the ECO round's script, so run 54's stages up to
+fill are those of ``6d61cf7``. Every figure below is from run 55
+(``6d61cf7``, on run 54's build up to fill) unless it names another run.
+Sign-off's figures are read from run 55's sign-off report, and the
+project's come from the make target named at each (*Sources of the
 figures*). Power, IR drop and every timing figure through an SRAM rest on
 the SRAMs' typical-only views and are estimates.
 
@@ -38,20 +42,20 @@ written with only its own corner loaded), the netlist with and without
 supply pins, sign-off's SPEF, the ``func`` and ``shift`` constraints
 expanded so that they read without the project's own Tcl procedures, and a
 manifest of checksums and the commit. ``make check-handoff`` reads every
-view back. After run 51's sign-off, ``make handoff`` and ``make
-check-handoff`` ran in its own build at ``dce9797`` on release 2.0's
-database and sign-off extraction: the manifest lists 15 files (``commit
-dce9797 (dirty)``, the one local change being the ``runs/signoff.csv``
-that the run's ``--record`` wrote), and 34 checks passed.
+view back. After run 55's sign-off, ``make handoff`` and ``make
+check-handoff`` ran in its own build at ``6d61cf7`` on its final database
+and sign-off extraction: the manifest lists 15 files (``commit 6d61cf7
+(dirty)``, the one local change being the ``runs/signoff.csv`` that the
+run's ``--record`` wrote), and 34 checks passed.
 
 Pins
 ====
 
 Pins stand on the die edge. Each signal pin is a 0.3 x 1.2 um shape on met2
 (north and south edges, 4.6 um pitch within a group) or met3 (west and east
-edges, 4.08 um pitch). ``make pin-table`` on run 51's ``6_final.odb``
-(release 2.0) prints the table below, the same as on release 1.4's (run
-45) and run 42's databases. Pins are
+edges, 4.08 um pitch). ``make pin-table`` on run 55's ``6_final.odb``
+prints the table below, the same as on release 2.0's (run 51), release
+1.4's (run 45) and run 42's databases. Pins are
 listed west to east on the north and south edges and south to north on the
 west and east edges, and the span gives the lower-left corners of the first
 and last pin shapes.
@@ -88,9 +92,9 @@ table of ``signoff/im2c.toml``) as ideal sources. The block uses met1
 to met4 for its own signals over its whole area outside the keep-out, and
 met5 for its supply, so the chip must route nothing over it.
 
-Run 51's sign-off of release 2.0 (``ir``, static, on the functional
-workload) found these worst drops against the specification's 3% per rail.
-They are estimates (see below).
+Run 55's sign-off (``ir``, static, on the functional workload) found these
+worst drops against the specification's 3% per rail. They are estimates
+(see below).
 
 .. list-table::
    :header-rows: 1
@@ -99,19 +103,19 @@ They are estimates (see below).
      - Worst drop
      - Where
    * - ``VDD``
-     - 0.410%, 7.38 mV
-     - ``core_clk_branch_l2_5`` (1,214.4, 1,400.8 um)
+     - 0.429%, 7.72 mV
+     - ``core_clk_branch_l2_6`` (1,331.7, 1,389.9 um)
    * - ``VSS``
-     - 0.421%, 7.58 mV
-     - ``u_fft.g_stage[2].u_stage.u_gate.u_gate_clone84_leaf_0`` (1,315.1, 1,414.4 um)
+     - 0.437%, 7.87 mV
+     - ``u_fft.g_stage[2].u_stage.u_gate.u_gate_clone83_leaf_0`` (1,345.5, 1,321.9 um)
 
 The analysis spreads the power of sign-off's ``power`` check over the
-cells: 138.82 mW at tt on the bench's sustained workload (clock 31.22 mW,
-sequential 36.94 mW, combinational 34.06 mW, SRAMs 36.59 mW), against
+cells: 142.72 mW at tt on the bench's sustained workload (clock 35.99 mW,
+sequential 37.12 mW, combinational 33.02 mW, SRAMs 36.60 mW), against
 171.3 mW in release 1.4 (run 45). Each SRAM takes its Liberty power from
-that activity, 0.43 to 3.24 mW now that its port clocks run only in access
+that activity, 0.43 to 3.26 mW now that its port clocks run only in access
 cycles, plus the 4 mW per macro that the specification assumes, so 4.43 to
-7.24 mW a macro. The SRAM
+7.26 mW a macro. The SRAM
 power is thus an assumption, and both the power and the IR figures are
 estimates. The drop of the chip's own grid up to the strap ends adds to the
 block's, so the chip must hold its drop at those points within the rest of
@@ -130,16 +134,17 @@ sites clear of its west edge. Only the block's met5 straps cross it.
 The chip must route no signal over the keep-out on any layer and place no
 cell in it. The abstract of the block must carry the met1 to met4
 obstructions so that the chip router sees them, as the abstract of our
-hand-off of run 51's database does (release 2.0, ``make check-handoff``,
-8 obstruction areas, the seven macros and the keep-out).
+hand-off of run 55's database does (``make check-handoff``, 8
+obstruction areas, the seven macros and the keep-out).
 
 The floorplan check (the script of ``make check-floorplan``) finds no row,
-instance, pin or met1 to met4 supply shape inside the keep-out on run 51's
-placed database (``3_3_place_dp.odb``), where its scan-chain item passes
-too. On run 51's ``6_final.odb``, ``make check-keepout-wires`` decodes
-every routed wire: none of the 571,910 segments, 5,171 patches and 604,600
-vias of its 85,808 routed nets lies inside the keep-out. Its self-test adds
-one met2 segment across the keep-out and sees the check fail.
+instance, pin or met1 to met4 supply shape inside the keep-out on run 55's
+placed database (``3_3_place_dp.odb``, from run 54's build), where its
+scan-chain item passes too. On run 55's ``6_final.odb``, ``make
+check-keepout-wires`` decodes every routed wire: none of the 575,190
+segments, 5,354 patches and 607,523 vias of its 85,996 routed nets lies
+inside the keep-out. Its self-test adds one met2 segment across the
+keep-out and sees the check fail.
 
 Clocks
 ======
@@ -168,12 +173,11 @@ Clocks
      - 11.111
      - generated at the output pin
 
-``core_clk`` enters on the north edge and reaches 10,055 flops, the 14 SRAM
-clock pins and 641 clock gates (the 53 gates of the RTL and their clones)
-in release 2.0. Each SRAM clock pin is driven by its port's clock gate,
-which stands beside the pin. The chip's tree must balance against these
-arrivals, measured by ``make measure`` (``check-core-clock``) on run 51's
-database (release 2.0):
+``core_clk`` enters on the north edge and reaches 10,112 flops, the 14 SRAM
+clock pins and 696 clock gates (the 53 gates of the RTL and their clones).
+Each SRAM clock pin is driven by its port's clock gate, which stands beside
+the pin. The chip's tree must balance against these arrivals, measured by
+``make measure`` (``check-core-clock``) on run 55's database:
 
 .. list-table::
    :header-rows: 1
@@ -182,40 +186,40 @@ database (release 2.0):
      - After the pin at ss (ns)
      - After the pin at ff (ns)
    * - flops
-     - 3.381 to 3.964
-     - 1.249 to 1.457
+     - 3.166 to 3.719
+     - 1.194 to 1.397
    * - SRAM clock pins (estimate)
-     - 3.548 to 3.823
-     - 1.306 to 1.401
+     - 3.233 to 3.518
+     - 1.200 to 1.318
    * - clock gates
-     - 2.601 to 3.506
-     - 0.985 to 1.307
+     - 2.221 to 3.202
+     - 0.859 to 1.224
 
-Insertion is 3.964 ns at ss and 1.457 ns at ff, and skew over the flops
-and SRAM clock pins 0.583 and 0.208 ns, against 4.0 and 0.8 ns. The latest
-flop (``u_bin_proc.product_a_re[2]``) sits behind the bin processor's
-source gate, 36 ps inside the limit at ss. Sign-off (``clocks``) gives a
-worst clock slew of 147.3 ps at tt against 150 ps. The 28 registers at the
-ports in ``core_clk`` arrive within 0.113 ns of the mean ``core_clk``
-arrival (3.430 ns) at ss, against 0.5 ns.
+Insertion is 3.719 ns at ss and 1.397 ns at ff, and skew over the flops
+and SRAM clock pins 0.552 and 0.203 ns, against 4.0 and 0.8 ns. The latest
+flop (``u_fft.g_stage[6].u_stage.g_twiddle.u_twiddle.u_cmul.re_im[29]``)
+sits behind the clock gate of FFT stage 6, 281 ps inside the limit at ss.
+Sign-off (``clocks``) gives a worst clock slew of 145.9 ps at tt against
+150 ps. The 28 registers at the ports in ``core_clk`` arrive within
+0.162 ns of the mean ``core_clk`` arrival (3.275 ns) at ss, against 0.5 ns.
 
 Each input lane's capture flops hang on one buffer fed straight from the
-lane's clock pin. ``make measure`` (``check-lane-clocks``) puts them 0.388 ns
-(``tx_fclk``) and 0.397 ns (``rx_fclk``) after the pin at ss and 0.158 and
-0.161 ns at ff, with at most 0.019 ns of skew over the 26 capture flops of a
+lane's clock pin. ``make measure`` (``check-lane-clocks``) puts them 0.394 ns
+(``tx_fclk``) and 0.398 ns (``rx_fclk``) after the pin at ss and 0.159 and
+0.162 ns at ff, with at most 0.017 ns of skew over the 26 capture flops of a
 lane. The rest of each lane domain sits behind delay buffers near the
 core's mean arrival, so that in scan shift every register is within 1.2 ns
-of the scan clock's mean (0.368 ns at ss in run 51's sign-off).
+of the scan clock's mean (0.416 ns at ss in run 55's sign-off).
 
 ``out_fclk`` is ``core_clk`` taken from the leaf that clocks the output
 lane's launch flops, through a ``clkdlybuf4s50_1`` delay cell and a
 ``clkbuf_4`` driver (``im2c_clock_forward``). The delay stands in for the
 launch flops' clock-to-output and output buffer, aiming at data 0.2 ns
 ahead of the clock at the pins. ``make measure`` (``check-output-skew``)
-has it at its pin 4.267 to 4.716 ns after the ``core_clk`` edge at ss and
-1.612 to 1.782 ns at ff, with data 0.118 to 0.215 ns ahead of it at ss and
-0.116 to 0.138 ns at ff. Sign-off's output setup slack is +0.101 ns at ss
-and its output hold slack +0.217 ns at ss and +0.367 ns at ff. The lanes'
+has it at its pin 4.054 to 4.481 ns after the ``core_clk`` edge at ss and
+1.545 to 1.707 ns at ff, with data 0.091 to 0.209 ns ahead of it at ss and
+0.108 to 0.134 ns at ff. Sign-off's output setup slack is +0.075 ns at ss
+and its output hold slack +0.225 ns at ss and +0.372 ns at ff. The lanes'
 windows, skews and insertions as built are in *im2c lane timing as built*,
 which names the run it was generated from.
 
@@ -252,12 +256,12 @@ Reset and test
      - chain inputs and outputs, ``scan_out`` low while ``test_mode`` is 0
      - time them against the scan clock (-max 10 and -min 0 ns)
 
-The eight chains were stitched after placement. The table is from run 51's
-``reports/scan_chains.rpt``. Every chain holds one clock domain, and the
-twelve falling-edge capture flops of each input lane stand at the head of
-its chain, ahead of the rising-edge flops. Synthesis left 62 read data
-flops of the SRAM wrappers without an instance prefix (``read1_data``), as
-the netlist names them.
+The eight chains were stitched after placement. The table is from run 55's
+``reports/scan_chains.rpt`` (run 54's scan stage). Every chain holds one
+clock domain, and the twelve falling-edge capture flops of each input lane
+stand at the head of its chain, ahead of the rising-edge flops. Synthesis
+left the 31 port 1 read data flops of ``u_rx_align``'s wrapper without an
+instance prefix (``read1_data``), as the netlist names them.
 
 .. list-table::
    :header-rows: 1
@@ -269,34 +273,34 @@ the netlist names them.
      - Last flop
    * - 0
      - ``core_clk``
-     - 1,676
-     - ``u_envelope.u_env_window.write_data[7]``
-     - ``u_fft.g_stage[2].u_stage.line_re[28][1]``
+     - 1,686
+     - ``u_envelope.u_env_window.write_data[3]``
+     - ``u_fft.g_stage[2].u_stage.line_re[40][0]``
    * - 1
      - ``core_clk``
-     - 1,676
-     - ``u_fft.delay_write_data[2]``
-     - ``u_fft.u_stage1.read_pointer[1]``
+     - 1,686
+     - ``u_fft.g_stage[2].u_stage.line_im[40][10]``
+     - ``u_fft.u_stage1.read_pointer[3]``
    * - 2
      - ``core_clk``
-     - 1,676
-     - ``u_fft.u_stage1.read_pointer[3]``
-     - ``read1_data[13]``
+     - 1,686
+     - ``u_constraint.t3_offset[3][4]``
+     - ``read1_data[2]``
    * - 3
      - ``core_clk``
-     - 1,676
-     - ``u_align.port_address[7]``
-     - ``read1_data[28]``
+     - 1,686
+     - ``read1_data[21]``
+     - ``u_fft.g_stage[2].u_stage.line_im[14][12]``
    * - 4
      - ``core_clk``
-     - 1,676
-     - ``u_align.u_rx_align.read1_pending``
-     - ``u_fft.g_stage[2].u_stage.line_re[20][15]``
+     - 1,686
+     - ``u_align.read0_data[26]``
+     - ``u_fft.g_stage[2].u_stage.line_re[23][15]``
    * - 5
      - ``core_clk``
-     - 1,675
-     - ``u_fft.g_stage[2].u_stage.line_re[24][15]``
-     - ``u_fft.g_stage[2].u_stage.line_re[46][12]``
+     - 1,682
+     - ``u_fft.g_stage[2].u_stage.line_re[25][15]``
+     - ``out_data[0]``
    * - 6
      - ``tx_fclk``
      - 244 (12 falling edge)
@@ -308,9 +312,9 @@ the netlist names them.
      - ``u_rx_lane.capture_q[6]``
      - ``u_rx_lane.capture_i[0]``
 
-The 10,543 scan flops are every flop of the block. ``make check-scan``
-shifted a pattern through every chain of run 51's final netlist (release
-2.0) with no bit wrong at ``scan_out`` (``PASS 8 chains, 10543 flops``),
+The 10,600 scan flops are every flop of the block. ``make check-scan``
+shifted a pattern through every chain of run 55's final netlist with no
+bit wrong at ``scan_out`` (``PASS 8 chains, 10600 flops``),
 and ``make check-xreset`` found every output known after reset in a
 four-state simulation of that netlist (``PASS 35 output bits known in 413
 samples``). The 26 launch flops of the output lane are in chain 5, so while
@@ -320,7 +324,7 @@ the baseband must ignore it.
 In shift (``scan_en`` high) both selects of every SRAM are held high, so
 the macros take no access and keep their contents. A port's clock gate can
 still pass scan clock edges when its select flop holds a 1 of scan data
-(21,601 edges over the 14 ports in 3,384 shift cycles), but with the select
+(20,533 edges over the 14 ports in 3,404 shift cycles), but with the select
 high the macro does nothing with them. ``make check-scan`` counts the shift
 cycles with any select low:
 
@@ -329,10 +333,10 @@ cycles with any select low:
 
    * - Netlist
      - Shift cycles with a select low
-   * - release 2.0 final (run 51)
-     - 0 of 3,384
-   * - release 2.0 final with ``u_weights``' ``csb1`` gate ignoring ``scan_en`` (self-test, run 51)
-     - 1,021 of 3,384
+   * - final (run 55)
+     - 0 of 3,404
+   * - final (run 55) with ``u_weights``' ``csb1`` gate ignoring ``scan_en`` (self-test)
+     - 1,285 of 3,404
    * - release 1.4 final (run 45)
      - 0 of 3,372
    * - release 1.3 final (run 45, run 43's build)
@@ -401,32 +405,36 @@ pins' arrivals above rest on the macros' typical view.
 Open items
 ==========
 
-Run 51 passed sign-off of release 2.0 in both modes at every corner, with
-``tb/pending`` empty. These weaknesses remain, each from run 51 (release
-2.0, ``dce9797``):
+Run 55 passed sign-off in both modes at every corner, with ``tb/pending``
+empty. These weaknesses remain, each from run 55 (``6d61cf7``) unless it
+names another run:
 
-* Setup at ss leaves +0.101 ns at the output lane (``out_data[17]``), so
-  the block has little setup margin at ss beyond the clock uncertainty
-  that the constraints already hold. Release 1.4's rebuilds parted by up
-  to 0.16 ns of setup margin (runs 42, 45 and 46). Release 2.0's rebuilds
-  at eight threads on this machine are equal (runs 48 and 51 up to fill,
-  runs 50 and 51 through GDS), and a rebuild at four threads equals run
-  51 through global route (run 52). None was run on another machine.
-* The ``core_clk`` insertion meets 4.0 ns at ss with 36 ps to spare
-  (3.964 ns), and the clock slew at tt is 147.3 ps against 150 ps. The SRAM
+* Setup at ss leaves +0.032 ns in the bin processor
+  (``u_bin_proc.product_b_im[10]`` to
+  ``u_bin_proc.u_source_product.re_im_high[20]``) and +0.075 ns at the
+  output lane (``out_data[15]``), so the block has little setup margin at
+  ss beyond the clock uncertainty that the constraints already hold.
+  Release 1.4's rebuilds parted by up to 0.16 ns of setup margin (runs 42,
+  45 and 46). Release 2.0's rebuilds at eight threads on this machine are
+  equal (runs 48 and 51 up to fill, runs 50 and 51 through GDS), and a
+  rebuild at four threads equals run 51 through global route (run 52).
+  Run 54's build and run 55's ECO round have not been repeated, and none
+  was run on another machine.
+* The ``core_clk`` insertion meets 4.0 ns at ss with 281 ps to spare
+  (3.719 ns), and the clock slew at tt is 145.9 ps against 150 ps. The SRAM
   clock pins' share of the insertion rests on the SRAMs' typical view.
-* The block has 71,966 synthesized cells against the plan's 38,000. This
+* The block has 71,999 synthesized cells against the plan's 38,000. This
   changes nothing at the pins but costs power and area, and the outline is
   fixed.
 * The flow's own reports, with both corners in one session and the flow's
-  constraints, show the output lane far worse than sign-off: run 51's
-  ``reports/6_final.rpt`` gives ``out_data[17]`` -2.88 ns of setup slack at
-  ss, where sign-off has +0.101 ns. Only sign-off's figures and the lane
+  constraints, show the output lane far worse than sign-off: run 55's
+  ``reports/6_final.rpt`` gives ``out_data[15]`` -2.74 ns of setup slack at
+  ss, where sign-off has +0.075 ns. Only sign-off's figures and the lane
   timing sheet hold.
 * The read pins of ``u_tx_spectra`` (port 1, south row) detour in global
   routing: 32 of its 43 port 1 nets run over 100 um beyond their direct
-  length, worst 708 um at ``dout1[16]`` (``make macro-detours`` on run 51's
-  ``5_1_grt.odb``). The read meets timing.
+  length, worst 721 um at ``dout1[15]`` (``make macro-detours`` on run 55's
+  ``5_1_grt.odb``, from run 54's build). The read meets timing.
 * Capture cycles still access the macros (see *Reset and test*).
 
 The algorithm's own limits (the DC term of the replica and the transmit
@@ -495,8 +503,8 @@ from the run's chain lists):
 Release 2.0's wrappers OR ``scan_en`` into ``csb0`` and ``csb1`` of every
 macro, as ECO 1 did in release 1.4's layout, and clock each port through a
 gate opened by its select. The gate-level scan check counts 3,247 of 3,372
-shift cycles with a select low in release 1.3 (run 45) and none in release
-2.0 (run 51, *Reset and test*). With the deselect the macros keep
+shift cycles with a select low in release 1.3 (run 45) and none in run
+55's final netlist (*Reset and test*). With the deselect the macros keep
 their contents through shift, and their accesses no longer add to shift
 power. The same flops still drive the selects in a capture cycle, which
 accesses the macros as in functional operation, so the pattern generator
@@ -514,9 +522,9 @@ a new read. Samples leave about once every ten core cycles at most (seven
 lane slots of 16.276 ns), and reads arrive at most once a transmit slot
 (about 0.68 a core cycle), so the queue drains between samples and cannot
 reach eight words. *IM2 canceller: interface*, *Configuration packets*,
-states the same and says that the bit stays 0. In run 51's sign-off
-coverage (release 2.0), ``if (readback_drop)`` and the set below it are
-the only uncovered lines of ``im2c_config``. This is an argument from the
+states the same and says that the bit stays 0. In run 55's sign-off
+coverage, ``if (readback_drop)`` and the set below it are the only
+uncovered lines of ``im2c_config``. This is an argument from the
 rates, not a formal proof.
 
 The effect on the chip is small. The bit always reads 0, so software learns
@@ -526,50 +534,52 @@ terms and one read multiplexer input) serves no function.
 Sources of the figures
 ======================
 
-Every figure above is from run 51 (release 2.0, ``dce9797``) unless it
-names another run. Sign-off times one corner a session on its own
-extraction. The figures that no log of run 51 holds we made at commit
-``5743b45``, whose flow and check scripts are those of ``dce9797`` apart
-from the keep-out wire item, on run 51's databases, with build folders of
-our own, so no stage was rebuilt.
+Every figure above is from run 55 (``6d61cf7``, on run 54's build up to
+fill) unless it names another run. Sign-off times one corner a session on
+its own extraction. The figures that no log of run 55 holds we made at
+``6d61cf7`` on run 55's databases, with a build folder of our own, so no
+stage was rebuilt.
 
 .. list-table::
    :header-rows: 1
 
    * - Figures
      - Source
-   * - die size, IR drop, power, clock slew and port register skew,
-       slack, coverage
-     - run 51's sign-off report (``signoff run --record`` inside ``make
+   * - die size, synthesized cells, IR drop, power, clock slew and port
+       register skew, slack, coverage
+     - run 55's sign-off report (``signoff run --record`` inside ``make
        signoff``)
    * - ``core_clk``, lane and output clock arrivals and skews,
-       utilization
-     - run 51's ``make measure`` on release 2.0's database (in ``make
+       utilization, routed wires in the keep-out
+     - run 55's ``make measure`` on its final database (in ``make
        signoff``)
+   * - the latest flop's clock gate
+     - its clock path traced in an OpenROAD session on run 55's
+       ``6_final.odb``
    * - scan shift, select count, its self-test and four-state reset
-     - run 51's ``make check-scan``, ``make check-scan-selects-selftest``
+     - run 55's ``make check-scan``, ``make check-scan-selects-selftest``
        and ``make check-xreset`` on the final netlist (in ``make
        signoff``); release 1.3's and 1.4's counts from run 45
    * - chain table
-     - run 51's ``reports/scan_chains.rpt`` (scan stage)
+     - run 55's ``reports/scan_chains.rpt`` and chain lists (run 54's scan
+       stage)
    * - pin table
-     - ``make pin-table PIN_DB=`` run 51's ``6_final.odb``
+     - ``make pin-table PIN_DB=`` run 55's ``6_final.odb``
    * - keep-out on the placed database
-     - the script of ``make check-floorplan`` on run 51's
-       ``3_3_place_dp.odb``
-   * - routed wires in the keep-out
-     - ``make check-keepout-wires`` and its self-test on run 51's
-       ``6_final.odb``
+     - the script of ``make check-floorplan`` on run 55's
+       ``3_3_place_dp.odb`` (run 54's build)
+   * - self-test of the routed keep-out check
+     - ``make check-keepout-wires-selftest`` on run 55's ``6_final.odb``
    * - SRAM read pin detours
-     - ``make macro-detours`` on run 51's ``5_1_grt.odb``
+     - ``make macro-detours`` on run 55's ``5_1_grt.odb`` (run 54's build)
    * - hand-off manifest and read-back
-     - ``make handoff`` and ``make check-handoff`` in run 51's build, after
-       its ``make signoff``
+     - ``make handoff`` and ``make check-handoff`` in run 55's build, after
+       its sign-off run
    * - lane timing comparison
-     - ``make lane-timing`` on run 51's database (the sheet *im2c lane
+     - ``make lane-timing`` on run 55's database (the sheet *im2c lane
        timing as built*)
    * - flow's output slack
-     - run 51's ``reports/6_final.rpt`` (the final stage)
+     - run 55's ``reports/6_final.rpt`` (the final stage)
 
 These were not measured again:
 
@@ -579,7 +589,7 @@ These were not measured again:
 * the select flops of each macro, traced on run 42's final database
   (release 1.3's findings, which the table above describes)
 * the constraint settings (drive, load, budgets and derates), which are the
-  text of ``constraints/`` at ``dce9797``
+  text of ``constraints/`` at ``6d61cf7``
 * the placement margin at the keep-out's west edge, a flow setting
 * the rate argument for ``STATUS.readback_lost``, which is reasoning
 

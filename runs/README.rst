@@ -5,7 +5,7 @@ Runs
 One row per run that decided something, newest last. What each release
 carries, and which runs it rests on, is in the release notes
 (`im2c: release notes <../doc/releases.rst>`_). ``signoff.csv``
-holds the main figures of the last passing sign-off run of each level (run 51 for ``im2c``;
+holds the main figures of the last passing sign-off run of each level (run 55 for ``im2c``;
 run 45 for the retired ``im2c_eco1``), written by
 ``signoff run ... --record`` inside ``make signoff``. Timing is at
 ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) in ``func``, from the flow's
@@ -501,3 +501,21 @@ says otherwise. Cells are placed standard cells without taps.
      - 
      - 
      - 72,006 synthesized; core_clk insertion at the tree stage 4.582 ns, 4.214 ns with a root per top buffer
+   * - `54 <54_clean_run_setup_short.rst>`_
+     - ``9a3b750`` (root per top buffer)
+     - GDS and full sign-off, one ``make signoff`` from a clean clone
+     - -0.093 (sign-off, stage 6 twiddle multiplier)
+     - -0.095 (sign-off, 2 endpoints)
+     - +0.004 (sign-off)
+     - 0
+     - 0 router violations; 0 antenna nets; LVS and DRC pass
+     - SIGNOFF FAIL, 28 passed (slack); 142.72 mW; core_clk insertion 3.721 ns at ss; measure passes
+   * - `55 <55_eco_second_setup_repair.rst>`_
+     - ``6d61cf7`` (revision 3)
+     - ECO round from run 54's fill to GDS, full sign-off
+     - +0.032 (sign-off, ``u_bin_proc.u_source_product``)
+     - 0 (sign-off)
+     - +0.006 (sign-off)
+     - 0
+     - 0 router violations; 0 antenna nets; LVS and DRC pass
+     - SIGNOFF PASS, 29 passed; 142.72 mW; core_clk insertion 3.719 ns at ss
