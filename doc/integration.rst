@@ -15,8 +15,8 @@ each SRAM port and most register groups through clock gates (*IM2
 canceller (im2c): specification*, *SRAM wrappers (revision 2)*, *Clock
 gating (revision 2)*). Release 1.4 had the same deselect as ECO 1, 14 OR2
 gates added to release 1.3's routed database. The build described here,
-run 55, is revision 2 with the RTL mends of the T1 window read, the
-transmit lane clear and the adaptation reset (*Timing terms*), a root
+run 55, is revision 3: revision 2 with the RTL mends of the T1 window read,
+the transmit lane clear and the adaptation reset (*IM2 canceller (im2c): specification*, *Memory ports by slot*, *Slot table*), a root
 buffer at the pin for each top buffer of the ``core_clk`` tree (*Clocks,
 modes and resets*), and a second setup repair in the ECO round.
 
