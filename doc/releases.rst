@@ -7,6 +7,42 @@ settings one clean run built from a fresh checkout to GDS without a stop.
 The newest release comes first. Every figure names the run and the commit
 that made it, and the run records are in *Runs*.
 
+Revision 3 (not yet a release)
+==============================
+
+Revision 3 is commit ``6d61cf7`` and is signed off, but it is not a
+release, because no single run built it from an empty folder. Run 54
+built ``9a3b750``, whose stage scripts equal ``6d61cf7``'s up to fill,
+from an empty folder to GDS (SIGNOFF FAIL, 28 passed, setup -0.093 ns).
+Run 55 rebuilt the ECO round of ``6d61cf7`` from run 54's fill database and
+gave **SIGNOFF PASS im2c: 29 passed**, with power 142.72 mW (estimate),
+setup +0.032 ns and hold +0.006 ns. ``signoff run signoff/im2c.toml --release`` on run 55's build gave **SIGNOFF PASS im2c: 30 passed**, and ``make handoff`` and ``make check-handoff`` wrote and read back its views (15 files, 34 checks). The run records are
+*Run 53*, *Run 54* and *Run 55*.
+
+Against release 2.0 it carries:
+
+* T1's window reads three cycles earlier, each word held four cycles, so
+  window point 0 is read four cycles ahead of the earliest write of the
+  next block's first sample at the seven-slot minimum;
+* a transmit lane reset that keeps the half of the window which a running
+  T1 reads first, and leaves the first window's zeroing to the next block;
+* an adaptation reset that keeps the running block's update until its T2
+  starts, with that T2 reading zero weights (a new ``issue_clear`` input
+  of the bin processor), and that counts as before any frame starting in
+  its cycle;
+* unit tests for each of these, which fail on release 2.0's RTL
+  (``im2c_envelope``, the new ``im2c_fft_sequencer``, ``im2c_bin_proc``,
+  ``im2c_fft``);
+* a root buffer at the pin for each top buffer of the core_clk tree:
+  insertion 3.719 ns at ss against release 2.0's 3.964 ns, with 1,591
+  balance delay buffers against 692 and 4.8 mW more in the clock network;
+* a second setup repair in the ECO round for the endpoints that sizing
+  leaves short;
+* the interface's port behaviour at resets, lane resets, a stopped
+  ``core_clk``, lane pauses and the adaptation reset;
+* release 1.4's ECO 1 files back in the tree under ``eco/eco1/``, outside
+  the build and CI.
+
 Release 2.0
 ===========
 
