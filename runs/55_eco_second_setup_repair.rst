@@ -102,6 +102,14 @@ checks, with the timing model's core_clk insertion at 3.340, 1.891 and
 1.255 ns at ss, tt and ff. ``make lane-timing`` wrote the lane timing
 sheet with 0 misses.
 
+``make signoff-release`` on the same build, with its own ``--out``::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS im2c: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It counts the mutants with the locked testbench alone: 28 of 30 and 17 of
+20, with release 2.0's two gate-window survivors in the ``all`` draw.
+
 Picture: ``img/routed_by_unit_run55.png`` (``make images`` on run 55's
 final database, scaled to 1,000 pixels).
 
