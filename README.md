@@ -246,6 +246,6 @@ Open, with what stands against each:
 * `runs/signoff.csv` holds run 55's `im2c` rows and release 1.4's
   `im2c_eco1` rows (run 45, `0b13481`), as sign-off left them.
 
-CI (`make ci`) passed on `6d61cf7` in 782 s with an empty HOME, with
-run 55's release run beside it on the machine; the later commits change
-documents and run records only.
+CI (`make ci`) passed with an empty HOME on `6d61cf7` in 782 s, with run
+55's release run beside it on the machine, and on `e14f4db` in 806 s; the
+later commits change the README only.
