@@ -71,7 +71,7 @@ and the gate-level checks), unless a row names another run.
 | Core cycles per cancelled sample | at most 11.72 | 11.719 | 11.719 | sign-off `bench` |
 | Capture-to-output latency | at most 3,200 cycles, constant | 2,941 (`D` + 4 or `D` + 5) | 2,941 | sign-off `bench` |
 | Function checks | pass, coverage 90% | pass; lines 99.82%, branches 99.75%; mutants 30 of 30, control 19 of 20; locked bench alone in the release run 28 of 30, 17 of 20 | pass; lines 99.56%, branches 99.50%; mutants 30 of 30, control 19 of 20; locked bench alone in the release run 28 of 30, 17 of 20 | sign-off `bench`, `coverage`, `mutants` |
-| Window and adaptation reset faults | none at the ports | four found after release | each mended, with a unit test that fails on release 2.0's RTL | `make test-units` |
+| Window and adaptation reset faults | none at the ports | four at the ports (the unit tests of `ad7e1da` fail on its RTL) | each mended, with a unit test that fails on release 2.0's RTL (`ad7e1da`) | `make test-units` |
 | Power at tt on the workload | at most 150 mW | 138.82 mW (estimate) | **142.72 mW** (estimate) | sign-off `power`, `goals` |
 | Setup WNS at ss, `func` | 0 | +0.101 ns (`out_data[17]`) | +0.032 ns (`u_bin_proc.u_source_product`); output lane +0.075 ns | sign-off `slack` |
 | Hold WNS, `func` and `shift` | 0 | +0.042 ns | +0.006 ns (engine stage 2 delay line, ff) | sign-off `slack` |
@@ -115,7 +115,7 @@ since the SRAMs have a typical model only and carry the specification's
 
 The clock network rose by 4.8 mW from release 2.0, because revision 3's
 tree, with a root per top buffer, balances its leaves with 1,591 delay
-buffers against release 2.0's 692 (runs 53 and 54). The budget per part
+buffers against release 2.0's 692 (run 54, `9a3b750`; run 51, `dce9797`). The budget per part
 and each gate's duty are in the [specification](doc/plan.rst), *Power
 budget* (release 2.0's figures).
 
@@ -213,17 +213,18 @@ Open, with what stands against each:
 * Hold at ff leaves +0.006 ns on an engine stage 2 delay line, and setup
   at ss +0.032 ns in the bin processor's source product (run 55,
   `6d61cf7`). Clock slew at tt is 145.9 ps against 150 ps.
-* Power rose to 142.72 mW (run 55, estimate), 7.3 mW under the goal, with
-  1,591 balance delay buffers in the tree (release 2.0: 692). Neither
+* Power rose to 142.72 mW (run 55, `6d61cf7`, estimate), 7.3 mW under the
+  goal, with 1,591 balance delay buffers in the tree (run 54, `9a3b750`;
+  release 2.0: 692, run 51, `dce9797`). Neither
   count was optimized.
 * The T2 zero-weight branch of the bin processor
   (`rtl/im2c_bin_proc.sv`, the W operand forced to zero) is reached by no
   bench run at the ports: the locked testbench's adaptation reset comes
-  after T2, so line coverage fell to 99.56% (run 55). The unit tests
+  after T2, so line coverage fell to 99.56% (run 55, `6d61cf7`). The unit tests
   cover it.
 * A control mutant that keeps the two older block flags through a
-  mid-period adaptation reset survives the benches (run 55's draw, 19 of
-  20): the next period's T5 clears the weights and T2 reads zeros, so the
+  mid-period adaptation reset survives the benches (run 55's draw, `6d61cf7`,
+  19 of 20): the next period's T5 clears the weights and T2 reads zeros, so the
   update it leaves in flight never reaches an output. The sequencer's unit
   test catches it.
 * Receive-lane resets during a running T2 were not traced for the same
@@ -232,7 +233,7 @@ Open, with what stands against each:
   routing: 32 of 43 nets over 100 um, worst 721 um (`make macro-detours`
   on run 55's global-route database, run 54's build); the read meets
   timing.
-* 71,999 synthesized cells (run 55) against the plan's 38,000.
+* 71,999 synthesized cells (run 55, `6d61cf7`) against the plan's 38,000.
 * In capture cycles (`scan_en` low, `test_mode` high) the SRAMs are still
   accessed as in `func`; that is left to the pattern generator.
 * The bench's `scan_shift` run does not read the output lane from the rise
@@ -240,7 +241,8 @@ Open, with what stands against each:
   only the SRAM-select check covers that window.
 * Two mutants of the gate windows are caught only by the project's extra
   bench, not by the locked testbench, so a release run counts fewer
-  (release 2.0's release run: 28 of 30, 17 of 20). Run 55's release run gave the same counts.
+  (release 2.0's release run on run 51, `dce9797`: 28 of 30, 17 of 20).
+  Run 55's release run (`6d61cf7`) gave the same counts.
 * Leaf drivers were not downsized (review finding P2), and the lanes'
   FIFO storage is not gated.
 * `runs/signoff.csv` holds run 55's `im2c` rows and release 1.4's
